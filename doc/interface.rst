@@ -1,0 +1,173 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Ports, packets, registers and request outcomes
+.. ----------------------------------------------------------------------
+
+==========================================
+DPD Coefficient Estimator: Interface
+==========================================
+
+1 Ports
+=======
+
+The block has one clock, ``clk``, and one synchronous active-low reset,
+``rst_n``. Every port is sampled or driven on the rising edge of ``clk``. The
+ports are listed below (238 signal pins).
+
+==================  ===  =====  ====  ===============================================
+Port                Dir  Width  Edge  Use
+==================  ===  =====  ====  ===============================================
+clk                 in   1      S     core clock, 800 MHz
+rst_n               in   1      S     synchronous reset, active low
+scan_en             in   1      S     scan shift enable, 0 in functional mode
+scan_in             in   16     S     scan chain inputs
+scan_out            out  16     S     scan chain outputs (inverting chains)
+s_axis_tdata        in   128    W     one sample index of one chain pair, or a command
+s_axis_tuser        in   1      W     1 marks a configuration beat
+s_axis_tlast        in   1      W     end of packet
+s_axis_tvalid       in   1      W     beat valid
+s_axis_tready       out  1      W     beat accepted when valid and ready
+m_axis_tdata        out  64     E     one coefficient, or a read response
+m_axis_tdest        out  3      E     chain index
+m_axis_tuser        out  1      E     1 marks a read response
+m_axis_tlast        out  1      E     16th beat of a chain, and every response
+m_axis_tvalid       out  1      E     beat valid
+m_axis_tready       in   1      E     beat taken when valid and ready
+==================  ===  =====  ====  ===============================================
+
+Both AXI4-Stream ports follow the usual rules: a beat transfers in a cycle
+in which valid and ready are both 1, and ``m_axis_tvalid`` with its payload
+holds until the beat transfers. ``s_axis_tready`` comes from a register.
+
+2 Capture packets
+=================
+
+A capture set is one packet of 1,024 data beats (``tuser`` = 0) in
+sample-major order. Beat b carries sample n = b / 4 of chain pair
+p = b mod 4, laid out as the capture word of the specification (section
+7.1): x and y of chain 2p in bits 63:0 and of chain 2p+1 in bits 127:64,
+I in the low half of each 32-bit field. ``tlast`` is 1 on beat 1,023 alone.
+
+Beats are taken in order. A data beat is accepted when no pass holds the
+capture set. While a pass runs, the data beat at the head of the stream
+waits with ``s_axis_tready`` low, and every beat behind it waits too, for up
+to one pass. A capture set completes with its beat 1,023; a pass then starts
+as soon as the previous readout has ended.
+
+3 Configuration beats
+=====================
+
+A configuration beat is a one-beat packet with ``tuser`` = 1 (``tlast`` is
+not checked). It is accepted as soon as it reaches the head of the stream,
+outside reset, except for a read that waits for a free response entry
+(section 5). Its fields are:
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+127:120    OPCODE      1 register write, 2 register read, 3 coefficient read,
+                       4 restart
+119:112    ADDRESS     register address, or 16 ch + i for a coefficient read
+31:0       DATA        write data
+=========  ==========  ======================================================
+
+Any other opcode, or a register address that the map does not hold, sets
+BAD_COMMAND in STATUS and is otherwise ignored; a read of a bad address
+still returns a response with data 0, so a host never waits for a lost
+answer. Writes to read-only registers are ignored and set BAD_COMMAND.
+
+4 Registers
+===========
+
+The registers are listed below. A write to a configuration register loads
+its shadow, which takes effect at the next pass start; a read returns the
+shadow. STATUS bits are sticky and cleared by writing 1 to them.
+
+=======  ================  ====  ============  ==============================================
+Addr     Name              Bits  Reset         Meaning
+=======  ================  ====  ============  ==============================================
+0x00     LAMBDA            24    0x7D70A4      forgetting factor, Q1.23 (0.98)
+0x01     INV_LAMBDA        24    0x829CBC      1/lambda, Q1.23, below 2 (1/0.98)
+0x02     P0_MANT           23    0x200000      initial diagonal mantissa of P
+0x03     P0_EXP            6     0x08          initial exponent, signed
+0x04     SHIFTS            11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8
+0x05     ENABLE            8     0xFF          chain enable mask, bit ch = chain ch
+0x08     STATUS            8     0x00          sticky status, write 1 to clear
+0x09     UPDATE_CYCLES     16    0x0000        longest update interval of the last pass (RO)
+0x0A     PASS_COUNT        16    0x0000        passes completed since reset (RO)
+0x10+ch  EXPONENT          6     (undefined)   exponent E of chain ch, signed (RO)
+=======  ================  ====  ============  ==============================================
+
+The STATUS bits are:
+
+=====  ===============  =========================================================
+Bit    Name             Set when
+=====  ===============  =========================================================
+0      SHORT_PACKET     a data packet ends (tlast) before its beat 1,023
+1      LONG_PACKET      beat 1,023 of a data packet has no tlast
+2      MIXED_PACKET     a configuration beat arrives inside a data packet
+3      BAD_COMMAND      an unknown opcode or address, or a write to a read-only
+                        register
+4      EXP_SAT          an exponent saturated (specification section 4.4)
+5      INDEFINITE       an update took the indefinite branch (section 4.5)
+=====  ===============  =========================================================
+
+A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
+for a register and ``tdest`` = ch for a coefficient read. A register read
+returns the value zero-extended to 64 bits (EXPONENT sign-extended). A
+coefficient read returns the coefficient beat of specification section 6.3.
+
+5 Outcomes where requests meet
+==============================
+
+Every case in which two requests meet on one resource is listed below with
+its outcome, or with the statement that the order is free.
+
+========================================  ====================================================
+Case                                      Outcome
+========================================  ====================================================
+Short capture packet                      The set is discarded, SHORT_PACKET is set, and the
+                                          next data beat starts a new set at beat 0.
+Long capture packet                       Beat 1,023 completes the set, LONG_PACKET is set,
+                                          and the data beats after it up to and including
+                                          the one with tlast are accepted and dropped.
+Configuration beat inside a capture       It is carried out at once, MIXED_PACKET is set, and
+packet                                    the capture goes on with the next data beat.
+Data beat while a pass holds the set      It waits with tready low, and every beat behind it
+                                          waits (design review R6).
+Read behind a waiting data beat           It waits behind the data beat and is answered after
+                                          the pass, in order.
+Read with the response queue full         The response queue has 4 entries. A read at the head
+                                          waits with tready low until an entry is free; beats
+                                          behind it wait too. Other configuration beats are
+                                          never held by a full queue.
+Read responses and coefficient beats      A response never splits the 16 beats of a chain. At
+on the east port                          a chain boundary a queued response goes first.
+m_axis_tready low                         Beats and responses wait; nothing is dropped. The
+                                          engine does not wait on the east port.
+Coefficient read during a pass            It returns the value of that word at one cycle
+                                          between acceptance and response; which update's
+                                          value is returned is free.
+Register write during a pass              The shadow changes; the running pass keeps the
+                                          active values.
+Restart during a pass                     Restart becomes pending; the running pass goes on,
+                                          and init runs at the next pass start.
+Enable change during a pass               Takes effect at the next pass start.
+All chains disabled                       The pass runs init if pending, makes no update,
+                                          sends no coefficient beat, and frees the capture set.
+Chain enabled after restart               It starts from the state that init wrote for all
+                                          eight chains (design review R3).
+========================================  ====================================================
+
+6 Reset
+=======
+
+Reset (``rst_n`` low) clears every state machine, the response queue, the
+capture state and the status, loads every register with its reset value,
+and sets restart pending, so the first pass after reset runs init. SRAM
+contents are undefined until init; a capture set in progress is discarded.
+No port accepts or offers a transfer while the logic behind it is in reset:
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the third cycle after
+``rst_n`` falls until the third cycle after it rises. The minimum reset
+length is 8 cycles. The first beat can be accepted in the first cycle in
+which ``s_axis_tready`` is 1 after reset.

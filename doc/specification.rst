@@ -1,0 +1,475 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. DPD coefficient estimator specification
+.. ----------------------------------------------------------------------
+
+=============================================
+DPD Coefficient Estimator: Specification
+=============================================
+
+1 Design
+========
+
+The DPD coefficient estimator adapts the digital predistortion of eight
+adjacent transmit chains of a massive-MIMO radio. It takes a capture set of
+256 time-aligned samples per chain (the PA input x and the aligned feedback
+y) on a west AXI4-Stream port, runs exponentially weighted RLS with indirect
+learning for each enabled chain in turn, and returns 16 complex coefficients
+per chain on an east AXI4-Stream port. Each chain's model is a dual-input
+memory polynomial whose second input is the crosstalk sum c of its two
+neighbours.
+
+The block is one clock domain (``clk``, 800 MHz), hardened as one flat ASAP7
+macro with ten single-port SRAM macros. The ports, packet formats, registers
+and the outcome of every meeting of requests are given in the interface
+specification (DPD Coefficient Estimator: Interface). This document fixes the
+arithmetic, the schedule, the memories and the implementation plan. The
+Python reference model in ``model/`` is bit-exact to sections 2 to 6.
+
+2 Number formats and operators
+==============================
+
+2.1 Formats
+-----------
+
+The formats are listed in the next table. A complex quantity has an I and a
+Q part of the same format. Integer values are given as stored; the real
+value is the stored integer times the unit.
+
+=====================  ========  ============  =================================
+Quantity               Symbol    Bits (each)   Unit
+=====================  ========  ============  =================================
+Sample x, y            X, Y      16 signed     2^-15
+Crosstalk sum          C         17 signed     2^-15
+Basis term             U         16 signed     2^-15 (after the order shift)
+P mantissa             M         24 signed     2^(E-21)
+P exponent             E         6 signed      (-32 to 31)
+Pending shift          S         6 signed      (-1 to 21)
+k = P u                K         24 signed     2^(E-17)
+Quadratic form         QA        48 signed     2^(E-32)
+Denominator            D         49 unsigned   2^(E-32+DE)
+Reciprocal mantissa    R         24 unsigned   Q1.23, in (0.5, 1]
+Gain                   G         24 signed     2^(15-PD), PD = position + DE
+Error                  EV        24 signed     2^-20
+Coefficient w          W         24 signed     2^-20 (Q4.20)
+lambda                 LAMBDA    24 unsigned   2^-23 (Q1.23)
+1/lambda               INVLAM    24 unsigned   2^-23 (Q1.23), below 2
+Accumulators                     48 signed
+=====================  ========  ============  =================================
+
+2.2 Operators
+-------------
+
+Every rounding point of the datapath uses the operators below, and no other
+rounding happens. Products and sums between rounding points are exact.
+
+=================  ==========================================================
+Operator           Definition
+=================  ==========================================================
+``rhu(v, n)``      round half up: floor((v + 2^(n-1)) / 2^n) for n >= 1, v
+                   for n = 0
+``scale(v, s)``    rhu(v, s) for s > 0, v for s = 0, v * 2^(-s) for s < 0
+``sat_N(v)``       clamp to [-2^(N-1), 2^(N-1) - 1]
+``ssat_N(v)``      symmetric clamp to [-(2^(N-1) - 1), 2^(N-1) - 1]
+``usat_N(v)``      clamp to [0, 2^N - 1]
+``conj(a)``        (a.I, -a.Q), computed one bit wider
+``a * b``          complex product (a.I b.I - a.Q b.Q, a.I b.Q + a.Q b.I)
+``mag(a)``         max(abs(a.I), abs(a.Q))
+``lead(v)``        position of the most significant one of v > 0 (lead(1) = 0)
+=================  ==========================================================
+
+Rounding and saturation of a complex value act on I and Q separately.
+Round half up rounds a tie towards plus infinity for either sign, so
+``rhu(-v, n)`` is not ``-rhu(v, n)``. The Hermitian rule of section 4.3
+depends on this.
+
+3 Regressor
+===========
+
+3.1 Basis terms
+---------------
+
+For chain ``ch`` and sample n the basis generator forms five terms from the
+feedback Y of the chain and the crosstalk sum C of its neighbours. The order
+shifts S1, S3 and S5 (0 to 7) are programmed.
+
+.. code-block:: text
+
+   C     = Y[ch-1] + Y[ch+1]              (zero for a neighbour past chain 0 or 7)
+   MAG2  = rhu(Y.I^2 + Y.Q^2, 15)          0 to 65536, 17 bits unsigned
+   MAG4  = rhu(MAG2^2, 15)                 0 to 131072, 18 bits unsigned
+   B1    = sat_16(Y * 2^S1)
+   B3    = sat_16(rhu(Y * MAG2, 15 - S3))
+   B5    = sat_16(rhu(Y * MAG4, 15 - S5))
+   BC1   = sat_16(C * 2^S1)
+   BC3   = sat_16(rhu(C * MAG2, 15 - S3))
+
+Here ``Y * MAG2`` is a complex value times a real one. The cross terms take
+the shift of their order, and BC3 uses the chain's own MAG2.
+
+3.2 Term order
+--------------
+
+The regressor u(n) holds 16 complex terms, in this order. A term of a sample
+before n = 0 of the chain is zero, so the history is cleared at the start of
+each chain in each pass.
+
+=======  ==========================  =======  ==========================
+Index    Term                        Index    Term
+=======  ==========================  =======  ==========================
+0 - 3    B1(n), B1(n-1) ... B1(n-3)  12, 13   BC1(n), BC1(n-1)
+4 - 7    B3(n) ... B3(n-3)           14, 15   BC3(n), BC3(n-1)
+8 - 11   B5(n) ... B5(n-3)
+=======  ==========================  =======  ==========================
+
+The coefficients w_0 to w_15 follow the same order.
+
+4 RLS update
+============
+
+4.1 State
+---------
+
+Each chain ch holds a 16 x 16 complex P mantissa matrix M in its P bank, an
+exponent E and a pending shift S in registers, and 16 coefficients W in the
+coefficient memory. The real P is M times 2^(E-21). Init sets every chain to
+
+.. code-block:: text
+
+   M = P0_MANT * I      (imaginary parts and off-diagonal entries zero)
+   E = P0_EXP
+   S = 0
+   W = 0
+
+4.2 Steps of one update
+-----------------------
+
+One update of chain ch at sample n takes the regressor U (section 3), the
+target X = x(n) of the chain, and the state. The steps below are exact
+integer arithmetic with the rounding points given.
+
+Step 1, read with the pending shift. Every entry is read as
+
+.. code-block:: text
+
+   shift(v, S) = v * 2^S          for S > 0
+               = v                for S = 0
+               = rhu(v, 1)        for S = -1
+   MR_ij = shift(M_ij, S)                       for j >= i  (upper, diagonal)
+   MR_ij = conj(shift(conj(M_ij), S))           for j <  i  (lower)
+
+Step 2, k = P u (pass A). For each row i:
+
+.. code-block:: text
+
+   AK_i = sum over j of MR_ij * U_j             (48-bit accumulator)
+   K_i  = sat_24(rhu(AK_i, 19))
+
+Step 3, the quadratic form, accumulated as each K_i completes:
+
+.. code-block:: text
+
+   QA = sum over i of (U_i.I * K_i.I + U_i.Q * K_i.Q)     (48 bits)
+
+Step 4, the denominator d = lambda + q, with SH = 9 - E:
+
+.. code-block:: text
+
+   SH > 23:        DE = SH - 23, D = rhu(QA, DE) + LAMBDA * 2^23
+   0 <= SH <= 23:  DE = 0,       D = QA + LAMBDA * 2^SH
+   SH < 0:         DE = 0,       D = QA + rhu(LAMBDA, -SH)
+
+If QA < 0 or D = 0, P has lost positive definiteness. The update then takes
+the indefinite branch (section 4.5) instead of steps 5 to 9.
+
+Step 5, the reciprocal (section 5) gives R and PD = lead(D) + DE.
+
+Step 6, the gain, one term a cycle:
+
+.. code-block:: text
+
+   G_i = sat_24(rhu(K_i * R, 23))        (complex times real)
+
+Step 7, the a-priori error, computed by the lanes while the reciprocal runs.
+W is the coefficient before this update.
+
+.. code-block:: text
+
+   AE = X * 2^20 - sum over j of conj(W_j) * U_j       (48 bits)
+   EV = sat_24(rhu(AE, 15))
+
+Step 8, the coefficient update:
+
+.. code-block:: text
+
+   DW_j  = sat_26(scale(G_j * conj(EV), PD - 15))
+   W_j  := sat_24(W_j + DW_j)
+
+Step 9, the P rewrite (pass C). For an upper or diagonal entry (j >= i):
+
+.. code-block:: text
+
+   T_ij  = sat_26(scale(G_i * conj(K_j), PD - 19))
+   V_ij  = ssat_24(rhu((MR_ij - T_ij) * INVLAM, 23))
+   M_ij := V_ij, with V_ii.Q replaced by 0 on the diagonal
+
+For a lower entry (j < i) the mirror's arithmetic is used, then conjugated:
+
+.. code-block:: text
+
+   T'_ij = sat_26(scale(G_j * conj(K_i), PD - 19))
+   V'_ij = ssat_24(rhu((conj(MR_ij) - T'_ij) * INVLAM, 23))
+   M_ij := conj(V'_ij)
+
+``(MR - T) * INVLAM`` is a complex value times a real one. Saturating T to 26
+bits before the difference changes no result that the 24-bit saturation
+would not change anyway, as long as INVLAM is at least 1.0. Steps 2 to 9 use
+the exponent E as stored; the rewrite does not change it.
+
+4.3 Hermitian construction
+--------------------------
+
+P is kept exactly Hermitian by construction, because rounding would
+otherwise leave an anti-Hermitian error that every rewrite multiplies by
+1/lambda (design review R1). The whole matrix is stored and rewritten, and
+the lower entries are formed by step 9's mirror rule. Step 1 applies the
+right shift to the conjugate of a lower entry, that is to the bits of its
+mirror, because ``rhu`` is not odd and a shift of the stored lower value
+would differ from the shift of its mirror by one unit (design review case
+B1). With both rules, M_ij = conj(M_ji) holds bit for bit after every
+update, and the imaginary part of every diagonal entry is zero. The
+symmetric saturation ``ssat_24`` keeps the conjugate of every stored value
+representable.
+
+4.4 Renormalization
+-------------------
+
+Pass C records MX, the largest ``mag`` of every value that it writes. At the
+end of the update the next pending shift and exponent are set:
+
+.. code-block:: text
+
+   MX >= 2^22:   S := -1, E := E + 1
+   MX  = 0:      S := 0
+   otherwise:    L := 21 - lead(MX);  S := L, E := E - L
+
+The exponent saturates at both ends. When E + 1 would pass 31, S := 0 and E
+is unchanged. When E - L would pass -32, L := E + 32. Either case sets the
+status bit EXP_SAT. After the shift of the next update's step 1, the largest
+magnitude lies in [2^21, 2^22), one guard bit below the 2^22 that the right
+shift catches. Since INVLAM is below 2, one rewrite cannot reach the
+saturation limit 2^23 - 1 (design review R2).
+
+4.5 Indefinite branch
+---------------------
+
+When QA < 0 or D = 0, the update holds W, writes M = P0_MANT * I in pass C,
+sets E := P0_EXP and S := 0 for the chain, and sets the status bit
+INDEFINITE. P0_MANT and P0_EXP are the values active for the pass. The update
+takes its normal number of cycles.
+
+5 Reciprocal
+============
+
+The reciprocal unit takes D (section 4.2 step 4) and returns R, a Q1.23
+mantissa of 2^lead(D) / D, by a table seed and two Newton steps. It has at
+most 18 cycles from D to the first gain term G_0.
+
+.. code-block:: text
+
+   P   = lead(D)
+   XM  = floor(D * 2^(23 - P))           Q1.23 in [2^23, 2^24), truncated
+   Y0  = TABLE[XM bits 22:17]            Q1.10
+   T1  = XM * Y0                         Q2.33
+   Y1  = rhu(Y0 * (2^34 - T1), 20)       Q1.23
+   T2  = XM * Y1                         Q2.46
+   A2  = rhu(2^47 - T2, 23)              Q2.23
+   R   = usat_24(rhu(Y1 * A2, 23))       Q1.23
+   PD  = P + DE
+
+The seed table has 64 entries of 11 bits, the reciprocal of the midpoint of
+each interval:
+
+.. code-block:: text
+
+   TABLE[i] = floor((2^18 + 129 + 2i) / (2 * (129 + 2i)))     i = 0 to 63
+
+so TABLE[0] = 1016 and TABLE[63] = 514. The real reciprocal is
+1/d = R * 2^-23 * 2^(32 - E - PD). The exponent E cancels in G, so the gain
+needs only PD.
+
+6 Pass, init and readout
+========================
+
+6.1 Pass
+--------
+
+A pass runs the enabled chains in ascending order. Each chain makes 256
+updates, n = 0 to 255, back to back. At LANES = 2 an update starts exactly
+UPDATE_CYCLES = 448 cycles after the one before, across chain boundaries too;
+at LANES = 1, UPDATE_CYCLES = 704. The status register UPDATE_CYCLES holds
+the longest interval between update starts that the last pass measured.
+
+A pass starts when a complete capture set is held and the readout of the
+previous pass has ended. Pass start loads the shadow registers into the
+active ones. If restart is pending, init runs first (section 6.2). A pass
+with no enabled chain runs init if pending, makes no update and sends no
+coefficient beat.
+
+6.2 Init
+--------
+
+Init writes the state of section 4.1 for all eight chains, whatever the
+enable mask, so a chain enabled later starts from defined state (design
+review R3). It writes the four P banks in parallel, 256 words each, and the
+128 coefficient words, in 256 cycles, and clears restart pending.
+
+6.3 Readout
+-----------
+
+After the pass, the readout sends 16 beats for each enabled chain in
+ascending order, beat i carrying conj(w_i) of that chain: tdata[31:0] is the
+sign-extended W.I and tdata[63:32] the sign-extended sat_24(-W.Q). The
+actuator applies the plain sum of coefficient times basis term.
+
+6.4 Pass time
+-------------
+
+The pass time is counted at the ports from the acceptance of the last
+capture beat (or from the end of the previous readout, whichever is later)
+to the first coefficient beat offered. It is
+N * 256 * UPDATE_CYCLES + OVERHEAD, with N enabled chains and OVERHEAD at
+most 320 cycles, plus 256 cycles when init runs.
+
+7 Memories
+==========
+
+Every memory is a single-port SRAM behind a wrapper. A read returns its word
+in the cycle after the access; the output is not defined in other cycles.
+The users of each port and their priority are given below; the update engine
+is first.
+
+==============  ====================  ======  ==================================
+Memory          Macro                 Count   Users, in priority order
+==============  ====================  ======  ==================================
+Capture         fakeram_256x128       4       sequencer (x), basis (y), ingest
+P               fakeram_256x128       4       sequencer and lanes
+Regressor       fakeram7_64x256       1       sequencer (reads), basis (writes)
+Coefficients    fakeram7_128x64       1       sequencer and lanes, readout
+==============  ====================  ======  ==================================
+
+The capture banks are written only by ingest while no pass runs, and read
+only during a pass.
+
+7.1 Capture bank
+----------------
+
+Bank p (0 to 3) holds chains 2p and 2p+1. Word n is sample n of both:
+
+=========  ============  =========  ============
+Bits       Field         Bits       Field
+=========  ============  =========  ============
+15:0       x.I, ch 2p    79:64      x.I, ch 2p+1
+31:16      x.Q, ch 2p    95:80      x.Q, ch 2p+1
+47:32      y.I, ch 2p    111:96     y.I, ch 2p+1
+63:48      y.Q, ch 2p    127:112    y.Q, ch 2p+1
+=========  ============  =========  ============
+
+The crosstalk fetch for chain 2p+h reads bank p and one neighbouring bank
+(p-1 for h = 0, p+1 for h = 1) at the same address in one cycle.
+
+7.2 P bank
+----------
+
+Bank b holds chain 2b at words 0 to 127 and chain 2b+1 at words 128 to 255.
+Row i of a chain is words 8i to 8i+7, and word 8i+v holds entries
+j = 2v and 2v+1:
+
+=========  =============  =========  =============
+Bits       Field          Bits       Field
+=========  =============  =========  =============
+23:0       M_i,2v .I      71:48      M_i,2v+1 .I
+47:24      M_i,2v .Q      95:72      M_i,2v+1 .Q
+127:96     zero
+=========  =============  =========  =============
+
+7.3 Regressor ring
+------------------
+
+The regressor memory is a ring of 32 rows, two words a row. Row r holds u at
+words 2r (terms 0 to 7) and 2r+1 (terms 8 to 15); term t of a word lies at
+bits 32(t mod 8)+15 down to 32(t mod 8) (I) and 32(t mod 8)+31 down to
+32(t mod 8)+16 (Q). The basis generator writes rows in update order, across
+chain boundaries, up to 32 rows ahead of the update that reads them.
+
+7.4 Coefficient memory
+----------------------
+
+Word 16 ch + i holds W_i of chain ch: bits 23:0 the I part, 47:24 the Q part,
+63:48 zero.
+
+8 Microarchitecture
+===================
+
+8.1 Units
+---------
+
+The units are listed below with their module names.
+
+==================  ===================  =============================================
+Unit                Module               Job
+==================  ===================  =============================================
+Top                 dpd_estimator        ports, reset pipeline, unit wiring, memories
+Ingest              dpd_ingest           west port, capture writes, registers, reads
+Basis generator     dpd_basis            u(n) of every update, regressor writes
+Lane (x LANES)      dpd_lane             complex multiply-accumulate and rewrite
+Quadratic form      dpd_qform            QA and D
+Reciprocal, gain    dpd_reciprocal       R, PD and G_i
+Readout             dpd_readout          coefficient beats and read responses
+Sequencer           dpd_sequencer        pass, init, update schedule, u/k/g files
+Wrappers            sram_256x128,        SRAM macros
+                    sram_64x256,
+                    sram_128x64
+Clock gate          clock_gate           ICG cell, enable ORed with local reset
+==================  ===================  =============================================
+
+8.2 Update schedule
+-------------------
+
+One update at LANES = 2 follows this schedule. Each P word holds two complex
+entries, and each lane takes one.
+
+==========  ===============================================================  ==========
+Phase       Work                                                             Cycles
+==========  ===============================================================  ==========
+Fetch       regressor row (2 reads), x(n) (1 capture read)                   hidden
+Pass A      128 P reads, K_i = row sums, QA accumulates row by row           128 + pipe
+Reciprocal  D to G_0; the lanes compute EV from 16 coefficient reads          18
+Pass C      per row 8 reads, then the 8 writes of the row before; W update   256 + pipe
+            in the lanes' free slots
+Total                                                                        448
+==========  ===============================================================  ==========
+
+At LANES = 1 one lane takes both entries of a word in two cycles, and the
+update takes 704 cycles. The loop through the P banks, lanes, quadratic form,
+reciprocal and gain fixes the update interval, so each stage added there
+lengthens the update.
+
+8.3 Clock gating and reset
+--------------------------
+
+The reset input ``rst_n`` is registered at entry and distributed through a
+pipelined tree of RESET_DEPTH = 3 register stages. The minimum reset length
+is 8 cycles of ``clk``. Clock gates (the ICG cell behind ``clock_gate``, test
+enable tied to ``scan_en``) gate each lane, the basis generator, the u, k and
+g register files and the ingest stage. The local reset is ORed into the
+enable of every clock gate, because a synchronous reset needs clock edges to
+act (design review R4). The SRAMs use their chip enables.
+
+8.4 Scan
+--------
+
+Scan is full mux-D scan with 16 chains balanced to one flop, swapped and
+stitched by location in the flow. The RTL declares ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]`` and ties the outputs low. ASAP7 scan
+flops have QN only, so the chains invert.

@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# dpd_estimator.limits.toml
+# Specification limits of the DPD coefficient estimator
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# SRAM power counted for IR analysis
+[power]
+macro_mw = { fakeram_256x128 = 1.5, fakeram7_64x256 = 1.5, fakeram7_128x64 = 1.5 }
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Capture input, west edge
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Coefficient output, east edge
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Reset, south edge
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+# Every port in scan shift
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+# Remaining ports in functional mode
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+# ----------------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------------
+
+# Each update takes at most 1024 / LANES cycles
+[[goal]]
+figure = "update_lane_cycles"
+value  = "bench_update_cycles * bench_lanes"
+max    = 1024
