@@ -473,3 +473,88 @@ Scan is full mux-D scan with 16 chains balanced to one flop, swapped and
 stitched by location in the flow. The RTL declares ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties the outputs low. ASAP7 scan
 flops have QN only, so the chains invert.
+
+9 Floorplan, clocking and budgets
+=================================
+
+9.1 Outline
+-----------
+
+The outline is a 3:2 rectangle (width to height) whose core holds the
+synthesized cell area plus the macro area at 53% utilization. The macro
+area is fixed:
+
+====================  =====  ===============  ==========
+Macro                 Count  Size (um)        Area (um2)
+====================  =====  ===============  ==========
+fakeram_256x128       8      16.72 x 84.00    11,235.8
+fakeram7_64x256       1      33.25 x 46.80    1,556.1
+fakeram7_128x64       1      16.72 x 21.60    361.2
+Total                 10                      13,153.1
+====================  =====  ===============  ==========
+
+At the planned 50,000 cells (about 6,000 um2) the core is about
+36,000 um2, or 233 x 155 um. The script that sizes the outline takes the
+area of the first synthesis; the outline is fixed at RTL freeze.
+
+9.2 Placement
+-------------
+
+The eight 256 x 128 macros stand in one row flush with the north core edge:
+the capture banks CAP0 to CAP3 at the west and the P banks P0 to P3 at the
+east. They form mirrored pairs whose pin edges face a shared channel, with
+address and control pins at the south end, and the channels hold the SRAM
+interface registers. The logic fills the south strip in data-flow order from
+west to east: ingest at the west edge, the basis generator under the capture
+banks, the regressor macro on the south edge between the basis generator and
+the lanes, the lanes and the quadratic form under the P banks, the
+reciprocal and sequencer beside them, and the coefficient macro and readout
+at the east edge. Only the orientations R0, MX, MY and R180 are used, since
+the macro pins are on M4.
+
+9.3 Routing layers and supply
+-----------------------------
+
+Signals use M1 to M7. One M7 track in each group of three (0.192 um) is
+kept free over the whole block for the top level's chain-to-chain buses.
+The supply mesh uses M8 (horizontal) and M9 (vertical) and reaches the
+M1/M2 rails and the SRAM M4 pins through via stacks, which pass M6 and M7
+only on the two free tracks of each group. The block's supply pins are on
+M9. Static IR drop is at most 3% per rail, with 1.5 mW counted for each
+SRAM.
+
+9.4 Clock
+---------
+
+The clock enters at the south centre and drives one register tree. The
+SRAM clock pins hang on the register tree, so the macros and the registers
+that feed them share one insertion delay. Flops and clock buffers are RVT.
+
+9.5 Stage budget
+----------------
+
+One cycle is 1,250 ps. At the slow corner (0.63 V, 100 C), the stage budget
+is derived below.
+
+==================================  ========
+Item                                ps
+==================================  ========
+Period                              1,250
+Setup uncertainty                   -38
+Flop setup                          about -40
+Clock-to-Q                          -85 to -100
+5% derate on data and clock path    about -60
+Logic and wire                      about 1,000
+==================================  ========
+
+The SRAM clock-to-output is 218 ps in its typical-only view, 240 ps with
+the 10% derate, so SRAM outputs are registered before further logic. The
+25 x 25 multipliers of the lanes and the reciprocal take two stages.
+
+9.6 Port budgets
+----------------
+
+The input delay on ``s_axis_`` is 500 ps, the output delay on ``m_axis_``
+625 ps and the input delay on ``rst_n`` 600 ps, counted from the mean clock
+arrival at the registers. Each port is registered at the boundary, so a
+port path holds at most one cell level besides the port buffer.

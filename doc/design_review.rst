@@ -1,0 +1,146 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ----------------------------------------------------------------------
+
+=========================================
+DPD Coefficient Estimator: Design Review
+=========================================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it, and again later by a second reading of the
+plan. Each finding below has its failing case, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers
+it. Rows R1 to R11 come from the first review and rows B1 to B5 from the
+second.
+
+2 Findings
+==========
+
+The findings are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - P stored and rewritten in full loses Hermitian symmetry. Rounding of
+       g = r k makes g_i conj(k_j) differ from conj(g_j conj(k_i)), and the
+       anti-Hermitian part grows by 1/lambda each update; at lambda = 0.99 one
+       unit reaches full scale in about 1,600 updates.
+     - high
+     - Lower entries are formed as the conjugate of the mirror's arithmetic,
+       and the diagonal's imaginary part is written as zero (specification
+       4.2 step 9, 4.3).
+     - model test ``test_hermitian_many_passes``; bench run ``workload``
+   * - R2
+     - Renormalization that only shifts left never raises the exponent. A
+       muted chain gives P = P / lambda every update, a mantissa saturates,
+       I and Q clip apart and d can reach zero.
+     - high
+     - Signed pending shift with one guard bit, right shift when a write
+       reached 2^22, exponent saturating with a status bit (4.4).
+     - model tests ``test_muted_chain``, ``test_lowest_lambda``; bench run
+       ``muted``
+   * - R3
+     - Init wrote only the chains enabled at restart, so a chain enabled
+       later without restart ran on unwritten P and coefficient words.
+     - high
+     - Init writes all eight chains whatever the mask (6.2).
+     - bench run ``enable_later``
+   * - R4
+     - Clock gates stop the synchronous reset: reset mid-packet with tvalid
+       low leaves the ingest beat count at its old value.
+     - high
+     - The local reset is ORed into every clock gate's enable (8.3).
+     - bench run ``reset``
+   * - R5
+     - A pass-mean throughput figure hides a slow update.
+     - medium
+     - UPDATE_CYCLES holds the longest update interval of the pass; the
+       bench checks the port-measured pass time (6.1, 6.4).
+     - bench run ``workload`` (FIGURE update_cycles, lanes, pass_cycles)
+   * - R6
+     - Configuration beats "accepted at any time" contradict one in-order
+       stream: a read behind a waiting capture packet cannot reach the port.
+     - medium
+     - Beats are taken in order; a waiting data beat holds every beat
+       behind it for up to one pass (interface 2, 5).
+     - bench run ``read_behind``
+   * - R7
+     - Holding scan_en at 1 in the flow's SDC stops every clock gate in the
+       timer, so shift paths through gated clocks get no hold repair.
+     - medium
+     - The flow's SDC leaves scan_en free; the sign-off modes hold it by
+       case analysis.
+     - sign-off hold in mode shift at the fast corner; scan shift
+       simulation
+   * - R8
+     - Supply via stacks through M7 would cover the tracks reserved for the
+       top.
+     - medium
+     - Stacks pass M6 and M7 only on free tracks, in single-cut columns on
+       the 0.192 um grid; the LEF leaves every reserved track open.
+     - floorplan check in CI, on the DEF and the written LEF
+   * - R9
+     - The fused pass A/C fallback was costed as halving P traffic.
+     - low
+     - Fallback kept with its true cost (384 to 256 accesses, a second k
+       file); not taken.
+     - none, the fallback is not taken
+   * - R10
+     - The stage budget left out setup, clock-path derate and clock-to-Q.
+     - low
+     - About 1,000 ps of logic and wire per stage (specification 9).
+     - placed timing at the slow corner (runs/)
+   * - R11
+     - The cell table counted synthesized cells as placed.
+     - low
+     - Allowance for hold buffers, scan hold buffers and the tree.
+     - placed cell count in runs/
+   * - B1
+     - A pending right shift applied to a stored lower entry breaks the
+       exact symmetry: imaginary parts +3 and -3 round to +2 and -1, and the
+       difference grows by 1/lambda each rewrite.
+     - high
+     - The right shift acts on the conjugate of a lower entry, which is the
+       mirror's bits, and is conjugated back (4.2 step 1).
+     - model test ``test_right_shift_hermitian``
+   * - B2
+     - The block sent w, but the actuator forms the sum of coefficient times
+       basis term, so every coefficient with an imaginary part was applied
+       conjugated.
+     - high
+     - The readout and coefficient reads send conj(w), saturated (6.3).
+     - model test ``test_readout_conjugate``; every bench run compares
+       readout beats
+   * - B3
+     - Rounding can make P indefinite, so d goes negative and the
+       reciprocal gets an operand outside its range.
+     - high
+     - When QA < 0 or D = 0 the update holds w, re-initializes that chain's
+       P and sets INDEFINITE (4.5).
+     - model test ``test_indefinite_reinit``
+   * - B4
+     - Reads are always accepted but their responses can be blocked, so a
+       host could lose a response.
+     - medium
+     - A 4-entry response queue; a read at the head waits while it is full,
+       other configuration beats do not (interface 5).
+     - bench run ``queue_full``
+   * - B5
+     - Block timing is signed off with the reserved M7 tracks empty, but
+       the top fills them, so coupling to every M7 wire of the block is
+       left out.
+     - medium
+     - Timing is also checked on a copy of the routed layout with wires on
+       every reserved M7 track.
+     - run record in runs/
