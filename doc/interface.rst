@@ -116,6 +116,8 @@ A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
 for a register and ``tdest`` = ch for a coefficient read. A register read
 returns the value zero-extended to 64 bits (EXPONENT sign-extended). A
 coefficient read returns the coefficient beat of specification section 6.3.
+A coefficient read of an address above 127 is a bad address and is answered
+with ``tdest`` = 0.
 
 5 Outcomes where requests meet
 ==============================

@@ -48,7 +48,7 @@ Pending shift          S         6 signed      (-1 to 21)
 k = P u                K         24 signed     2^(E-17)
 Quadratic form         QA        48 signed     2^(E-32)
 Denominator            D         49 unsigned   2^(E-32+DE)
-Reciprocal mantissa    R         24 unsigned   Q1.23, in (0.5, 1]
+Reciprocal mantissa    R         24 unsigned   Q1.23, in [0.5, 1]
 Gain                   G         24 signed     2^(15-PD), PD = position + DE
 Error                  EV        24 signed     2^-20
 Coefficient w          W         24 signed     2^-20 (Q4.20)
@@ -258,7 +258,13 @@ is unchanged. When E - L would pass -32, L := E + 32. Either case sets the
 status bit EXP_SAT. After the shift of the next update's step 1, the largest
 magnitude lies in [2^21, 2^22), one guard bit below the 2^22 that the right
 shift catches. Since INVLAM is below 2, one rewrite cannot reach the
-saturation limit 2^23 - 1 (design review R2).
+saturation limit 2^23 - 1 (design review R2). This holds while P stays
+positive semidefinite. With a full-rank regressor and lambda below about
+0.9, rounding in 24-bit mantissas can make P indefinite, which section 4.5
+catches; the model ran clean for lambda from 0.9 to 0.999. A muted chain
+raises the exponent by about log2(1/lambda) per update, so from
+P0_EXP = 8 a whole muted pass stays below the exponent limit only for
+lambda of about 0.94 or more; beyond that E holds at 31 and EXP_SAT is set.
 
 4.5 Indefinite branch
 ---------------------
@@ -314,7 +320,8 @@ A pass starts when a complete capture set is held and the readout of the
 previous pass has ended. Pass start loads the shadow registers into the
 active ones. If restart is pending, init runs first (section 6.2). A pass
 with no enabled chain runs init if pending, makes no update and sends no
-coefficient beat.
+coefficient beat. It counts in PASS_COUNT, and since it measures no interval
+it sets UPDATE_CYCLES to 0.
 
 6.2 Init
 --------
