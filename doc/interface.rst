@@ -168,8 +168,10 @@ Reset (``rst_n`` low) clears every state machine, the response queue, the
 capture state and the status, loads every register with its reset value,
 and sets restart pending, so the first pass after reset runs init. SRAM
 contents are undefined until init; a capture set in progress is discarded.
-No port accepts or offers a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``m_axis_tvalid`` are low from the third cycle after
-``rst_n`` falls until the third cycle after it rises. The minimum reset
-length is 8 cycles. The first beat can be accepted in the first cycle in
-which ``s_axis_tready`` is 1 after reset.
+No port accepts or offers a transfer while the logic behind it is in reset.
+The reset reaches the logic through RESET_DEPTH = 3 register stages, so if
+``rst_n`` is first sampled low at clock edge t and first sampled high again
+at edge f, the logic is reset at edges t+3 to f+2, ``s_axis_tready`` and
+``m_axis_tvalid`` are 0 from just after edge t+2 to just after edge f+2, and
+the first beat can transfer at edge f+3. The minimum reset length is 8
+cycles.
