@@ -452,8 +452,8 @@ Phase       Work                                                             Cyc
 Fetch       regressor row (2 reads), x(n) (1 capture read)                   hidden
 Pass A      128 P reads, K_i = row sums, QA accumulates row by row           128 + pipe
 Reciprocal  D to G_0; the lanes compute EV from 16 coefficient reads          18
-Pass C      per row 8 reads, then the 8 writes of the row before; W update   256 + pipe
-            in the lanes' free slots
+Pass C      per row 8 reads, then the 8 writes of the same row; W update in  256 + pipe
+            the lanes' free slots
 Total                                                                        448
 ==========  ===============================================================  ==========
 
