@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------
+# check.mk
+# Lint, simulation, equivalence, views and sign-off runs
+# ----------------------------------------------------------------------
+
+.PHONY: rtl-lint sim model-test signoff-run ci-signoff ci-early ci-flow-check floorplan-check
+
+CLOCK_PERIOD_NS := $(call design_field,[str(d["clocks"][0]["period_ns"])])
+PYTEST          := python3 -m pytest
+MODEL_TESTS     := tests/model
+
+# ----------------------------------------------------------------------
+# RTL lint
+# ----------------------------------------------------------------------
+
+# Every RTL file is in design.json, and the RTL keeps to the rules for
+# hand-written SystemVerilog. The cell and macro models are trusted.
+rtl-lint:
+	@for file in rtl/*.sv; do \
+	    case " $(RTL_FILES) " in *" $$file "*) ;; \
+	    *) echo "rtl-lint: $$file is missing from design.json"; exit 1;; esac; \
+	done
+	gatesyn lint --rules chip --top $(TOP) $(addprefix --ours ,$(MACRO_MODELS) $(CELL_MODELS)) $(RTL_FILES)
+
+# ----------------------------------------------------------------------
+# Bench on the RTL
+# ----------------------------------------------------------------------
+
+# One simulator run for each entry of the bench's plusargs, each of
+# which must end with BENCH PASS.
+sim: $(BUILD)/sim/passed
+
+$(BUILD)/sim/passed: $(STAMPS)/bench.sha
+	rm -rf $(BUILD)/sim && mkdir -p $(BUILD)/sim
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(BUILD)/sim/runs.txt
+	run=0; while read -r arguments; do \
+	    run=$$((run + 1)); log=$(BUILD)/sim/run$$run.log; \
+	    echo "sim: $$arguments"; \
+	    poppy sim $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --seed $$run \
+	        $$arguments +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "sim: no BENCH PASS"; exit 1; }; \
+	done < $(BUILD)/sim/runs.txt; \
+	[ $$run -gt 0 ]
+	touch $@
+
+# ----------------------------------------------------------------------
+# Model tests
+# ----------------------------------------------------------------------
+
+model-test:
+	$(PYTEST) -q $(MODEL_TESTS)
+
+# ----------------------------------------------------------------------
+# Equivalence with eqcheck
+# ----------------------------------------------------------------------
+
+# $(call equivalence,FOLDER,NETLIST) proves NETLIST equal to the RTL,
+# with scan_en held low and the scan outputs taken off both sides.
+# eqcheck refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with the inputs one level down.
+comma           := ,
+EQCHECK_LIBERTY := $(subst $() ,$(comma) ,$(foreach lib,$(LAYOUT_LIBERTY),'$(lib)'))
+DROP_SCAN_OUT   := perl -0pe 's{(module\s+$(TOP)\s*\()(.*?)(\)\s*;)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\s*\bscan_out\b\s*,|,\s*\bscan_out\b//; "$$h$$p$$t"}se; s{^(\s*)output(\s+(?:\[[^\]]*\]\s*)?scan_out\s*;)}{$$1wire$$2}m'
+
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) --remove-port scan_out \
+	    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	    || { cat $(1)/reference.log; exit 1; }
+	$(DROP_SCAN_OUT) $(2) > $(1)/in/netlist.v
+	grep -q 'wire.*scan_out' $(1)/in/netlist.v
+	cp -r $(SYN_DIR)/stages $(1)/in/stages
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" tools/eqcheck.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep 'Verdict: EQUIVALENT' $(1)/run.log
+	touch $(1)/passed
+endef
+
+$(SYN_DIR)/eqcheck/passed: $(STAMPS)/eqcheck.sha $(SYN_DIR)/done
+	$(call equivalence,$(SYN_DIR)/eqcheck,$(SYNTH_NETLIST))
+
+$(CI_DIR)/eqcheck/passed: $(STAMPS)/eqcheck-place.sha $(SYN_DIR)/done
+	$(call equivalence,$(CI_DIR)/eqcheck,$(PLACE_NETLIST))
+
+$(BUILD)/final/eqcheck/passed: $(STAMPS)/eqcheck-final.sha $(SYN_DIR)/done
+	$(call equivalence,$(BUILD)/final/eqcheck,$(FINAL_NETLIST))
+
+# ----------------------------------------------------------------------
+# Placed design for CI
+# ----------------------------------------------------------------------
+
+# The router's database is read by the router alone, so the checks get
+# a DEF, a netlist and a report from it.
+$(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_REPORT) &: $(STAMPS)/place-report.sha
+	mkdir -p $(CI_DIR)
+	CI_LIBERTY="$(LAYOUT_LIBERTY)" PLACE_ODB=$(PLACE_ODB) FLOW_SDC=$(FLOW_SDC) CI_OUT=$(CI_DIR) \
+	    laypnr -exit scripts/ci_place_report.tcl > $(PLACE_REPORT) 2>&1 || { tail -20 $(PLACE_REPORT); exit 1; }
+
+CI_MACROS := --macro fakeram_256x128=8 --macro fakeram7_64x256=1 --macro fakeram7_128x64=1
+
+ci-flow-check: $(PLACE_REPORT)
+	python3 scripts/ci_flow_check.py --report $(PLACE_REPORT) --logs $(FLOW_LOGS) $(CI_MACROS)
+
+# The written LEF exists only after the final stage, so CI leaves out
+# its reserved-track check.
+FLOORPLAN_SETTINGS := --config flow/config.mk --config $(OUTLINE_MK)
+PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,layers,reserved_m7,scan
+
+floorplan-check: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(FLOORPLAN_SETTINGS) --only $(PLACED_FLOORPLAN)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# $(call view_session,VIEW,CORNER) writes the timing model of one
+# corner, or with VIEW = SDC the abstract and the constraints.
+define view_session
+	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$(FUNC_SDC) \
+	    VIEW_LIBERTY="$(call corner_liberty,$(2))" laypnr -exit scripts/write_views.tcl \
+	    > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: \
+        $(STAMPS)/views.sha
+	mkdir -p $(VIEWS_DIR)
+	$(call view_session,SS,SS)
+	$(call view_session,TT,TT)
+	$(call view_session,FF,FF)
+	$(call view_session,SDC,SS)
+
+# ----------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------
+
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+
+ci-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)

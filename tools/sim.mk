@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------
+# sim.mk
+# Four-state simulator command of the netlist checks
+# ----------------------------------------------------------------------
+
+# The checks fill in {files}, an option file of sources and include
+# folders, and {top}, the bench module. Timing checks and specify paths
+# are off, because the netlists are simulated without delays.
+FOUR_STATE_SIM = poppy sim --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps -f {files} --top {top}
+export FOUR_STATE_SIM

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# synth.tcl
+# Synthesis of the estimator netlist
+# ----------------------------------------------------------------------
+
+# Words: RTL file list, SDC file, output folder
+lassign $argv rtl_list sdc_file out_dir
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# SS corner, RVT first for the units, then LVT, as synth.mk lists them.
+# SLVT is left to repair in the layout. The macros come last because
+# their Liberty is in ns.
+foreach library $::env(SYNTH_LIBERTY) {
+    read_liberty $library
+}
+
+# Flip-flops map to RVT DFFHQN, which the layout swaps for SDFH scan
+# flops, since the other registers have no scan twin. Clock gates are
+# only those that the RTL instantiates. The smallest sizes are barred
+# as they are in the layout.
+set_dont_use {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_*
+    DFFLQ*
+    DFFASRHQN*
+    DHL*
+    DLL*
+    DFFHQN*_ASAP7_75t_L
+    SDF*
+    ICG*
+}
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+set_thread_count 4
+
+# Registers keep their names and are neither joined nor dropped when
+# constant, so the RTL check of sign-off can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs rst_n
+
+# Each constant output, scan_out until the chains are stitched, gets a
+# tie cell of its own. A shared tie net would join the port to every
+# other constant load once the layout removes the port buffers.
+set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
+
+set list_file [open $rtl_list]
+set rtl_files [split [string trim [read $list_file]] "\n"]
+close $list_file
+read_rtl -top dpd_estimator {*}$rtl_files
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ----------------------------------------------------------------------
+# Synthesis and results
+# ----------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+
+write_netlist                $out_dir/dpd_estimator.v
+report_results             > $out_dir/results.txt
+report_cell_usage -flat    > $out_dir/cells.txt
+report_estimate            > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
