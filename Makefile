@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build, checks and sign-off of the DPD estimator
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+TOP          := dpd_estimator
+BUILD        := build
+STAMPS       := $(BUILD)/stamps
+SYN_DIR      := $(BUILD)/syn
+CI_DIR       := $(BUILD)/ci
+VIEWS_DIR    := $(BUILD)/views
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+# design.json holds the RTL list in compile order and the bench.
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+RTL_FILES       := $(call design_field,d["files"])
+BENCH_TOP       := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES     := $(sort $(wildcard $(call design_field,d["bench"]["files"])))
+BENCH_DATA      := $(sort $(shell find $(call design_field,d["bench"]["data"]) -type f))
+MACROS          := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+MACRO_MODELS    := $(addprefix models/,$(addsuffix .v,$(MACROS)))
+CELL_MODELS     := $(filter-out $(MACRO_MODELS),$(wildcard models/*.v))
+
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files)
+endif
+
+FUNC_SDC        := constraints/dpd_estimator_func.sdc
+SHIFT_SDC       := constraints/dpd_estimator_shift.sdc
+FLOW_SDC        := constraints/dpd_estimator_flow.sdc
+SHARED_SDC      := constraints/dpd_estimator_ports.tcl
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+
+SYNTH_NETLIST   := $(SYN_DIR)/$(TOP).v
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# $(call content_stamp,NAME,FILES[,TARGETS]) defines $(STAMPS)/NAME.sha,
+# which is rewritten only when the names or contents of FILES change,
+# after TARGETS are made. A stage that depends on it is redone on
+# content, whatever the file dates say.
+define content_stamp
+$(STAMPS)/$(1).sha: $(3) $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# $(call copy_if_changed,FROM,TO) keeps the date of TO when the content
+# is the same, so later stages are not redone for an identical result.
+copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# CI reads the placed design through its own views of it
+PLACE_DEF       := $(CI_DIR)/place.def
+PLACE_NETLIST   := $(CI_DIR)/place.v
+PLACE_REPORT    := $(CI_DIR)/place_report.log
+
+include flow/flow.mk
+include tools/synth.mk
+include tools/check.mk
+
+# Results of the flow's stages
+FLOW_RESULTS    := $(RESULTS)
+FLOW_LOGS       := $(LOGS)
+PLACE_ODB       := $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB       := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF       := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS       := $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST   := $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF      := $(FLOW_RESULTS)/6_final.spef
+CI_FLOW_TARGET  := place
+
+# The flow names the netlist by its full path
+$(abspath $(SYNTH_NETLIST)): $(SYN_DIR)/done
+	@test -f $@
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl tools/synth.mk))
+$(eval $(call content_stamp,eqcheck,$(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/check.mk))
+$(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(MACRO_MODELS) $(CELL_MODELS) design.json tools/check.mk))
+$(eval $(call content_stamp,place-report,$(PLACE_ODB) $(FLOW_SDC) $(SHARED_SDC) scripts/ci_place_report.tcl,$(CI_FLOW_TARGET)))
+$(eval $(call content_stamp,eqcheck-place,$(PLACE_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/check.mk))
+$(eval $(call content_stamp,eqcheck-final,$(FINAL_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/check.mk,final))
+$(eval $(call content_stamp,views,$(FINAL_ODB) $(FINAL_SPEF) $(FUNC_SDC) $(SHARED_SDC) scripts/write_views.tcl,final))
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: all synth eqcheck eqcheck-place eqcheck-final views signoff ci
+
+all: synth eqcheck eqcheck-final views
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(SYN_DIR)/eqcheck/passed
+
+eqcheck-place: $(CI_DIR)/eqcheck/passed
+
+eqcheck-final: $(BUILD)/final/eqcheck/passed
+
+# Hand-off views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef .sdc .lef _SS.lib _TT.lib _FF.lib)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: final
+	@mkdir -p $(@D)
+	$(call copy_if_changed,$(FINAL_GDS),$@)
+
+$(VIEWS_DIR)/$(TOP).v: final
+	@mkdir -p $(@D)
+	$(call copy_if_changed,$(FINAL_NETLIST),$@)
+
+$(VIEWS_DIR)/$(TOP).spef: final
+	@mkdir -p $(@D)
+	$(call copy_if_changed,$(FINAL_SPEF),$@)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The project's own checks of the routed design
+CHECKS_DIR     := $(BUILD)/checks
+RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
+OWN_CHECKS     := floorplan-final scan-shift-check xprop-check vt-mix m7-coupling
+
+.PHONY: $(OWN_CHECKS)
+
+floorplan-final: final views
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_SETTINGS) --block-lef $(VIEWS_DIR)/$(TOP).lef
+
+scan-shift-check: final
+	python3 scripts/scan_shift_check.py $(FINAL_NETLIST)
+
+xprop-check: final
+	python3 scripts/xprop_check.py $(FINAL_NETLIST)
+
+vt-mix: final
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/vt_mix.py $(FINAL_DEF) --out $(CHECKS_DIR)/vt_mix.txt
+
+m7-coupling: final
+	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+
+# The sign-off command and every own check run, whatever the others
+# gave, and the target fails if any of them failed.
+signoff: all
+	@failed=""; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check eqcheck-place ci-early floorplan-check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "==== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step FAILED"; \
+	    fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "Failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------
+# dpd_estimator_flow.sdc
+# Layout constraints covering both modes
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clock and port budgets (ps)
+# ----------------------------------------------------------------------
+
+# The layout is timed at the functional period. Shift paths then meet
+# setup with margin, and hold does not depend on the period.
+set clock_period      1250
+set capture_delay      500
+set coefficient_delay  625
+set reset_delay        600
+set scan_delay        [expr {$clock_period * 0.5}]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# scan_en has no case analysis here. Held at either value it would hide
+# the shift paths, or the registers behind the clock gates, from hold
+# repair.
+
+# The flow reads a copy of this file from its results folder, and then
+# finds the shared file beside the flow configuration.
+set shared_constraints [file join [file dirname [info script]] dpd_estimator_ports.tcl]
+if {![file exists $shared_constraints] && [info exists ::env(DESIGN_DIR)]} {
+    set shared_constraints [file join $::env(DESIGN_DIR) .. constraints dpd_estimator_ports.tcl]
+}
+source $shared_constraints

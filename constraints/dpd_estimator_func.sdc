@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------
+# dpd_estimator_func.sdc
+# Functional mode at 800 MHz
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clock and port budgets (ps)
+# ----------------------------------------------------------------------
+
+set clock_period      1250
+set capture_delay      500
+set coefficient_delay  625
+set reset_delay        600
+set scan_delay        [expr {$clock_period * 0.5}]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Scan is off in functional mode: the scan multiplexers and the clock
+# gates' test enables are timed in their functional state.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] dpd_estimator_ports.tcl]
