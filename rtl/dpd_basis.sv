@@ -390,8 +390,8 @@ module dpd_basis (
   // Checks
   // --------------------------------------------------------------------
 
-  a_shift_gaps : assert property (@(posedge clk) disable iff (rst) (state == IDLE) | ~(pass_shifts[7] | pass_shifts[3]));
-  a_ring_limit : assert property (@(posedge clk) disable iff (rst) rows_ready <= 6'd32);
-  a_taken_held : assert property (@(posedge clk) disable iff (rst) ~row_taken | (rows_ready != '0));
+  a_shift_gaps : assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == IDLE) | ~(pass_shifts[7] | pass_shifts[3]));
+  a_ring_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0) rows_ready <= 6'd32);
+  a_taken_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~row_taken | (rows_ready != '0));
 
 endmodule

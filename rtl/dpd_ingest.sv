@@ -354,6 +354,6 @@ module dpd_ingest (
   // Checks
   // --------------------------------------------------------------------
 
-  a_write_free : assert property (@(posedge clk) disable iff (rst) ~capture_write | ~held);
+  a_write_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~capture_write | ~held);
 
 endmodule

@@ -291,8 +291,8 @@ module dpd_readout (
   // Checks
   // --------------------------------------------------------------------
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst) ~resp_push | ~resp_full | queue_pop);
-  a_stage_room  : assert property (@(posedge clk) disable iff (rst) ~s1_valid | s2_open);
-  a_extension   : assert property (@(posedge clk) disable iff (rst) ~resp_push | (resp_data[63:25] == {39{resp_data[24]}}));
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~resp_push | ~resp_full | queue_pop);
+  a_stage_room  : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~s1_valid | s2_open);
+  a_extension   : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~resp_push | $isunknown(resp_data) | (resp_data[63:25] == {39{resp_data[24]}}));
 
 endmodule

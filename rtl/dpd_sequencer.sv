@@ -821,13 +821,13 @@ module dpd_sequencer
   // Checks
   // ----------------------------------------------------------------------
 
-  a_gain_in_time : assert property (@(posedge clk) disable iff (rst)
+  a_gain_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~(g_wr_en & (g_wr_index == 4'd0)) | (running & (update_cycle == 10'(REWRITE_AT - 1))));
 
-  a_p_port : assert property (@(posedge clk) disable iff (rst)
+  a_p_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~((row_read | rewrite_read.valid) & rewrite_write.valid));
 
-  a_coef_port : assert property (@(posedge clk) disable iff (rst)
+  a_coef_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~((error_read & coef_read.valid) | (error_read & coef_write.valid) | (coef_read.valid & coef_write.valid)));
 
 endmodule
