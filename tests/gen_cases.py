@@ -580,17 +580,22 @@ def run_read_behind():
 
 
 def run_enable_later():
-    """Chain 1 enabled after a pass without restart (R3)."""
+    """Chains 1, 4 and 7 enabled after a pass without restart (R3)."""
     case = Case("enable_later")
     case.write(dm.ENABLE, enable_mask([0]))
     x, y = pa_capture(801)
     case.capture(x, y)
     case.wait_readout()
-    case.write(dm.ENABLE, enable_mask([0, 1]))
+
+    # Chains 4 and 7 lie in P banks 2 and 3 at the word addresses that
+    # chains 0 and 1 rewrite in bank 0, so a P write that also reaches an
+    # unselected bank shows in their coefficients.
+    case.write(dm.ENABLE, enable_mask([0, 1, 4, 7]))
     x, y = pa_capture(802)
     case.capture(x, y)
     case.wait_readout()
-    case.read(dm.EXPONENT + 1)
+    for chain in (1, 4, 7):
+        case.read(dm.EXPONENT + chain)
     case.read(dm.PASS_COUNT)
     case.wait_responses()
     return case
@@ -651,10 +656,14 @@ def run_queue_full():
     case.read(dm.ENABLE, 0)
     case.wait_responses()
 
-    # the fifth read right behind the fourth
+    # The fifth read right behind the fourth. A write goes between the
+    # third and fourth reads, so the fourth is taken with three unanswered
+    # even where reads are taken in back-to-back pairs.
     case.east(0, hold=400)
-    for address in (dm.ENABLE, dm.LAMBDA, dm.STATUS, dm.P0_EXP):
+    for address in (dm.ENABLE, dm.LAMBDA, dm.STATUS):
         case.read(address, BEAT_PROMPT)
+    case.write(dm.P0_EXP, 0x09)
+    case.read(dm.P0_EXP, BEAT_PROMPT)
     case.hold(200)
     case.read(dm.SHIFTS, 0)
     case.read(dm.P0_MANT, 0)

@@ -1,0 +1,283 @@
+.. ----------------------------------------------------------------------
+.. verification.rst
+.. Testbench runs, mutants and known weaknesses
+.. ----------------------------------------------------------------------
+
+=========================================
+DPD Coefficient Estimator: Verification
+=========================================
+
+1 Testbench
+===========
+
+The self-checking top-level testbench ``tb/tb_dpd_estimator.sv`` was
+written from the specification and the interface specification by an
+author other than the RTL's. It drives the west port from a list of beats
+and bench controls, and compares every coefficient beat and read response,
+in order, with the two streams that the reference model gives for the same
+beats. ``tests/gen_cases.py`` writes the beats and the expected streams into
+``tests/cases/<run>/`` and is run again whenever a case changes. Besides
+the values, the bench checks the handshake rules of the interface (section
+3). Every run starts from the simulator's start state with a reset of the
+minimum length of 8 cycles, at the 1.25 ns clock period.
+
+The runs are listed in the next table, with the simulated time of each.
+All twelve take 10 to 15 s together in Verilator, build excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12 10
+
+   * - Run
+     - Stimulus
+     - Chains
+     - Time (us)
+   * - ``workload``
+     - Two passes, the second capture set offered at once behind the first.
+       Prints ``FIGURE update_cycles``, ``lanes`` and ``pass_cycles`` and
+       gives the activity for power.
+     - 1, 2, 3
+     - 864
+   * - ``config``
+     - Registers at reset, written and read back; writes and restart during
+       a pass change only the shadows.
+     - 4
+     - 290
+   * - ``group_ends``
+     - Both ends of the group, each with one neighbour.
+     - 0, 7
+     - 289
+   * - ``malformed``
+     - Short and long packets, a command inside a packet, unknown opcodes
+       and addresses, writes to read-only registers.
+     - 2
+     - 146
+   * - ``backpressure``
+     - Random gaps in ``s_axis_tvalid`` and random ``m_axis_tready``;
+       reads sent during the readout.
+     - 4, 5
+     - 289
+   * - ``reset``
+     - Resets of minimum length in mid-capture (tvalid high and low),
+       mid-pass and mid-readout, each followed by a beat in the first cycle
+       it can transfer. Random start state.
+     - 5
+     - 330
+   * - ``read_behind``
+     - A read queued behind a data beat that waits for a pass.
+     - 3
+     - 149
+   * - ``enable_later``
+     - One pass of chain 0, then chains 0, 1, 4 and 7 without restart.
+     - 0, 1, 4, 7
+     - 720
+   * - ``muted``
+     - Lowest lambda, with a live and a muted chain.
+     - 2, 7
+     - 289
+   * - ``enables``
+     - Passes with every chain disabled, with and without init, then one
+       chain.
+     - 6
+     - 150
+   * - ``queue_full``
+     - Response queue filled with ``m_axis_tready`` low, a fifth read held,
+       other commands taken meanwhile.
+     - none
+     - 2
+   * - ``saturation``
+     - Full-scale samples, the largest order shifts and initial P.
+     - 1
+     - 145
+
+2 Mutants
+=========
+
+The mutants check draws 30 mutants over all modules and 20 in control
+logic, and at least 26 and 14 of them must make a run fail. A surviving
+mutant is answered with a better test, never with a change of the RTL or of
+the draw. Each survivor of the default draw was simulated as a patched copy
+of the RTL over all twelve runs, with every port logged in every cycle and
+compared with the log of the unchanged RTL. Only survivor 98 changed a
+port there, in the timing of ``s_axis_tready`` alone, and survivor 7 needs
+an order of chains that no run had.
+
+The survivors are listed in the next table with their effect at the ports
+and the test that now catches them, or the reason why none can. Numbers and
+places are those of the mutants report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 46 24
+
+   * - No.
+     - Change
+     - Effect at the ports
+     - Test
+   * - 7
+     - Chip enable of P bank 2 stuck at 1 (``sram_256x128.sv:15``).
+     - Every P write also lands in bank 2 at the same word, so chains 0, 2
+       and 6 overwrite chain 4 (words 0 to 127) and chains 1, 3 and 7
+       overwrite chain 5. The coefficients of chain 4 or 5 are wrong when
+       such a chain ran before it without init in between, which no run
+       did.
+     - Caught by ``enable_later``, whose second pass now enables chains 0,
+       1, 4 and 7 (coefficient beat 48, chain 4, differs).
+   * - 10
+     - Test enable of lane 0's clock gate stuck at 1 (``clock_gate.sv:15``).
+     - Lane 0 is clocked in every cycle. Registers with a load condition
+       keep it, and the pipeline registers change only while no valid token
+       is there to read them. Power only.
+     - None possible. Ports identical in all runs.
+   * - 16
+     - ``row_token`` inverted in the ``p_load`` decode
+       (``dpd_sequencer.sv:537``).
+     - ``p_load`` is low in pass A, which does not use the MR register, and
+       high in every other cycle. Each MR value is still loaded in its own
+       cycle and read at the next edge, so the extra loads are never read.
+       The lane's clock gate opens more often. Power only.
+     - None possible. Ports identical in all runs, including the updates
+       with a pending right shift.
+   * - 22
+     - Reset value of ``op_diag[0]`` set to 1 (``dpd_sequencer.sv:552``).
+     - ``op_diag`` is written in every cycle after reset. The value reaches
+       a lane only as a flag without a valid token, and the P entry that it
+       changes is captured only in pass C. A reset value that is always
+       written before use.
+     - None possible. Ports identical in all runs.
+   * - 91
+     - ``~init_count[7]`` stuck at 1 in the coefficient write enable
+       (``dpd_sequencer.sv:802``).
+     - The write enable is also high in the second half of init, while the
+       chip enable is low. The top gates the write enable with the chip
+       enable, and the read return flag is 0 either way. An idle RAM pin.
+     - None possible. Set aside by the check's own rule in the final run.
+   * - 97
+     - ``coef_rdata_q`` loaded in every cycle (``dpd_sequencer.sv:602``).
+     - The register also takes the memory output after a readout access or
+       an idle cycle. Its two users, the error tokens and the coefficient
+       update, read it at the edge after the sequencer's own read returns,
+       before any other load. A read that no output uses.
+     - None possible. Ports identical in all runs.
+   * - 98
+     - ``~(accept & port_is_read)`` stuck at 1 in ``any_fits``
+       (``dpd_ingest.sv:330``).
+     - ``s_axis_tready`` stays high in the cycle after a read is taken, so
+       the beat behind it is taken at once. A read taken while three are
+       unanswered is then followed by a fifth, which the interface says
+       must wait with tready low (interface section 5), and a response is
+       lost. Back-to-back reads into an empty queue pair up and stop at
+       exactly four, which hid it.
+     - Caught by ``queue_full``, whose second group now has a write between
+       the third and fourth read. The held fifth read is taken at once.
+   * - 102
+     - ``state == COMPUTE`` stuck at 1 in the enable of the basis
+       datapath clock gate (``dpd_basis.sv:160``).
+     - The datapath is clocked in every cycle. Operand and product
+       registers change outside COMPUTE, but every term is formed again from
+       the captured sample before the row is written. Power only.
+     - None possible. Ports identical in all runs.
+
+The sign-off run ``--only design,bench,coverage,mutants`` after these
+changes printed the lines below. Of the draw over all modules 27 of 30 were
+caught, and 18 of 20 in control logic, against 26 of 30 and 16 of 20
+before. Survivors 10, 16, 22, 97 and 102 remain, none of which changes a
+port.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        15 of 15 items passed, 20 s
+   PASS  coverage     3 of 3 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 160 s
+   figures: bench_update_cycles=448 bench_lanes=2 bench_pass_cycles=3.441e+05
+
+Gate-level simulation, equivalence and the layout checks were not part of
+that run.
+
+3 Checks seen to fail
+=====================
+
+The checks of the bench listed below were each made to fail once on a
+bad input. The faults were put into copies of the RTL or the vectors
+outside the repository, built without the RTL's own assertions so that the
+bench's message comes first. Mutants 7 and 98 are those of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Check
+     - Bad input (run)
+     - Message
+   * - Coefficient beat value, tdest and tlast
+     - Mutant 7 (``enable_later``)
+     - ``coefficient beat 48: tlast 0 tdest 4 data ffff79c900136c2f,
+       expected ... 0000014e0011e7ea``
+   * - Coefficient beat beyond the expected count
+     - Readout that ends only at chain 7 and so sends chain 1 again
+       (``saturation``)
+     - ``coefficient beat 16 not expected``
+   * - Response data
+     - Mutant 98 (``queue_full``)
+     - ``response 11: data 0000000000000000, expected 0000000000200000``
+   * - Beat that must wait
+     - Mutant 98 (``queue_full``)
+     - ``beat 02040000 taken 0 cycles after it was offered, while it must
+       wait``
+   * - Response inside the 16 beats of a chain
+     - Responses allowed at every beat index (``backpressure``)
+     - ``a read response split the 16 beats of a chain``
+   * - Beat held until taken
+     - Output valid cleared in the cycle after it rose (``backpressure``)
+     - ``m_axis_tvalid fell before the beat was taken``
+   * - No transfer during reset
+     - ``s_axis_tready`` without the reset term (``reset``)
+     - ``port active 3 cycles after rst_n fell``
+   * - First beat after reset
+     - ``s_axis_tready`` held low 15 cycles after reset (``reset``)
+     - ``first beat after reset taken 18 cycles after rst_n rose``
+   * - Pass time
+     - Update interval 452 instead of 448 (``workload``)
+     - ``pass time 347401 cycles outside 344064 to 344640``
+   * - Data beat while the set is held
+     - Data beats taken during a pass (``workload``)
+     - ``data beat taken 343613 cycles before the pass can have ended``
+   * - Configuration beat taken promptly
+     - Commands other than reads never taken (``queue_full``)
+     - ``configuration beat 01000000 not taken within 4 cycles``
+   * - Watchdog
+     - The same
+     - ``watchdog, 0 of 0 coefficient beats and 4 of 30 responses received``
+   * - Unknown ready or valid after reset
+     - ``tready_q`` never reset nor loaded, in a four-state simulation
+       (``queue_full``)
+     - ``s_axis_tready or m_axis_tvalid unknown after reset``
+   * - Run name and vectors
+     - No ``+test``, and ``+test=absent``
+     - ``no +test= given``, ``tests/cases/absent/stimulus.hex missing or
+       unreadable``
+   * - Stimulus format
+     - An entry with op 0x0F
+     - ``unknown stimulus op 0f at entry 2``
+
+Note that Verilator has two states, so the check for unknown values can
+fail only in a four-state simulation. The guards on the expected streams
+(beats before a reset, no pass time before the UPDATE_CYCLES read, no
+coefficient beat for a measured pass) and on the end of the stimulus were
+not tried.
+
+4 Known weaknesses
+==================
+
+The RTL's concurrent assertions are disabled while the local reset is not a
+known 0. From a random two-state start the local reset can start at 0, and
+it rises only when ``rst_n`` low has passed the three stages of the reset
+pipeline. The interface specification (section 6) resets the logic from
+edge t+3 on, where t is the first edge that samples ``rst_n`` low, and
+defines nothing before. An assertion can therefore fire on the random state
+of the first cycles, which is not a fault of the design. Run ``reset`` with
+random starts showed it for 11 of the seeds 1 to 24 (``a_shift_gaps`` nine
+times, ``a_stage_room`` twice), each at the first clock edge. The seed that
+the bench uses passes. The bench itself judges nothing before edge t+3.
+The assertions should be held off until a reset has reached the logic once.
