@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Layout settings of the DPD coefficient estimator
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export PROJECT_DIR        := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR            = $(PROJECT_DIR)/flow
+
+export PLATFORM            = asap7
+export DESIGN_NAME         = dpd_estimator
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/dpd_estimator.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc
+
+# The stock flow drops SDC_FILE after synthesis, and the constraints are
+# read again after the clock tree, so they also go under a name of their own.
+export CONSTRAINTS_SDC      = $(SDC_FILE)
+
+SRAM_MASTERS                = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS      = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+
+# RVT comes first, so flops, clock buffers, ties, taps and fill are RVT.
+export ASAP7_USE_VT         = RVT LVT SLVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock wires estimated on M5, and resistance on M8 and M9
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from scripts/floorplan.py
+include $(OUTLINE_MK)
+
+export SRAM_CHANNEL         = 17.28
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_stacks.tcl
+
+# Every third M7 track, counted from the die origin, stays free for the top
+export RESERVED_M7_OFFSET   = 0.016
+export RESERVED_M7_PITCH    = 0.192
+
+export SCAN_CHAINS          = 16
+export SCAN_ENABLE_PORT     = scan_en
+export SCAN_IN_PORT         = scan_in
+export SCAN_OUT_PORT        = scan_out
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# Slack kept in hand after routing, in ps: by repair, and on every path
+# through a cell that the threshold recovery moves up
+export ECO_SETUP_MARGIN     = 5
+export ECO_HOLD_MARGIN      = 5
+export ECO_VT_SLACK         = 15

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Timing repair, threshold recovery and fill after routing
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+set setup_target $::env(ECO_SETUP_MARGIN)
+set hold_target  $::env(ECO_HOLD_MARGIN)
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc timing_summary {label} {
+  utl::info FLW 971 [format "%-22s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+extract
+timing_summary "routed"
+
+# ----------------------------------------------------------------------
+# Repair on the routed design
+# ----------------------------------------------------------------------
+
+# Only where routing left a miss: the touched nets are routed again from
+# what is left of their wires.
+if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_target -hold_margin $hold_target
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+  extract
+  timing_summary "repaired"
+}
+
+# ----------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------
+
+# Cells with slack to spare go one threshold up (SLVT to LVT, LVT to RVT),
+# those with most slack first. The variants share their layout, so the
+# wiring stays. A swap stands only if every path through the cell keeps
+# the recovery margin; cells in series then share the spare slack.
+proc output_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc raise_threshold {from to floor} {
+  set candidates {}
+  foreach cell [get_cells *] {
+    set ref [get_property $cell ref_name]
+    if {![regexp "^(.+)_ASAP7_75t_${from}\$" $ref -> base]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_${to}]
+    set slack [output_slack $cell]
+    if {$twin ne "" && $slack >= $floor} {
+      lappend candidates [list $slack $cell [lindex $twin 0] [lindex [get_lib_cells */$ref] 0]]
+    }
+  }
+  set kept 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack cell twin original
+    replace_cell $cell $twin
+    if {[output_slack $cell] < $floor} {
+      replace_cell $cell $original
+    } else {
+      incr kept
+    }
+  }
+  utl::info FLW 972 "$from to $to: $kept of [llength $candidates] cells with slack over $floor ps"
+}
+
+raise_threshold SL L $::env(ECO_VT_SLACK)
+raise_threshold L R $::env(ECO_VT_SLACK)
+timing_summary "after recovery"
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

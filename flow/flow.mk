@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Layout stages of the estimator on the stock flow
+# ----------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+include $(PROJECT_DIR)/tools/layout.mk
+
+# ----------------------------------------------------------------------
+# Inputs and folders
+# ----------------------------------------------------------------------
+
+VARIANT    ?= base
+WORK       ?= $(PROJECT_DIR)/build/pnr
+NETLIST    ?= $(PROJECT_DIR)/build/syn/dpd_estimator.v
+SDC        ?= $(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc
+NUM_CORES  ?= 8
+
+CONFIG     := $(PROJECT_DIR)/flow/config.mk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RESULTS    := $(WORK)/results/asap7/dpd_estimator/$(VARIANT)
+LOGS       := $(WORK)/logs/asap7/dpd_estimator/$(VARIANT)
+REPORTS    := $(WORK)/reports/asap7/dpd_estimator/$(VARIANT)
+OUTLINE_MK := $(RESULTS)/outline.mk
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on make's
+# command line. DFFHQx4 has no scan twin and must not come back in repair.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+STOCK = cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+        NUM_CORES=$(NUM_CORES) OUTLINE_MK=$(OUTLINE_MK) \
+        SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+        DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: floorplan place cts grt route eco final abstract pictures clean
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
+route:     $(RESULTS)/5_2_route.odb
+eco:       $(RESULTS)/5_route.odb
+final:     $(RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------
+
+# Each stage keeps a copy of its sections of config.mk and runs again when
+# one of them changes, as it does when one of its scripts changes.
+floorplan_SECTIONS := Design|Libraries and corners|Floorplan
+place_SECTIONS     := Placement
+cts_SECTIONS       := Clock tree
+route_SECTIONS     := Routing
+eco_SECTIONS       := ECO
+
+$(RESULTS)/%.settings: $(CONFIG)
+	@mkdir -p $(@D)
+	@awk -v titles='$($*_SECTIONS)' 'BEGIN { split(titles, wanted, "|"); for (i in wanted) keep["# " wanted[i]] = 1 } \
+	  /^# -+$$/ { rule = 1; next } rule && /^# / { on = ($$0 in keep) } { rule = 0 } on' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(OUTLINE_MK): $(NETLIST) $(PROJECT_DIR)/scripts/floorplan.py
+	@mkdir -p $(@D)
+	python3 $(PROJECT_DIR)/scripts/floorplan.py --netlist $(NETLIST) \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) --out $@
+
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(OUTLINE_MK)
+	@mkdir -p $(@D)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(STOCK) do-1_synth
+
+FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl pdn_stacks.tcl \
+                      reserve_m7.tcl parasitics.tcl)
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/floorplan.settings $(FLOORPLAN_SCRIPTS)
+	$(STOCK) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/place.settings $(PROJECT_DIR)/flow/scan_stitch.tcl
+	$(STOCK) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.settings $(PROJECT_DIR)/flow/cts_pre.tcl \
+                      $(PROJECT_DIR)/flow/cts_post.tcl
+	$(STOCK) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/route.settings $(PROJECT_DIR)/flow/route.tcl
+	$(STOCK) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(STOCK) do-5_2_route
+
+# The ECO stage ends with fill, so it writes the routed database itself.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(RESULTS)/eco.settings $(PROJECT_DIR)/flow/eco.tcl
+	$(STOCK) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(STOCK) do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(STOCK) do-finish
+	$(STOCK) do-gds
+
+abstract: $(RESULTS)/6_final.gds
+	$(STOCK) run RUN_SCRIPT=$(PROJECT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_abstract
+
+# ----------------------------------------------------------------------
+# DEF and pictures of each saved stage
+# ----------------------------------------------------------------------
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(LOGS)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1
+
+$(REPORTS)/%.png: $(RESULTS)/%.def $(PROJECT_DIR)/flow/picture.tcl
+	@mkdir -p $(@D)
+	export QT_QPA_PLATFORM=offscreen; $(STOCK) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=$*_picture DEF_FILE=$< PICTURE_FILE=$@
+
+pictures: $(foreach s,2_floorplan 3_place 4_cts 5_route,$(if $(wildcard $(RESULTS)/$(s).odb),$(REPORTS)/$(s).png))
+
+clean:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/dpd_estimator/$(VARIANT)

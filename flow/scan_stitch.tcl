@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by location after global placement
+# ----------------------------------------------------------------------
+
+# The scan flip-flops are cut into equal chains by x, west to east, so
+# that chain i lies over its own strip of the die. Each chain climbs the
+# west half of its strip and comes down the east half, so it starts and
+# ends near the south edge, where its ports are. ASAP7's scan flops have
+# QN only, and QN of one flop drives SI of the next.
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 951 "No port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------
+# Scan flip-flops, by strip
+# ----------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFL* $master_name]} {
+    utl::error FLW 952 "Falling-edge scan flop [$inst getName]: chains hold rising-edge flops only"
+  }
+  if {[string match SDFH* $master_name]} {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      utl::error FLW 953 "Scan flop [$inst getName] is not placed"
+    }
+    lappend flops [list {*}[centre $inst] $inst]
+  }
+}
+set count [llength $flops]
+if {$count < $chains} {
+  utl::error FLW 954 "$count scan flops for $chains chains"
+}
+set flops [lsort -integer -index 0 $flops]
+
+set base  [expr {$count / $chains}]
+set extra [expr {$count % $chains}]
+set first 0
+set order {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set strip  [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+
+  set half   [expr {$length / 2}]
+  set up     [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set down   [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  lappend order [lmap item [concat $up $down] {lindex $item 2}]
+}
+
+# ----------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set wire 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $order $chain]
+
+  set previous [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set last_xy  {}
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $inst QN]
+    set xy [centre $inst]
+    if {$last_xy ne ""} {
+      incr wire [expr {abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
+    }
+    set last_xy $xy
+    puts $report "$chain [$inst getName]"
+  }
+
+  # The scan output was tied low until now: its driver goes, and a buffer
+  # beside the last flop drives the port.
+  set out_net [port_net "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set idle 1
+      foreach other [$driver getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set idle 0
+        }
+      }
+      if {$idle} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  set location [[lindex $members end] getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+}
+close $report
+
+# Ties and nets left without a load go too
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      lappend nets $net
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+utl::info FLW 955 "$count scan flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}],\
+  [format %.0f [expr {$wire / double($dbu)}]] um between neighbours"

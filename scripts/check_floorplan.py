@@ -1,0 +1,804 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_floorplan.py
+# Placed design held to the floorplan and scan targets
+# ----------------------------------------------------------------------
+"""Check a placed or routed DEF, the flow settings and, if given, the
+written LEF against the floorplan and scan targets of the estimator.
+
+Every check prints PASS or FAIL with its figures. A check that cannot
+run, for a missing file, section or setting, fails. The exit code is 1
+when any check fails.
+"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+ASPECT            = 1.5      # core width over height
+START_UTILIZATION = 0.53     # synthesized cells and macros over the core
+START_TOLERANCE   = 0.005
+PLACED_MAX        = 0.70     # cells, taps and macros over the core
+MACRO_HALO        = 1.08     # um, no cell this near a macro
+CLOCK_CENTRE_TOL  = 2.0      # um from the middle of the south edge
+EDGE_TOL          = 0.1      # um, for flush edges
+ORIENTATIONS      = {"N", "S", "FN", "FS"}
+BANK_PATTERN      = ["S", "FS", "S", "FS", "S", "FS", "S", "FS"]
+SCAN_CHAINS       = 16
+SIGNAL_LAYERS     = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+SUPPLY_LAYERS     = {"M8", "M9"}
+PAD_LAYERS        = {"M3", "M4", "M5", "M6", "M7"}
+PAD_MAX           = 0.2      # um, longest supply shape allowed on M3 to M7
+RESERVED_PITCH    = 0.192    # um, one kept M7 track in each group of three
+SETTINGS          = {
+    "MIN_ROUTING_LAYER": "M2",
+    "MAX_ROUTING_LAYER": "M7",
+    "MACRO_ROWS_HALO_X": "1.08",
+    "MACRO_ROWS_HALO_Y": "1.08",
+    "SCAN_CHAINS":       "16",
+    "RESERVED_M7_PITCH": "0.192",
+}
+
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7")
+BUFFER   = re.compile(r"^(BUF|HB|INV)\w*_ASAP7")
+CHECKS   = ["settings", "outline", "utilization", "keepouts", "macros", "pins",
+            "layers", "reserved_m7", "lef_m7", "scan"]
+
+
+class CheckError(Exception):
+    """A check that cannot run."""
+
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+def read_make_settings(paths):
+    values = {}
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                found = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if found:
+                    values[found.group(1)] = found.group(2)
+    return values
+
+
+# ----------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------
+
+def read_lef(paths):
+    """Masters {name: (width, height, class)}, vias {name: [(layer, rect)]},
+    layer widths {layer: width} and the shapes of each MACRO's pins and OBS."""
+    masters, vias, widths, shapes = {}, {}, {}, {}
+    for path in paths:
+        words = []
+        with open(path) as lef:
+            for line in lef:
+                words.extend(line.split("#")[0].split())
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word == "PROPERTYDEFINITIONS":
+                while not (words[index] == "END" and words[index + 1] == "PROPERTYDEFINITIONS"):
+                    index += 1
+                index += 2
+            elif word == "LAYER" and index + 2 < len(words) and words[index + 2] == "TYPE":
+                name = words[index + 1]
+                end = words.index("END", index)
+                while words[end + 1] != name:
+                    end = words.index("END", end + 1)
+                body = words[index:end]
+                if "WIDTH" in body:
+                    widths[name] = float(body[body.index("WIDTH") + 1])
+                index = end + 2
+            elif word == "VIA" and index + 1 < len(words) and words[index + 1] not in (";",):
+                name = words[index + 1]
+                end = index + 2
+                while not (words[end] == "END" and words[end + 1] == name):
+                    end += 1
+                body = words[index + 2:end]
+                rects, layer = [], None
+                for position, token in enumerate(body):
+                    if token == "LAYER":
+                        layer = body[position + 1]
+                    elif token == "RECT":
+                        rects.append((layer, tuple(float(v) for v in body[position + 1:position + 5])))
+                vias[name] = rects
+                index = end + 2
+            elif word == "MACRO":
+                name = words[index + 1]
+                end = index + 2
+                while not (words[end] == "END" and words[end + 1] == name):
+                    end += 1
+                body = words[index + 2:end]
+                width = height = 0.0
+                kind = ""
+                if "SIZE" in body:
+                    at = body.index("SIZE")
+                    width, height = float(body[at + 1]), float(body[at + 3])
+                if "CLASS" in body:
+                    kind = body[body.index("CLASS") + 1]
+                masters[name] = (width, height, kind)
+                rects, layer = [], None
+                for position, token in enumerate(body):
+                    if token == "LAYER":
+                        layer = body[position + 1]
+                    elif token == "RECT":
+                        rects.append((layer, tuple(float(v) for v in body[position + 1:position + 5])))
+                shapes[name] = rects
+                index = end + 2
+            else:
+                index += 1
+    return masters, vias, widths, shapes
+
+
+# ----------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------
+
+class Def:
+    def __init__(self, path, lef_vias, widths):
+        with open(path) as text:
+            self.words = text.read().split()
+        self.dbu = 1000.0
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.shapes = []          # (layer, x1, y1, x2, y2, special, net) in um
+        self.vias = dict(lef_vias)
+        self.widths = widths
+        self.sections = set()
+        self.parse()
+
+    def parse(self):
+        words = self.words
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word == "UNITS":
+                self.dbu = float(words[index + 3])
+                index += 4
+            elif word == "DIEAREA":
+                values = [float(v) / self.dbu for v in words[index + 1:index + 9] if v not in "()"]
+                self.die = (values[0], values[1], values[2], values[3])
+                index += 9
+            elif word in ("COMPONENTS", "PINS", "VIAS", "NETS", "SPECIALNETS") and words[index - 1] != "END":
+                end = index + 1
+                while not (words[end] == "END" and words[end + 1] == word):
+                    end += 1
+                self.sections.add(word)
+                getattr(self, "parse_" + word.lower())(words[index + 2:end])
+                index = end + 2
+            else:
+                index += 1
+
+    @staticmethod
+    def statements(words):
+        statement = []
+        for word in words:
+            if word == ";":
+                if statement:
+                    yield statement
+                statement = []
+            else:
+                statement.append(word)
+        if statement:
+            yield statement
+
+    def parse_components(self, words):
+        for statement in self.statements(words):
+            name, master = statement[1], statement[2]
+            status, place, orient = "UNPLACED", None, None
+            for position, token in enumerate(statement):
+                if token in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    status = token
+                    place = (float(statement[position + 2]) / self.dbu, float(statement[position + 3]) / self.dbu)
+                    orient = statement[position + 5]
+            self.components[name] = {"master": master, "status": status, "place": place, "orient": orient}
+
+    def parse_pins(self, words):
+        for statement in self.statements(words):
+            name = statement[1]
+            pin = {"net": None, "layers": [], "place": None, "orient": "N", "use": "SIGNAL"}
+            current = []
+            for position, token in enumerate(statement):
+                if token == "NET":
+                    pin["net"] = statement[position + 1]
+                elif token == "USE":
+                    pin["use"] = statement[position + 1]
+                elif token == "LAYER":
+                    numbers = [float(v) / self.dbu for v in statement[position + 2:position + 10] if v not in "()"]
+                    current.append((statement[position + 1], numbers[:4]))
+                elif token in ("PLACED", "FIXED", "COVER"):
+                    place = (float(statement[position + 2]) / self.dbu, float(statement[position + 3]) / self.dbu)
+                    orient = statement[position + 5]
+                    for layer, rect in current:
+                        pin["layers"].append((layer, place_rect(rect, place, orient)))
+                    current = []
+            self.pins[name] = pin
+
+    def parse_vias(self, words):
+        for statement in self.statements(words):
+            name = statement[1]
+            rects = []
+            if "VIARULE" in statement:
+                cut = [float(v) for v in statement[statement.index("CUTSIZE") + 1:statement.index("CUTSIZE") + 3]]
+                bottom, cut_layer, top = statement[statement.index("LAYERS") + 1:statement.index("LAYERS") + 4]
+                spacing = [float(v) for v in statement[statement.index("CUTSPACING") + 1:statement.index("CUTSPACING") + 3]]
+                enclosure = [float(v) for v in statement[statement.index("ENCLOSURE") + 1:statement.index("ENCLOSURE") + 5]]
+                rows, columns = 1, 1
+                if "ROWCOL" in statement:
+                    rows, columns = (int(v) for v in statement[statement.index("ROWCOL") + 1:statement.index("ROWCOL") + 3])
+                width = columns * cut[0] + (columns - 1) * spacing[0]
+                height = rows * cut[1] + (rows - 1) * spacing[1]
+                offset = [0.0, 0.0]
+                if "ORIGIN" in statement:
+                    offset = [float(v) for v in statement[statement.index("ORIGIN") + 1:statement.index("ORIGIN") + 3]]
+                for layer, ex, ey in ((bottom, enclosure[0], enclosure[1]), (top, enclosure[2], enclosure[3])):
+                    rects.append((layer, ((-width / 2 - ex + offset[0]) / self.dbu, (-height / 2 - ey + offset[1]) / self.dbu,
+                                          (width / 2 + ex + offset[0]) / self.dbu, (height / 2 + ey + offset[1]) / self.dbu)))
+            else:
+                for position, token in enumerate(statement):
+                    if token == "RECT":
+                        numbers = [float(v) / self.dbu for v in statement[position + 2:position + 10] if v not in "()"]
+                        rects.append((statement[position + 1], tuple(numbers[:4])))
+            self.vias[name] = rects
+
+    def parse_nets(self, words):
+        self.parse_wiring(words, special=False)
+
+    def parse_specialnets(self, words):
+        self.parse_wiring(words, special=True)
+
+    def parse_wiring(self, words, special):
+        for statement in self.statements(words):
+            name = statement[1]
+            connections = []
+            position = 2
+            while position < len(statement) and statement[position] == "(":
+                connections.append((statement[position + 1], statement[position + 2]))
+                position += 4
+            use = "SIGNAL"
+            if "USE" in statement:
+                use = statement[statement.index("USE") + 1]
+            self.nets[name] = {"connections": connections, "use": use, "special": special}
+            self.parse_routes(statement[position:], name, special)
+
+    def parse_routes(self, tokens, net, special):
+        position = 0
+        layer, width, last = None, 0.0, None
+        points = []
+        while position < len(tokens):
+            token = tokens[position]
+            if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD") or (token == "SHIELD"):
+                self.flush(points, layer, width, special, net)
+                points = []
+                layer = tokens[position + 1]
+                position += 2
+                width, last = self.route_start(tokens, position, layer, special)
+                position = self.skip_route_options(tokens, position, special)
+            elif token == "NEW":
+                self.flush(points, layer, width, special, net)
+                points = []
+                layer = tokens[position + 1]
+                position += 2
+                width, last = self.route_start(tokens, position, layer, special)
+                position = self.skip_route_options(tokens, position, special)
+            elif token == "VIRTUAL":
+                self.flush(points, layer, width, special, net)
+                end = tokens.index(")", position)
+                x, y = tokens[position + 2], tokens[position + 3]
+                last = (last[0] if x == "*" else float(x) / self.dbu, last[1] if y == "*" else float(y) / self.dbu)
+                points = [last]
+                position = end + 1
+            elif token == "(":
+                x, y = tokens[position + 1], tokens[position + 2]
+                x = last[0] if x == "*" else float(x) / self.dbu
+                y = last[1] if y == "*" else float(y) / self.dbu
+                last = (x, y)
+                points.append(last)
+                end = tokens.index(")", position)
+                position = end + 1
+            elif token == "RECT" and position + 1 < len(tokens) and tokens[position + 1] == "(":
+                numbers = [float(v) / self.dbu for v in tokens[position + 2:position + 6]]
+                self.shapes.append((layer, last[0] + numbers[0], last[1] + numbers[1],
+                                    last[0] + numbers[2], last[1] + numbers[3], special, net))
+                position += 7
+            elif token in self.vias and last is not None:
+                for via_layer, rect in self.vias[token]:
+                    self.shapes.append((via_layer, last[0] + rect[0], last[1] + rect[1],
+                                        last[0] + rect[2], last[1] + rect[3], special, net))
+                position += 1
+            elif token == "+":
+                position += 1
+                if position < len(tokens) and tokens[position] in ("SHAPE", "MASK", "STYLE"):
+                    position += 2
+            else:
+                position += 1
+        self.flush(points, layer, width, special, net)
+
+    def route_start(self, tokens, position, layer, special):
+        width = self.widths.get(layer, 0.0)
+        if special and position < len(tokens) and re.match(r"^-?\d+$", tokens[position]):
+            width = float(tokens[position]) / self.dbu
+        return width, None
+
+    @staticmethod
+    def skip_route_options(tokens, position, special):
+        if special and position < len(tokens) and re.match(r"^-?\d+$", tokens[position]):
+            position += 1
+        while position < len(tokens) and tokens[position] == "+" and tokens[position + 1] in ("SHAPE", "MASK", "STYLE"):
+            position += 3
+        return position
+
+    def flush(self, points, layer, width, special, net):
+        if layer is None:
+            return
+        half = width / 2
+        extend = 0.0 if special else half
+        for start, end in zip(points, points[1:]):
+            x1, x2 = sorted((start[0], end[0]))
+            y1, y2 = sorted((start[1], end[1]))
+            if x1 == x2:
+                self.shapes.append((layer, x1 - half, y1 - extend, x2 + half, y2 + extend, special, net))
+            else:
+                self.shapes.append((layer, x1 - extend, y1 - half, x2 + extend, y2 + half, special, net))
+
+
+def place_rect(rect, place, orient):
+    x1, y1, x2, y2 = rect
+    corners = [(x1, y1), (x2, y2)]
+    turned = []
+    for x, y in corners:
+        if orient == "N":
+            turned.append((x, y))
+        elif orient == "S":
+            turned.append((-x, -y))
+        elif orient == "FN":
+            turned.append((-x, y))
+        elif orient == "FS":
+            turned.append((x, -y))
+        elif orient == "E":
+            turned.append((y, -x))
+        elif orient == "W":
+            turned.append((-y, x))
+        elif orient == "FE":
+            turned.append((y, x))
+        else:
+            turned.append((-y, -x))
+    xs = [place[0] + point[0] for point in turned]
+    ys = [place[1] + point[1] for point in turned]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def component_box(component, masters):
+    width, height, _ = masters[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["place"]
+    return (x, y, x + width, y + height)
+
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+def check_settings(context):
+    settings = context["settings"]
+    wrong = [f"{name} is {settings.get(name, 'unset')}, not {value}"
+             for name, value in SETTINGS.items() if settings.get(name) != value]
+    if wrong:
+        return False, "; ".join(wrong)
+    return True, ", ".join(f"{name} {value}" for name, value in SETTINGS.items())
+
+
+def core_box(context):
+    settings = context["settings"]
+    if "CORE_AREA" not in settings:
+        raise CheckError("no CORE_AREA in the outline settings")
+    return tuple(float(v) for v in settings["CORE_AREA"].split())
+
+
+def check_outline(context):
+    x1, y1, x2, y2 = core_box(context)
+    aspect = (x2 - x1) / (y2 - y1)
+    die = context["def"].die
+    inside = die[0] <= x1 and die[1] <= y1 and die[2] >= x2 and die[3] >= y2
+    ok = abs(aspect - ASPECT) <= 0.01 and inside
+    return ok, f"core {x2 - x1:.3f} x {y2 - y1:.3f} um, {aspect:.3f} to 1 (target {ASPECT}),"\
+               f" {'inside' if inside else 'outside'} the die"
+
+
+def check_utilization(context):
+    settings = context["settings"]
+    for name in ("SYNTH_CELL_AREA", "SYNTH_MACRO_AREA"):
+        if name not in settings:
+            raise CheckError(f"no {name} in the outline settings")
+    x1, y1, x2, y2 = core_box(context)
+    core = (x2 - x1) * (y2 - y1)
+    start = (float(settings["SYNTH_CELL_AREA"]) + float(settings["SYNTH_MACRO_AREA"])) / core
+    masters = context["masters"]
+    placed = 0.0
+    for component in context["def"].components.values():
+        if PHYSICAL.match(component["master"]):
+            continue
+        if component["master"] not in masters:
+            raise CheckError(f"no LEF size for {component['master']}")
+        width, height, _ = masters[component["master"]]
+        placed += width * height
+    placed /= core
+    ok = abs(start - START_UTILIZATION) <= START_TOLERANCE and placed <= PLACED_MAX
+    return ok, f"start {100 * start:.2f} % (target {100 * START_UTILIZATION:.0f} %),"\
+               f" placed {100 * placed:.2f} % (at most {100 * PLACED_MAX:.0f} %)"
+
+
+def macros_of(context):
+    masters = context["masters"]
+    found = {}
+    for name, component in context["def"].components.items():
+        master = masters.get(component["master"])
+        if master and master[2] == "BLOCK":
+            if component["place"] is None:
+                raise CheckError(f"macro {name} is not placed")
+            found[name] = component
+    if not found:
+        raise CheckError("no macros in the DEF")
+    return found
+
+
+def check_keepouts(context):
+    masters = context["masters"]
+    macros = macros_of(context)
+    halos = [(name, component_box(component, masters)) for name, component in macros.items()]
+    offenders = []
+    for name, component in context["def"].components.items():
+        if name in macros or component["place"] is None:
+            continue
+        x1, y1, x2, y2 = component_box(component, masters)
+        for macro, (mx1, my1, mx2, my2) in halos:
+            if x1 < mx2 + MACRO_HALO - 1e-6 and x2 > mx1 - MACRO_HALO + 1e-6 and \
+               y1 < my2 + MACRO_HALO - 1e-6 and y2 > my1 - MACRO_HALO + 1e-6:
+                offenders.append(f"{name} by {macro}")
+                break
+    if offenders:
+        return False, f"{len(offenders)} cells within {MACRO_HALO} um of a macro, such as {offenders[0]}"
+    return True, f"no cell within {MACRO_HALO} um of the {len(halos)} macros"
+
+
+def check_macros(context):
+    masters = context["masters"]
+    macros = macros_of(context)
+    x1, y1, x2, y2 = core_box(context)
+    problems = []
+    for name, component in macros.items():
+        if component["orient"] not in ORIENTATIONS:
+            problems.append(f"{name} stands {component['orient']}")
+    banks = sorted((component_box(c, masters)[0], name, c) for name, c in macros.items()
+                   if c["master"] == "fakeram_256x128")
+    if len(banks) != 8:
+        problems.append(f"{len(banks)} banks, not 8")
+    else:
+        orients = [c["orient"] for _, _, c in banks]
+        if orients != BANK_PATTERN:
+            problems.append(f"bank orientations west to east {' '.join(orients)}")
+        tops = [component_box(c, masters)[3] for _, _, c in banks]
+        if max(abs(top - y2) for top in tops) > EDGE_TOL:
+            problems.append("banks not flush with the north core edge")
+        names = [name for _, name, _ in banks]
+        if not all("cap" in name for name in names[:4]) or any("cap" in name for name in names[4:]):
+            problems.append(f"capture banks are not the four western ones: {' '.join(names)}")
+        for (left_x, left, left_c), (right_x, right, right_c) in zip(banks[0::2], banks[1::2]):
+            channel = component_box(right_c, masters)[0] - component_box(left_c, masters)[2]
+            if channel < MACRO_HALO * 2:
+                problems.append(f"no channel between {left} and {right}")
+    regressor = [c for c in macros.values() if c["master"] == "fakeram7_64x256"]
+    coefficient = [c for c in macros.values() if c["master"] == "fakeram7_128x64"]
+    if len(regressor) != 1 or abs(component_box(regressor[0], masters)[1] - y1) > EDGE_TOL:
+        problems.append("regressor memory not on the south core edge")
+    if len(coefficient) != 1 or abs(component_box(coefficient[0], masters)[2] - x2) > EDGE_TOL:
+        problems.append("coefficient memory not on the east core edge")
+    if problems:
+        return False, "; ".join(problems)
+    return True, f"{len(macros)} macros in R0, MX, MY or R180; bank row R180 beside MX along the north edge"
+
+
+def check_pins(context):
+    design = context["def"]
+    masters = context["masters"]
+    die_x1, die_y1, die_x2, die_y2 = design.die
+    macros = macros_of(context)
+    banks = [component_box(c, masters) for c in macros.values() if c["master"] == "fakeram_256x128"]
+    coefficient = [component_box(c, masters) for c in macros.values() if c["master"] == "fakeram7_128x64"]
+    bank_south = min(box[1] for box in banks)
+    problems = []
+    counts = {"west": 0, "east": 0, "south": 0, "supply": 0}
+
+    def edge(rects):
+        if not rects:
+            return None
+        x1 = min(r[1][0] for r in rects)
+        y1 = min(r[1][1] for r in rects)
+        x2 = max(r[1][2] for r in rects)
+        if abs(x1 - die_x1) < 1e-3:
+            return "west"
+        if abs(x2 - die_x2) < 1e-3:
+            return "east"
+        if abs(y1 - die_y1) < 1e-3:
+            return "south"
+        return "inside"
+
+    for name, pin in design.pins.items():
+        rects = pin["layers"]
+        if not rects:
+            problems.append(f"{name} has no shape")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            layers = {layer for layer, _ in rects}
+            if layers != {"M9"}:
+                problems.append(f"supply pin {name} on {' '.join(sorted(layers))}")
+            counts["supply"] += 1
+            continue
+        side = edge(rects)
+        y_mid = (rects[0][1][1] + rects[0][1][3]) / 2
+        x_mid = (rects[0][1][0] + rects[0][1][2]) / 2
+        if name.startswith("s_axis_"):
+            if side != "west" or y_mid > bank_south:
+                problems.append(f"{name} not on the west edge south of the capture banks")
+            counts["west"] += 1
+        elif name.startswith("m_axis_"):
+            low = coefficient[0][3] if coefficient else die_y1
+            if side != "east" or y_mid > bank_south or y_mid < low:
+                problems.append(f"{name} not on the east edge between the coefficient memory and the banks")
+            counts["east"] += 1
+        elif name == "clk" or name == "rst_n" or name.startswith("scan_"):
+            if side != "south":
+                problems.append(f"{name} not on the south edge")
+            if name == "clk" and abs(x_mid - (die_x1 + die_x2) / 2) > CLOCK_CENTRE_TOL:
+                problems.append(f"clk {x_mid - (die_x1 + die_x2) / 2:+.2f} um from the centre of the south edge")
+            counts["south"] += 1
+        else:
+            problems.append(f"{name} has no assigned edge")
+    if problems:
+        return False, f"{len(problems)} faults, such as {problems[0]}"
+    return True, f"{counts['west']} west, {counts['east']} east, {counts['south']} south,"\
+                 f" {counts['supply']} supply pins on M9"
+
+
+def check_layers(context):
+    design = context["def"]
+    problems = []
+    signal_layers, supply_layers = set(), set()
+    for layer, x1, y1, x2, y2, special, net in design.shapes:
+        if not layer.startswith("M"):
+            continue
+        if special:
+            supply_layers.add(layer)
+            if layer in PAD_LAYERS and max(x2 - x1, y2 - y1) > PAD_MAX + 1e-6:
+                problems.append(f"supply strap on {layer} at ({x1:.3f}, {y1:.3f}) of {max(x2 - x1, y2 - y1):.3f} um")
+        else:
+            signal_layers.add(layer)
+            if layer not in SIGNAL_LAYERS:
+                problems.append(f"signal wire of {net} on {layer}")
+    if not design.shapes:
+        raise CheckError("the DEF holds no wiring")
+    if not SUPPLY_LAYERS <= supply_layers:
+        problems.append(f"no supply mesh on {' '.join(sorted(SUPPLY_LAYERS - supply_layers))}")
+    if problems:
+        return False, f"{len(problems)} faults, such as {problems[0]}"
+    return True, f"signal on {' '.join(sorted(signal_layers)) or 'no layer yet'},"\
+                 f" supply on {' '.join(sorted(supply_layers))}, only pads on M3 to M7"
+
+
+def reserved_hits(shapes, offset, pitch, keep):
+    """Shapes on M7 that come within a wire's spacing of a kept track."""
+    hits = []
+    for shape in shapes:
+        layer, x1, x2 = shape[0], shape[1], shape[3]
+        if layer != "M7":
+            continue
+        first = math.ceil((x1 - keep - offset) / pitch - 1e-9)
+        track = offset + first * pitch
+        if track - keep < x2 - 1e-6 and track + keep > x1 + 1e-6:
+            hits.append((shape, track))
+    return hits
+
+
+def reserved_setup(context):
+    settings = context["settings"]
+    for name in ("RESERVED_M7_OFFSET", "RESERVED_M7_PITCH"):
+        if name not in settings:
+            raise CheckError(f"no {name} in the flow settings")
+    offset = float(settings["RESERVED_M7_OFFSET"])
+    pitch = float(settings["RESERVED_M7_PITCH"])
+    width = context["widths"].get("M7")
+    if width is None:
+        raise CheckError("no M7 width in the technology LEF")
+    # A top-level wire of width w on the kept track needs w of spacing on
+    # both sides: nothing of the block may come within 1.5 w of its centre.
+    return offset, pitch, 1.5 * width
+
+
+def check_reserved_m7(context):
+    offset, pitch, keep = reserved_setup(context)
+    design = context["def"]
+    shapes = list(design.shapes)
+    for name, pin in design.pins.items():
+        for layer, rect in pin["layers"]:
+            shapes.append((layer, *rect, False, name))
+    m7 = [shape for shape in shapes if shape[0] == "M7"]
+    hits = reserved_hits(m7, offset, pitch, keep)
+    if hits:
+        (layer, x1, y1, x2, y2, _, net), track = hits[0]
+        return False, f"{len(hits)} M7 shapes on kept tracks, such as {net} at x {x1:.3f}..{x2:.3f}"\
+                      f" y {y1:.3f}..{y2:.3f} over the track at {track:.3f}"
+    return True, f"{len(m7)} M7 shapes, none within {keep:.3f} um of the kept tracks {pitch} um apart"
+
+
+def check_lef_m7(context):
+    if not context["block_lef"]:
+        raise CheckError("no written LEF given (--block-lef)")
+    offset, pitch, keep = reserved_setup(context)
+    _, _, _, shapes = read_lef([context["block_lef"]])
+    if not shapes:
+        raise CheckError(f"no MACRO in {context['block_lef']}")
+    m7 = []
+    for macro, rects in shapes.items():
+        for layer, rect in rects:
+            if layer == "M7":
+                m7.append((layer, *rect, False, macro))
+    hits = reserved_hits(m7, offset, pitch, keep)
+    if hits:
+        (layer, x1, y1, x2, y2, _, macro), track = hits[0]
+        return False, f"{len(hits)} M7 pin or obstruction shapes on kept tracks, such as x {x1:.3f}..{x2:.3f}"\
+                      f" over the track at {track:.3f}"
+    return True, f"{len(m7)} M7 shapes in the LEF, every kept track open"
+
+
+def check_scan(context):
+    design = context["def"]
+    if "NETS" not in design.sections:
+        raise CheckError("the DEF has no NETS section")
+    masters = {name: c["master"] for name, c in design.components.items()}
+    loads, drivers = {}, {}
+    for net, data in design.nets.items():
+        if data["special"]:
+            continue
+        for instance, pin in data["connections"]:
+            if instance == "PIN":
+                if pin.startswith("scan_in"):
+                    drivers[("PIN", pin)] = net
+                loads.setdefault(net, []).append(("PIN", pin))
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+                if pin in ("QN", "Y", "Q"):
+                    drivers[(instance, pin)] = net
+
+    def next_scan_flops(net, seen):
+        """SI pins and scan outputs reached from a net through buffers."""
+        found = []
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((instance, pin))
+                elif pin == "A" and BUFFER.match(masters.get(instance, "")):
+                    output = drivers.get((instance, "Y"))
+                    if output:
+                        stack.append(output)
+        return found
+
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    if not scan_flops:
+        raise CheckError("no scan flip-flops in the DEF")
+    chains = []
+    covered = set()
+    problems = []
+    for chain in range(SCAN_CHAINS):
+        port = f"scan_in[{chain}]"
+        net = drivers.get(("PIN", port)) or drivers.get(("PIN", f"scan_in\\[{chain}\\]"))
+        if net is None:
+            problems.append(f"{port} drives nothing")
+            continue
+        length = 0
+        end = None
+        current = net
+        while True:
+            reached = next_scan_flops(current, set())
+            if len(reached) != 1:
+                problems.append(f"chain {chain} branches or breaks after {length} flops ({len(reached)} next)")
+                break
+            instance, pin = reached[0]
+            if instance == "PIN":
+                end = pin
+                break
+            if instance in covered:
+                problems.append(f"chain {chain} reaches {instance} twice")
+                break
+            covered.add(instance)
+            length += 1
+            current = drivers.get((instance, "QN"))
+            if current is None:
+                problems.append(f"chain {chain} ends at {instance} with QN open")
+                break
+        if end is not None and end.replace("\\", "") != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {end}")
+        chains.append(length)
+    missing = scan_flops - covered
+    if missing:
+        problems.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
+    if chains and max(chains) - min(chains) > 1:
+        problems.append(f"chains of {min(chains)} to {max(chains)} flops")
+    if problems:
+        return False, f"{len(problems)} faults, such as {problems[0]}"
+    return True, f"{len(chains)} chains of {min(chains)} to {max(chains)} flops, {len(covered)} flops in all"
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
+    parser.add_argument("--config", action="append", default=[], help="flow settings (config.mk, outline.mk)")
+    parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
+    parser.add_argument("--block-lef", help="the block's written LEF")
+    parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
+    args = parser.parse_args()
+
+    lefs = args.lef
+    if not lefs:
+        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        lefs = sorted(glob.glob(os.path.join(platform, "asap7_tech_*.lef"))) + \
+            sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))) + \
+            [os.path.join(platform, name + ".lef") for name in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64")]
+    selected = CHECKS if not args.only else args.only.split(",")
+    unknown = [name for name in selected if name not in CHECKS]
+    if unknown:
+        print(f"check_floorplan.py: FAIL unknown check {unknown[0]}")
+        return 1
+
+    try:
+        masters, vias, widths, _ = read_lef(lefs)
+        design = Def(args.def_path, vias, widths)
+        settings = read_make_settings(args.config)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"check_floorplan.py: FAIL cannot read the inputs: {error}")
+        return 1
+    if design.die is None:
+        print(f"check_floorplan.py: FAIL no DIEAREA in {args.def_path}")
+        return 1
+    context = {"def": design, "masters": masters, "widths": widths, "settings": settings,
+               "block_lef": args.block_lef}
+
+    failed = 0
+    for name in selected:
+        try:
+            ok, detail = globals()["check_" + name](context)
+        except (CheckError, KeyError, ValueError, IndexError) as error:
+            ok, detail = False, f"cannot run: {error}"
+        print(f"{'PASS' if ok else 'FAIL'} {name:<12} {detail}")
+        failed += not ok
+    print(f"check_floorplan.py: {'FAIL' if failed else 'PASS'} ({failed} of {len(selected)} checks failed)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
