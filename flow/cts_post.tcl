@@ -58,8 +58,14 @@ if {![llength $leaves]} {
 }
 
 # ----------------------------------------------------------------------
-# SRAM clock pins on the nearest leaf
+# SRAM clock pins beside the nearest leaf
 # ----------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own, fed from the same net as
+# the nearest leaf buffer and placed at the pin. Hung straight on a leaf,
+# the long wire to the macro slowed the leaf's edge past the 60 ps clock
+# slew limit at the typical corner on the registers beside it.
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 foreach entry $::sram_clock_pins {
   lassign $entry iterm old_net
@@ -76,10 +82,23 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 963 [format "%-24s on %-24s %6.1f um from its driver" [[$iterm getInst] getName] \
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set macro [$iterm getInst]
+  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$macro getName] _]"
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x [expr {$y - 2 * [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 963 [format "%-24s beside %-22s %6.1f um from the leaf buffer" [$macro getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Constraints again, now against the built tree
