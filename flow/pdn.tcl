@@ -28,16 +28,16 @@ set m9_centre [expr {$column + $pitch / 2.0}]
 set m9_centre [expr {$m9_centre + $pitch * ceil(($core_lx + 2.7 - $m9_centre) / $pitch)}]
 set m9_offset [format %.3f [expr {$m9_centre - $core_lx}]]
 
+# M8 straps stop at the core edge, so that only the M9 straps reach the
+# die edge and the block's supply pins lie on M9 alone.
 # M8 straps are centred on a rail of their own net: the first row is R0,
 # so ground rails lie an even number of rows above the core edge. VSS
 # straps start 10 rows up and VDD straps 21 rows further, every 40 rows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -nets VSS -width 0.400 -pitch 10.800 -offset 2.700 \
-  -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -nets VDD -width 0.400 -pitch 10.800 -offset 8.370 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -nets VSS -width 0.400 -pitch 10.800 -offset 2.700
+add_pdn_stripe -grid core -layer M8 -nets VDD -width 0.400 -pitch 10.800 -offset 8.370
 add_pdn_stripe -grid core -layer M9 -nets VSS -width 0.384 -pitch 5.376 -offset $m9_offset \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -nets VDD -width 0.384 -pitch 5.376 \
