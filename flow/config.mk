@@ -96,7 +96,10 @@ export SKIP_REPORT_METRICS  = 1
 # ----------------------------------------------------------------------
 
 # Slack kept in hand after routing, in ps: by repair, and on every path
-# through a cell that the threshold recovery moves up
-export ECO_SETUP_MARGIN     = 5
-export ECO_HOLD_MARGIN      = 5
-export ECO_VT_SLACK         = 15
+# through a cell that the threshold recovery moves up. The flow's own
+# timing read 9 to 10 ps above sign-off's on the same paths (hold into the
+# P bank data pins at the fast corner, setup at the slow one), so the
+# margins cover that difference.
+export ECO_SETUP_MARGIN     = 15
+export ECO_HOLD_MARGIN      = 15
+export ECO_VT_SLACK         = 25
