@@ -15,7 +15,10 @@ from scan_shift_check import (CANNOT_RUN, DEFAULT_CELL_MODELS, DEFAULT_MACRO_MOD
                               CannotRun, Connectivity, bind_models, last_lines, read_cell_models,
                               read_macro_models, read_netlist, run_simulation, write_simulation_models)
 
-CONTROL_OUTPUTS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "m_axis_tdest", "scan_out"]
+# scan_out is left out: outside scan shift it shows the last flop of each
+# chain, which the stitch takes by location, so it can be a datapath flop
+# without reset whose value is undefined until data reaches it.
+CONTROL_OUTPUTS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "m_axis_tdest"]
 
 
 # ----------------------------------------------------------------------
