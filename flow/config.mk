@@ -87,7 +87,7 @@ export SETUP_SLACK_MARGIN   = 0
 # ----------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER    = M2
-export MAX_ROUTING_LAYER    = M7
+export MAX_ROUTING_LAYER    = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_REPORT_METRICS  = 1
 
@@ -98,8 +98,9 @@ export SKIP_REPORT_METRICS  = 1
 # Slack kept in hand after routing, in ps: by repair, and on every path
 # through a cell that the threshold recovery moves up. The flow's own
 # timing read 9 to 10 ps above sign-off's on the same paths (hold into the
-# P bank data pins at the fast corner, setup at the slow one), so the
-# margins cover that difference.
-export ECO_SETUP_MARGIN     = 15
+# P bank data pins at the fast corner), and up to 28 ps above it on setup
+# at the slow corner once signals left M7 (a lane multiplier stage), so the
+# margins cover those differences.
+export ECO_SETUP_MARGIN     = 35
 export ECO_HOLD_MARGIN      = 15
-export ECO_VT_SLACK         = 25
+export ECO_VT_SLACK         = 40

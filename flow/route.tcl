@@ -3,8 +3,14 @@
 # Routing layers and capacity before global routing
 # ----------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals and clocks stay off M7. Every M7 track of the block lies next to
+# one of the tracks that the top keeps for its chain-to-chain buses, so a
+# block wire there couples at minimum pitch to a switching top-level wire:
+# with those tracks filled and worst-case coupling, setup at the slow
+# corner missed by 124 ps on lane and quadratic-form paths. M7 carried 4%
+# of the routing demand.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
 
 # M6 is the only horizontal layer over the regressor macro, where the
 # basis generator's 256-bit write bus crosses to the pins on its east edge

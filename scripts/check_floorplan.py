@@ -37,9 +37,9 @@ SUPPLY_LAYERS     = {"M8", "M9"}
 PAD_LAYERS        = {"M3", "M4", "M5", "M6", "M7"}
 PAD_MAX           = 0.2      # um, longest supply shape allowed on M3 to M7
 RESERVED_PITCH    = 0.192    # um, one kept M7 track in each group of three
+TOP_SIGNAL_LAYER  = 7          # signals may stop below M7, never above it
 SETTINGS          = {
     "MIN_ROUTING_LAYER": "M2",
-    "MAX_ROUTING_LAYER": "M7",
     "MACRO_ROWS_HALO_X": "1.08",
     "MACRO_ROWS_HALO_Y": "1.08",
     "SCAN_CHAINS":       "16",
@@ -397,9 +397,12 @@ def check_settings(context):
     settings = context["settings"]
     wrong = [f"{name} is {settings.get(name, 'unset')}, not {value}"
              for name, value in SETTINGS.items() if settings.get(name) != value]
+    top = settings.get("MAX_ROUTING_LAYER", "unset")
+    if not re.match(r"^M[2-9]$", top) or int(top[1]) > TOP_SIGNAL_LAYER:
+        wrong.append(f"MAX_ROUTING_LAYER is {top}, above M{TOP_SIGNAL_LAYER}")
     if wrong:
         return False, "; ".join(wrong)
-    return True, ", ".join(f"{name} {value}" for name, value in SETTINGS.items())
+    return True, ", ".join(f"{name} {value}" for name, value in SETTINGS.items()) + f", MAX_ROUTING_LAYER {top}"
 
 
 def core_box(context):
