@@ -42,6 +42,40 @@ proc output_net {inst pin} {
   return $net
 }
 
+# A net left with no load loses its driver, and so on upstream, when the
+# driver is a buffer or tie cell
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+      return
+    }
+    set upstream "NULL"
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+        return
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set upstream [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 # ----------------------------------------------------------------------
 # Scan flip-flops, by strip
 # ----------------------------------------------------------------------
@@ -107,24 +141,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "$chain [$inst getName]"
   }
 
-  # The scan output was tied low until now: its driver goes, and a buffer
-  # beside the last flop drives the port.
-  set out_net [port_net "$::env(SCAN_OUT_PORT)\[$chain\]"]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      $iterm disconnect
-      set idle 1
-      foreach other [$driver getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-          set idle 0
-        }
-      }
-      if {$idle} {
-        odb::dbInst_destroy $driver
-      }
-    }
+  # The scan outputs were tied low until now, and synthesis may have put
+  # several of them, and other constant pins, on one net. Each output
+  # leaves that net for a net of its own, driven by a buffer beside the
+  # last flop.
+  set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  if {$out_port eq "NULL"} {
+    utl::error FLW 956 "No port $::env(SCAN_OUT_PORT)\[$chain\]"
   }
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    remove_dead_drivers $old_net
+  }
+  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+  $out_port connect $out_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
@@ -133,28 +164,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $buffer setPlacementStatus PLACED
 }
 close $report
-
-# Ties and nets left without a load go too
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads 0
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      lappend nets $net
-    }
-  }
-  if {$loads == 0} {
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      odb::dbNet_destroy $net
-    }
-  }
-}
 
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 955 "$count scan flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}],\
