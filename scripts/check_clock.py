@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_clock.py
+# Clock tree slew, skew and insertion delay
+# ----------------------------------------------------------------------
+"""Measure the clock tree of the final layout in one openroad session for
+each mode and corner: the slew at every pin of the tree (port, buffers,
+gates and the clock pins of registers and SRAMs), the insertion delay and
+skew at the registers, and the SRAM clock pins against the registers.
+
+A figure over its target fails, and so does a session that cannot run or
+prints no figures. The exit code is 1 on any failure.
+"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+# ----------------------------------------------------------------------
+# Targets (ps)
+# ----------------------------------------------------------------------
+
+PERIOD_PS          = 1250.0
+TYPICAL_SLEW_MAX   = 60.0                # register and SRAM clock pins at TT
+SKEW_MAX           = 0.05 * PERIOD_PS    # spread of register latencies
+SRAM_OFFSET_MAX    = 0.05 * PERIOD_PS    # SRAM clock pin from the register mean
+INSERTION_MAX      = 400.0               # mean register latency
+
+CORNERS = {"SS": ("SS", "slow"), "TT": ("TT", "typical"), "FF": ("FF", "fast")}
+MODES   = {"func": "constraints/dpd_estimator_func.sdc",
+           "shift": "constraints/dpd_estimator_shift.sdc"}
+SRAMS   = ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64")
+
+SESSION = r"""
+foreach lef $::env(CLOCK_LEFS) { read_lef $lef }
+foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
+read_def $::env(CLOCK_DEF)
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+foreach sdc $::env(CLOCK_SDC) { read_sdc $sdc }
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set port   [$block findBTerm clk]
+set start  [$port getNet]
+puts "PERIOD [get_property [get_clocks clk] period]"
+puts "PIN clk [get_property [get_ports clk] slew_max]"
+
+# Walk the tree from the port, through buffers, inverters and gates
+set pending [list $start]
+set seen    {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} { continue }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set name   "[$inst getName]/[[$iterm getMTerm] getName]"
+    set master [$inst getMaster]
+    set pin    [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    set slew [get_property $pin slew_max]
+    if {[$iterm isOutputSignal]} {
+      puts "PIN $name $slew"
+      continue
+    }
+    if {[$master getType] eq "BLOCK"} {
+      puts "SRAM $name $slew [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      puts "REG $name $slew [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+    } else {
+      puts "PIN $name $slew"
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+puts "DONE"
+"""
+
+
+def platform_files(flow_home):
+    platform = os.path.join(flow_home, "platforms", "asap7")
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    lefs += [os.path.join(platform, "lef", f"{sram}.lef") for sram in SRAMS]
+    return platform, lefs
+
+
+def corner_libs(platform, corner):
+    # Cell libraries first, so that their picosecond unit holds
+    libs = []
+    for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+        for vt in ("RVT", "LVT", "SLVT"):
+            found = sorted(glob.glob(os.path.join(platform, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib*")))
+            if not found:
+                raise FileNotFoundError(f"no {group} {vt} {corner} library")
+            libs.append(found[0])
+    libs += [os.path.join(platform, "lib", "NLDM", f"{sram}.lib") for sram in SRAMS]
+    return libs
+
+
+def sdc_clock_slew_limit(paths):
+    """The clock-path slew limit of the constraints, if they set one."""
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                if re.search(r"set_max_transition\b.*-clock_path", line.split("#")[0]):
+                    number = re.search(r"\s(\d+(\.\d+)?)\s", " " + line.split("#")[0] + " ")
+                    if number:
+                        return float(number.group(1))
+    return None
+
+
+def run_session(executable, env, script):
+    result = subprocess.run([executable, "-exit", "-no_init", script], env=env,
+                            capture_output=True, text=True, timeout=1800)
+    return result.returncode, result.stdout + result.stderr
+
+
+def judge(mode, corner, output, sdc_limit):
+    figures = {"PIN": [], "REG": [], "SRAM": []}
+    period = None
+    done = False
+    for line in output.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "PERIOD":
+            period = float(words[1])
+        elif words[0] == "DONE":
+            done = True
+        elif words[0] in figures and len(words) >= 3:
+            try:
+                figures[words[0]].append((words[1], *[float(v) for v in words[2:]]))
+            except ValueError:
+                return [f"{mode} {corner}: unread line: {line.strip()}"], None
+    problems = []
+    if not done or period is None:
+        return [f"{mode} {corner}: the session ended early"], None
+    if not figures["REG"]:
+        return [f"{mode} {corner}: no register clock pin found on the tree"], None
+
+    pins = figures["PIN"] + [(name, slew) for name, slew, *_ in figures["REG"] + figures["SRAM"]]
+    sinks = [(name, slew) for name, slew, *_ in figures["REG"] + figures["SRAM"]]
+    worst_name, worst_slew = max(pins, key=lambda item: item[1])
+    sink_name, sink_slew = max(sinks, key=lambda item: item[1])
+    if corner == "TT":
+        over = [(name, slew) for name, slew in sinks if slew > TYPICAL_SLEW_MAX]
+        if over:
+            problems.append(f"{mode} {corner}: {len(over)} register or SRAM clock pins over"
+                            f" {TYPICAL_SLEW_MAX:.0f} ps slew, worst {sink_name} {sink_slew:.1f} ps")
+    if sdc_limit is not None:
+        over = [(name, slew) for name, slew in pins if slew > sdc_limit]
+        if over:
+            problems.append(f"{mode} {corner}: {len(over)} clock tree pins over the constraints'"
+                            f" {sdc_limit:.0f} ps, worst {worst_name} {worst_slew:.1f} ps")
+
+    # OpenSTA passes no rising edge through a clock gate whose enable is
+    # held at 1 by case analysis (scan_en in shift mode), so the registers
+    # behind such gates have no arrival there; func mode times them.
+    unclocked = [item for item in figures["REG"] + figures["SRAM"] if not math.isfinite(item[2])]
+    figures["REG"] = [item for item in figures["REG"] if math.isfinite(item[2])]
+    figures["SRAM"] = [item for item in figures["SRAM"] if math.isfinite(item[2])]
+    if not figures["REG"]:
+        return problems + [f"{mode} {corner}: no register has a clock arrival"], None
+    if unclocked and mode == "func":
+        problems.append(f"{mode} {corner}: {len(unclocked)} clock pins without an arrival,"
+                        f" such as {unclocked[0][0]}")
+
+    late = [item[2] for item in figures["REG"]]
+    mean = sum(late) / len(late)
+    skew = max(late) - min(late)
+    if skew > SKEW_MAX:
+        problems.append(f"{mode} {corner}: register skew {skew:.1f} ps over {SKEW_MAX:.1f}")
+    if mean > INSERTION_MAX:
+        problems.append(f"{mode} {corner}: insertion delay {mean:.1f} ps over {INSERTION_MAX:.0f}")
+    sram_offsets = [(name, late_sram - mean) for name, _, late_sram, _ in figures["SRAM"]]
+    for name, offset in sram_offsets:
+        if abs(offset) > SRAM_OFFSET_MAX:
+            problems.append(f"{mode} {corner}: {name} clocked {offset:+.1f} ps from the register mean")
+    if len(figures["SRAM"]) + sum(1 for item in unclocked if item[0].endswith("/clk")) != 10:
+        problems.append(f"{mode} {corner}: {len(figures['SRAM'])} SRAM clock pins on the tree, not 10")
+    spread = max((abs(offset) for _, offset in sram_offsets), default=0.0)
+    summary = (f"{mode:<5} {corner}  {len(pins):>6} pins, slew at most {worst_slew:6.1f} ps"
+               f" ({sink_slew:.1f} at a clock pin);"
+               f" {len(late)} registers at {min(late):6.1f} to {max(late):6.1f} ps,"
+               f" mean {mean:6.1f}, skew {skew:5.1f}; SRAMs within {spread:5.1f} ps of the mean"
+               + (f"; {len(unclocked)} pins behind held clock gates" if unclocked else ""))
+    return problems, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
+    parser.add_argument("--spef", required=True, help="extracted parasitics of the final layout")
+    parser.add_argument("--openroad", default="openroad", help="program for the sessions")
+    parser.add_argument("--logs", default=None, help="folder for the session logs")
+    args = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    platform, lefs = platform_files(flow_home)
+    for path in [args.def_path, args.spef] + lefs + list(MODES.values()):
+        if not os.path.exists(path):
+            print(f"check_clock.py: FAIL missing {path}")
+            return 1
+    sdc_limit = sdc_clock_slew_limit(MODES.values())
+
+    failed = False
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "clock.tcl")
+        with open(script, "w") as out:
+            out.write(SESSION)
+        for mode, sdc in MODES.items():
+            for corner, (library_corner, _) in CORNERS.items():
+                try:
+                    libs = corner_libs(platform, library_corner)
+                except FileNotFoundError as error:
+                    print(f"check_clock.py: FAIL {error}")
+                    return 1
+                env = dict(os.environ, CLOCK_LEFS=" ".join(lefs), CLOCK_LIBS=" ".join(libs),
+                           CLOCK_DEF=args.def_path, CLOCK_SPEF=args.spef, CLOCK_SDC=sdc)
+                try:
+                    code, output = run_session(args.openroad, env, script)
+                except (OSError, subprocess.TimeoutExpired) as error:
+                    print(f"FAIL {mode} {corner}: the session did not run: {error}")
+                    failed = True
+                    continue
+                if args.logs:
+                    os.makedirs(args.logs, exist_ok=True)
+                    with open(os.path.join(args.logs, f"clock_{mode}_{corner}.log"), "w") as log:
+                        log.write(output)
+                if code != 0:
+                    print(f"FAIL {mode} {corner}: the session exited with {code}")
+                    failed = True
+                    continue
+                problems, summary = judge(mode, corner, output, sdc_limit)
+                if summary:
+                    print(f"{'FAIL' if problems else 'PASS'} {summary}")
+                for problem in problems:
+                    print(f"FAIL {problem}")
+                failed = failed or bool(problems)
+    limit_text = f"{TYPICAL_SLEW_MAX:.0f} ps at clock pins at TT, " + \
+        (f"{sdc_limit:.0f} ps at every tree pin and corner" if sdc_limit else
+         "no limit on inner tree pins (the constraints set no clock-path limit)")
+    print(f"check_clock.py: targets: slew {limit_text}, skew {SKEW_MAX:.1f} ps,"
+          f" SRAMs {SRAM_OFFSET_MAX:.1f} ps, insertion {INSERTION_MAX:.0f} ps")
+    print(f"check_clock.py: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
