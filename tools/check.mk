@@ -115,14 +115,14 @@ floorplan-check: $(PLACE_DEF)
 # ----------------------------------------------------------------------
 
 # $(call view_session,VIEW,CORNER) writes the timing model of one
-# corner, or with VIEW = SDC the abstract and the constraints.
+# corner, or with VIEW = SDC the constraints.
 define view_session
 	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$(FUNC_SDC) \
 	    VIEW_LIBERTY="$(call corner_liberty,$(2))" laypnr -exit scripts/write_views.tcl \
 	    > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: \
+$(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP).sdc &: \
         $(STAMPS)/views.sha
 	mkdir -p $(VIEWS_DIR)
 	$(call view_session,SS,SS)
@@ -134,10 +134,14 @@ $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_FF.lib
 # Sign-off runs
 # ----------------------------------------------------------------------
 
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures; the file is then committed.
+SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
