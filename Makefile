@@ -137,6 +137,12 @@ $(VIEWS_DIR)/$(TOP).spef: final
 	@mkdir -p $(@D)
 	$(call copy_if_changed,$(FINAL_SPEF),$@)
 
+# The abstract, with every kept M7 track cut open
+$(VIEWS_DIR)/$(TOP).lef: final
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f flow/flow.mk abstract
+	$(call copy_if_changed,$(FLOW_RESULTS)/$(TOP).lef,$@)
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -144,7 +150,7 @@ $(VIEWS_DIR)/$(TOP).spef: final
 # The project's own checks of the routed design
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
-OWN_CHECKS     := floorplan-final scan-shift-check xprop-check vt-mix m7-coupling
+OWN_CHECKS     := floorplan-final scan-shift-check xprop-check xprop-check-synth vt-mix clock-check m7-coupling
 
 .PHONY: $(OWN_CHECKS)
 
@@ -155,7 +161,13 @@ scan-shift-check: final
 	python3 scripts/scan_shift_check.py $(FINAL_NETLIST)
 
 xprop-check: final
-	python3 scripts/xprop_check.py $(FINAL_NETLIST)
+	python3 scripts/xprop_check.py $(FINAL_NETLIST) --work $(CHECKS_DIR)/xprop_final
+
+xprop-check-synth: synth
+	python3 scripts/xprop_check.py $(SYNTH_NETLIST) --work $(CHECKS_DIR)/xprop_synth
+
+clock-check: final
+	python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --logs $(CHECKS_DIR)/clock
 
 vt-mix: final
 	@mkdir -p $(CHECKS_DIR)

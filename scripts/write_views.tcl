@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # write_views.tcl
-# Timing models, abstract and constraints of the block
+# Timing models and constraints of the block
 # ----------------------------------------------------------------------
 
 # One session for each corner. With several corners loaded, every
@@ -18,10 +18,10 @@ set ::clock_tree_built 1
 
 if {$view eq "SDC"} {
 
-    # Constraints and abstract
+    # Constraints; the abstract comes from the layout flow, which cuts
+    # the kept M7 tracks open in it
     read_sdc $::env(VIEW_SDC)
     write_sdc -no_timestamp $views_dir/dpd_estimator.sdc
-    write_abstract_lef $views_dir/dpd_estimator.lef
 
 } else {
 
