@@ -34,7 +34,7 @@ STOCK = cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
         SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
         DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: floorplan place cts grt route eco final abstract pictures clean
+.PHONY: floorplan place cts grt route eco final abstract pictures layout-picture clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -125,7 +125,14 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 $(REPORTS)/%.png: $(RESULTS)/%.def $(PROJECT_DIR)/flow/picture.tcl
 	@mkdir -p $(@D)
 	export QT_QPA_PLATFORM=offscreen; $(STOCK) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=$*_picture DEF_FILE=$< PICTURE_FILE=$@
+	  RUN_LOG_NAME_STEM=$*_picture DEF_FILE=$< PICTURE_FILE=$@ PICTURE_WIDTH=1600
+
+# The small picture of the routed block that the README shows
+$(PROJECT_DIR)/doc/layout.png: $(RESULTS)/5_route.def $(PROJECT_DIR)/flow/picture.tcl
+	export QT_QPA_PLATFORM=offscreen; $(STOCK) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=layout_picture DEF_FILE=$< PICTURE_FILE=$@ PICTURE_WIDTH=800
+
+layout-picture: $(PROJECT_DIR)/doc/layout.png
 
 pictures: $(foreach s,2_floorplan 3_place 4_cts 5_route,$(if $(wildcard $(RESULTS)/$(s).odb),$(REPORTS)/$(s).png))
 

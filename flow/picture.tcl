@@ -11,7 +11,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Cells and macros with the M8 and M9 mesh; routing layers stay hidden
-save_image -width 1600 \
+save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/M3 false} \
