@@ -165,6 +165,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# The new output buffers join the supply nets
+global_connect
+
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 955 "$count scan flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}],\
   [format %.0f [expr {$wire / double($dbu)}]] um between neighbours"
