@@ -13,7 +13,16 @@ set_propagated_clock [all_clocks]
 set setup_target $::env(ECO_SETUP_MARGIN)
 set hold_target  $::env(ECO_HOLD_MARGIN)
 
+# The extractor takes via resistance from the technology's cut layers,
+# which the platform leaves at zero; its estimates give them in kohm. With
+# the vias left out, this stage read up to 31 ps more setup slack than
+# sign-off on long lane-to-quadratic-form paths.
+set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 proc extract {} {
+  dict for {layer ohms} $::via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
@@ -90,6 +99,21 @@ proc raise_threshold {from to floor} {
 raise_threshold SL L $::env(ECO_VT_SLACK)
 raise_threshold L R $::env(ECO_VT_SLACK)
 timing_summary "after recovery"
+
+# The swaps are judged one cell at a time, so cells in series can spend
+# more than the margin together; the layout is extracted again and any
+# path below the margin is repaired once more.
+extract
+timing_summary "recovery extracted"
+if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_target -hold_margin $hold_target
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+  extract
+  timing_summary "repaired after recovery"
+}
 
 # ----------------------------------------------------------------------
 # Fill
