@@ -40,7 +40,8 @@ The findings are listed in the next table.
      - Lower entries are formed as the conjugate of the mirror's arithmetic,
        and the diagonal's imaginary part is written as zero (specification
        4.2 step 9, 4.3).
-     - model test ``test_hermitian_many_passes``; bench run ``workload``
+     - model test ``test_hermitian_over_twenty_passes``; bench runs
+       ``workload`` and ``enable_later`` bit-exact to the model
    * - R2
      - Renormalization that only shifts left never raises the exponent. A
        muted chain gives P = P / lambda every update, a mantissa saturates,
@@ -48,20 +49,22 @@ The findings are listed in the next table.
      - high
      - Signed pending shift with one guard bit, right shift when a write
        reached 2^22, exponent saturating with a status bit (4.4).
-     - model tests ``test_muted_chain``, ``test_lowest_lambda``; bench run
-       ``muted``
+     - model tests ``test_muted_chain_whole_pass``,
+       ``test_muted_chain_lowest_lambda``; bench run ``muted``
    * - R3
      - Init wrote only the chains enabled at restart, so a chain enabled
        later without restart ran on unwritten P and coefficient words.
      - high
      - Init writes all eight chains whatever the mask (6.2).
-     - bench run ``enable_later``
+     - bench run ``enable_later``; model test
+       ``test_chain_enabled_after_restart``
    * - R4
      - Clock gates stop the synchronous reset: reset mid-packet with tvalid
        low leaves the ingest beat count at its old value.
      - high
      - The local reset is ORed into every clock gate's enable (8.3).
-     - bench run ``reset``
+     - bench run ``reset`` (mid-capture with tvalid low, then a full pass);
+       sign-off gate-level runs from random starts
    * - R5
      - A pass-mean throughput figure hides a slow update.
      - medium
@@ -81,15 +84,16 @@ The findings are listed in the next table.
      - medium
      - The flow's SDC leaves scan_en free; the sign-off modes hold it by
        case analysis.
-     - sign-off hold in mode shift at the fast corner; scan shift
-       simulation
+     - sign-off hold in mode shift at the fast corner (run r03 and the
+       final run); scan shift check on the routed netlist
    * - R8
      - Supply via stacks through M7 would cover the tracks reserved for the
        top.
      - medium
      - Stacks pass M6 and M7 only on free tracks, in single-cut columns on
        the 0.192 um grid; the LEF leaves every reserved track open.
-     - floorplan check in CI, on the DEF and the written LEF
+     - floorplan check in CI (placed DEF) and in make signoff (routed DEF
+       and written LEF), seen to fail on tests/cases/bad_m7.def
    * - R9
      - The fused pass A/C fallback was costed as halving P traffic.
      - low
@@ -100,12 +104,12 @@ The findings are listed in the next table.
      - The stage budget left out setup, clock-path derate and clock-to-Q.
      - low
      - About 1,000 ps of logic and wire per stage (specification 9).
-     - placed timing at the slow corner (runs/)
+     - sign-off setup slack at the slow corner (runs/)
    * - R11
      - The cell table counted synthesized cells as placed.
      - low
      - Allowance for hold buffers, scan hold buffers and the tree.
-     - placed cell count in runs/
+     - run record r01 (placed count and the lane count)
    * - B1
      - A pending right shift applied to a stored lower entry breaks the
        exact symmetry: imaginary parts +3 and -3 round to +2 and -1, and the
@@ -113,14 +117,15 @@ The findings are listed in the next table.
      - high
      - The right shift acts on the conjugate of a lower entry, which is the
        mirror's bits, and is conjugated back (4.2 step 1).
-     - model test ``test_right_shift_hermitian``
+     - model tests ``test_right_shift_reads_mirrors``,
+       ``test_right_shift_stays_hermitian_over_passes``
    * - B2
      - The block sent w, but the actuator forms the sum of coefficient times
        basis term, so every coefficient with an imaginary part was applied
        conjugated.
      - high
      - The readout and coefficient reads send conj(w), saturated (6.3).
-     - model test ``test_readout_conjugate``; every bench run compares
+     - model test ``test_readout_is_conjugate``; every bench run compares
        readout beats
    * - B3
      - Rounding can make P indefinite, so d goes negative and the
@@ -128,7 +133,9 @@ The findings are listed in the next table.
      - high
      - When QA < 0 or D = 0 the update holds w, re-initializes that chain's
        P and sets INDEFINITE (4.5).
-     - model test ``test_indefinite_reinit``
+     - model tests ``test_negative_quadratic_form_reinitializes``,
+       ``test_zero_denominator_reinitializes``; bench run ``saturation``
+       (18 indefinite updates)
    * - B4
      - Reads are always accepted but their responses can be blocked, so a
        host could lose a response.
@@ -141,6 +148,8 @@ The findings are listed in the next table.
        the top fills them, so coupling to every M7 wire of the block is
        left out.
      - medium
-     - Timing is also checked on a copy of the routed layout with wires on
-       every reserved M7 track.
-     - run record in runs/
+     - The block's signals and clocks stop at M6, and a copy of the routed
+       layout with a wire on every kept M7 track is timed with worst-case
+       coupling.
+     - coupling check in make signoff (scripts/m7_coupling.py); the commit
+       that moved signals off M7 records the failing case

@@ -440,6 +440,9 @@ Wrappers            sram_256x128,        SRAM macros
 Clock gate          clock_gate           ICG cell, enable ORed with local reset
 ==================  ===================  =============================================
 
+LANES is 2. At placement it gave 53,695 cells against 39,925 at LANES = 1,
+the nearer of the two to the planned 50,000.
+
 8.2 Update schedule
 -------------------
 
@@ -522,8 +525,13 @@ the macro pins are on M4.
 9.3 Routing layers and supply
 -----------------------------
 
-Signals use M1 to M7. One M7 track in each group of three (0.192 um) is
-kept free over the whole block for the top level's chain-to-chain buses.
+Signals and clocks use M1 to M6. One M7 track in each group of three
+(0.192 um) is kept free over the whole block for the top level's
+chain-to-chain buses. Since every other M7 track lies next to a kept one,
+a block wire on M7 would couple at minimum pitch to a switching top-level
+bus; with wires on the kept tracks and worst-case coupling, setup missed by
+124 ps while the block routed on M7 (design review B5), so the block routes
+no signal there.
 The supply mesh uses M8 (horizontal) and M9 (vertical) and reaches the
 M1/M2 rails and the SRAM M4 pins through via stacks, which pass M6 and M7
 only on the two free tracks of each group. The block's supply pins are on
@@ -563,5 +571,20 @@ the 10% derate, so SRAM outputs are registered before further logic. The
 
 The input delay on ``s_axis_`` is 500 ps, the output delay on ``m_axis_``
 625 ps and the input delay on ``rst_n`` 600 ps, counted from the mean clock
-arrival at the registers. Each port is registered at the boundary, so a
-port path holds at most one cell level besides the port buffer.
+arrival at the registers.
+
+9.7 Frozen outline and RTL
+--------------------------
+
+The RTL was frozen at commit 883b94f. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline is frozen
+with it:
+
+=========  ===============  ===============  ============
+Box        Width (um)       Height (um)      Area (um2)
+=========  ===============  ===============  ============
+Die        241.110          161.460          38,929.6
+Core       238.950          159.300          38,064.7
+=========  ===============  ===============  ============
+
+The core lies 1.08 um inside the die on every side.
