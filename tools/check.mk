@@ -71,20 +71,20 @@ define equivalence
 	$(DROP_SCAN_OUT) $(2) > $(1)/in/netlist.v
 	grep -q 'wire.*scan_out' $(1)/in/netlist.v
 	cp -r $(SYN_DIR)/stages $(1)/in/stages
-	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" tools/eqcheck.yaml > $(1)/job.yaml
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" tools/equivalence.yaml > $(1)/job.yaml
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep 'Verdict: EQUIVALENT' $(1)/run.log
 	touch $(1)/passed
 endef
 
-$(SYN_DIR)/eqcheck/passed: $(STAMPS)/eqcheck.sha $(SYN_DIR)/done
-	$(call equivalence,$(SYN_DIR)/eqcheck,$(SYNTH_NETLIST))
+$(SYN_DIR)/equivalence/passed: $(STAMPS)/equivalence.sha $(SYN_DIR)/done
+	$(call equivalence,$(SYN_DIR)/equivalence,$(SYNTH_NETLIST))
 
-$(CI_DIR)/eqcheck/passed: $(STAMPS)/eqcheck-place.sha $(SYN_DIR)/done
-	$(call equivalence,$(CI_DIR)/eqcheck,$(PLACE_NETLIST))
+$(CI_DIR)/equivalence/passed: $(STAMPS)/equivalence-place.sha $(SYN_DIR)/done
+	$(call equivalence,$(CI_DIR)/equivalence,$(PLACE_NETLIST))
 
-$(BUILD)/final/eqcheck/passed: $(STAMPS)/eqcheck-final.sha $(SYN_DIR)/done
-	$(call equivalence,$(BUILD)/final/eqcheck,$(FINAL_NETLIST))
+$(BUILD)/final/equivalence/passed: $(STAMPS)/equivalence-final.sha $(SYN_DIR)/done
+	$(call equivalence,$(BUILD)/final/equivalence,$(FINAL_NETLIST))
 
 # ----------------------------------------------------------------------
 # Placed design for CI
