@@ -97,28 +97,28 @@ $(abspath $(SYNTH_NETLIST)): $(SYN_DIR)/done
 # ----------------------------------------------------------------------
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl tools/synth.mk))
-$(eval $(call content_stamp,eqcheck,$(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/check.mk))
+$(eval $(call content_stamp,equivalence,$(SYNTH_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk))
 $(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(MACRO_MODELS) $(CELL_MODELS) design.json tools/check.mk))
 $(eval $(call content_stamp,place-report,$(PLACE_ODB) $(FLOW_SDC) $(SHARED_SDC) scripts/ci_place_report.tcl,$(CI_FLOW_TARGET)))
-$(eval $(call content_stamp,eqcheck-place,$(PLACE_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/check.mk))
-$(eval $(call content_stamp,eqcheck-final,$(FINAL_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/check.mk,final))
+$(eval $(call content_stamp,equivalence-place,$(PLACE_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk))
+$(eval $(call content_stamp,equivalence-final,$(FINAL_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk,final))
 $(eval $(call content_stamp,views,$(FINAL_ODB) $(FINAL_SPEF) $(FUNC_SDC) $(SHARED_SDC) scripts/write_views.tcl,final))
 
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: all synth eqcheck eqcheck-place eqcheck-final views signoff ci
+.PHONY: all synth equivalence equivalence-place equivalence-final views signoff ci
 
-all: synth eqcheck eqcheck-final views
+all: synth equivalence equivalence-final views
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(SYN_DIR)/eqcheck/passed
+equivalence: $(SYN_DIR)/equivalence/passed
 
-eqcheck-place: $(CI_DIR)/eqcheck/passed
+equivalence-place: $(CI_DIR)/equivalence/passed
 
-eqcheck-final: $(BUILD)/final/eqcheck/passed
+equivalence-final: $(BUILD)/final/equivalence/passed
 
 # Hand-off views
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef .sdc .lef _SS.lib _TT.lib _FF.lib)
@@ -189,7 +189,7 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check eqcheck-place ci-early floorplan-check
+CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
