@@ -48,7 +48,28 @@ N/A because the run wrote the file that it compares. Global routing ended
 with 8 edges over the adjusted capacity, all with free tracks, and
 detailed routing with no violation.
 
-3 Not checked
+3 Repeat at the final commit
+============================
+
+``make signoff`` then ran from a clean checkout of commit 93460f0 beside
+the locked limits, in 30.6 minutes. Every figure equalled the recorded
+ones, and the verdict included the lock and record checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS dpd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup path at the slow corner and the worst hold path at the
+fast corner of that run were:
+
+.. code-block:: text
+
+   setup  func SS  u_reciprocal.k_held[39]$_DFFE_PP_  to  u_reciprocal.lower_q[36]$_DFFE_PP_   0.0595 slack (MET)
+   hold   func FF  u_reciprocal.r10[7]$_DFFE_PP_      to  u_reciprocal.upper_i[36]$_DFFE_PP_   0.0080 slack (MET)
+
+4 Not checked
 =============
 
 The clock tree check does not time the 5,319 register clock pins behind
