@@ -91,3 +91,13 @@ load_ff    = 10
 figure = "update_lane_cycles"
 value  = "bench_update_cycles * bench_lanes"
 max    = 1024
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 3:2 at 53% starting utilization, fixed at RTL freeze
+# (die 241.110 x 161.460 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 38930
