@@ -364,6 +364,29 @@ def run_workload():
     return case
 
 
+def run_full_pass():
+    """Two passes of all eight chains, streamed, with a stalling readout."""
+    case = Case("full_pass")
+    chains = list(range(arith.CHAINS))
+    case.east(128)
+    case.write(dm.ENABLE, enable_mask(chains))
+    x, y = pa_capture(1301)
+    case.capture(x, y)
+
+    # the second set streams in behind the first and completes in its readout
+    x, y = pa_capture(1302)
+    case.capture(x, y)
+    case.wait_readout()
+
+    case.figures.add(case.read(dm.UPDATE_CYCLES))
+    case.read(dm.PASS_COUNT)
+    case.read(dm.STATUS)
+    for chain in chains:
+        case.read(dm.EXPONENT + chain)
+    case.wait_responses()
+    return case
+
+
 def run_config():
     """Registers at reset, written and read back, restart pending over a pass."""
     case = Case("config")
@@ -708,6 +731,7 @@ RUNS = {
     "enables":      run_enables,
     "queue_full":   run_queue_full,
     "saturation":   run_saturation,
+    "full_pass":    run_full_pass,
 }
 
 
