@@ -616,6 +616,9 @@ def reserved_hits(shapes, offset, pitch, keep):
     return hits
 
 
+M7_TRACKS_PER_GROUP = 3
+
+
 def reserved_setup(context):
     settings = context["settings"]
     for name in ("RESERVED_M7_OFFSET", "RESERVED_M7_PITCH"):
@@ -651,7 +654,7 @@ def check_lef_m7(context):
     if not context["block_lef"]:
         raise CheckError("no written LEF given (--block-lef)")
     offset, pitch, keep = reserved_setup(context)
-    _, _, _, shapes = read_lef([context["block_lef"]])
+    masters, _, _, shapes = read_lef([context["block_lef"]])
     if not shapes:
         raise CheckError(f"no MACRO in {context['block_lef']}")
     m7 = []
@@ -664,7 +667,34 @@ def check_lef_m7(context):
         (layer, x1, y1, x2, y2, _, macro), track = hits[0]
         return False, f"{len(hits)} M7 pin or obstruction shapes on kept tracks, such as x {x1:.3f}..{x2:.3f}"\
                       f" over the track at {track:.3f}"
-    return True, f"{len(m7)} M7 shapes in the LEF, every kept track open"
+
+    # The top may route only on the kept tracks, so every other M7 track
+    # must be obstructed over the block's whole height.
+    width, height, _ = next(iter(masters.values()))
+    step = pitch / M7_TRACKS_PER_GROUP
+    first = math.ceil(-offset / step - 1e-9)
+    last = math.floor((width - offset) / step + 1e-9)
+    free_tracks, open_tracks = 0, []
+    for index in range(first, last + 1):
+        if index % M7_TRACKS_PER_GROUP == 0:
+            continue
+        x = offset + index * step
+        free_tracks += 1
+        spans = sorted((y1, y2) for _, x1, y1, x2, y2, _, _ in m7 if x1 < x - 1e-6 and x2 > x + 1e-6)
+        reach = 0.0
+        for y1, y2 in spans:
+            if y1 > reach + 1e-6:
+                break
+            reach = max(reach, y2)
+        if reach < height - 1e-6:
+            open_tracks.append((x, reach))
+    if free_tracks == 0:
+        raise CheckError("no M7 track outside the kept ones lies over the block")
+    if open_tracks:
+        x, reach = open_tracks[0]
+        return False, f"{len(open_tracks)} of {free_tracks} other M7 tracks open to the top, such as x {x:.3f}"\
+                      f" above y {reach:.3f}"
+    return True, f"{len(m7)} M7 shapes in the LEF, every kept track open and the other {free_tracks} obstructed"
 
 
 def check_scan(context):
