@@ -84,6 +84,19 @@ while {[llength $pending]} {
     }
   }
 }
+
+# Every register and SRAM of the block, reached by the walk or not
+set registers 0
+set srams 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    incr srams
+  } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+    incr registers
+  }
+}
+puts "COUNT $registers $srams"
 puts "DONE"
 """
 
@@ -131,12 +144,15 @@ def run_session(executable, env, script):
 def judge(mode, corner, output, sdc_limit):
     figures = {"PIN": [], "REG": [], "SRAM": []}
     period = None
+    counts = None
     done = False
     for line in output.splitlines():
         words = line.split()
         if not words:
             continue
-        if words[0] == "PERIOD":
+        if words[0] == "COUNT":
+            counts = (int(words[1]), int(words[2]))
+        elif words[0] == "PERIOD":
             period = float(words[1])
         elif words[0] == "DONE":
             done = True
@@ -146,7 +162,7 @@ def judge(mode, corner, output, sdc_limit):
             except ValueError:
                 return [f"{mode} {corner}: unread line: {line.strip()}"], None
     problems = []
-    if not done or period is None:
+    if not done or period is None or counts is None:
         return [f"{mode} {corner}: the session ended early"], None
     if not figures["REG"]:
         return [f"{mode} {corner}: no register clock pin found on the tree"], None
@@ -166,17 +182,19 @@ def judge(mode, corner, output, sdc_limit):
             problems.append(f"{mode} {corner}: {len(over)} clock tree pins over the constraints'"
                             f" {sdc_limit:.0f} ps, worst {worst_name} {worst_slew:.1f} ps")
 
-    # OpenSTA passes no rising edge through a clock gate whose enable is
-    # held at 1 by case analysis (scan_en in shift mode), so the registers
-    # behind such gates have no arrival there; func mode times them.
+    # Every register and SRAM clock pin must be on the tree and have an
+    # arrival, in every mode
+    if (len(figures["REG"]), len(figures["SRAM"])) != counts:
+        problems.append(f"{mode} {corner}: {len(figures['REG'])} register and {len(figures['SRAM'])}"
+                        f" SRAM clock pins on the tree, of {counts[0]} and {counts[1]} in the block")
     unclocked = [item for item in figures["REG"] + figures["SRAM"] if not math.isfinite(item[2])]
+    if unclocked:
+        problems.append(f"{mode} {corner}: {len(unclocked)} clock pins without an arrival,"
+                        f" such as {unclocked[0][0]}")
     figures["REG"] = [item for item in figures["REG"] if math.isfinite(item[2])]
     figures["SRAM"] = [item for item in figures["SRAM"] if math.isfinite(item[2])]
     if not figures["REG"]:
         return problems + [f"{mode} {corner}: no register has a clock arrival"], None
-    if unclocked and mode == "func":
-        problems.append(f"{mode} {corner}: {len(unclocked)} clock pins without an arrival,"
-                        f" such as {unclocked[0][0]}")
 
     late = [item[2] for item in figures["REG"]]
     mean = sum(late) / len(late)
@@ -189,14 +207,11 @@ def judge(mode, corner, output, sdc_limit):
     for name, offset in sram_offsets:
         if abs(offset) > SRAM_OFFSET_MAX:
             problems.append(f"{mode} {corner}: {name} clocked {offset:+.1f} ps from the register mean")
-    if len(figures["SRAM"]) + sum(1 for item in unclocked if item[0].endswith("/clk")) != 10:
-        problems.append(f"{mode} {corner}: {len(figures['SRAM'])} SRAM clock pins on the tree, not 10")
     spread = max((abs(offset) for _, offset in sram_offsets), default=0.0)
     summary = (f"{mode:<5} {corner}  {len(pins):>6} pins, slew at most {worst_slew:6.1f} ps"
                f" ({sink_slew:.1f} at a clock pin);"
                f" {len(late)} registers at {min(late):6.1f} to {max(late):6.1f} ps,"
-               f" mean {mean:6.1f}, skew {skew:5.1f}; SRAMs within {spread:5.1f} ps of the mean"
-               + (f"; {len(unclocked)} pins behind held clock gates" if unclocked else ""))
+               f" mean {mean:6.1f}, skew {skew:5.1f}; SRAMs within {spread:5.1f} ps of the mean")
     return problems, summary
 
 
