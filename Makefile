@@ -14,6 +14,9 @@ STAMPS       := $(BUILD)/stamps
 SYN_DIR      := $(BUILD)/syn
 CI_DIR       := $(BUILD)/ci
 VIEWS_DIR    := $(BUILD)/views
+TIMING_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),_SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
+TEXT_VIEWS   := $(TIMING_VIEWS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_vt.txt
+VIEW_FILES   := $(TEXT_VIEWS) $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef)
 
 # ----------------------------------------------------------------------
 # Sources
@@ -102,7 +105,7 @@ $(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(MA
 $(eval $(call content_stamp,place-report,$(PLACE_ODB) $(FLOW_SDC) $(SHARED_SDC) scripts/ci_place_report.tcl,$(CI_FLOW_TARGET)))
 $(eval $(call content_stamp,equivalence-place,$(PLACE_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk))
 $(eval $(call content_stamp,equivalence-final,$(FINAL_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk,final))
-$(eval $(call content_stamp,views,$(FINAL_ODB) $(FINAL_SPEF) $(FUNC_SDC) $(SHARED_SDC) scripts/write_views.tcl,final))
+$(eval $(call content_stamp,views,$(FINAL_ODB) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py,final))
 
 # ----------------------------------------------------------------------
 # Targets
@@ -120,8 +123,8 @@ equivalence-place: $(CI_DIR)/equivalence/passed
 
 equivalence-final: $(BUILD)/final/equivalence/passed
 
-# Hand-off views
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef .sdc .lef _SS.lib _TT.lib _FF.lib)
+# Hand-off views. The small text views are also kept in views/, and
+# sign-off proves them equal to the ones built here.
 
 views: $(VIEW_FILES)
 
@@ -137,11 +140,28 @@ $(VIEWS_DIR)/$(TOP).spef: final
 	@mkdir -p $(@D)
 	$(call copy_if_changed,$(FINAL_SPEF),$@)
 
-# The abstract, with every kept M7 track cut open
-$(VIEWS_DIR)/$(TOP).lef: final
+# The abstract, with every M7 track but the kept ones obstructed
+$(VIEWS_DIR)/$(TOP).lef: final scripts/view_header.py
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory -f flow/flow.mk abstract
-	$(call copy_if_changed,$(FLOW_RESULTS)/$(TOP).lef,$@)
+	cp $(FLOW_RESULTS)/$(TOP).lef $@.new
+	python3 scripts/view_header.py $@.new --by flow/abstract.tcl
+	$(call copy_if_changed,$@.new,$@)
+	rm -f $@.new
+
+# Threshold-voltage count by master, and the mix
+$(VIEWS_DIR)/$(TOP)_vt.txt: final scripts/vt_mix.py scripts/view_header.py
+	@mkdir -p $(@D)
+	python3 scripts/vt_mix.py $(FINAL_DEF) --out $@.new
+	python3 scripts/view_header.py $@.new --by scripts/vt_mix.py
+	$(call copy_if_changed,$@.new,$@)
+	rm -f $@.new
+
+# Copies the text views into views/ for a commit
+.PHONY: update-views
+update-views: $(TEXT_VIEWS)
+	@mkdir -p views
+	cp $(TEXT_VIEWS) views/
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -150,7 +170,8 @@ $(VIEWS_DIR)/$(TOP).lef: final
 # The project's own checks of the routed design
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
-OWN_CHECKS     := floorplan-final scan-shift-check xprop-check xprop-check-synth vt-mix clock-check m7-coupling
+OWN_CHECKS     := floorplan-final scan-shift-check xprop-check xprop-check-synth vt-mix clock-check m7-coupling \
+                  full-pass
 
 .PHONY: $(OWN_CHECKS)
 
@@ -175,6 +196,11 @@ vt-mix: final
 
 m7-coupling: final
 	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+
+# A streamed pass of all eight chains on the RTL, against the throughput
+# limit; too long for the sign-off bench
+full-pass:
+	python3 scripts/full_pass_check.py --out $(CHECKS_DIR)/full_pass
 
 # The sign-off command and every own check run, whatever the others
 # gave, and the target fails if any of them failed.

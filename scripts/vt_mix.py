@@ -52,45 +52,52 @@ def masters_from_def(path):
 
 
 def count(masters):
+    by_master = collections.Counter(masters)
     by_flavour = collections.Counter()
-    by_cell = collections.defaultdict(collections.Counter)
-    others = collections.Counter()
-    for master in masters:
-        if PHYSICAL.match(master):
-            continue
+    for master, number in by_master.items():
         found = STD_CELL.match(master)
-        if not found:
-            others[master] += 1
-            continue
-        cell, flavour = found.group(1), FLAVOURS[found.group(2)]
-        by_flavour[flavour] += 1
-        by_cell[cell][flavour] += 1
-    return by_flavour, by_cell, others
+        if found and not PHYSICAL.match(master):
+            by_flavour[FLAVOURS[found.group(2)]] += number
+    return by_flavour, by_master
+
+
+def table(by_flavour, by_master, total):
+    """Every master with its threshold voltage and count, then the mix."""
+    lines = [f"{'master':<28} {'Vt':<6} {'count':>7}"]
+    for master in sorted(by_master):
+        found = STD_CELL.match(master)
+        if PHYSICAL.match(master):
+            kind, note = (FLAVOURS[found.group(2)] if found else "-"), "   physical, not counted"
+        elif found:
+            kind, note = FLAVOURS[found.group(2)], ""
+        else:
+            kind, note = "-", "   macro, not counted"
+        lines.append(f"{master:<28} {kind:<6} {by_master[master]:>7}{note}")
+    lines.append("")
+    lines.append(f"{'mix':<28} {'Vt':<6} {'count':>7} {'share':>8}")
+    for flavour in ("RVT", "LVT", "SLVT"):
+        share = 100.0 * by_flavour[flavour] / total
+        lines.append(f"{'standard cells':<28} {flavour:<6} {by_flavour[flavour]:>7} {share:>7.1f}%")
+    lines.append(f"{'standard cells':<28} {'all':<6} {total:>7} {100.0:>7.1f}%")
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="netlist (.v) or DEF (.def)")
-    parser.add_argument("--out", help="file for the count by cell")
+    parser.add_argument("--out", help="file for the count by master")
     args = parser.parse_args()
 
     reader = masters_from_def if args.design.endswith(".def") else masters_from_verilog
-    by_flavour, by_cell, others = count(reader(args.design))
+    by_flavour, by_master = count(reader(args.design))
     total = sum(by_flavour.values())
     if total == 0:
         print(f"vt_mix.py: FAIL no standard cells found in {args.design}")
         return 1
 
-    lines = [f"{'cell':<20} {'RVT':>7} {'LVT':>7} {'SLVT':>7}"]
-    for cell in sorted(by_cell):
-        counts = by_cell[cell]
-        lines.append(f"{cell:<20} {counts['RVT']:>7} {counts['LVT']:>7} {counts['SLVT']:>7}")
-    lines.append(f"{'total':<20} {by_flavour['RVT']:>7} {by_flavour['LVT']:>7} {by_flavour['SLVT']:>7}")
-    for master, number in sorted(others.items()):
-        lines.append(f"{master:<20} {number:>7}   (no threshold voltage, not counted)")
     if args.out:
         with open(args.out, "w") as out:
-            out.write("\n".join(lines) + "\n")
+            out.write("\n".join(table(by_flavour, by_master, total)) + "\n")
 
     shares = {flavour: 100.0 * by_flavour[flavour] / total for flavour in ("RVT", "LVT", "SLVT")}
     print(f"vt_mix.py: {total} cells, RVT {shares['RVT']:.1f} %, LVT {shares['LVT']:.1f} %,"

@@ -16,12 +16,12 @@ read_spef $::env(FINAL_SPEF)
 
 set ::clock_tree_built 1
 
-if {$view eq "SDC"} {
+if {$view in {func shift}} {
 
-    # Constraints; the abstract comes from the layout flow, which cuts
-    # the kept M7 tracks open in it
+    # Constraints of one mode; the abstract comes from the layout flow,
+    # which cuts the kept M7 tracks open in it
     read_sdc $::env(VIEW_SDC)
-    write_sdc -no_timestamp $views_dir/dpd_estimator.sdc
+    write_sdc -no_timestamp $views_dir/dpd_estimator_$view.sdc
 
 } else {
 

@@ -51,3 +51,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in and the chains stitched by location in the layout"
+
+# ----------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/dpd_estimator.lef"
+built     = "build/views/dpd_estimator.lef"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_*.lib"
+built     = "build/views/dpd_estimator_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_*.sdc"
+built     = "build/views/dpd_estimator_*.sdc"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_vt.txt"
+built     = "build/views/dpd_estimator_vt.txt"
