@@ -114,21 +114,22 @@ floorplan-check: $(PLACE_DEF)
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# $(call view_session,VIEW,CORNER) writes the timing model of one
-# corner, or with VIEW = SDC the constraints.
+# $(call view_session,VIEW,CORNER,SDC) writes the timing model of one
+# corner, or with VIEW = func or shift the constraints of that mode.
 define view_session
-	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$(FUNC_SDC) \
+	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$(3) \
 	    VIEW_LIBERTY="$(call corner_liberty,$(2))" laypnr -exit scripts/write_views.tcl \
 	    > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+	python3 scripts/view_header.py $(VIEWS_DIR)/$(TOP)_$(1).$(if $(filter func shift,$(1)),sdc,lib) --by scripts/write_views.tcl
 endef
 
-$(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP).sdc &: \
-        $(STAMPS)/views.sha
+$(TIMING_VIEWS) &: $(STAMPS)/views.sha
 	mkdir -p $(VIEWS_DIR)
-	$(call view_session,SS,SS)
-	$(call view_session,TT,TT)
-	$(call view_session,FF,FF)
-	$(call view_session,SDC,SS)
+	$(call view_session,SS,SS,$(FUNC_SDC))
+	$(call view_session,TT,TT,$(FUNC_SDC))
+	$(call view_session,FF,FF,$(FUNC_SDC))
+	$(call view_session,func,SS,$(FUNC_SDC))
+	$(call view_session,shift,SS,$(SHIFT_SDC))
 
 # ----------------------------------------------------------------------
 # Sign-off runs
