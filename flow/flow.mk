@@ -127,14 +127,23 @@ $(REPORTS)/%.png: $(RESULTS)/%.def $(PROJECT_DIR)/flow/picture.tcl
 	export QT_QPA_PLATFORM=offscreen; $(STOCK) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl \
 	  RUN_LOG_NAME_STEM=$*_picture DEF_FILE=$< PICTURE_FILE=$@ PICTURE_WIDTH=1600
 
-# The small picture of the routed block that the README shows
-$(PROJECT_DIR)/doc/layout.png: $(RESULTS)/5_route.def $(PROJECT_DIR)/flow/picture.tcl
-	export QT_QPA_PLATFORM=offscreen; $(STOCK) run OPENROAD_EXE=openroad RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=layout_picture DEF_FILE=$< PICTURE_FILE=$@ PICTURE_WIDTH=800
-
-layout-picture: $(PROJECT_DIR)/doc/layout.png
-
 pictures: $(foreach s,2_floorplan 3_place 4_cts 5_route,$(if $(wildcard $(RESULTS)/$(s).odb),$(REPORTS)/$(s).png))
+
+# ----------------------------------------------------------------------
+# Pictures of the final layout for the README and the run record
+# ----------------------------------------------------------------------
+
+# The final DEF comes from the finishing stage (the final target)
+PICTURE_DEF     ?= $(RESULTS)/6_final.def
+UNIT_PICTURE    := $(PROJECT_DIR)/doc/layout.png
+DENSITY_PICTURE := $(PROJECT_DIR)/runs/closing_density.png
+
+$(UNIT_PICTURE) $(DENSITY_PICTURE) &: $(PICTURE_DEF) $(PROJECT_DIR)/scripts/layout_pictures.py
+	python3 $(PROJECT_DIR)/scripts/layout_pictures.py --def $(PICTURE_DEF) \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
+	  --units $(UNIT_PICTURE) --density $(DENSITY_PICTURE)
+
+layout-picture: $(UNIT_PICTURE) $(DENSITY_PICTURE)
 
 clean:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/dpd_estimator/$(VARIANT)
