@@ -390,8 +390,23 @@ module dpd_basis (
   // Checks
   // --------------------------------------------------------------------
 
-  a_shift_gaps : assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == IDLE) | ~(pass_shifts[7] | pass_shifts[3]));
-  a_ring_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0) rows_ready <= 6'd32);
-  a_taken_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~row_taken | (rows_ready != '0));
+`ifndef SYNTHESIS
+  // The checks wait until a reset has acted on the unit, because from a
+  // random start rst can be 0 at the first edges while the state is random.
+  // reset_seen rises one edge after the first reset edge, because disable
+  // iff reads it after that edge, while the checks sample the state before.
+  logic reset_acted = 1'b0;
+  logic reset_seen  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_acted <= 1'b1;
+    reset_seen <= reset_acted;
+  end
+
+  a_shift_gaps : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) (state == IDLE) | ~(pass_shifts[7] | pass_shifts[3]));
+  a_ring_limit : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) rows_ready <= 6'd32);
+  a_taken_held : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) ~row_taken | (rows_ready != '0));
+`endif
 
 endmodule

@@ -354,6 +354,21 @@ module dpd_ingest (
   // Checks
   // --------------------------------------------------------------------
 
-  a_write_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~capture_write | ~held);
+`ifndef SYNTHESIS
+  // The checks wait until a reset has acted on the unit, because from a
+  // random start rst can be 0 at the first edges while the state is random.
+  // reset_seen rises one edge after the first reset edge, because disable
+  // iff reads it after that edge, while the checks sample the state before.
+  logic reset_acted = 1'b0;
+  logic reset_seen  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_acted <= 1'b1;
+    reset_seen <= reset_acted;
+  end
+
+  a_write_free : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) ~capture_write | ~held);
+`endif
 
 endmodule

@@ -291,8 +291,23 @@ module dpd_readout (
   // Checks
   // --------------------------------------------------------------------
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~resp_push | ~resp_full | queue_pop);
-  a_stage_room  : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~s1_valid | s2_open);
-  a_extension   : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~resp_push | $isunknown(resp_data) | (resp_data[63:25] == {39{resp_data[24]}}));
+`ifndef SYNTHESIS
+  // The checks wait until a reset has acted on the unit, because from a
+  // random start rst can be 0 at the first edges while the state is random.
+  // reset_seen rises one edge after the first reset edge, because disable
+  // iff reads it after that edge, while the checks sample the state before.
+  logic reset_acted = 1'b0;
+  logic reset_seen  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_acted <= 1'b1;
+    reset_seen <= reset_acted;
+  end
+
+  a_no_overflow : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) ~resp_push | ~resp_full | queue_pop);
+  a_stage_room  : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) ~s1_valid | s2_open);
+  a_extension   : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen) ~resp_push | $isunknown(resp_data) | (resp_data[63:25] == {39{resp_data[24]}}));
+`endif
 
 endmodule

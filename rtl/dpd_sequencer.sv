@@ -821,13 +821,28 @@ module dpd_sequencer
   // Checks
   // ----------------------------------------------------------------------
 
-  a_gain_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // The checks wait until a reset has acted on the unit, because from a
+  // random start rst can be 0 at the first edges while the state is random.
+  // reset_seen rises one edge after the first reset edge, because disable
+  // iff reads it after that edge, while the checks sample the state before.
+  logic reset_acted = 1'b0;
+  logic reset_seen  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_acted <= 1'b1;
+    reset_seen <= reset_acted;
+  end
+
+  a_gain_in_time : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen)
     ~(g_wr_en & (g_wr_index == 4'd0)) | (running & (update_cycle == 10'(REWRITE_AT - 1))));
 
-  a_p_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_p_port : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen)
     ~((row_read | rewrite_read.valid) & rewrite_write.valid));
 
-  a_coef_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_coef_port : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen)
     ~((error_read & coef_read.valid) | (error_read & coef_write.valid) | (coef_read.valid & coef_write.valid)));
+`endif
 
 endmodule
