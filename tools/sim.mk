@@ -3,13 +3,31 @@
 # Simulator commands of the project's own checks
 # ----------------------------------------------------------------------
 
+# ----------------------------------------------------------------------
+# Netlists from unknown values
+# ----------------------------------------------------------------------
+
 # The checks fill in {files}, an option file of sources and include
 # folders, and {top}, the bench module. Timing checks and specify paths
 # are off, because the netlists are simulated without delays.
 FOUR_STATE_SIM = poppy sim --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps -f {files} --top {top}
 export FOUR_STATE_SIM
 
-# RTL bench runs that are too long for the sign-off bench, with {seed}
-# for the bench's random stalls
+# ----------------------------------------------------------------------
+# Long RTL bench runs
+# ----------------------------------------------------------------------
+
+# Runs too long for the sign-off bench, with {seed} for the bench's
+# random stalls
 RTL_BENCH_SIM = poppy sim --threads 4 --build-threads 4 -f {files} --top {top} --seed {seed}
 export RTL_BENCH_SIM
+
+# ----------------------------------------------------------------------
+# RTL bench from random starts
+# ----------------------------------------------------------------------
+
+# The build writes one program of the bench {top} into {folder}, and each
+# start runs it with every register drawn at random from {seed}.
+RANDOM_START_BUILD = poppy verilate --binary --timing --assert -j 4 --timescale 1ns/1ps --top-module {top} -Mdir {folder} -f {files}
+RANDOM_START_RUN   = {folder}/V{top} +verilator+rand+reset+2 +verilator+seed+{seed}
+export RANDOM_START_BUILD RANDOM_START_RUN
