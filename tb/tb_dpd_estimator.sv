@@ -19,7 +19,6 @@ module tb_dpd_estimator;
   // Handshake rules of the interface specification
   localparam longint QUIET_FROM      = 3;
   localparam longint QUIET_UNTIL     = 3;
-  localparam longint READY_WITHIN    = 8;
   localparam longint PROMPT_CYCLES   = 4;
   localparam longint OVERHEAD_CYCLES = 320;
   localparam longint INIT_CYCLES     = 256;
@@ -404,8 +403,9 @@ module tb_dpd_estimator;
     end
     edge_number = cycle + 1;
 
-    if (flags[BEAT_AFTER_RESET] && edge_number > reset_rise + READY_WITHIN)
-      fail($sformatf("first beat after reset taken %0d cycles after rst_n rose", edge_number - reset_rise));
+    if (flags[BEAT_AFTER_RESET] && edge_number != reset_rise + QUIET_UNTIL)
+      fail($sformatf("first beat after reset taken at edge %0d after rst_n rose, not %0d",
+                     edge_number - reset_rise, QUIET_UNTIL));
     if (!entry[128] && edge_number < hold_until)
       fail($sformatf("data beat taken %0d cycles before the pass can have ended", hold_until - edge_number));
     if (!entry[128] && entry[129])
