@@ -171,7 +171,7 @@ update-views: $(TEXT_VIEWS)
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
 OWN_CHECKS     := floorplan-final scan-shift-check xprop-check xprop-check-synth vt-mix clock-check m7-coupling \
-                  full-pass
+                  full-pass reset-starts
 
 .PHONY: $(OWN_CHECKS)
 
@@ -201,6 +201,11 @@ m7-coupling: final
 # limit; too long for the sign-off bench
 full-pass:
 	python3 scripts/full_pass_check.py --out $(CHECKS_DIR)/full_pass
+
+# The reset run from 24 random start states on the RTL, with the RTL's
+# assertions on
+reset-starts:
+	python3 scripts/reset_starts.py --work $(CHECKS_DIR)/reset_starts
 
 # The sign-off command and every own check run, whatever the others
 # gave, and the target fails if any of them failed.
