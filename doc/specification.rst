@@ -259,9 +259,23 @@ status bit EXP_SAT. After the shift of the next update's step 1, the largest
 magnitude lies in [2^21, 2^22), one guard bit below the 2^22 that the right
 shift catches. Since INVLAM is below 2, one rewrite cannot reach the
 saturation limit 2^23 - 1 (design review R2). This holds while P stays
-positive semidefinite. With a full-rank regressor and lambda below about
-0.9, rounding in 24-bit mantissas can make P indefinite, which section 4.5
-catches; the model ran clean for lambda from 0.9 to 0.999. A muted chain
+positive semidefinite.
+
+Since P holds one exponent per chain, its resolution is set by its largest
+entry. A weakly excited basis term lets that entry grow by about 1/lambda
+per update, so E rises by about log2(1/lambda) per update while the small
+eigenvalues of P stay near their steady value. Once the smallest
+eigenvalue is a few tens of mantissa units, the rounding of P in step 9 and
+of K in step 2 can make QA negative, and the update takes the indefinite
+branch of section 4.5. In a model run with the capture sets of the bench
+run ``full_pass`` (SHIFTS = 0, so B5 is about 30 LSB rms, eight chains, no
+restart), each chain took the branch about every 70 updates at
+lambda = 0.9, about every 280 at 0.98 (first at n = 22 to 47 of the second
+pass) and not within three passes at 0.999. A restart before each pass
+avoided it for lambda of 0.98 or more. With SHIFTS = 0x420, which raises
+B3 and B5 toward B1, the capture sets of the model tests ran clean over
+three passes for lambda from 0.9 to 0.999. SHIFTS should therefore be set
+so that the three orders have similar magnitudes. A muted chain
 raises the exponent by about log2(1/lambda) per update, so from
 P0_EXP = 8 a whole muted pass stays below the exponent limit only for
 lambda of about 0.94 or more; beyond that E holds at 31 and EXP_SAT is set.
@@ -346,7 +360,10 @@ The pass time is counted at the ports from the acceptance of the last
 capture beat (or from the end of the previous readout, whichever is later)
 to the first coefficient beat offered. It is
 N * 256 * UPDATE_CYCLES + OVERHEAD, with N enabled chains and OVERHEAD at
-most 320 cycles, plus 256 cycles when init runs.
+most 320 cycles, plus 256 cycles when init runs. The readout that follows
+sends 16 beats per enabled chain, one per cycle while ``m_axis_tready`` is
+high, so it takes 16 * N cycles plus the cycles in which ``m_axis_tready``
+is low.
 
 7 Memories
 ==========
@@ -484,6 +501,12 @@ stitched by location in the flow. The RTL declares ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties the outputs low. ASAP7 scan
 flops have QN only, so the chains invert.
 
+In shift mode the constraints hold the SE pins of the scan flops at 1, not
+the ``scan_en`` port. A clock gate whose test enable is held constant by
+case analysis passes no clock in the timer, which would leave the shift
+hold of the 5,319 registers behind the 12 gates untimed. The gates' test
+enables are therefore timed as data from ``scan_en``.
+
 9 Floorplan, clocking and budgets
 =================================
 
@@ -522,6 +545,16 @@ reciprocal and sequencer beside them, and the coefficient macro and readout
 at the east edge. Only the orientations R0, MX, MY and R180 are used, since
 the macro pins are on M4.
 
+The placer keeps this order from west to east for ingest, the basis
+generator, the reciprocal and the readout, but not for the lanes and the
+quadratic form. Each P word holds one entry for each lane (section 8.2),
+so both lanes read all four P banks, and each lane stands in several
+groups: in the channel between CAP3 and P0, under P1 to P3, and for lane 1
+also under CAP1 to CAP3. Half of the ingest registers stand east of the
+regressor macro, near the capture banks that they write. Timing closed
+with this placement, so no region constrains the placer. The README's
+picture shows the cells by unit.
+
 9.3 Routing layers and supply
 -----------------------------
 
@@ -531,7 +564,10 @@ chain-to-chain buses. Since every other M7 track lies next to a kept one,
 a block wire on M7 would couple at minimum pitch to a switching top-level
 bus; with wires on the kept tracks and worst-case coupling, setup missed by
 124 ps while the block routed on M7 (design review B5), so the block routes
-no signal there.
+no signal there. The top may route over the block only on the kept tracks.
+The block's LEF obstructs every other M7 track over the whole block, and
+the coupling check of ``make signoff`` puts a wire on every kept track, so
+the check covers every wire that the top can place on M7 there.
 The supply mesh uses M8 (horizontal) and M9 (vertical) and reaches the
 M1/M2 rails and the SRAM M4 pins through via stacks, which pass M6 and M7
 only on the two free tracks of each group. The block's supply pins are on
@@ -588,3 +624,10 @@ Core       238.950          159.300          38,064.7
 =========  ===============  ===============  ============
 
 The core lies 1.08 um inside the die on every side.
+
+One RTL change followed the freeze, at commit 25d690c. The bench's reset
+run from random start states fired RTL assertions at the first clock edge,
+before any reset had reached the logic. The assertions of the ingest,
+basis generator, readout and sequencer are now held off until a reset has
+acted, by flags that synthesis leaves out, and the synthesized netlist is
+the same file as before.
