@@ -64,13 +64,15 @@ The findings are listed in the next table.
      - high
      - The local reset is ORed into every clock gate's enable (8.3).
      - bench run ``reset`` (mid-capture with tvalid low, then a full pass);
-       sign-off gate-level runs from random starts
+       the reset-starts check of make signoff (24 random starts); sign-off
+       gate-level runs from random starts
    * - R5
      - A pass-mean throughput figure hides a slow update.
      - medium
      - UPDATE_CYCLES holds the longest update interval of the pass; the
        bench checks the port-measured pass time (6.1, 6.4).
-     - bench run ``workload`` (FIGURE update_cycles, lanes, pass_cycles)
+     - bench run ``workload`` (FIGURE update_cycles, lanes, pass_cycles);
+       the full-pass check of make signoff (all eight chains)
    * - R6
      - Configuration beats "accepted at any time" contradict one in-order
        stream: a read behind a waiting capture packet cannot reach the port.
@@ -82,10 +84,14 @@ The findings are listed in the next table.
      - Holding scan_en at 1 in the flow's SDC stops every clock gate in the
        timer, so shift paths through gated clocks get no hold repair.
      - medium
-     - The flow's SDC leaves scan_en free; the sign-off modes hold it by
-       case analysis.
-     - sign-off hold in mode shift at the fast corner (run r03 and the
-       final run); scan shift check on the routed netlist
+     - The flow's SDC leaves scan_en free. The functional mode holds
+       scan_en at 0; the shift mode holds the scan flops' SE pins at 1 and
+       leaves the gates' test enables free, so every register stays
+       clocked in the timer (specification 8.4).
+     - sign-off hold in mode shift at the fast corner (runs r03 and r06);
+       clock check of make signoff, which requires an arrival at all
+       7,270 register clock pins in both modes and fails with the former
+       shift constraints; scan shift check on the routed netlist
    * - R8
      - Supply via stacks through M7 would cover the tracks reserved for the
        top.
@@ -135,7 +141,8 @@ The findings are listed in the next table.
        P and sets INDEFINITE (4.5).
      - model tests ``test_negative_quadratic_form_reinitializes``,
        ``test_zero_denominator_reinitializes``; bench run ``saturation``
-       (18 indefinite updates)
+       (18 indefinite updates); the full-pass run, in which each of the
+       eight chains takes the branch once in its second pass
    * - B4
      - Reads are always accepted but their responses can be blocked, so a
        host could lose a response.
@@ -152,4 +159,6 @@ The findings are listed in the next table.
        layout with a wire on every kept M7 track is timed with worst-case
        coupling.
      - coupling check in make signoff (scripts/m7_coupling.py); the commit
-       that moved signals off M7 records the failing case
+       that moved signals off M7 records the failing case; floorplan check
+       ``lef_m7``, which requires every other M7 track obstructed in the
+       LEF, so the top can add no wire that the check leaves out

@@ -1,90 +1,230 @@
 .. ----------------------------------------------------------------------
 .. integration.rst
-.. Notes for chip integration of the estimator macro
+.. Datasheet of the estimator macro for chip integration
 .. ----------------------------------------------------------------------
 
 ==============================================
 DPD Coefficient Estimator: Integration Notes
 ==============================================
 
-1 Macro
+The estimator is one flat hard macro, ``dpd_estimator``, of 241.110 x
+161.460 um on ASAP7, clocked at 800 MHz by ``clk``. It takes capture sets
+on the west edge and sends coefficients on the east edge; clock, reset and
+scan enter on the south edge. Figures in this document come from the
+closing sign-off run recorded in ``runs/r06_closing.rst``, unless another
+run is named.
+
+1 Views
 =======
 
-The estimator is delivered as one flat hard macro, ``dpd_estimator``, with
-the views listed below. ``make views`` writes them into
-``build/views/`` from the routed layout.
+``make views`` writes every view from the routed database into
+``build/views/``. The seven text views are also kept in ``views/``, each
+with a first line that says that it is generated and by which script, and
+the sign-off run proves the kept copies equal to the ones that it has just
+built (check ``rebuilt``). The GDS, netlist and SPEF are too large to keep
+and are rebuilt by ``make views``.
 
-================================  ================================================
-View                              File
-================================  ================================================
-Layout                            dpd_estimator.gds
-Abstract                          dpd_estimator.lef
-Netlist                           dpd_estimator.v
-Parasitics                        dpd_estimator.spef
-Timing models, SS, TT and FF      dpd_estimator_SS.lib, _TT.lib, _FF.lib
-Constraints                       dpd_estimator.sdc (functional mode)
-Threshold voltage count           build/checks/vt_mix.txt
-================================  ================================================
+The views are listed in the next table.
+
+==================  =================================  ==============================================
+View                File                               How it is built
+==================  =================================  ==============================================
+Layout              dpd_estimator.gds                  the flow's GDS merge of the routed layout
+Abstract            views/dpd_estimator.lef            ``flow/abstract.tcl``: abstract of the routed
+                                                       layout, M7 cut open on the kept tracks
+Netlist             dpd_estimator.v                    the routed netlist, with fill and taps
+Parasitics          dpd_estimator.spef                 extraction of the routed layout
+Constraints         views/dpd_estimator_func.sdc,      ``scripts/write_views.tcl``: the constraints
+                    views/dpd_estimator_shift.sdc      of each mode as the timer read them
+Timing models       views/dpd_estimator_SS.lib,        ``scripts/write_views.tcl``: one session with
+                    _TT.lib, _FF.lib                   one corner's libraries each
+Vt count            views/dpd_estimator_vt.txt         ``scripts/vt_mix.py``: every cell master with
+                                                       its count and Vt, and the mix
+==================  =================================  ==============================================
 
 Each timing model is written in a session with one corner loaded, so the
-fast model carries the fast clock-to-output. The models are estimates for
-paths through the SRAM macros, whose timing views are typical only.
+fast model carries the fast clock-to-output. The constraints for the
+models leave out the clock port's driving cell, which the model would
+otherwise add to every arc. The models are functional mode only; the
+shift-mode constraints are given for the top's own scan timing.
 
-2 Physical
-==========
+2 Placement
+===========
 
-The outline is a 3:2 rectangle; the die and core sizes are given in the
-README. Pins are on the west edge (``s_axis_``), the east edge (``m_axis_``)
-and the south edge (``clk`` at the centre, ``rst_n``, ``scan_``). The
-supply pins VDD and VSS are on M9 only, as the M9 straps of the block's
-mesh, 132 shapes a net.
+The macro is placed in orientation R0, with the capture buffer against the
+west edge and the coefficient path leaving from the east edge. It needs no
+halo for its own rules: nothing of the block lies outside the die, and its
+rows, taps and rails end 1.08 um inside it. The halo is the top's choice for
+routing to the pins.
 
-The block uses M1 to M6 for signals and clocks, and M8 and M9 for supply.
-It draws no signal on M7. Its supply via stacks pass M6 and M7 only on the
-two tracks of each 0.192 um group that the top does not keep, so every
-third M7 track (offset 0.016 um from the die origin) is free over the whole
-block, in the GDS and in the LEF, for the chain-to-chain buses. The top
-may also route its own wires on the other M7 tracks over the block; the
-block was timed with aggressors on the kept tracks only (section 4).
+The next table gives the outline.
 
-3 Timing at the boundary
-========================
+=========  ===============  ===============  ============
+Box        Width (um)       Height (um)      Area (um2)
+=========  ===============  ===============  ============
+Die        241.110          161.460          38,929.6
+Core       238.950          159.300          38,064.7
+=========  ===============  ===============  ============
 
-The port budgets are counted from the mean clock arrival at the block's
-registers. The clock insertion delay inside the block is about 260 ps at
-the slow corner (sign-off figure clock_latency_ns); the timing models
-carry it.
+The LEF obstructs M1 to M6, M8 and M9 over the whole block, around the
+pins, and M7 everywhere but on the kept tracks (section 4). The top's M9
+supply straps must land on the block's M9 supply pins.
 
-================  =========  ==============================================
-Ports             Budget     Note
-================  =========  ==============================================
-s_axis_*          500 ps     input delay; the capture buffer abuts the block
-m_axis_*          625 ps     output delay; the actuators are across the die
-rst_n             600 ps     synchronous reset, registered at entry
-scan_*            50%        scan shift at 100 MHz
-================  =========  ==============================================
+3 Pins
+======
 
-4 Top-level wires over the block
-================================
+Every signal pin is timed against ``clk``, and every functional port is
+cleared by ``rst_n``. The budgets count from the mean clock arrival at the
+block's registers (section 6). The pins are listed by edge in the next
+table; positions are the centres of the pin shapes, measured from the die
+origin.
 
-A copy of the routed layout with a wire on every kept M7 track, extracted
-with coupling and timed with a Miller factor of 2 on late paths and 0 on
-early paths, is the coupling check of ``make signoff``. Its result is in
-the README.
+=======  ==================  =====  ====  =====  =================  ===========  ==================
+Edge     Port                Width  Dir   Layer  Position (um)      Budget       Reset
+=======  ==================  =====  ====  =====  =================  ===========  ==================
+West     s_axis_tdata        128    in    M4     y 2.27 to 71.87    500 ps in    ignored
+West     s_axis_tuser        1      in    M4     y 72.44            500 ps in    ignored
+West     s_axis_tlast        1      in    M4     y 72.97            500 ps in    ignored
+West     s_axis_tvalid       1      in    M4     y 73.50            500 ps in    ignored
+West     s_axis_tready       1      out   M4     y 74.08            500 ps out   0
+East     m_axis_tdata        64     out   M4     y 25.07 to 69.08   625 ps out   held
+East     m_axis_tdest        3      out   M4     y 69.80 to 71.20   625 ps out   held
+East     m_axis_tuser        1      out   M4     y 71.92            625 ps out   held
+East     m_axis_tlast        1      out   M4     y 72.59            625 ps out   held
+East     m_axis_tvalid       1      out   M4     y 73.31            625 ps out   0
+East     m_axis_tready       1      in    M4     y 73.98            625 ps in    ignored
+South    rst_n               1      in    M5     x 119.53           600 ps in    (the reset)
+South    clk                 1      in    M5     x 120.54           clock        none
+South    scan_en             1      in    M5     x 121.55           5 ns in      none
+South    scan_in             16     in    M5     x 5.15 to 213.61   5 ns in      none
+South    scan_out            16     out   M5     x 11.39 to 218.75  5 ns out     undefined
+=======  ==================  =====  ====  =====  =================  ===========  ==================
+
+The functional budgets are the specification's. The scan budgets are half
+of the 10 ns shift period. In the Reset column, "0" means low from the
+third edge after ``rst_n`` is sampled low until the third edge after it is
+sampled high, "held" means that the value has no meaning while
+``m_axis_tvalid`` is 0, and "ignored" means that the block takes no
+transfer during reset. The pins are 0.024 um wide and 0.084 um deep.
+
+4 M7 over the block
+===================
+
+The top keeps every third M7 track over the block for its chain-to-chain
+buses: the tracks at x = 0.016 + 0.192 k um. The block draws nothing on
+those tracks, and the LEF leaves each of them open by a wire's spacing on
+both sides over the whole block height. The top may route over the block
+on these tracks only. Every other M7 track is obstructed in the LEF over
+the whole block, because the block's supply via stacks pass M7 there and
+its M6 wiring lies under every track.
+
+The coupling check of ``make signoff`` puts a wire on each of the 1,256
+kept tracks, extracts the copy with coupling, and times both modes at the
+slow and fast corners with a Miller factor of 2 on late paths and 0 on
+early paths. The next table gives its worst slacks in the closing run,
+from the check's own extraction, without and with the aggressors.
+
+=====  ======  =====  =============  ============
+Mode   Corner  Check  Without (ps)   With (ps)
+=====  ======  =====  =============  ============
+func   SS      setup  61.3           60.6
+func   FF      hold   12.9           13.6
+shift  SS      setup  4,494.2        4,492.9
+shift  FF      hold   12.9           13.6
+=====  ======  =====  =============  ============
+
+The floorplan check
+``lef_m7`` holds the LEF to this rule: every kept track open and the other
+2,512 tracks obstructed.
 
 5 Power
 =======
 
-Sign-off counts 1.5 mW for each SRAM on top of the workload's power for the
-static IR drop. The block's own drop is part of the 3% limit per rail;
-the top's share must be allotted from the same budget, since the drops of
-the levels add.
+The block has one supply pair, VDD and VSS at 0.7 V nominal (0.63 V at
+the slow corner). The supply pins are the M9 straps of the block's mesh,
+132 shapes a net, which run the whole die height. The mesh is given in the
+next table.
 
-6 Test
+=====  ===========  ===========  ================  =========================================
+Layer  Direction    Width (um)   Pitch a net (um)  Note
+=====  ===========  ===========  ================  =========================================
+M9     vertical     0.384        5.376             VDD and VSS alternate 2.688 um apart; pins
+M8     horizontal   0.400        10.800            inside the core only
+M1/M2  horizontal   0.018        row pitch         rails on every row
+=====  ===========  ===========  ================  =========================================
+
+Stacked vias join M8 to the rails and to the SRAM supply pins, on the M7
+tracks that the top does not keep. With each net fed at its M9 pins and
+1.5 mW counted for each SRAM on top of the workload's 49.6 mW, the
+block's static drop is 0.41% on VDD (2.84 mV) and 0.47% on VSS
+(3.32 mV), both worst at the coefficient SRAM. Of the 3% per rail, the
+top's grid and bumps therefore have 2.5% to spend.
+
+6 Clocking
+==========
+
+``clk`` drives one register tree from the south centre; the SRAM clock pins
+hang on it. The block has no generated clock and no other clock. The next
+table gives the mean insertion delay at the registers from the ``clk`` pin,
+the spread of the register latencies and the largest clock-pin slew, for
+each corner.
+
+======  ===============  ===============  ====================
+Corner  Insertion (ps)   Skew (ps)        Clock-pin slew (ps)
+======  ===============  ===============  ====================
+SS      274              32               79
+TT      192              19               50
+FF      147              17               35
+======  ===============  ===============  ====================
+
+Insertion delays are sign-off's; skew and slew are those of the project's
+clock check, which measures every register and SRAM clock pin in both
+modes. The sign-off constraints drive ``clk`` from a BUFx4_ASAP7_75t_R cell,
+which gives a transition at the pin of 42 ps at SS, 28 ps at TT and 20 ps
+at FF; the top's clock should arrive with no slower an edge. The timing
+models carry the insertion delay in their arcs.
+
+7 Reset
+=======
+
+``rst_n`` is an active-low synchronous reset, timed with a 600 ps input
+delay and registered at entry through three stages. Its minimum length is
+8 cycles of ``clk``. While the logic is in reset, ``s_axis_tready`` and
+``m_axis_tvalid`` are 0, so no transfer happens on either port. A reset
+clears every state machine, the response queue, the capture state and the
+status, loads every register with its reset value and sets restart
+pending, so the first pass after reset runs init. The first beat after a
+reset transfers at the third edge after ``rst_n`` is first sampled high.
+The scan chains and the SRAM contents are not reset. The interface
+specification (section 6) gives the cycle-exact behaviour.
+
+8 Scan
 ======
 
-Scan is full mux-D scan with 16 chains of 454 or 455 flops, stitched by
-location. ``scan_en`` high shifts every chain by one flop per ``clk``
-cycle; the chains invert or not as traced in the netlist by the scan shift
-check, since the ASAP7 scan flops have QN only. Outside shift, ``scan_out``
-shows the last flop of its chain and has no defined value after reset.
+Scan is full mux-D scan: every one of the 7,270 flip-flops is on one of 16
+chains, stitched by location. ``scan_en`` high shifts every chain by one
+flop per ``clk`` cycle, at up to 100 MHz. The chains are listed in the next
+table, as traced in the routed netlist by the scan shift check. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+==========  ======  ==========
+Chains      Flops   Inverting
+==========  ======  ==========
+0 to 5      455     yes
+6 to 15     454     no
+==========  ======  ==========
+
+The SRAMs are not on the chains. In functional mode the top must hold
+``scan_en`` at 0: the functional constraints set it to 0 by case analysis.
+In shift mode the clock gates are held open by their test enables, which
+``scan_en`` drives. Outside shift, ``scan_out`` shows the last flop of its
+chain and has no defined value after reset.
+
+9 Estimates
+===========
+
+The SRAM macros have typical timing views only. Sign-off derates their
+delays by 10% at the slow and fast corners, and every path that starts or
+ends at an SRAM pin is an estimate. So are the 37.9 mW of SRAM power in the
+workload's 49.6 mW and the 1.5 mW a macro that the drop analysis counts.
+The timing models inherit this for the paths through the SRAMs.

@@ -59,8 +59,9 @@ All twelve take 10 to 15 s together in Verilator, build excluded.
      - 289
    * - ``reset``
      - Resets of minimum length in mid-capture (tvalid high and low),
-       mid-pass and mid-readout, each followed by a beat in the first cycle
-       it can transfer. Random start state.
+       mid-pass and mid-readout, each followed by a beat that must transfer
+       at the first edge that the interface allows (f+3). Random start
+       state.
      - 5
      - 330
    * - ``read_behind``
@@ -89,6 +90,29 @@ All twelve take 10 to 15 s together in Verilator, build excluded.
      - Full-scale samples, the largest order shifts and initial P.
      - 1
      - 145
+
+1.1 Runs outside the sign-off bench
+-----------------------------------
+
+Two own checks of ``make signoff`` run the bench on the RTL beyond the
+twelve runs, which sign-off holds to under 40 s together.
+
+``full-pass`` (``scripts/full_pass_check.py``) runs ``full_pass`` in the
+four-state simulator. The run enables all eight chains, so every crosstalk
+fetch across the four capture banks is used, streams a second capture set
+in behind the first, and lets ``m_axis_tready`` fall at random through both
+readouts. All 256 coefficient beats are compared with the model. The
+check fails when UPDATE_CYCLES x LANES exceeds 1,024, or when the streamed
+pass takes more than 8 x 256 x 1,024 / LANES + 320 cycles (1,048,896 at
+LANES = 2; specification section 6.4). It also fails on a missing,
+repeated or unparsed figure, a crash or a time-out.
+
+``reset-starts`` (``scripts/reset_starts.py``) builds the bench once in
+two-state form with the RTL's assertions on and runs ``reset`` from the
+random start states of seeds 1 to 24, four at a time. It passes only when
+every start ends with BENCH PASS and no fault line; a build fault, crash,
+time-out or log without a verdict counts as a failure. Seeds 25 to 200
+also passed in a separate run.
 
 2 Mutants
 =========
@@ -261,6 +285,36 @@ bench's message comes first. Mutants 7 and 98 are those of section 2.
      - An entry with op 0x0F
      - ``unknown stimulus op 0f at entry 2``
 
+The project's own checks were also each seen to fail once, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Check
+     - Bad input
+     - Message
+   * - ``reset-starts``
+     - The RTL before its assertions waited for a reset (commit d5dc3da)
+     - ``reset-starts: FAIL, 14 of 24 starts passed``, with
+       ``a_shift_gaps`` and ``a_ring_limit`` failing at the first edge
+   * - ``full-pass``
+     - Saved logs with a figure removed, repeated or unparsable, a figure
+       over its bound, a time-out, a simulator that exits 1
+     - ``no FIGURE pass_cycles line``, ``update_cycles 513 x LANES 2
+       exceeds 1024``, ``pass_cycles 1048897 exceeds 1048896``
+   * - First beat after reset at f+3
+     - A copy of the bench expecting edge f+4 (``reset``)
+     - ``first beat after reset taken at edge 3 after rst_n rose``
+   * - ``clock-check``, every clock pin clocked
+     - The shift constraints that held ``scan_en`` at 1 on the port, at FF
+     - ``5319 clock pins without an arrival, such as
+       u_ingest.beat_data[32]$_DFF_P_/CLK``
+   * - ``floorplan-final``, ``lef_m7``
+     - A copy of the LEF with one M7 obstruction strip removed
+     - ``2 of 2512 other M7 tracks open to the top, such as x 19.088``
+
 Note that Verilator has two states, so the check for unknown values can
 fail only in a four-state simulation. The guards on the expected streams
 (beats before a reset, no pass time before the UPDATE_CYCLES read, no
@@ -270,14 +324,25 @@ not tried.
 4 Known weaknesses
 ==================
 
-The RTL's concurrent assertions are disabled while the local reset is not a
-known 0. From a random two-state start the local reset can start at 0, and
-it rises only when ``rst_n`` low has passed the three stages of the reset
-pipeline. The interface specification (section 6) resets the logic from
-edge t+3 on, where t is the first edge that samples ``rst_n`` low, and
-defines nothing before. An assertion can therefore fire on the random state
-of the first cycles, which is not a fault of the design. Run ``reset`` with
-random starts showed it for 11 of the seeds 1 to 24 (``a_shift_gaps`` nine
-times, ``a_stage_room`` twice), each at the first clock edge. The seed that
-the bench uses passes. The bench itself judges nothing before edge t+3.
-The assertions should be held off until a reset has reached the logic once.
+These weaknesses are known and are not held by any bar.
+
+- With SHIFTS = 0, the fifth-order terms are weakly excited and P's shared
+  exponent rises until rounding makes QA negative. In ``full_pass`` at
+  lambda 0.98 each of the eight chains takes the indefinite branch once in
+  its second pass (first at update 22 to 47), and ``workload`` ends with
+  STATUS.INDEFINITE set. The RTL matches the model bit for bit there, and
+  the branch re-initializes the chain as specified; the rates measured
+  with the model are in specification section 4.4.
+- Sign-off's bench builds the RTL without its assertions, so only the
+  simulator runs of ``make sim``, ``full-pass`` and ``reset-starts``
+  evaluate them.
+- ``reset-starts`` cannot see whether the random start is active: with the
+  random option dropped, all 24 starts would be equal and still pass.
+- The assertions are enabled by the first edge on which the local reset is
+  1, even when the random start leaves it at 1 for a single edge, which is
+  shorter than the minimum reset of 8 cycles.
+- Six mutants survive, each shown in section 2 to change no port.
+- The SRAM views are typical only, so paths and power through the macros
+  are estimates.
+- The units in the README's picture are inferred for cells without a unit
+  name, from the registers that they feed.
