@@ -273,9 +273,12 @@ restart), each chain took the branch about every 70 updates at
 lambda = 0.9, about every 280 at 0.98 (first at n = 22 to 47 of the second
 pass) and not within three passes at 0.999. A restart before each pass
 avoided it for lambda of 0.98 or more. With SHIFTS = 0x420, which raises
-B3 and B5 toward B1, the capture sets of the model tests ran clean over
-three passes for lambda from 0.9 to 0.999. SHIFTS should therefore be set
-so that the three orders have similar magnitudes. A muted chain
+B3 and B5 toward B1, the same capture sets took the branch 3 to 22 times a
+pass for lambda of 0.96 or less, once in three passes at 0.99, and never
+at 0.98, 0.995 or 0.999, while the capture sets of the model tests ran
+clean over three passes for lambda from 0.9 to 0.999. SHIFTS should
+therefore be set so that the three orders have similar magnitudes. A muted
+chain
 raises the exponent by about log2(1/lambda) per update, so from
 P0_EXP = 8 a whole muted pass stays below the exponent limit only for
 lambda of about 0.94 or more; beyond that E holds at 31 and EXP_SAT is set.

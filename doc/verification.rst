@@ -206,7 +206,10 @@ The sign-off run ``--only design,bench,coverage,mutants`` after these
 changes printed the lines below. Of the draw over all modules 27 of 30 were
 caught, and 18 of 20 in control logic, against 26 of 30 and 16 of 20
 before. Survivors 10, 16, 22, 97 and 102 remain, none of which changes a
-port.
+port. The closing run (run record r06) gave the same figures and
+survivors, with mutants 91 and 103 set aside by the check's own rule; in a
+whole sign-off run of the same RTL on the working build, mutant 91 was
+drawn instead and survived, giving 17 of 20.
 
 .. code-block:: text
 
@@ -341,7 +344,8 @@ These weaknesses are known and are not held by any bar.
 - The assertions are enabled by the first edge on which the local reset is
   1, even when the random start leaves it at 1 for a single edge, which is
   shorter than the minimum reset of 8 cycles.
-- Six mutants survive, each shown in section 2 to change no port.
+- Five mutants survive the closing run's draw, and mutant 91 in another
+  draw; section 2 shows that none changes a port.
 - The SRAM views are typical only, so paths and power through the macros
   are estimates.
 - The units in the README's picture are inferred for cells without a unit

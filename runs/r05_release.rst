@@ -69,40 +69,7 @@ fast corner of that run were:
    setup  func SS  u_reciprocal.k_held[39]$_DFFE_PP_  to  u_reciprocal.lower_q[36]$_DFFE_PP_   0.0595 slack (MET)
    hold   func FF  u_reciprocal.r10[7]$_DFFE_PP_      to  u_reciprocal.upper_i[36]$_DFFE_PP_   0.0080 slack (MET)
 
-4 Placement
-===========
-
-The density picture below was drawn from the final DEF of this run by
-``make -f flow/flow.mk layout-picture``. Logic cells, buffers and taps
-cover 8,184 um2 (8,028 um2 without the taps), 32.9% of the 24,912 um2 of
-core outside the macros. Of the 1,085 bins of 5 um drawn, 41% hold less
-than 10% and 38% lie between 50% and 70%, near the placement density of
-0.62. The highest bin, 87%, is in the reciprocal just east of the
-regressor macro, and 25 bins reach 70%. The channels between CAP0 and
-CAP1 and between P2 and P3, and the west strip under CAP0, hold few cells.
-
-.. image:: closing_density.png
-   :width: 720
-   :alt: Placement density in 5 um bins, with the SRAM macros in grey
-
-The README's picture shows the cells of the same layout by unit. Logic
-cells are coloured by the registers that they feed, and the registers
-alone show the same groups. The placement departs from the data-flow
-order of the specification (section 9.2, Placement) in three ways:
-
-- Each lane stands in several groups. Of lane 0's 12,713 cells, 6,428
-  are in the channel between CAP3 and P0 and 3,639 under P1 to P3. Lane
-  1's 12,322 cells spread from under CAP1 and CAP2 (3,763) through the
-  channels west of P1 to under P1 to P3 (3,178).
-- Of the 283 ingest registers, 112 stand at the west edge beside the
-  ``s_axis_`` pins and 137 east of the regressor, more than 137 um away.
-- The quadratic form is split between both sides of the regressor and
-  the channel between CAP2 and CAP3.
-
-Timing, hold and routing closed with this placement, so nothing was
-changed for it.
-
-5 Not checked
+4 Not checked
 =============
 
 The clock tree check does not time the 5,319 register clock pins behind
