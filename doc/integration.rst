@@ -101,11 +101,12 @@ South    scan_out            16     out   M5     x 11.39 to 218.75  5 ns out    
 =======  ==================  =====  ====  =====  =================  ===========  ==================
 
 The functional budgets are the specification's. The scan budgets are half
-of the 10 ns shift period. In the Reset column, "0" means low from the
-third edge after ``rst_n`` is sampled low until the third edge after it is
-sampled high, "held" means that the value has no meaning while
-``m_axis_tvalid`` is 0, and "ignored" means that the block takes no
-transfer during reset. The pins are 0.024 um wide and 0.084 um deep.
+of the 10 ns shift period. In the Reset column, "0" means low from just
+after edge t+2 to just after edge f+2, where t and f are the first edges
+that sample ``rst_n`` low and high again. "Held" means that the value has
+no meaning while ``m_axis_tvalid`` is 0, and "ignored" means that the
+block takes no transfer during reset. The pins are 0.024 um wide and
+0.084 um deep.
 
 4 M7 over the block
 ===================
@@ -165,17 +166,17 @@ top's grid and bumps therefore have 2.5% to spend.
 
 ``clk`` drives one register tree from the south centre; the SRAM clock pins
 hang on it. The block has no generated clock and no other clock. The next
-table gives the mean insertion delay at the registers from the ``clk`` pin,
-the spread of the register latencies and the largest clock-pin slew, for
-each corner.
+table gives, for each corner, the mean insertion delay at the registers
+from the ``clk`` pin, the spread of the register latencies, and the
+largest slew at a register and at an SRAM clock pin.
 
-======  ===============  ===============  ====================
-Corner  Insertion (ps)   Skew (ps)        Clock-pin slew (ps)
-======  ===============  ===============  ====================
-SS      274              32               79
-TT      192              19               50
-FF      147              17               35
-======  ===============  ===============  ====================
+======  ===============  ===============  ===================  ===================
+Corner  Insertion (ps)   Skew (ps)        Register slew (ps)   SRAM slew (ps)
+======  ===============  ===============  ===================  ===================
+SS      274              32               44                   79
+TT      192              19               31                   50
+FF      147              17               26                   35
+======  ===============  ===============  ===================  ===================
 
 Insertion delays are sign-off's; skew and slew are those of the project's
 clock check, which measures every register and SRAM clock pin in both
