@@ -187,3 +187,15 @@ to 5, each with its own output folder, and each passed:
 The five draws hold 425 windows between them, but they can overlap, and
 which windows each drew was not worked out, so some windows may still be
 unchecked.
+
+8 Repeat at a later commit
+==========================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran again from a clean checkout
+of commit 6fa61da, which differs from b843839 only in documents and run
+records, in 30.6 minutes. It printed the same verdict, ``SIGNOFF PASS
+dpd_estimator: 30 passed; not applicable: frozen, antenna, levels,
+faults``, the same figures line, the same mutant counts (27 of 30 and 18
+of 20), and a pass of every own check, on the same final DEF byte for
+byte. CI (``.ci/run`` with an empty HOME) passed its 8 steps in 5.3
+minutes at the same commit.
