@@ -22,21 +22,25 @@ SYNTH_RESULTS  := $(TOP).v results.txt cells.txt estimate.txt paths.txt synth.lo
 # Netlist
 # ----------------------------------------------------------------------
 
-# The run works in its own folder, and a result replaces the last one
-# only when its content differs.
-$(SYN_DIR)/done: $(STAMPS)/synth.sha
-	rm -rf $(SYN_DIR)/run
-	mkdir -p $(SYN_DIR)/run
-	printf '%s\n' $(RTL_FILES) > $(SYN_DIR)/run/rtl.f
-	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" gatesyn tools/synth.tcl $(SYN_DIR)/run/rtl.f $(FUNC_SDC) $(SYN_DIR)/run \
-	    > $(SYN_DIR)/run/synth.log 2>&1 || { tail -30 $(SYN_DIR)/run/synth.log; exit 1; }
-	@if grep -E '\[(SDC-002|SDC-003|SDC-006)\]' $(SYN_DIR)/run/synth.log; then \
+# $(call synthesis,FOLDER,RTL_FILES) runs in FOLDER/run, and a result
+# replaces the last one only when its content differs.
+define synthesis
+	rm -rf $(1)/run
+	mkdir -p $(1)/run
+	printf '%s\n' $(2) > $(1)/run/rtl.f
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" gatesyn tools/synth.tcl $(1)/run/rtl.f $(FUNC_SDC) $(1)/run \
+	    > $(1)/run/synth.log 2>&1 || { tail -30 $(1)/run/synth.log; exit 1; }
+	@if grep -E '\[(SDC-002|SDC-003|SDC-006)\]' $(1)/run/synth.log; then \
 	    echo "synthesis: a constraint failed or left ports or registers untimed"; exit 1; fi
-	grep -E '\[FLOW-04[0-2]\]' $(SYN_DIR)/run/synth.log
-	for file in $(SYNTH_RESULTS); do $(call copy_if_changed,$(SYN_DIR)/run/$$file,$(SYN_DIR)/$$file); done
-	rm -rf $(SYN_DIR)/stages
-	mv $(SYN_DIR)/run/stages $(SYN_DIR)/stages
-	touch $@
+	grep -E '\[FLOW-04[0-2]\]' $(1)/run/synth.log
+	for file in $(SYNTH_RESULTS); do $(call copy_if_changed,$(1)/run/$$file,$(1)/$$file); done
+	rm -rf $(1)/stages
+	mv $(1)/run/stages $(1)/stages
+	touch $(1)/done
+endef
+
+$(SYN_DIR)/done: $(STAMPS)/synth.sha
+	$(call synthesis,$(SYN_DIR),$(RTL_FILES))
 
 $(SYNTH_NETLIST): $(SYN_DIR)/done
 	@test -f $@
