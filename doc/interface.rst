@@ -81,7 +81,9 @@ answer. Writes to read-only registers are ignored and set BAD_COMMAND.
 
 The registers are listed below. A write to a configuration register loads
 its shadow, which takes effect at the next pass start; a read returns the
-shadow. STATUS bits are sticky and cleared by writing 1 to them.
+shadow. STATUS and INDEFINITE_CHAINS bits are sticky and cleared by writing
+1 to them. INDEFINITE_CHAINS is new in release 1.1; every other register
+behaves as in release 1.0.
 
 =======  ================  ====  ============  ==============================================
 Addr     Name              Bits  Reset         Meaning
@@ -95,6 +97,8 @@ Addr     Name              Bits  Reset         Meaning
 0x08     STATUS            8     0x00          sticky status, write 1 to clear
 0x09     UPDATE_CYCLES     16    0x0000        longest update interval of the last pass (RO)
 0x0A     PASS_COUNT        16    0x0000        passes completed since reset (RO)
+0x0B     INDEFINITE_CHAINS 8     0x00          bit ch: an update of chain ch took the
+                                               indefinite branch; write 1 to clear (1.1)
 0x10+ch  EXPONENT          6     (undefined)   exponent E of chain ch, signed (RO)
 =======  ================  ====  ============  ==============================================
 
@@ -111,6 +115,15 @@ Bit    Name             Set when
 4      EXP_SAT          an exponent saturated (specification section 4.4)
 5      INDEFINITE       an update took the indefinite branch (section 4.5)
 =====  ===============  =========================================================
+
+A bit of INDEFINITE_CHAINS is set at the same clock edge as
+STATUS.INDEFINITE, for the chain of the update that took the branch
+(specification section 4.5), so the host can discard or hold back the
+coefficients of that chain alone. STATUS.INDEFINITE keeps its 1.0
+behaviour. A set and a clear of the same bit in one cycle leave the bit
+set, in INDEFINITE_CHAINS as in STATUS. In release 1.0 address 0x0B was
+unassigned, and a read or write of it set BAD_COMMAND and a read returned
+0; from release 1.1 neither sets BAD_COMMAND.
 
 A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
 for a register and ``tdest`` = ch for a coefficient read. A register read
@@ -159,6 +172,15 @@ All chains disabled                       The pass runs init if pending, makes n
                                           sends no coefficient beat, and frees the capture set.
 Chain enabled after restart               It starts from the state that init wrote for all
                                           eight chains (design review R3).
+Set and clear of one INDEFINITE_CHAINS    The bit stays set (1.1).
+bit in the same cycle
+Read of INDEFINITE_CHAINS behind a        It waits behind the data beat, is carried out after
+waiting data beat                         the pass has ended, and so shows every branch taken
+                                          in that pass (1.1).
+Restart, or the init that it starts       INDEFINITE_CHAINS keeps its bits; only reset and
+                                          writes of 1 clear them, so a restart asked for
+                                          before the host has read the register loses
+                                          nothing, as in STATUS (1.1).
 ========================================  ====================================================
 
 6 Reset

@@ -291,6 +291,18 @@ sets E := P0_EXP and S := 0 for the chain, and sets the status bit
 INDEFINITE. P0_MANT and P0_EXP are the values active for the pass. The update
 takes its normal number of cycles.
 
+From release 1.1 the branch also sets bit ch of INDEFINITE_CHAINS for the
+chain ch of the update, at the same clock edge as STATUS.INDEFINITE. The
+sequencer's chain index ``chain`` is loaded only at an update start and
+holds until the next start, at least INTERVAL cycles later (448 at
+LANES = 2). The branch event of an update comes 144 cycles after ``chain`` is
+loaded (one cycle after the reciprocal's result), well before the next
+start, so the bit is decoded from ``chain`` at the event and no chain
+index travels with the update through the quadratic form and the
+reciprocal. An RTL assertion requires every reciprocal result to come at
+least one cycle after the load and before the gain rewrite (cycle 155), which
+uses it.
+
 5 Reciprocal
 ============
 
