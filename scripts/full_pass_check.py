@@ -46,8 +46,8 @@ class CannotRun(Exception):
 # Design
 # ----------------------------------------------------------------------
 
-def read_design():
-    with open(REPO / "design.json") as handle:
+def read_design(path):
+    with open(REPO / path) as handle:
         return json.load(handle)
 
 
@@ -62,7 +62,7 @@ def read_lanes(design):
         if len(values) != 1:
             raise CannotRun(f"{len(values)} LANES parameters in {name}, expected one")
         return int(values[0])
-    raise CannotRun(f"no file of design.json holds module {top}")
+    raise CannotRun(f"no file of the design description holds module {top}")
 
 
 # ----------------------------------------------------------------------
@@ -87,7 +87,7 @@ def simulator_command():
     return command
 
 
-def run_bench(design, folder, seed, timeout):
+def run_bench(design, folder, seed, timeout, plusargs):
     """Simulate the case, write the log with the command and exit status, and return its path."""
     folder.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
@@ -104,7 +104,7 @@ def run_bench(design, folder, seed, timeout):
     command = shlex.split(template.replace("{files}", shlex.quote(str(listing)))
                           .replace("{top}", bench["top"]).replace("{seed}", str(seed)))
     period = design["clocks"][0]["period_ns"]
-    command += [f"+test={TEST}", f"+period_ns={period}"]
+    command += [f"+test={TEST}"] + plusargs + [f"+period_ns={period}"]
 
     log = folder / "run.log"
     with open(log, "w") as handle:
@@ -209,13 +209,16 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="seed of the bench's random stalls")
     parser.add_argument("--timeout", type=float, default=600.0, help="time-out of the simulation in s")
     parser.add_argument("--log", help="judge this run log instead of running the bench")
+    parser.add_argument("--design", default="design.json", help="design description, from the repository's root")
+    parser.add_argument("--plusarg", action="append", default=[], help="another plusarg of the bench run")
     arguments = parser.parse_args()
 
     started = time.time()
     try:
-        design = read_design()
+        design = read_design(arguments.design)
         lanes = read_lanes(design)
-        log = arguments.log or run_bench(design, Path(arguments.out), arguments.seed, arguments.timeout)
+        log = arguments.log or run_bench(design, Path(arguments.out), arguments.seed, arguments.timeout,
+                                             arguments.plusarg)
         problems, figures, passes = read_log(log)
         if "update_cycles" in figures and "pass_cycles" in figures:
             problems = judge(problems, figures, passes, lanes)

@@ -63,10 +63,10 @@ def fill(template, **fields):
     return words
 
 
-def read_design(run):
+def read_design(path, run):
     """Sources, bench top and the plusargs of one bench run."""
     try:
-        with open(os.path.join(REPO, "design.json")) as handle:
+        with open(os.path.join(REPO, path)) as handle:
             design = json.load(handle)
         bench = design["bench"]
         files = list(design["files"]) + sorted(glob.glob("models/*.v", root_dir=REPO)) + list(bench["files"])
@@ -74,10 +74,10 @@ def read_design(run):
         top = bench["top"]
         entries = bench["plusargs"]
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
-        raise CannotRun(f"cannot read design.json: {error}")
+        raise CannotRun(f"cannot read {path}: {error}")
     chosen = [entry for entry in entries if f"+test={run}" in entry.split()]
     if len(chosen) != 1:
-        raise CannotRun(f"design.json has {len(chosen)} bench runs named {run}, expected one")
+        raise CannotRun(f"{path} has {len(chosen)} bench runs named {run}, expected one")
     missing = [path for path in files if not os.path.isfile(os.path.join(REPO, path))]
     if missing:
         raise CannotRun(f"missing sources: {', '.join(missing)}")
@@ -155,7 +155,8 @@ def run_start(seed, top, folder, plusargs, work, timeout):
 
 def arguments():
     parser = argparse.ArgumentParser(description="Run one bench run of the RTL from random start states.")
-    parser.add_argument("--run", default="reset", help="bench run of design.json (default reset)")
+    parser.add_argument("--design", default="design.json", help="design description, from the repository's root")
+    parser.add_argument("--run", default="reset", help="bench run of the design description (default reset)")
     parser.add_argument("--seeds", type=seed_list, default=seed_list("1-24"),
                         help="seeds as a list of numbers and ranges (default 1-24)")
     parser.add_argument("--jobs", type=int, default=4, help="starts side by side (default 4)")
@@ -176,7 +177,7 @@ def main():
 
     started = time.time()
     try:
-        files, top, plusargs = read_design(args.run)
+        files, top, plusargs = read_design(args.design, args.run)
         folder, seconds = build(files, top, work, args.build_timeout)
         print(f"build: {top}, {len(files)} sources, {seconds:.1f} s")
     except CannotRun as error:
