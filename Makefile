@@ -196,7 +196,7 @@ ECO_VIEW_FILES   := $(ECO_TEXT_VIEWS) $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.gds .
 $(eval $(call content_stamp,eco1-sources,$(shell find $(ECO_SOURCES) -type f | sort) $(ECO_PATCHES)))
 $(eval $(call content_stamp,eco1-views,$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py,eco1-final))
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-views update-eco1-views
+.PHONY: eco1 eco1-sources eco1-synth eco1-views update-eco1-views eco1-signoff-run ci-eco1-signoff eco1-model-test
 
 eco1: eco1-final
 
@@ -357,6 +357,14 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco1-signoff-run:
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS)
 
+# CI's part of it: the patched RTL, bench, coverage and mutants, and the
+# patched model's tests
+ci-eco1-signoff: eco1-sources
+	signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+
+eco1-model-test: eco1-sources
+	cd $(ECO_SRC) && $(PYTEST) -q $(MODEL_TESTS)
+
 # The sign-off command and every own check run on both layouts, whatever
 # the others gave, and the target fails if any of them failed.
 signoff: all
@@ -370,7 +378,8 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check
+CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check \
+            ci-eco1-signoff eco1-model-test
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -72,6 +72,12 @@ proc find_net {ref} {
   utl::error FLW 984 "Unknown net reference $ref"
 }
 
+# The database keeps the brackets of flattened names escaped, as the
+# 1.0 registers show, and the patch gives them plain.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
@@ -102,12 +108,12 @@ proc eco_register {name master_name pins} {
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> drive]} {
     utl::error FLW 986 "Register $name is a $master_name, which has no scan twin"
   }
-  set inst [make_cell $name SDFH${drive}_ASAP7_75t_R $pins]
+  set inst [make_cell [db_name $name] SDFH${drive}_ASAP7_75t_R $pins]
   lappend ::new_registers $inst
 }
 
 proc eco_rewire {name pin ref} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 987 "Patch names register $name, which the layout lacks"
   }
@@ -120,7 +126,10 @@ proc eco_rewire {name pin ref} {
 }
 
 proc eco_remove {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 979 "Patch removes $name, which the layout lacks"
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
       lappend ::touched_nets [$iterm getNet]
@@ -231,7 +240,7 @@ foreach net [lsort -unique $touched_nets] {
     continue
   }
   set name "eco1_tap_$taps"
-  set tap_net [odb::dbNet_create $block $name]
+  set tap_net [odb::dbNet_create $block "${name}_out"]
   set tap [odb::dbInst_create $block $tap_master $name]
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tap_net
@@ -385,9 +394,8 @@ foreach pair [lsort -real -index 0 $pairs] {
   $port disconnect
   [$inst findITerm SI] connect $link
 
-  set name "eco1_scan_out_$chain"
-  set out_net [odb::dbNet_create $block $name]
-  set buffer [odb::dbInst_create $block $out_master $name]
+  set out_net [odb::dbNet_create $block "eco1_scan_out_$chain"]
+  set buffer [odb::dbInst_create $block $out_master "eco1_scan_out_buffer_$chain"]
   [$buffer findITerm A] connect [[$inst findITerm QN] getNet]
   [$buffer findITerm Y] connect $out_net
   $port connect $out_net
@@ -436,7 +444,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach iterm $short {
     set feed [$iterm getNet]
     set name "eco1_hold_$delay_cells"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     set cell [odb::dbInst_create $block $delay_master $name]
     [$cell findITerm A] connect $feed
     [$cell findITerm Y] connect $net
