@@ -120,7 +120,8 @@ define view_session
 	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$(3) \
 	    VIEW_LIBERTY="$(call corner_liberty,$(2))" laypnr -exit scripts/write_views.tcl \
 	    > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
-	python3 scripts/view_header.py $(VIEWS_DIR)/$(TOP)_$(1).$(if $(filter func shift,$(1)),sdc,lib) --by scripts/write_views.tcl
+	python3 scripts/view_header.py $(VIEWS_DIR)/$(TOP)_$(1).$(if $(filter func shift,$(1)),sdc,lib) --by scripts/write_views.tcl \
+	    $(VIEW_HEADER_FLAGS)
 endef
 
 $(TIMING_VIEWS) &: $(STAMPS)/views.sha
