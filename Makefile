@@ -192,9 +192,10 @@ ECO_VIEWS_DIR    := $(ECO_DIR)/views
 ECO_TIMING_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(TOP),_SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
 ECO_TEXT_VIEWS   := $(ECO_TIMING_VIEWS) $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_vt.txt
 ECO_VIEW_FILES   := $(ECO_TEXT_VIEWS) $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.gds .v .spef)
+ECO_VIEW_HEADER  := --target eco1-views --layout "the routed 1.1 layout"
 
 $(eval $(call content_stamp,eco1-sources,$(shell find $(ECO_SOURCES) -type f | sort) $(ECO_PATCHES)))
-$(eval $(call content_stamp,eco1-views,$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py,eco1-final))
+$(eval $(call content_stamp,eco1-views,$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py tools/check.mk,eco1-final))
 
 .PHONY: eco1 eco1-sources eco1-synth eco1-views update-eco1-views eco1-signoff-run ci-eco1-signoff eco1-model-test
 
@@ -220,7 +221,9 @@ $(ECO_NETLIST): $(ECO_SYN_DIR)/done
 	@test -f $@
 
 # The cones of the new and changed registers, from the 1.1 netlist
-$(ECO_PATCH): $(ECO_NETLIST) final scripts/eco_patch.py
+$(eval $(call content_stamp,eco1-patch,$(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_patch.py,eco1-synth final))
+
+$(ECO_PATCH): $(STAMPS)/eco1-patch.sha
 	python3 scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) \
 	    $(foreach lib,$(LAYOUT_LIBERTY),--lib $(lib)) --out $@.new --report $(ECO_DIR)/patch_report.txt
 	$(call copy_if_changed,$@.new,$@)
@@ -245,20 +248,21 @@ $(ECO_VIEWS_DIR)/$(TOP).lef: eco1-final scripts/view_header.py
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco1.mk eco1-abstract
 	cp $(ECO_RESULTS)/$(TOP).lef $@.new
-	python3 scripts/view_header.py $@.new --by flow/abstract.tcl
+	python3 scripts/view_header.py $@.new --by flow/abstract.tcl $(ECO_VIEW_HEADER)
 	$(call copy_if_changed,$@.new,$@)
 	rm -f $@.new
 
 $(ECO_VIEWS_DIR)/$(TOP)_vt.txt: eco1-final scripts/vt_mix.py scripts/view_header.py
 	@mkdir -p $(@D)
 	python3 scripts/vt_mix.py $(ECO_FINAL_DEF) --out $@.new
-	python3 scripts/view_header.py $@.new --by scripts/vt_mix.py
+	python3 scripts/view_header.py $@.new --by scripts/vt_mix.py $(ECO_VIEW_HEADER)
 	$(call copy_if_changed,$@.new,$@)
 	rm -f $@.new
 
 $(ECO_TIMING_VIEWS): VIEWS_DIR = $(ECO_VIEWS_DIR)
 $(ECO_TIMING_VIEWS): FINAL_ODB = $(ECO_FINAL_ODB)
 $(ECO_TIMING_VIEWS): FINAL_SPEF = $(ECO_FINAL_SPEF)
+$(ECO_TIMING_VIEWS): VIEW_HEADER_FLAGS = $(ECO_VIEW_HEADER)
 $(ECO_TIMING_VIEWS) &: $(STAMPS)/eco1-views.sha
 	mkdir -p $(ECO_VIEWS_DIR)
 	$(call view_session,SS,SS,$(FUNC_SDC))

@@ -15,7 +15,8 @@ readers who had no part in it, and again later by a second reading of the
 plan. Each finding below has its failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers
 it. Rows R1 to R11 come from the first review and rows B1 to B5 from the
-second.
+second. Rows E1 to E4 come from the review of the release 1.1 plan, the
+register INDEFINITE_CHAINS made as an ECO on the routed 1.0 layout.
 
 2 Findings
 ==========
@@ -162,3 +163,41 @@ The findings are listed in the next table.
        that moved signals off M7 records the failing case; floorplan check
        ``lef_m7``, which requires every other M7 track obstructed in the
        LEF, so the top can add no wire that the check leaves out
+   * - E1
+     - 1.0 has chains 0 to 5 at 455 flops and 6 to 15 at 454, and both scan
+       checks allow one flop of imbalance. Eight new flops in the two
+       nearest chains give 454 to 459; one each in chains 0 to 7 gives 454
+       to 456.
+     - high
+     - One new flop at the end of each of eight different chains among 6
+       to 15 (14 chains at 455, 2 at 454); lengths and scan_out polarities
+       in the integration notes (section 10).
+     - scan shift check and floorplan check ``scan`` on the 1.1 layout
+   * - E2
+     - Timing repair can't be held to chosen paths: it resizes and removes
+       1.0 cells, and legalization then moves them, so the frozen
+       placement and cells_moved = 0 fail. The 1.0 scan links already sit
+       at the flow's 15 ps hold margin.
+     - high
+     - Every 1.0 cell is locked while the new cells are legalized; hold is
+       met by delay cells on new nets only, and 1.0 nets that gain distant
+       or several loads feed them through a new buffer.
+     - sign-off ``frozen`` (placement) and goals cells_moved and
+       cells_removed = 0 of the 1.1 configuration
+   * - E3
+     - nets_rerouted counts every changed shape, and the router also moves
+       neighbouring wires and clock trunks, so a bound from the patch size
+       alone fails.
+     - medium
+     - The bound is taken from a trial ECO run with a stated margin.
+     - goals check of the 1.1 configuration; run record t03
+   * - E4
+     - Carrying the chain index through the quadratic form and reciprocal
+       adds tag flops that always equal ``chain``, which changes only at an
+       update start, while the branch event comes at about cycle 144.
+     - medium
+     - ``chain`` is decoded at the event in the sequencer; the
+       specification (4.5) states the stability and an assertion holds it.
+     - RTL assertion ``a_chain_at_event`` in every bench run of the 1.1
+       RTL; bench runs ``muted`` (branches in chains 0 and 2, not 7) and
+       ``saturation`` (chain 1)

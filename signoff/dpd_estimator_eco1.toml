@@ -35,9 +35,19 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# @CELLS_ADDED@
+# From the patch size: the 59 cells of the patch (51 copied gates and 8
+# registers), at most one buffer for each of its 36 cut points, one
+# scan_out buffer for each new register, and one delay cell for each of
+# the 16 D and SI pins of the new registers.
+[[goal]]
+figure = "cells_added"
+max    = 119
 
-# @NETS_REROUTED@
+# From the trial ECO run (runs/t03_eco1_trial.rst): 176 nets, with a
+# margin of 25% for the router's changes to neighbouring wires.
+[[goal]]
+figure = "nets_rerouted"
+max    = 220
 
 # ----------------------------------------------------------------------
 # Modes
