@@ -194,7 +194,7 @@ ECO_TEXT_VIEWS   := $(ECO_TIMING_VIEWS) $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_
 ECO_VIEW_FILES   := $(ECO_TEXT_VIEWS) $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.gds .v .spef)
 ECO_VIEW_HEADER  := --target eco1-views --layout "the routed 1.1 layout"
 
-$(eval $(call content_stamp,eco1-sources,$(shell find $(ECO_SOURCES) -type f | sort) $(ECO_PATCHES)))
+$(eval $(call content_stamp,eco1-sources,$(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES)))
 $(eval $(call content_stamp,eco1-views,$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py tools/check.mk,eco1-final))
 
 .PHONY: eco1 eco1-sources eco1-synth eco1-views update-eco1-views eco1-signoff-run ci-eco1-signoff eco1-model-test
