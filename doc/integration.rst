@@ -12,7 +12,9 @@ The estimator is one flat hard macro, ``dpd_estimator``, of 241.110 x
 on the west edge and sends coefficients on the east edge; clock, reset and
 scan enter on the south edge. Figures in this document come from the
 closing sign-off run recorded in ``runs/r06_closing.rst``, unless another
-run is named.
+run is named. Release 1.1 changes the macro by an ECO on that layout;
+section 10 gives what changes for integration and the views that are
+current.
 
 1 Views
 =======
@@ -41,6 +43,11 @@ Timing models       views/dpd_estimator_SS.lib,        ``scripts/write_views.tcl
 Vt count            views/dpd_estimator_vt.txt         ``scripts/vt_mix.py``: every cell master with
                                                        its count and Vt, and the mix
 ==================  =================================  ==============================================
+
+``make eco1-views`` writes the same views of the release 1.1 layout into
+``build/eco1/views/``, and its seven text views are kept in
+``views/eco1/``. The views in ``views/eco1/`` are current for release
+1.1; those in ``views/`` stay the views of release 1.0.
 
 Each timing model is written in a session with one corner loaded, so the
 fast model carries the fast clock-to-output. The constraints for the
@@ -229,3 +236,42 @@ delays by 10% at the slow and fast corners, and every path that starts or
 ends at an SRAM pin is an estimate. So are the 37.9 mW of SRAM power in the
 workload's 49.6 mW and the 1.5 mW a macro that the drop analysis counts.
 The timing models inherit this for the paths through the SRAMs.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds one register, INDEFINITE_CHAINS at address 0x0B, which
+tells the host which chain took the indefinite branch (interface section
+4). It is made as an ECO on the routed 1.0 layout: every 1.0 cell keeps
+its place, and the ports, pin shapes, pin order and outline are those of
+1.0 (sign-off's frozen check against the 1.0 final DEF). The LEF, the pin
+table of section 3, the M7 rule of section 4 and the power mesh of section
+5 are unchanged. The ECO adds 93 cells: the 8 register bits as scan flops,
+51 gates of their logic, 26 buffers that feed the new logic from 1.0 nets,
+and 8 scan output buffers.
+
+The eight new flops end eight of the chains 6 to 15, so those chains are
+one flop longer and change polarity at ``scan_out``. The chains of release
+1.1 are listed in the next table, as the scan shift check traced them in
+the routed 1.1 netlist.
+
+==========================  ======  ==========
+Chains                      Flops   Inverting
+==========================  ======  ==========
+0 to 5, 7, 8, 10 to 15      455     yes
+6, 9                        454     no
+==========================  ======  ==========
+
+The figures that moved are listed in the next table, from the 1.1
+sign-off run recorded in ``runs/r07_eco1.rst``. Every other figure of this
+document holds for release 1.1 as well.
+
+==============================  ===========  ===========
+Figure                          1.0          1.1
+==============================  ===========  ===========
+Setup, functional, FF (ps)      +351.8       +347.5
+Hold, functional, SS (ps)       +30.1        +29.7
+Hold, both modes, FF (ps)       +8.0         +7.8
+Placed cells                    57,478       57,571
+Flip-flops                      7,270        7,278
+==============================  ===========  ===========

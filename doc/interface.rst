@@ -85,22 +85,22 @@ shadow. STATUS and INDEFINITE_CHAINS bits are sticky and cleared by writing
 1 to them. INDEFINITE_CHAINS is new in release 1.1; every other register
 behaves as in release 1.0.
 
-=======  ================  ====  ============  ==============================================
-Addr     Name              Bits  Reset         Meaning
-=======  ================  ====  ============  ==============================================
-0x00     LAMBDA            24    0x7D70A4      forgetting factor, Q1.23 (0.98)
-0x01     INV_LAMBDA        24    0x829CBC      1/lambda, Q1.23, below 2 (1/0.98)
-0x02     P0_MANT           23    0x200000      initial diagonal mantissa of P
-0x03     P0_EXP            6     0x08          initial exponent, signed
-0x04     SHIFTS            11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8
-0x05     ENABLE            8     0xFF          chain enable mask, bit ch = chain ch
-0x08     STATUS            8     0x00          sticky status, write 1 to clear
-0x09     UPDATE_CYCLES     16    0x0000        longest update interval of the last pass (RO)
-0x0A     PASS_COUNT        16    0x0000        passes completed since reset (RO)
-0x0B     INDEFINITE_CHAINS 8     0x00          bit ch: an update of chain ch took the
-                                               indefinite branch; write 1 to clear (1.1)
-0x10+ch  EXPONENT          6     (undefined)   exponent E of chain ch, signed (RO)
-=======  ================  ====  ============  ==============================================
+=======  ==================  ====  ============  ==============================================
+Addr     Name                Bits  Reset         Meaning
+=======  ==================  ====  ============  ==============================================
+0x00     LAMBDA              24    0x7D70A4      forgetting factor, Q1.23 (0.98)
+0x01     INV_LAMBDA          24    0x829CBC      1/lambda, Q1.23, below 2 (1/0.98)
+0x02     P0_MANT             23    0x200000      initial diagonal mantissa of P
+0x03     P0_EXP              6     0x08          initial exponent, signed
+0x04     SHIFTS              11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8
+0x05     ENABLE              8     0xFF          chain enable mask, bit ch = chain ch
+0x08     STATUS              8     0x00          sticky status, write 1 to clear
+0x09     UPDATE_CYCLES       16    0x0000        longest update interval of the last pass (RO)
+0x0A     PASS_COUNT          16    0x0000        passes completed since reset (RO)
+0x0B     INDEFINITE_CHAINS   8     0x00          bit ch: an update of chain ch took the
+                                                 indefinite branch; write 1 to clear (1.1)
+0x10+ch  EXPONENT            6     (undefined)   exponent E of chain ch, signed (RO)
+=======  ==================  ====  ============  ==============================================
 
 The STATUS bits are:
 

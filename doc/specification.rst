@@ -646,3 +646,12 @@ before any reset had reached the logic. The assertions of the ingest,
 basis generator, readout and sequencer are now held off until a reset has
 acted, by flags that synthesis leaves out, and the synthesized netlist is
 the same file as before.
+
+Release 1.1 (INDEFINITE_CHAINS, section 4.5) leaves the frozen RTL, the
+constraints and the layout scripts as they are. Its RTL, model and bench
+changes are patches that the build applies to a copy of the sources, and
+the layout is an ECO on the final database of release 1.0 that keeps the
+outline, the pins and the place of every 1.0 cell. The RTL patch keeps the
+1.0 next values of STATUS and of the read response as named wires, and
+adds the 0x0B terms after them, so that the ECO can reuse the routed 1.0
+logic of those registers whole.

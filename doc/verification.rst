@@ -324,7 +324,53 @@ fail only in a four-state simulation. The guards on the expected streams
 coefficient beat for a measured pass) and on the end of the stimulus were
 not tried.
 
-4 Known weaknesses
+4 Release 1.1
+=============
+
+The RTL, model and bench of release 1.1 are patches in ``eco/``, applied to
+a copy of the sources under ``build/eco1/src``, and the bench of that copy
+was written from the interface and specification (sections 4, 5 and 4.5)
+by an author other than the RTL patch's. Its twelve runs are those of 1.0,
+with the copy's case data (``+cases``). Two of them check the new
+register:
+
+- ``muted`` enables chains 0, 2 and 7 at the lowest lambda: chain 0 (a
+  group end) and chain 2 take the indefinite branch 12 times each, the
+  last time in chain 2's last update, and chain 7 never does. The bench
+  reads 0x0B after reset (0), writes 0xFF to it and reads STATUS without
+  BAD_COMMAND, and finds the set edge of a branch from STATUS.INDEFINITE,
+  so that a read at the set edge returns 0x01 and one a cycle later 0x05.
+  A clear of bit 2 one cycle after a set gives 0x01 and a clear in the
+  set's own cycle leaves 0x05. A restart during the pass and a read
+  behind the next set's waiting first beat give 0x05; after the pass that
+  runs init, 0x0B still reads 0x04 after a write of 1 to bit 0, and after
+  reset it reads 0.
+- ``saturation`` reads 0x0B after its branches in chain 1.
+
+Each response is compared with the patched model. The new case failed on
+the 1.0 RTL and on eight faulty copies of the 1.1 RTL, kept outside the
+repository: a clear that wins over a set, the bit of the next chain to
+run, the bit of the chain pair (``chain[2:1]``, caught only by
+``saturation``), the chain bit one edge after STATUS, STATUS one edge
+after the chain bit, a restart that clears the register, a write to 0x0B
+that still sets BAD_COMMAND, and a reset that leaves the register. The
+patched model's tests (101) cover the same rules. The RTL assertion
+``a_chain_at_event`` requires every reciprocal result to come between one
+cycle after ``chain`` is loaded and the gain rewrite; the simulator runs
+of the 1.1 bench, ``full-pass`` and ``reset-starts`` on the patched RTL
+evaluate it.
+
+The ECO's netlist is proved equal to the synthesis of the patched RTL by
+sign-off's ``equiv`` check, and the patched RTL is compared with the 1.1
+layout by ``rtl``. Before it writes the patch, ``scripts/eco_patch.py``
+simulates the patched 1.0 netlist against the 1.1 synthesis on 4,096
+random and about 4,600 guided patterns, and stops if a register differs.
+Random patterns alone set the 0x0B decode once in 2^18 patterns and found
+no changed register, so the script adds patterns that set each rare net
+of both netlists. The script fails on a register of the old netlist that
+the new one lacks and on a cell missing from Liberty (both tried).
+
+5 Known weaknesses
 ==================
 
 These weaknesses are known and are not held by any bar.
@@ -350,3 +396,25 @@ These weaknesses are known and are not held by any bar.
   are estimates.
 - The units in the README's picture are inferred for cells without a unit
   name, from the registers that they feed.
+- The 1.1 bench's exact-edge checks rest on three things that the
+  interface does not state: a register read returns the value from before
+  its own edge, a configuration beat is taken a fixed number of cycles
+  after it is offered (the bench measures this for reads and assumes it
+  for writes), and the branch event sits at a fixed cycle of every update.
+  Were one of them wrong, the bench would fail rather than pass.
+- The decode of the chain pair instead of the chain is caught by one read
+  in ``saturation`` only, since the branching chains of ``muted`` are both
+  even; the decode of the next chain is caught only because seed 945 puts
+  a branch in a chain's last update (the case generator refuses data
+  without one).
+- In ``muted`` the pass time of the first pass is no longer checked,
+  because reads behind the waiting data beat may go ahead of the first
+  coefficient beat. Other runs still check pass time.
+- A 1.1 bench run without ``+cases`` reads the 1.0 case data and passes on
+  the 1.1 RTL; the 1.1 design description gives it in every run.
+- ``scripts/eco_patch.py`` matches nets by simulation signatures, which is
+  no proof: the proof is sign-off's ``equiv``. Of 1,975 rare nets, about
+  75 a netlist were neither set by its guided patterns nor shown constant.
+  Among equal 1.0 nets it takes the root of a buffer tree, whatever the
+  placement, which is why the ECO stage buffers 1.0 nets that gain new
+  loads.
