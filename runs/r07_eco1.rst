@@ -115,3 +115,23 @@ DRC ran on 85 of the die's 425 windows, as sign-off draws them. The SRAM
 views are typical only, so paths and power through the macros are
 estimates. The flow's timing session, not sign-off, gives the slack of the
 ECO's own endpoints in the second table.
+
+5 Release run
+=============
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 8dee310, beside the locked limits, rebuilt synthesis, the 1.0 layout
+to GDS, the 1.1 sources, their synthesis, the patch, the ECO layout and the
+views of both in 70.1 minutes, then ran sign-off on both configurations
+with the release bars and every own check on both layouts::
+
+    SIGNOFF PASS dpd_estimator: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dpd_estimator-eco1: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on both layouts, with the figures of sections 2
+and 3. The 1.0 final DEF was byte for byte that of run r06 (SHA-256
+48b7df88a4f8...), and the 1.1 final DEF that of the run above (SHA-256
+3679171bf951...). The figures of both configurations equalled the
+recorded ones; the mutant draw of 1.1 caught 27 of 30 and 18 of 20 (mutant
+91 was caught this time). CI (``.ci/run`` with an empty HOME) passed its
+10 steps at the same commit in 8.7 minutes.
