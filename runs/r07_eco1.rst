@@ -132,6 +132,7 @@ Every own check passed on both layouts, with the figures of sections 2
 and 3. The 1.0 final DEF was byte for byte that of run r06 (SHA-256
 48b7df88a4f8...), and the 1.1 final DEF that of the run above (SHA-256
 3679171bf951...). The figures of both configurations equalled the
-recorded ones; the mutant draw of 1.1 caught 27 of 30 and 18 of 20 (mutant
-91 was caught this time). CI (``.ci/run`` with an empty HOME) passed its
+recorded ones; the mutant draw of 1.1 caught 27 of 30 and 18 of 20, with
+mutant 91 set aside by sign-off's rule in this draw rather than
+surviving. CI (``.ci/run`` with an empty HOME) passed its
 10 steps at the same commit in 8.7 minutes.
