@@ -418,3 +418,7 @@ These weaknesses are known and are not held by any bar.
   Among equal 1.0 nets it takes the root of a buffer tree, whatever the
   placement, which is why the ECO stage buffers 1.0 nets that gain new
   loads.
+- Sign-off's mutant draw of the 1.1 RTL holds one mutant of the new logic
+  (``op_read`` stuck at 0 in the 0x0B read decode, caught by
+  ``saturation`` in every run). The rest of the new logic is held by the
+  bench cases and the faulty copies of section 4, not by drawn mutants.
