@@ -113,7 +113,7 @@ $(eval $(call content_stamp,views,$(FINAL_ODB) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT
 
 .PHONY: all synth equivalence equivalence-place equivalence-final views signoff ci
 
-all: synth equivalence equivalence-final views eco1 eco1-views
+all: synth equivalence equivalence-final views
 
 synth: $(SYNTH_NETLIST)
 
@@ -164,118 +164,6 @@ update-views: $(TEXT_VIEWS)
 	cp $(TEXT_VIEWS) views/
 
 # ----------------------------------------------------------------------
-# Release 1.1: functional ECO on the routed 1.0 layout
-# ----------------------------------------------------------------------
-
-# The 1.0 RTL, bench and scripts stay as they are. The patches in eco/
-# are applied to a copy of the sources under build/eco1/src, whose
-# synthesis gives the cones that the ECO stage copies into the 1.0
-# layout.
-ECO_DIR          := $(BUILD)/eco1
-ECO_SRC          := $(ECO_DIR)/src
-ECO_SYN_DIR      := $(ECO_DIR)/syn
-ECO_DESIGN       := $(ECO_DIR)/design.json
-ECO_CONFIG       := signoff/$(TOP)_eco1.toml
-ECO_PATCHES      := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
-ECO_SOURCES      := rtl model models tb tests design.json
-ECO_RTL_FILES    := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_NETLIST      := $(abspath $(ECO_SYN_DIR)/$(TOP).v)
-ECO_PATCH        := $(abspath $(ECO_DIR)/patch.tcl)
-
-include flow/eco1.mk
-
-ECO_FINAL_ODB    := $(ECO_RESULTS)/6_final.odb
-ECO_FINAL_DEF    := $(ECO_RESULTS)/6_final.def
-ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
-ECO_FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
-ECO_VIEWS_DIR    := $(ECO_DIR)/views
-ECO_TIMING_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(TOP),_SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
-ECO_TEXT_VIEWS   := $(ECO_TIMING_VIEWS) $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_vt.txt
-ECO_VIEW_FILES   := $(ECO_TEXT_VIEWS) $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.gds .v .spef)
-ECO_VIEW_HEADER  := --target eco1-views --layout "the routed 1.1 layout"
-
-$(eval $(call content_stamp,eco1-sources,$(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES)))
-$(eval $(call content_stamp,eco1-views,$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py tools/check.mk,eco1-final))
-
-.PHONY: eco1 eco1-sources eco1-synth eco1-views update-eco1-views eco1-signoff-run ci-eco1-signoff eco1-model-test
-
-eco1: eco1-final
-
-# The patched copy, and its design description with the copy's paths
-eco1-sources: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(STAMPS)/eco1-sources.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DESIGN)
-	touch $@
-
-eco1-synth: $(ECO_SYN_DIR)/done
-
-$(ECO_SYN_DIR)/done: $(ECO_SRC)/applied
-	$(call synthesis,$(ECO_SYN_DIR),$(ECO_RTL_FILES))
-
-$(ECO_NETLIST): $(ECO_SYN_DIR)/done
-	@test -f $@
-
-# The cones of the new and changed registers, from the 1.1 netlist
-$(eval $(call content_stamp,eco1-patch,$(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_patch.py,eco1-synth final))
-
-$(ECO_PATCH): $(STAMPS)/eco1-patch.sha
-	python3 scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) \
-	    $(foreach lib,$(LAYOUT_LIBERTY),--lib $(lib)) --out $@.new --report $(ECO_DIR)/patch_report.txt
-	$(call copy_if_changed,$@.new,$@)
-	rm -f $@.new
-
-# Hand-off views of the 1.1 layout, kept in views/eco1
-eco1-views: $(ECO_VIEW_FILES)
-
-$(ECO_VIEWS_DIR)/$(TOP).gds: eco1-final
-	@mkdir -p $(@D)
-	$(call copy_if_changed,$(ECO_RESULTS)/6_final.gds,$@)
-
-$(ECO_VIEWS_DIR)/$(TOP).v: eco1-final
-	@mkdir -p $(@D)
-	$(call copy_if_changed,$(ECO_FINAL_NETLIST),$@)
-
-$(ECO_VIEWS_DIR)/$(TOP).spef: eco1-final
-	@mkdir -p $(@D)
-	$(call copy_if_changed,$(ECO_FINAL_SPEF),$@)
-
-$(ECO_VIEWS_DIR)/$(TOP).lef: eco1-final scripts/view_header.py
-	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco1.mk eco1-abstract
-	cp $(ECO_RESULTS)/$(TOP).lef $@.new
-	python3 scripts/view_header.py $@.new --by flow/abstract.tcl $(ECO_VIEW_HEADER)
-	$(call copy_if_changed,$@.new,$@)
-	rm -f $@.new
-
-$(ECO_VIEWS_DIR)/$(TOP)_vt.txt: eco1-final scripts/vt_mix.py scripts/view_header.py
-	@mkdir -p $(@D)
-	python3 scripts/vt_mix.py $(ECO_FINAL_DEF) --out $@.new
-	python3 scripts/view_header.py $@.new --by scripts/vt_mix.py $(ECO_VIEW_HEADER)
-	$(call copy_if_changed,$@.new,$@)
-	rm -f $@.new
-
-$(ECO_TIMING_VIEWS): VIEWS_DIR = $(ECO_VIEWS_DIR)
-$(ECO_TIMING_VIEWS): FINAL_ODB = $(ECO_FINAL_ODB)
-$(ECO_TIMING_VIEWS): FINAL_SPEF = $(ECO_FINAL_SPEF)
-$(ECO_TIMING_VIEWS): VIEW_HEADER_FLAGS = $(ECO_VIEW_HEADER)
-$(ECO_TIMING_VIEWS) &: $(STAMPS)/eco1-views.sha
-	mkdir -p $(ECO_VIEWS_DIR)
-	$(call view_session,SS,SS,$(FUNC_SDC))
-	$(call view_session,TT,TT,$(FUNC_SDC))
-	$(call view_session,FF,FF,$(FUNC_SDC))
-	$(call view_session,func,SS,$(FUNC_SDC))
-	$(call view_session,shift,SS,$(SHIFT_SDC))
-
-update-eco1-views: $(ECO_TEXT_VIEWS)
-	@mkdir -p views/eco1
-	cp $(ECO_TEXT_VIEWS) views/eco1/
-
-# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -319,61 +207,11 @@ full-pass:
 reset-starts:
 	python3 scripts/reset_starts.py --work $(CHECKS_DIR)/reset_starts
 
-# The same checks of the 1.1 layout and patched RTL
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_OWN_CHECKS := $(addprefix eco1-,$(OWN_CHECKS))
-
-.PHONY: $(ECO_OWN_CHECKS)
-
-eco1-floorplan-final: eco1-final eco1-views
-	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) $(FLOORPLAN_SETTINGS) --block-lef $(ECO_VIEWS_DIR)/$(TOP).lef
-
-eco1-scan-shift-check: eco1-final
-	python3 scripts/scan_shift_check.py $(ECO_FINAL_NETLIST) --work $(ECO_CHECKS_DIR)/scan_shift
-
-eco1-xprop-check: eco1-final
-	python3 scripts/xprop_check.py $(ECO_FINAL_NETLIST) --work $(ECO_CHECKS_DIR)/xprop_final
-
-eco1-xprop-check-synth: eco1-synth
-	python3 scripts/xprop_check.py $(ECO_NETLIST) --work $(ECO_CHECKS_DIR)/xprop_synth
-
-eco1-clock-check: eco1-final
-	python3 scripts/check_clock.py --def $(ECO_FINAL_DEF) --spef $(ECO_FINAL_SPEF) --logs $(ECO_CHECKS_DIR)/clock
-
-eco1-vt-mix: eco1-final
-	@mkdir -p $(ECO_CHECKS_DIR)
-	python3 scripts/vt_mix.py $(ECO_FINAL_DEF) --out $(ECO_CHECKS_DIR)/vt_mix.txt
-
-eco1-m7-coupling: eco1-final
-	python3 scripts/m7_coupling.py $(ECO_FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
-	    --work $(ECO_CHECKS_DIR)/m7_coupling
-
-eco1-full-pass: eco1-sources
-	python3 scripts/full_pass_check.py --design $(ECO_DESIGN) --plusarg +cases=$(ECO_SRC)/tests/cases \
-	    --out $(ECO_CHECKS_DIR)/full_pass
-
-eco1-reset-starts: eco1-sources
-	python3 scripts/reset_starts.py --design $(ECO_DESIGN) --work $(ECO_CHECKS_DIR)/reset_starts
-
-# Sign-off of the 1.1 layout; ECO_SIGNOFF_FLAGS=--release for release 1.1
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-
-eco1-signoff-run:
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS)
-
-# CI's part of it: the patched RTL, bench, coverage and mutants, and the
-# patched model's tests
-ci-eco1-signoff: eco1-sources
-	signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS)
-
-eco1-model-test: eco1-sources
-	cd $(ECO_SRC) && $(PYTEST) -q $(MODEL_TESTS)
-
-# The sign-off command and every own check run on both layouts, whatever
-# the others gave, and the target fails if any of them failed.
+# The sign-off command and every own check run, whatever the others gave,
+# and the target fails if any of them failed.
 signoff: all
 	@failed=""; \
-	for step in signoff-run $(OWN_CHECKS) eco1-signoff-run $(ECO_OWN_CHECKS); do \
+	for step in signoff-run $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -382,8 +220,7 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check \
-            ci-eco1-signoff eco1-model-test
+CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -19,16 +19,17 @@ OPCODE_READ             = 2
 OPCODE_READ_COEFFICIENT = 3
 OPCODE_RESTART          = 4
 
-LAMBDA        = 0x00
-INV_LAMBDA    = 0x01
-P0_MANT       = 0x02
-P0_EXP        = 0x03
-SHIFTS        = 0x04
-ENABLE        = 0x05
-STATUS        = 0x08
-UPDATE_CYCLES = 0x09
-PASS_COUNT    = 0x0A
-EXPONENT      = 0x10
+LAMBDA            = 0x00
+INV_LAMBDA        = 0x01
+P0_MANT           = 0x02
+P0_EXP            = 0x03
+SHIFTS            = 0x04
+ENABLE            = 0x05
+STATUS            = 0x08
+UPDATE_CYCLES     = 0x09
+PASS_COUNT        = 0x0A
+INDEFINITE_CHAINS = 0x0B
+EXPONENT          = 0x10
 
 # address: (name, writable mask, reset value)
 CONFIG_REGISTERS = {
@@ -48,6 +49,7 @@ EXP_SAT      = 1 << 4
 INDEFINITE   = 1 << 5
 
 STATUS_BITS = 0x3F
+CHAIN_BITS  = 0xFF
 
 CAPTURE_BEATS     = 4 * SAMPLES
 COEFFICIENT_WORDS = CHAINS * TERMS
@@ -131,12 +133,14 @@ def split_coefficient_word(word):
 @dataclass
 class PassRecord:
     """What one pass did, for the testbench's timing and status checks."""
-    chains:        list
-    init:          bool
-    update_cycles: int
-    indefinite:    int = 0
-    exp_sat:       int = 0
-    saturations:   dict = field(default_factory=dict)
+    chains:            list
+    init:              bool
+    update_cycles:     int
+    indefinite:        int = 0
+    indefinite_chains: int = 0
+    exp_sat:           int = 0
+    saturations:       dict = field(default_factory=dict)
+    branches:          list = field(default_factory=list)
 
 
 class Block:
@@ -162,6 +166,8 @@ class Block:
         self.shadow = {address: reset for address, (_, _, reset) in CONFIG_REGISTERS.items()}
         self.active = dict(self.shadow)
         self.status = 0
+        self.indefinite_chains = 0
+        self.timed = {}
         self.update_cycles = 0
         self.pass_count = 0
         self.restart_pending = True
@@ -234,6 +240,8 @@ class Block:
             self.shadow[address] = data & CONFIG_REGISTERS[address][1]
         elif address == STATUS:
             self.status &= ~data & STATUS_BITS
+        elif address == INDEFINITE_CHAINS:
+            self.indefinite_chains &= ~data & CHAIN_BITS
         else:
             self.status |= BAD_COMMAND
 
@@ -247,6 +255,8 @@ class Block:
             return self.update_cycles
         if address == PASS_COUNT:
             return self.pass_count
+        if address == INDEFINITE_CHAINS:
+            return self.indefinite_chains
         if EXPONENT <= address < EXPONENT + CHAINS:
             state = self.chains[address - EXPONENT]
             if state is None:
@@ -271,6 +281,20 @@ class Block:
         state = self.chains[chain]
         value = None if state is None else coefficient_word(state.coefficient(index))
         self.responses.append((value, chain, 1, 1))
+
+    # beats at a set edge
+    def during_pass(self, update, beat, after_event=False):
+        """Carry out a configuration beat in one update of the next pass.
+
+        Updates are counted from 0 over the enabled chains in pass order.
+        The beat acts at the clock edge of the update's branch event, where
+        a clear meets the set and loses, or with after_event one cycle
+        later, which is still before the update's exponent saturation. A
+        read of an exponent or coefficient sees the end of the update.
+        """
+        if not beat[1]:
+            raise ValueError("only a configuration beat can be timed within a pass")
+        self.timed.setdefault(update, []).append((after_event, beat))
 
     # pass, init and readout
     def config(self):
@@ -303,21 +327,32 @@ class Block:
         record = PassRecord(chains=chains, init=init,
                             update_cycles=UPDATE_INTERVAL[self.lanes] if chains else 0)
         totals = {}
+        timed, self.timed = self.timed, {}
+        position = 0
         for chain in chains:
             u_i, u_q = self.regressors(chain, cfg)
             state = self.chains[chain]
             targets = self.capture_x[chain].tolist()
             for n in range(SAMPLES):
                 result = arith.update(state, (u_i[n], u_q[n]), targets[n], cfg)
+                beats = timed.pop(position, [])
+                self._timed_beats(beats, after_event=False)
                 if result.indefinite:
                     record.indefinite += 1
+                    record.indefinite_chains |= 1 << chain
+                    record.branches.append((position, chain, n))
                     self.status |= INDEFINITE
+                    self.indefinite_chains |= 1 << chain
+                self._timed_beats(beats, after_event=True)
                 if result.exp_sat:
                     record.exp_sat += 1
                     self.status |= EXP_SAT
                 for key, count in result.saturations.items():
                     totals[key] = totals.get(key, 0) + count
+                position += 1
         record.saturations = totals
+        if timed:
+            raise ValueError(f"updates {sorted(timed)} are not in the pass")
 
         self.update_cycles = record.update_cycles
         self.pass_count = (self.pass_count + 1) & 0xFFFF
@@ -329,6 +364,11 @@ class Block:
                 last = 1 if index == TERMS - 1 else 0
                 self.coefficient_beats.append(
                     (coefficient_word(state.coefficient(index)), chain, 0, last))
+
+    def _timed_beats(self, beats, after_event):
+        for after, beat in beats:
+            if after == after_event:
+                self.beat(*beat)
 
     def regressors(self, chain, cfg=None):
         """u(n) of one chain from the held capture set, as int64 arrays."""

@@ -77,6 +77,7 @@ module dpd_estimator
   logic [47:0]            exponent_flat;
   logic                   exp_sat_event;
   logic                   indefinite_event;
+  logic [7:0]             indefinite_chain_set;
 
   logic                   resp_push;
   logic                   resp_is_coef;
@@ -238,6 +239,7 @@ module dpd_estimator
     .exponent_flat    (exponent_flat),
     .exp_sat_event    (exp_sat_event),
     .indefinite_event (indefinite_event),
+    .indefinite_chain_set (indefinite_chain_set),
     .resp_push        (resp_push),
     .resp_is_coef     (resp_is_coef),
     .resp_dest        (resp_dest),
@@ -374,6 +376,7 @@ module dpd_estimator
     .exponent_flat    (exponent_flat),
     .exp_sat_event    (exp_sat_event),
     .indefinite_event (indefinite_event),
+    .indefinite_chain_set (indefinite_chain_set),
     .cap_rd_en        (seq_cap_rd_en),
     .cap_rd_bank      (seq_cap_rd_bank),
     .cap_rd_addr      (seq_cap_rd_addr),

@@ -34,6 +34,7 @@ module dpd_ingest (
   input  logic [47:0]  exponent_flat,
   input  logic         exp_sat_event,
   input  logic         indefinite_event,
+  input  logic [7:0]   indefinite_chain_set,
 
   output logic         resp_push,
   output logic         resp_is_coef,
@@ -61,6 +62,7 @@ module dpd_ingest (
   localparam logic [7:0] ADDR_STATUS        = 8'h08;
   localparam logic [7:0] ADDR_UPDATE_CYCLES = 8'h09;
   localparam logic [7:0] ADDR_PASS_COUNT    = 8'h0A;
+  localparam logic [7:0] ADDR_INDEFINITE    = 8'h0B;
 
   localparam logic [9:0] LAST_BEAT = 10'd1023;
 
@@ -256,11 +258,31 @@ module dpd_ingest (
   assign status_set   = {indefinite_event, exp_sat_event, bad_event, mixed_event, long_event, short_event};
   assign status_clear = (op_write & write_status) ? write_data[5:0] : 6'd0;
 
+  // Reads and writes of INDEFINITE_CHAINS are not bad commands, so
+  // BAD_COMMAND holds its value on such a command.
+  logic [5:0] status_next;
+  logic       indefinite_command;
+
+  assign status_next        = rst ? 6'd0 : (status & ~status_clear) | status_set;
+  assign indefinite_command = (op_write | op_read) & (address == ADDR_INDEFINITE);
+
+  always_ff @(posedge clk)
+    status <= status_next & ~{2'b0, indefinite_command & ~status[3], 3'b0};
+
+  // --------------------------------------------------------------------
+  // Indefinite chains
+  // --------------------------------------------------------------------
+
+  logic [7:0] indefinite_chains;
+  logic [7:0] chains_clear;
+
+  assign chains_clear = (op_write & (address == ADDR_INDEFINITE)) ? write_data[7:0] : 8'd0;
+
   always_ff @(posedge clk) begin
     if (rst)
-      status <= '0;
+      indefinite_chains <= '0;
     else
-      status <= (status & ~status_clear) | status_set;
+      indefinite_chains <= (indefinite_chains & ~chains_clear) | indefinite_chain_set;
   end
 
   // --------------------------------------------------------------------
@@ -273,6 +295,13 @@ module dpd_ingest (
   logic [24:0] read_value;
   logic [5:0]  exponent;
   logic [24:0] response_value;
+  logic [7:0]  chains_response;
+
+  // INDEFINITE_CHAINS falls in the default arm and is ORed in after it
+  logic [24:0] register_response;
+
+  assign register_response = op_read ? read_value : 25'd0;
+  assign chains_response = (op_read & (address == ADDR_INDEFINITE)) ? indefinite_chains : 8'd0;
 
   assign exponent = exponent_flat[6 * address[2:0] +: 6];
 
@@ -307,7 +336,7 @@ module dpd_ingest (
     resp_is_coef   <= op_read_coef & coef_address_ok;
     resp_dest      <= (op_read_coef & coef_address_ok) ? address[6:4] : 3'd0;
     resp_addr      <= address[6:0];
-    response_value <= op_read ? read_value : 25'd0;
+    response_value <= register_response | {17'b0, chains_response};
   end
 
   assign resp_data = {{39{response_value[24]}}, response_value};

@@ -36,6 +36,7 @@ module dpd_sequencer
   output logic [47:0]                  exponent_flat,
   output logic                         exp_sat_event,
   output logic                         indefinite_event,
+  output logic [7:0]                   indefinite_chain_set,
 
   // capture banks, x reads
   output logic                         cap_rd_en,
@@ -711,6 +712,11 @@ module dpd_sequencer
     end
   end
 
+  // chain is loaded only at an update start and holds to the update's
+  // last cycle, and the branch event falls inside the update, so the
+  // chain that took the branch is decoded from chain at the event.
+  assign indefinite_chain_set = indefinite_event ? 8'd1 << chain : 8'd0;
+
   // ----------------------------------------------------------------------
   // P bank port
   // ----------------------------------------------------------------------
@@ -843,6 +849,20 @@ module dpd_sequencer
 
   a_coef_port : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen)
     ~((error_read & coef_read.valid) | (error_read & coef_write.valid) | (coef_read.valid & coef_write.valid)));
+
+  // Cycles since chain was last loaded. The reciprocal's result of an
+  // update comes before the update's gain rewrite, so the event one cycle
+  // later reads the chain of the update that raised it.
+  logic [10:0] update_age = '0;
+
+  always_ff @(posedge clk)
+    if (start_now)
+      update_age <= '0;
+    else if (update_age != 11'h7FF)
+      update_age <= update_age + 11'd1;
+
+  a_chain_at_event : assert property (@(posedge clk) disable iff ((rst !== 1'b0) | ~reset_seen)
+    ~indefinite_valid | ((update_age >= 11'd1) & (update_age < 11'(REWRITE_AT))));
 `endif
 
 endmodule

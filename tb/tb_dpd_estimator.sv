@@ -35,6 +35,9 @@ module tb_dpd_estimator;
   localparam logic [7:0] OP_PASS      = 8'h09;
   localparam logic [7:0] OP_HOLD      = 8'h0A;
   localparam logic [7:0] OP_END       = 8'h0B;
+  localparam logic [7:0] OP_PROBE     = 8'h0C;
+  localparam logic [7:0] OP_REFINE    = 8'h0D;
+  localparam logic [7:0] OP_AT        = 8'h0E;
 
   // Flags of a beat
   localparam int BEAT_PROMPT      = 0;
@@ -116,6 +119,7 @@ module tb_dpd_estimator;
   logic [71:0]  responses    [RESPONSE_DEPTH];
 
   string test_name = "";
+  string cases     = "tests/cases";
 
   // ----------------------------------------------------------------------
   // State shared by the driver and the monitor
@@ -154,6 +158,20 @@ module tb_dpd_estimator;
 
   bit           offer_valid = 1'b0;
   logic [68:0]  offer_beat  = '0;
+
+  // Probe reads find the edge at which a status bit is set, and their
+  // responses bypass the expected stream. The set edge of the reference
+  // update lies in [event_low, event_high).
+  longint       probe_edges [$];
+  logic [7:0]   probe_mask  = '0;
+  bit           probe_hit   = 1'b0;
+  longint       probe_low   = 64'd0;
+  longint       probe_high  = 64'd0;
+  longint       event_low   = -64'd1;
+  longint       event_high  = -64'd1;
+  longint       beat_lead   = 64'd0;
+  int           confirmed   = 0;
+  longint       at_edge     = 64'd0;
 
   // ----------------------------------------------------------------------
   // Error reporting
@@ -254,7 +272,9 @@ module tb_dpd_estimator;
         finish_pass_time(edge_number);
 
       if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
-        if (m_axis_tuser)
+        if (m_axis_tuser && probe_edges.size() > 0)
+          take_probe();
+        else if (m_axis_tuser)
           check_response();
         else
           check_coefficient();
@@ -325,6 +345,24 @@ module tb_dpd_estimator;
     response_count++;
   endtask
 
+  task automatic take_probe();
+    longint edge_number;
+
+    edge_number = probe_edges.pop_front();
+    if (in_chain)
+      fail("a probe response split the 16 beats of a chain");
+    if ({m_axis_tlast, m_axis_tdest} !== 4'b1000)
+      fail($sformatf("probe response: tlast %0b tdest %0d, expected tlast 1 tdest 0", m_axis_tlast, m_axis_tdest));
+    else if ($isunknown(m_axis_tdata[7:0] & probe_mask))
+      fail($sformatf("probe response of edge %0d unknown", edge_number));
+    else if ((m_axis_tdata[7:0] & probe_mask) != 8'd0) begin
+      probe_hit = 1'b1;
+      if (edge_number < probe_high)
+        probe_high = edge_number;
+    end else if (edge_number > probe_low)
+      probe_low = edge_number;
+  endtask
+
   // ----------------------------------------------------------------------
   // Throughput figures
   // ----------------------------------------------------------------------
@@ -382,7 +420,9 @@ module tb_dpd_estimator;
     longint      edge_number;
 
     flags = entry[167:136];
-    if (!flags[BEAT_NO_GAP] && s_axis_tvalid !== 1'b1)
+    if (at_edge > 0)
+      offer_at(at_edge);
+    else if (!flags[BEAT_NO_GAP] && s_axis_tvalid !== 1'b1)
       while (($urandom % 256) < west_gap) begin
         idle_west();
         @(negedge clk);
@@ -403,6 +443,9 @@ module tb_dpd_estimator;
     end
     edge_number = cycle + 1;
 
+    if (at_edge > 0 && edge_number != at_edge)
+      fail($sformatf("beat %h taken at edge %0d, not at the set edge %0d", entry[127:96], edge_number, at_edge));
+    at_edge = 0;
     if (flags[BEAT_AFTER_RESET] && edge_number != reset_rise + QUIET_UNTIL)
       fail($sformatf("first beat after reset taken at edge %0d after rst_n rose, not %0d",
                      edge_number - reset_rise, QUIET_UNTIL));
@@ -442,6 +485,138 @@ module tb_dpd_estimator;
   endtask
 
   // ----------------------------------------------------------------------
+  // Set edges
+  // ----------------------------------------------------------------------
+
+  function automatic logic [175:0] probe_read(input logic [175:0] entry);
+    return {46'd0, 2'b11, 8'h02, entry[7:0], 112'd0};
+  endfunction
+
+  task automatic drain_probes();
+    idle_west();
+    while (probe_edges.size() > 0)
+      @(negedge clk);
+  endtask
+
+  // tready is registered, so a beat offered while the port is idle may be
+  // taken some cycles later. A beat due at a given edge is offered the
+  // number of cycles early that the first probe read took.
+  task automatic offer_at(input longint target);
+    if (cycle + 1 > target - beat_lead)
+      fail($sformatf("a beat due at edge %0d comes too late", target));
+    while (cycle + 1 < target - beat_lead) begin
+      idle_west();
+      @(negedge clk);
+    end
+  endtask
+
+  // Reads as fast as they are taken, from a number of cycles after the
+  // last capture beat until one sees the bit set
+  task automatic probe(input logic [175:0] entry);
+    longint first_edge;
+    longint last_edge;
+    longint offered;
+
+    first_edge = last_capture + longint'(entry[95:64]);
+    last_edge  = first_edge + longint'(entry[167:136]);
+    probe_mask = entry[15:8];
+    probe_hit  = 1'b0;
+    probe_low  = -64'd1;
+    probe_high = 64'h0FFF_FFFF_FFFF_FFFF;
+    idle_west();
+    while (cycle + 1 < first_edge)
+      @(negedge clk);
+
+    present(probe_read(entry));
+    offered   = cycle + 1;
+    beat_lead = -64'd1;
+    forever begin
+      settle();
+      if (s_axis_tready === 1'b1) begin
+        probe_edges.push_back(cycle + 1);
+        if (beat_lead < 0)
+          beat_lead = cycle + 1 - offered;
+      end
+      @(negedge clk);
+      if (probe_hit || cycle + 1 > last_edge)
+        break;
+    end
+    drain_probes();
+
+    if (!probe_hit)
+      fail($sformatf("no probe read from edge %0d to %0d saw the bit set", first_edge, last_edge));
+    else if (probe_low < 0)
+      fail("the bit was set at the first probe read");
+    else if (probe_low >= probe_high)
+      fail("a probe read saw the bit clear after one saw it set");
+    else if (beat_lead > PROMPT_CYCLES)
+      fail($sformatf("the first probe read waited %0d cycles", beat_lead));
+    event_low  = probe_low;
+    event_high = probe_high;
+    confirmed  = 0;
+    $display("NOTE set edge between %0d and %0d, reads taken %0d cycles after the offer",
+             event_low, event_high - 1, beat_lead);
+  endtask
+
+  // One read at a later branch, whose set edge lies exactly the given
+  // number of cycles after the reference one. It halves the edges left,
+  // and once one is left, reads at the edge and after it in turn.
+  task automatic refine(input logic [175:0] entry);
+    longint offset;
+    longint target;
+    bit     seen;
+
+    offset = longint'(entry[167:136]);
+    if (event_high < 0) begin
+      fail("a refinement without a probe");
+      return;
+    end
+    if (event_high - event_low > 1)
+      target = (event_low + event_high) / 2;
+    else
+      target = event_low + longint'(confirmed[0]);
+    target += offset;
+
+    probe_mask = entry[15:8];
+    probe_hit  = 1'b0;
+    probe_low  = -64'd1;
+    probe_high = 64'h0FFF_FFFF_FFFF_FFFF;
+    offer_at(target);
+    present(probe_read(entry));
+    forever begin
+      settle();
+      if (s_axis_tready === 1'b1)
+        break;
+      @(negedge clk);
+    end
+    if (cycle + 1 != target)
+      fail($sformatf("probe read taken at edge %0d, not %0d", cycle + 1, target));
+    probe_edges.push_back(cycle + 1);
+    @(negedge clk);
+    drain_probes();
+
+    // A read returns the register as it was before its own edge, so it
+    // sees a set at an earlier edge only.
+    seen = probe_hit;
+    if (event_high - event_low > 1) begin
+      if (seen)
+        event_high = target - offset;
+      else
+        event_low = target - offset;
+    end else begin
+      if (seen != (target - offset == event_high))
+        fail($sformatf("the probe read at edge %0d saw the bit %s, %0d cycles after the reference",
+                       target, seen ? "set" : "clear", offset));
+      confirmed++;
+    end
+    $display("NOTE set edge between %0d and %0d", event_low, event_high - 1);
+
+    // later beats follow this set edge
+    while (cycle < event_high + offset)
+      @(negedge clk);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Stimulus sequence
   // ----------------------------------------------------------------------
 
@@ -463,11 +638,12 @@ module tb_dpd_estimator;
       errors++;
       finish_run();
     end
-    $readmemh($sformatf("tests/cases/%s/stimulus.hex", test_name), stimulus);
-    $readmemh($sformatf("tests/cases/%s/coefficients.hex", test_name), coefficients);
-    $readmemh($sformatf("tests/cases/%s/responses.hex", test_name), responses);
+    void'($value$plusargs("cases=%s", cases));
+    $readmemh($sformatf("%s/%s/stimulus.hex", cases, test_name), stimulus);
+    $readmemh($sformatf("%s/%s/coefficients.hex", cases, test_name), coefficients);
+    $readmemh($sformatf("%s/%s/responses.hex", cases, test_name), responses);
     if (stimulus[0][175:168] !== OP_LIMIT) begin
-      $display("ERROR: tests/cases/%s/stimulus.hex missing or unreadable", test_name);
+      $display("ERROR: %s/%s/stimulus.hex missing or unreadable", cases, test_name);
       errors++;
       finish_run();
     end
@@ -555,6 +731,21 @@ module tb_dpd_estimator;
             end
             @(negedge clk);
           end
+        end
+
+        OP_PROBE:
+          probe(entry);
+
+        OP_REFINE:
+          refine(entry);
+
+        // the next beat is taken exactly this many cycles after the set
+        // edge of the reference update
+        OP_AT: begin
+          if (event_high != event_low + 1)
+            fail("a beat is timed to a set edge that probes have not found");
+          else
+            at_edge = event_low + longint'(argument);
         end
 
         OP_END: begin

@@ -12,6 +12,7 @@ and the read responses that the bench expects, as two in-order streams.
 """
 
 import argparse
+import copy
 import math
 import sys
 from pathlib import Path
@@ -42,6 +43,9 @@ OP_EAST      = 0x08
 OP_PASS      = 0x09
 OP_HOLD      = 0x0A
 OP_END       = 0x0B
+OP_PROBE     = 0x0C
+OP_REFINE    = 0x0D
+OP_AT        = 0x0E
 
 BEAT_PROMPT      = 1 << 0
 BEAT_NO_GAP      = 1 << 1
@@ -128,6 +132,7 @@ class Case:
         self.open_pass = None
         self.pass_entry = None
         self.settled = True
+        self.behind = False
         self.notes = []
 
     # entries
@@ -194,7 +199,7 @@ class Case:
 
     def _timing_dependent(self, address):
         record = self.open_pass
-        if record is None:
+        if record is None or self.behind:
             return False
         if address in (dm.UPDATE_CYCLES, dm.PASS_COUNT):
             return True
@@ -202,6 +207,8 @@ class Case:
             return record.init or (address - dm.EXPONENT) in record.chains
         if address == dm.STATUS:
             return bool(record.indefinite or record.exp_sat)
+        if address == dm.INDEFINITE_CHAINS:
+            return bool(record.indefinite)
         return False
 
     def _pass_has_reads(self):
@@ -210,8 +217,28 @@ class Case:
             self.stimulus[self.pass_entry] &= ~(PASS_CHECK << 136)
 
     # capture sets
-    def capture(self, x, y, check=True, beats=None):
-        """One capture set; returns the model's record of its pass."""
+    def preview(self, x, y):
+        """The model's record of the pass that a capture set would start."""
+        block = copy.deepcopy(self.block)
+        block.beats(dm.capture_beats(x, y))
+        return block.passes[-1]
+
+    def capture(self, x, y, check=True, beats=None, timed=()):
+        """One capture set; returns the model's record of its pass.
+
+        timed holds steps within the pass, each naming an update by its
+        index in the pass, in time order:
+          ("probe", update)                 find the set edge of STATUS.INDEFINITE
+          ("refine", update)                pin it at a later branch
+          ("at", update, beat, after_event) a beat at the set edge of update,
+                                            or one cycle later
+          ("after", update, beat)           a beat after the step before
+        """
+        for step in timed:
+            if step[0] == "after":
+                self.block.during_pass(step[1], step[2], after_event=True)
+            elif step[0] == "at":
+                self.block.during_pass(step[1], step[2], after_event=step[3])
         passes = len(self.block.passes)
         sequence = beats if beats is not None else dm.capture_beats(x, y)
         for tdata, tuser, tlast in sequence:
@@ -221,6 +248,7 @@ class Case:
         record = self.block.passes[-1]
         self.open_pass = record
         self.settled = False
+        self.behind = False
         self.cycles += len(record.chains) * arith.SAMPLES * max(record.update_cycles, 704) \
             + OVERHEAD + INIT + EMPTY_PASS_CYCLES
         if beats is None:
@@ -233,16 +261,40 @@ class Case:
         if not record.chains:
             self.idle(EMPTY_PASS_CYCLES)
             self.close_pass()
+        self._timed_steps(timed, record)
         return record
 
+    def _timed_steps(self, steps, record):
+        interval = record.update_cycles
+        reference = None
+        watch = dm.STATUS | (dm.INDEFINITE << 8)
+        for step in steps:
+            kind, update = step[0], step[1]
+            if kind == "probe":
+                reference = update
+                self.entry(OP_PROBE, interval + OVERHEAD + INIT, watch | (update * interval) << 64)
+            elif kind == "refine":
+                self.entry(OP_REFINE, (update - reference) * interval, watch)
+            elif kind == "after":
+                self.entry(OP_BEAT, BEAT_PROMPT | BEAT_NO_GAP, *step[2])
+            else:
+                self.entry(OP_AT, (update - reference) * interval + (1 if step[3] else 0))
+                self.entry(OP_BEAT, BEAT_NO_GAP, *step[2])
+
     def freed(self):
-        """A data beat has been taken, so the pass has loaded its registers."""
+        """A data beat has been taken, so the pass has loaded its registers.
+
+        The beat waited for the pass to end, so reads behind it see every
+        branch of the pass.
+        """
         self.settled = True
+        self.behind = True
 
     def close_pass(self):
         self.open_pass = None
         self.pass_entry = None
         self.settled = True
+        self.behind = False
 
     # bench controls
     def idle(self, cycles):
@@ -472,7 +524,7 @@ def run_malformed():
     case.read(dm.STATUS)
     case.write(dm.STATUS, 0xFF)
     case.read(0x06)
-    case.read(0x0B)
+    case.read(0x0C)
     case.read(0xFF)
     case.write(0x07, 0x1)
     case.write(dm.UPDATE_CYCLES, 0x1234)
@@ -624,22 +676,96 @@ def run_enable_later():
     return case
 
 
+def set_edge_steps(record, refines=4):
+    """Steps that find the set edge of a branch, then meet later ones there.
+
+    The first branch of the pass is probed and the next ones pin its edge.
+    STATUS.INDEFINITE is cleared one cycle after the set edge of the
+    branch after them. The last chain that takes the branch is read at the
+    set edge of its first branch and one cycle after that of its second,
+    and its bit is cleared one cycle after the set edge of its last branch
+    but one and at that of its last.
+    """
+    branches = [position for position, _, _ in record.branches]
+    chain = record.branches[-1][1]
+    own = [position for position, owner, _ in record.branches if owner == chain]
+    checked = branches[1 + refines]
+    if len(own) < 4 or own[0] <= checked:
+        raise ValueError(f"branches {record.branches} leave no room for the timed beats")
+
+    clear_status = dm.write_beat(dm.STATUS, dm.INDEFINITE)
+    clear_chain = dm.write_beat(dm.INDEFINITE_CHAINS, 1 << chain)
+    read_chains = dm.read_beat(dm.INDEFINITE_CHAINS)
+    steps = [("probe", branches[0]), ("after", branches[0], clear_status)]
+    for position in branches[1:1 + refines]:
+        steps += [("refine", position), ("after", position, clear_status)]
+    steps += [("at", checked, clear_status, True),
+              ("after", checked, dm.read_beat(dm.STATUS)),
+              ("at", own[0], read_chains, False),
+              ("after", own[0], clear_chain),
+              ("at", own[1], read_chains, True),
+              ("at", own[-2], clear_chain, True),
+              ("after", own[-2], read_chains),
+              ("at", own[-1], clear_chain, False)]
+    return steps
+
+
 def run_muted():
-    """A muted chain and a live one at the lowest lambda (R2)."""
+    """A muted chain and two live ones at the lowest lambda (R2).
+
+    The live chains take the indefinite branch, the muted one doesn't.
+    """
     case = Case("muted")
+    case.read(dm.INDEFINITE_CHAINS)
+    case.write(dm.INDEFINITE_CHAINS, 0xFF)
+    case.read(dm.STATUS)
+
     forgetting = 0x400001
     inverse = min(round((1 << 46) / forgetting), (1 << 24) - 1)
+    chains = [0, 2, 7]
     case.write(dm.LAMBDA, forgetting)
     case.write(dm.INV_LAMBDA, inverse)
-    case.write(dm.ENABLE, enable_mask([2, 7]))
-    x, y = pa_capture(901, active=range(6))
-    record = case.capture(x, y)
+    case.write(dm.ENABLE, enable_mask(chains))
+    # Chain 2 takes the branch in its last update, which chain 7 follows.
+    x, y = pa_capture(945, active=range(6))
+    steps = set_edge_steps(case.preview(x, y))
+    record = case.capture(x, y, timed=steps)
     case.note(saturation_summary(record))
+    branched = record.indefinite_chains
+    last_updates = {owner for _, owner, n in record.branches if n == arith.SAMPLES - 1}
+    if (branched & 0x81) == 0 or branched == enable_mask(chains) or not last_updates - {chains[-1]}:
+        raise ValueError(f"branches {record.branches} lack a group end, a chain without "
+                         "branches or a branch in a chain's last update")
+
+    # restart during the pass, then reads behind the next set's first beat
+    case.restart()
+    case.write(dm.ENABLE, 0x00)
+    following = dm.capture_beats(*pa_capture(902))
+    case.beat(*following[0])
+    case.freed()
+    case.read(dm.INDEFINITE_CHAINS, 0)
+    case.read(dm.STATUS, 0)
+    for chain in (0, 2, 7, 6):
+        case.read(dm.EXPONENT + chain, 0)
+
+    # write 1 to clear
+    case.write(dm.INDEFINITE_CHAINS, 0x00)
+    case.read(dm.INDEFINITE_CHAINS, 0)
+    case.write(dm.INDEFINITE_CHAINS, 0xFFFFFF00 | (~branched & 0xFF))
+    case.read(dm.INDEFINITE_CHAINS, 0)
+    case.write(dm.INDEFINITE_CHAINS, branched & 0x01)
+    case.read(dm.INDEFINITE_CHAINS, 0)
+    case.read(dm.STATUS, 0)
+
+    # init keeps the bits, reset clears them
+    case.capture(None, None, beats=following[1:])
     case.wait_readout()
+    case.read(dm.INDEFINITE_CHAINS)
+    case.read(dm.PASS_COUNT)
+    case.wait_responses()
+    case.reset()
+    case.read(dm.INDEFINITE_CHAINS)
     case.read(dm.STATUS)
-    case.read(dm.EXPONENT + 2)
-    case.read(dm.EXPONENT + 7)
-    case.read(dm.EXPONENT + 6)
     case.wait_responses()
     return case
 
@@ -713,6 +839,7 @@ def run_saturation():
     case.note(saturation_summary(record))
     case.wait_readout()
     case.read(dm.STATUS)
+    case.read(dm.INDEFINITE_CHAINS)
     case.read(dm.EXPONENT + 1)
     case.wait_responses()
     return case

@@ -98,7 +98,7 @@ def test_reset_values():
     block = dm.Block()
     expected = {dm.LAMBDA: 0x7D70A4, dm.INV_LAMBDA: 0x829CBC, dm.P0_MANT: 0x200000,
                 dm.P0_EXP: 0x08, dm.SHIFTS: 0, dm.ENABLE: 0xFF, dm.STATUS: 0,
-                dm.UPDATE_CYCLES: 0, dm.PASS_COUNT: 0}
+                dm.UPDATE_CYCLES: 0, dm.PASS_COUNT: 0, dm.INDEFINITE_CHAINS: 0}
     for address, value in expected.items():
         assert read(block, address) == (value, 0, 1, 1)
     assert read(block, dm.EXPONENT + 3) == (None, 0, 1, 1)
@@ -126,7 +126,7 @@ def test_bad_commands():
     block.beat(*dm.write_beat(dm.STATUS, dm.BAD_COMMAND))
     assert block.status == 0
 
-    for address in (0x06, 0x07, 0x0B, 0x18, 0xFF):
+    for address in (0x06, 0x07, 0x0C, 0x18, 0xFF):
         assert read(block, address) == (0, 0, 1, 1)
         assert block.status == dm.BAD_COMMAND
         block.beat(*dm.write_beat(dm.STATUS, 0xFF))
@@ -328,6 +328,113 @@ def test_indefinite_sets_status(inverse):
     block.beats(capture(inverse, 29))
     assert block.status == dm.INDEFINITE
     assert block.passes[-1].indefinite == 1
+
+
+def indefinite_pass(inverse, enable, chain, seeds=(28, 29)):
+    """Two passes, the second with chain's P made negative definite."""
+    block = block_with((dm.ENABLE, enable))
+    block.beats(capture(inverse, seeds[0]))
+    state = block.state(chain)
+    state.m_i = -state.m_i
+    block.beats(capture(inverse, seeds[1]))
+    return block
+
+
+@pytest.mark.parametrize("chain", [0, 3, 7])
+def test_indefinite_sets_chain_bit(inverse, chain):
+    enable = (1 << chain) | 0x24
+    block = indefinite_pass(inverse, enable, chain)
+    record = block.passes[-1]
+    assert record.branches == [(record.chains.index(chain) * SAMPLES, chain, 0)]
+    assert record.indefinite_chains == 1 << chain
+    assert read(block, dm.INDEFINITE_CHAINS) == (1 << chain, 0, 1, 1)
+    assert block.status == dm.INDEFINITE
+
+
+def test_indefinite_chains_are_sticky(inverse):
+    block = indefinite_pass(inverse, 0x0C, 3)
+    block.beats(capture(inverse, 32))
+    assert block.passes[-1].indefinite == 0
+    assert read(block, dm.INDEFINITE_CHAINS)[0] == 0x08
+
+    block.beat(*dm.write_beat(dm.STATUS, dm.STATUS_BITS))
+    block.beat(*dm.write_beat(dm.INDEFINITE_CHAINS, 0))
+    block.beat(*dm.write_beat(dm.INDEFINITE_CHAINS, 0xFFFFFFF7))
+    assert read(block, dm.INDEFINITE_CHAINS)[0] == 0x08
+    block.beat(*dm.write_beat(dm.INDEFINITE_CHAINS, 0x08))
+    assert read(block, dm.INDEFINITE_CHAINS)[0] == 0
+    assert block.status == 0
+
+
+def test_indefinite_chains_is_not_a_bad_command():
+    block = dm.Block()
+    assert read(block, dm.INDEFINITE_CHAINS) == (0, 0, 1, 1)
+    block.beat(*dm.write_beat(dm.INDEFINITE_CHAINS, 0xFF))
+    assert block.status == 0
+    block.beat(*dm.write_beat(dm.INDEFINITE_CHAINS - 1, 1))
+    assert block.status == dm.BAD_COMMAND
+
+
+def negative_chain_5(inverse):
+    """Chains 4 and 5, with chain 5 taking the branch at update 256."""
+    block = block_with((dm.ENABLE, 0x30))
+    block.beats(capture(inverse, 28))
+    state = block.state(5)
+    state.m_i = -state.m_i
+    return block
+
+
+@pytest.mark.parametrize("address, bit", [(dm.INDEFINITE_CHAINS, 0x20), (dm.STATUS, dm.INDEFINITE)])
+@pytest.mark.parametrize("after_event", [False, True])
+def test_clear_in_the_cycle_of_a_set(inverse, address, bit, after_event):
+    block = negative_chain_5(inverse)
+    block.during_pass(SAMPLES, dm.write_beat(address, bit), after_event)
+    block.beats(capture(inverse, 29))
+    assert block.passes[-1].branches == [(SAMPLES, 5, 0)]
+    assert read(block, address)[0] & bit == (0 if after_event else bit)
+
+
+def test_read_in_the_cycle_of_a_set(inverse):
+    block = negative_chain_5(inverse)
+    block.during_pass(SAMPLES, dm.read_beat(dm.INDEFINITE_CHAINS))
+    block.during_pass(SAMPLES, dm.read_beat(dm.INDEFINITE_CHAINS), after_event=True)
+    block.during_pass(SAMPLES + 1, dm.write_beat(dm.INDEFINITE_CHAINS, 0x20))
+    block.beats(capture(inverse, 29))
+    assert [response[0] for response in block.responses] == [0x00, 0x20]
+    assert block.indefinite_chains == 0
+    assert block.status == dm.INDEFINITE
+
+
+def test_timed_beat_outside_the_pass(inverse):
+    block = block_with((dm.ENABLE, 0x01))
+    block.during_pass(SAMPLES, dm.read_beat(dm.STATUS))
+    with pytest.raises(ValueError):
+        block.beats(capture(inverse, 28))
+    with pytest.raises(ValueError):
+        block.during_pass(0, capture(inverse, 28)[0])
+
+
+def test_reset_clears_indefinite_chains(inverse):
+    block = indefinite_pass(inverse, 0x81, 7)
+    assert block.indefinite_chains == 0x80
+    block.reset()
+    assert read(block, dm.INDEFINITE_CHAINS)[0] == 0
+    assert block.status == 0
+
+
+def test_restart_keeps_indefinite_chains(inverse):
+    block = indefinite_pass(inverse, 0x81, 0)
+    block.beat(*dm.restart_beat())
+    block.beat(*dm.write_beat(dm.ENABLE, 0x00))
+    block.beats(capture(inverse, 32))
+    assert block.passes[-1].init
+    assert read(block, dm.INDEFINITE_CHAINS)[0] == 0x01
+
+    block.beat(*dm.restart_beat())
+    block.beat(*dm.write_beat(dm.ENABLE, 0x80))
+    block.beats(capture(inverse, 33))
+    assert block.passes[-1].init and block.passes[-1].indefinite == 0
+    assert read(block, dm.INDEFINITE_CHAINS)[0] == 0x01
 
 
 def test_exponent_saturation_sets_status(inverse):
