@@ -31,3 +31,11 @@ export RTL_BENCH_SIM
 RANDOM_START_BUILD = poppy verilate --binary --timing --assert -j 4 --timescale 1ns/1ps --top-module {top} -Mdir {folder} -f {files}
 RANDOM_START_RUN   = {folder}/V{top} +verilator+rand+reset+2 +verilator+seed+{seed}
 export RANDOM_START_BUILD RANDOM_START_RUN
+
+# ----------------------------------------------------------------------
+# Port comparison against a reference release
+# ----------------------------------------------------------------------
+
+# One thread a run, since the check runs four of them side by side
+PORT_COMPARE_SIM = poppy sim --threads 1 --build-threads 1 -f {files} --top {top} --seed {seed}
+export PORT_COMPARE_SIM

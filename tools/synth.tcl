@@ -19,9 +19,10 @@ foreach library $::env(SYNTH_LIBERTY) {
 }
 
 # Flip-flops map to RVT DFFHQN, which the layout swaps for SDFH scan
-# flops, since the other registers have no scan twin. Clock gates are
-# only those that the RTL instantiates. The smallest sizes are barred
-# as they are in the layout.
+# flops, since the other registers have no scan twin. Of the clock gates
+# only ICGx1 is left for the gates that synthesis adds; the RTL
+# instantiates its own. The smallest sizes are barred as they are in the
+# layout.
 set_dont_use {
     *x1p*_ASAP7*
     *xp*_ASAP7*
@@ -32,7 +33,7 @@ set_dont_use {
     DLL*
     DFFHQN*_ASAP7_75t_L
     SDF*
-    ICG*
+    ICGx[2-9]*
 }
 
 # ----------------------------------------------------------------------
@@ -59,6 +60,12 @@ close $list_file
 read_rtl -top dpd_estimator {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Registers that hold their value between loads get a clock gate on
+# their load enable, where eight bits or more share it. Those already
+# behind a gate of the RTL keep their multiplexers. The gates' test
+# enables are tied low here and go to scan_en in the layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
 
 # ----------------------------------------------------------------------
 # Synthesis and results
