@@ -845,6 +845,20 @@ def run_saturation():
     return case
 
 
+def run_idle():
+    """Configured with all eight chains enabled, then no capture for 20,000 cycles."""
+    case = Case("idle")
+    forgetting, inverse = arith.lambda_registers(0.98)
+    case.write(dm.LAMBDA, forgetting)
+    case.write(dm.INV_LAMBDA, inverse)
+    case.write(dm.P0_MANT, 0x200000)
+    case.write(dm.P0_EXP, 0x08)
+    case.write(dm.SHIFTS, 0x000)
+    case.write(dm.ENABLE, enable_mask(range(arith.CHAINS)))
+    case.idle(20000)
+    return case
+
+
 RUNS = {
     "workload":     run_workload,
     "config":       run_config,
@@ -859,6 +873,7 @@ RUNS = {
     "queue_full":   run_queue_full,
     "saturation":   run_saturation,
     "full_pass":    run_full_pass,
+    "idle":         run_idle,
 }
 
 
