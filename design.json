@@ -3,6 +3,7 @@
   "files": [
     "rtl/dpd_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",

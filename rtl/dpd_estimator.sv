@@ -160,20 +160,20 @@ module dpd_estimator
     end
   end
 
-  sram_256x128 u_cap0 (.clk(clk), .ce(cap_ce[0]), .we(cap_we[0]), .addr(cap_addr[0]), .wdata(cap_wr_data), .rdata(cap_rdata[0]));
-  sram_256x128 u_cap1 (.clk(clk), .ce(cap_ce[1]), .we(cap_we[1]), .addr(cap_addr[1]), .wdata(cap_wr_data), .rdata(cap_rdata[1]));
-  sram_256x128 u_cap2 (.clk(clk), .ce(cap_ce[2]), .we(cap_we[2]), .addr(cap_addr[2]), .wdata(cap_wr_data), .rdata(cap_rdata[2]));
-  sram_256x128 u_cap3 (.clk(clk), .ce(cap_ce[3]), .we(cap_we[3]), .addr(cap_addr[3]), .wdata(cap_wr_data), .rdata(cap_rdata[3]));
+  sram_256x128 u_cap0 (.clk(clk), .ce(cap_ce[0]), .scan_en(scan_en), .we(cap_we[0]), .addr(cap_addr[0]), .wdata(cap_wr_data), .rdata(cap_rdata[0]));
+  sram_256x128 u_cap1 (.clk(clk), .ce(cap_ce[1]), .scan_en(scan_en), .we(cap_we[1]), .addr(cap_addr[1]), .wdata(cap_wr_data), .rdata(cap_rdata[1]));
+  sram_256x128 u_cap2 (.clk(clk), .ce(cap_ce[2]), .scan_en(scan_en), .we(cap_we[2]), .addr(cap_addr[2]), .wdata(cap_wr_data), .rdata(cap_rdata[2]));
+  sram_256x128 u_cap3 (.clk(clk), .ce(cap_ce[3]), .scan_en(scan_en), .we(cap_we[3]), .addr(cap_addr[3]), .wdata(cap_wr_data), .rdata(cap_rdata[3]));
 
   // P banks, the engine's alone
   logic [127:0] p_word;
 
   assign p_word = {32'd0, p_wdata};
 
-  sram_256x128 u_p0 (.clk(clk), .ce(p_ce[0]), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[0]));
-  sram_256x128 u_p1 (.clk(clk), .ce(p_ce[1]), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[1]));
-  sram_256x128 u_p2 (.clk(clk), .ce(p_ce[2]), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[2]));
-  sram_256x128 u_p3 (.clk(clk), .ce(p_ce[3]), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[3]));
+  sram_256x128 u_p0 (.clk(clk), .ce(p_ce[0]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[0]));
+  sram_256x128 u_p1 (.clk(clk), .ce(p_ce[1]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[1]));
+  sram_256x128 u_p2 (.clk(clk), .ce(p_ce[2]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[2]));
+  sram_256x128 u_p3 (.clk(clk), .ce(p_ce[3]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[3]));
 
   // Regressor ring: the sequencer reads, the basis generator writes
   assign reg_gnt  = ~seq_reg_rd_en;
@@ -182,12 +182,13 @@ module dpd_estimator
   assign reg_addr = seq_reg_rd_en ? seq_reg_rd_addr : basis_reg_wr_addr;
 
   sram_64x256 u_regressor (
-    .clk   (clk),
-    .ce    (reg_ce),
-    .we    (reg_we),
-    .addr  (reg_addr),
-    .wdata (basis_reg_wr_data),
-    .rdata (reg_rdata)
+    .clk     (clk),
+    .ce      (reg_ce),
+    .scan_en (scan_en),
+    .we      (reg_we),
+    .addr    (reg_addr),
+    .wdata   (basis_reg_wr_data),
+    .rdata   (reg_rdata)
   );
 
   // Coefficients: the engine first, then the readout
@@ -200,12 +201,13 @@ module dpd_estimator
   assign unused_coef_bits = coef_rdata[63:48];
 
   sram_128x64 u_coef (
-    .clk   (clk),
-    .ce    (coef_ce),
-    .we    (coef_we),
-    .addr  (coef_addr),
-    .wdata (seq_coef_wdata),
-    .rdata (coef_rdata)
+    .clk     (clk),
+    .ce      (coef_ce),
+    .scan_en (scan_en),
+    .we      (coef_we),
+    .addr    (coef_addr),
+    .wdata   (seq_coef_wdata),
+    .rdata   (coef_rdata)
   );
 
   // ----------------------------------------------------------------------
