@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # cts_post.tcl
-# SRAM clocks on the register tree, then timing repair
+# SRAM clock gates on the register tree, then timing repair
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -58,17 +58,15 @@ if {![llength $leaves]} {
 }
 
 # ----------------------------------------------------------------------
-# SRAM clock pins beside the nearest leaf
+# SRAM clock gates beside the nearest leaf
 # ----------------------------------------------------------------------
 
-# Each SRAM clock pin gets a buffer of its own, fed from the same net as
-# the nearest leaf buffer and placed at the pin. Hung straight on a leaf,
-# the long wire to the macro slowed the leaf's edge past the 60 ps clock
-# slew limit at the typical corner on the registers beside it.
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm old_net
+# Each SRAM clock gate is fed from the same net as the leaf buffer nearest
+# its macro's clock pin, so that the gate takes the place of a leaf
+# buffer, and is placed at the pin. Hung on a leaf, the gate's delay
+# would clock the macro late against the registers.
+foreach entry $::sram_clock_gates {
+  lassign $entry gate iterm old_net
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -84,17 +82,10 @@ foreach entry $::sram_clock_pins {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
-  set macro [$iterm getInst]
-  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$macro getName] _]"
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x [expr {$y - 2 * [[$buffer getMaster] getHeight]}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 963 [format "%-24s beside %-22s %6.1f um from the leaf buffer" [$macro getName] \
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation $x [expr {$y - 2 * [[$gate getMaster] getHeight]}]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 963 [format "%-24s beside %-22s %6.1f um from the leaf buffer" [[$iterm getInst] getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect

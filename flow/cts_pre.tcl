@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------
 # cts_pre.tcl
-# SRAM clock pins taken off before the clock tree
+# SRAM clock gates taken off before the clock tree
 # ----------------------------------------------------------------------
 
-# The tree builder puts macros on a tree of their own, clocked well before
-# the registers. The SRAM clock pins leave the clock net here, and
-# cts_post.tcl hangs each on a leaf of the register tree.
+# The tree builder puts macros, and the gates that clock them alone, on
+# a tree of their own, clocked well before the registers. The clock pin
+# of each SRAM clock gate leaves the clock net here, and cts_post.tcl
+# hangs it beside the nearest leaf of the register tree.
 
-set ::sram_clock_pins {}
+set ::sram_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -16,13 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![get_property $pin is_clock]} {
       continue
     }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
     if {$net eq "NULL"} {
-      continue
+      utl::error FLW 960 "SRAM clock pin [get_full_name $pin] is not connected"
     }
-    lappend ::sram_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    set gate [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      utl::error FLW 964 "SRAM clock pin [get_full_name $pin] is not driven by a clock gate of its own"
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend ::sram_clock_gates [list $gate [$inst findITerm [get_property $pin lib_pin_name]] [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-utl::info FLW 961 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+utl::info FLW 961 "[llength $::sram_clock_gates] SRAM clock gates taken off the clock net"

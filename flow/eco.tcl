@@ -36,13 +36,74 @@ extract
 timing_summary "routed"
 
 # ----------------------------------------------------------------------
+# Scan links within one leaf
+# ----------------------------------------------------------------------
+
+# Where a scan flop's QN drives the SI of a flop on the same clock leaf,
+# hold is one clock-to-output against the hold time, with no skew to
+# help, and these links are the block's worst hold paths. Each one below
+# ECO_SCAN_HOLD_MARGIN gets a delay cell on SI, placed at the flop.
+set block [ord::get_db_block]
+set short_links {}
+set links 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set si  [$inst findITerm SI]
+  set net [$si getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  if {![string match SDF* [[$source getMaster] getName]]
+      || [[$source findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+    continue
+  }
+  incr links
+  set pin [get_pins -quiet "[string map {\[ \\[ \] \\]} [$inst getName]]/SI"]
+  if {$pin eq ""} {
+    utl::error FLW 973 "No timing pin for [$inst getName]/SI"
+  }
+  if {[get_property $pin slack_min] < $::env(ECO_SCAN_HOLD_MARGIN)} {
+    lappend short_links $inst
+  }
+}
+utl::info FLW 974 "[llength $short_links] of $links scan links within one leaf below $::env(ECO_SCAN_HOLD_MARGIN) ps of hold slack"
+
+proc add_scan_hold_cells {flops} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_SCAN_HOLD_CELL)]
+  set index 0
+  foreach inst $flops {
+    set si  [$inst findITerm SI]
+    set net [$si getNet]
+    set name "scan_hold_[incr index]"
+    set cell [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block "${name}_net"]
+    $si disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $si connect $delayed
+    $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $cell setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Repair on the routed design
 # ----------------------------------------------------------------------
 
-# Only where routing left a miss: the touched nets are routed again from
-# what is left of their wires.
-if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
+# Only where routing left a miss or a scan link is short: the touched
+# nets are routed again from what is left of their wires.
+if {[llength $short_links] || [worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
   global_route -start_incremental
+  add_scan_hold_cells $short_links
+  global_connect
   repair_timing -setup_margin $setup_target -hold_margin $hold_target
   detailed_placement
   global_route -end_incremental

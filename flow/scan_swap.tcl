@@ -75,3 +75,51 @@ dict for {name count} $swapped {
   utl::info FLW 924 [format "%-24s %6d" $name $count]
 }
 utl::info FLW 925 "[llength $flops] flip-flops swapped for scan flip-flops"
+
+# ----------------------------------------------------------------------
+# Test enables of the added clock gates
+# ----------------------------------------------------------------------
+
+# Synthesis ties the test enable of each clock gate that it adds low.
+# Shift must clock every register, so each gate's SE joins the scan
+# enable, and tie cells left without a load are removed.
+set tie_nets [dict create]
+set rewired  0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se  [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] $net
+    $se disconnect
+  }
+  $se connect $enable_net
+  incr rewired
+}
+dict for {name net} $tie_nets {
+  set loads 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} {
+    continue
+  }
+  if {$driver ne "NULL"} {
+    if {![string match TIELO* [[$driver getMaster] getName]]} {
+      utl::error FLW 926 "Clock gate test enable $name is driven by [$driver getName], not a tie cell"
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+utl::info FLW 927 "$rewired clock gate test enables joined to $::env(SCAN_ENABLE_PORT)"
