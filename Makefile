@@ -164,16 +164,45 @@ update-views: $(TEXT_VIEWS)
 	cp $(TEXT_VIEWS) views/
 
 # ----------------------------------------------------------------------
+# Power baseline of release 1.1
+# ----------------------------------------------------------------------
+
+# The 1.1 layout is built from its own commit in a worktree, unchanged,
+# and sign-off's power and IR analysis runs on it with the same two
+# configurations as the current layout: full activity and idle.
+BASELINE_COMMIT := 8dee310
+BASELINE_DIR    := $(BUILD)/baseline
+BASELINE_SRC    := $(BASELINE_DIR)/src
+BASELINE_FLOW   := $(BASELINE_SRC)/build/pnr/results/asap7/$(TOP)/eco1
+BASELINE_CHECKS := power,ir
+
+.PHONY: power-baseline
+
+power-baseline: $(BASELINE_FLOW)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --only $(BASELINE_CHECKS) -D flow=$(BASELINE_FLOW) --out $(BASELINE_DIR)/full
+	signoff run signoff/$(TOP)_idle.toml --only $(BASELINE_CHECKS) -D flow=$(BASELINE_FLOW) --out $(BASELINE_DIR)/idle
+	for run in full idle; do \
+	    python3 scripts/power_breakdown.py --run $(BASELINE_DIR)/$$run --netlist $(BASELINE_FLOW)/6_final.v \
+	        --out $(BASELINE_DIR)/$${run}_breakdown.txt; \
+	done
+
+$(BASELINE_FLOW)/6_final.def:
+	rm -rf $(BASELINE_SRC)
+	git worktree prune
+	git worktree add --detach $(BASELINE_SRC) $(BASELINE_COMMIT)
+	$(MAKE) -C $(BASELINE_SRC) eco1 NUM_CORES=$(NUM_CORES)
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
 # The project's own checks of the routed design
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
-OWN_CHECKS     := floorplan-final scan-shift-check xprop-check xprop-check-synth vt-mix clock-check m7-coupling \
-                  full-pass reset-starts
+OWN_CHECKS     := floorplan-final lef-compare scan-shift-check xprop-check xprop-check-synth vt-mix clock-check \
+                  m7-coupling full-pass reset-starts port-compare port-compare-power
 
-.PHONY: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS) idle-signoff-run lef-compare
 
 floorplan-final: final views
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_SETTINGS) --block-lef $(VIEWS_DIR)/$(TOP).lef
@@ -197,6 +226,28 @@ vt-mix: final
 m7-coupling: final
 	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 
+# Idle power. The bench and placement runs give the figures of the locked
+# goals; the configuration's other checks are those of the main one.
+idle-signoff-run: final
+	signoff run signoff/$(TOP)_idle.toml --only bench,placement,power,ir,goals,record $(SIGNOFF_FLAGS)
+
+# The abstract keeps the pins, outline and obstructions of release 1.1,
+# whose LEF differs only in its header line
+lef-compare: views
+	@mkdir -p $(CHECKS_DIR)
+	git show $(BASELINE_COMMIT):views/eco1/$(TOP).lef | grep -v '^#' > $(CHECKS_DIR)/release_1_1.lef
+	grep -v '^#' $(VIEWS_DIR)/$(TOP).lef > $(CHECKS_DIR)/built.lef
+	diff -q $(CHECKS_DIR)/release_1_1.lef $(CHECKS_DIR)/built.lef
+	@echo "lef-compare: PASS, the LEF equals that of release 1.1 but for its header"
+
+# Power by SRAM and unit, from a finished sign-off run
+POWER_RUN ?= build/signoff/dpd_estimator
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/power_breakdown.txt
+
 # A streamed pass of all eight chains on the RTL, against the throughput
 # limit; too long for the sign-off bench
 full-pass:
@@ -207,11 +258,26 @@ full-pass:
 reset-starts:
 	python3 scripts/reset_starts.py --work $(CHECKS_DIR)/reset_starts
 
+# Every functional port of the tree's RTL against release 1.1, edge by
+# edge, in the bench runs and in the two power workloads
+.PHONY: port-compare port-compare-power port-compare-fault
+
+port-compare:
+	python3 scripts/port_compare.py --runs all --work $(CHECKS_DIR)/port_compare/bench
+
+port-compare-power:
+	python3 scripts/port_compare.py --runs +test=full_pass +test=idle --events --work $(CHECKS_DIR)/port_compare/power
+
+# The comparison must see the port that the deliberate fault delays
+port-compare-fault:
+	python3 scripts/port_compare.py --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
+	    --expect-difference s_axis_tready --work $(CHECKS_DIR)/port_compare/fault
+
 # The sign-off command and every own check run, whatever the others gave,
 # and the target fails if any of them failed.
 signoff: all
 	@failed=""; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in signoff-run idle-signoff-run power-breakdown $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -220,7 +286,8 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-signoff model-test synth $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check
+CI_STEPS := ci-signoff model-test port-compare port-compare-fault synth $(CI_FLOW_TARGET) ci-flow-check \
+            equivalence-place ci-early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

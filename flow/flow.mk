@@ -72,9 +72,12 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7
             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The outline was sized from the first synthesis and frozen with the RTL
+FROZEN_CORE = 238.950 159.300
+
 $(OUTLINE_MK): $(NETLIST) $(PROJECT_DIR)/scripts/floorplan.py
 	@mkdir -p $(@D)
-	python3 $(PROJECT_DIR)/scripts/floorplan.py --netlist $(NETLIST) \
+	python3 $(PROJECT_DIR)/scripts/floorplan.py --netlist $(NETLIST) --core $(FROZEN_CORE) \
 	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) --out $@
 
 $(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(OUTLINE_MK)

@@ -4,7 +4,8 @@
 # Block outline from the synthesized area
 # ----------------------------------------------------------------------
 """Size the core as a 3:2 rectangle at 53 % utilization of the
-synthesized cells plus the macros, and write it as a make include."""
+synthesized cells plus the macros, or take the frozen core size, and
+write it as a make include."""
 
 import argparse
 import math
@@ -92,11 +93,19 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen core size in um, in place of the size from the netlist")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
     cells, macros, count = netlist_area(args.netlist, sizes)
-    width, height = outline(cells, macros)
+    if args.core:
+        width, height = (round(value, 3) for value in args.core)
+        if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 \
+                or abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6:
+            raise SystemExit(f"floorplan.py: core {width} x {height} um is off the site and row grid")
+    else:
+        width, height = outline(cells, macros)
     die_width = round(width + 2 * MARGIN, 3)
     die_height = round(height + 2 * MARGIN, 3)
     utilization = (cells + macros) / (width * height)

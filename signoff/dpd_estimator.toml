@@ -3,71 +3,47 @@
 # Sign-off configuration of the DPD estimator
 # ----------------------------------------------------------------------
 
-include = "signoff/dpd_estimator.limits.toml"
-design  = "design.json"
-
-[vars]
-flow = "build/pnr/results/asap7/dpd_estimator/base"
-
-[files]
-synth = "build/syn/dpd_estimator.v"
-def   = "$flow/6_final.def"
-gds   = "$flow/6_final.gds"
+include = ["signoff/dpd_estimator.limits.toml", "signoff/dpd_estimator.common.toml"]
 
 # ----------------------------------------------------------------------
-# Modes
+# Pins and outline of release 1.1
 # ----------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/dpd_estimator_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dpd_estimator_shift.sdc"]
-
-# ----------------------------------------------------------------------
-# SRAM macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
+# Release 1.2 is a new layout that integration must be able to drop in
+# where 1.1 stands. The start DEF holds the die, rows and pins of the
+# routed 1.1 layout, written by scripts/pins_def.py.
+[frozen]
+start  = "signoff/dpd_estimator_1.1_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 replaces 1.1 pin for pin: the top keeps its placement, routing and pin access"
 
 # ----------------------------------------------------------------------
-# Scan
+# Power at full activity
 # ----------------------------------------------------------------------
 
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flops are swapped in and the chains stitched by location in the layout"
+# All eight chains over two streamed passes, the readouts stalled at
+# random. The window runs from the last capture beat of the first set,
+# where the first pass starts, into the second pass's readout, 38 cycles
+# or more before its last beat at any seed tried.
+[power]
+workload = "+test=full_pass"
+from_ns  = 1300
+to_ns    = 2297100
 
 # ----------------------------------------------------------------------
-# Hand-off views kept in the repository
+# Power goals
 # ----------------------------------------------------------------------
 
-[[rebuilt]]
-committed = "views/dpd_estimator.lef"
-built     = "build/views/dpd_estimator.lef"
+# Release 1.2's own goals, from the 1.1 layout on the same run (run
+# record r08): net power 34.703 mW and standard cells 11.851 mW. Net
+# power leaves out the 1.5 mW that sign-off adds to each of the ten SRAMs
+# for IR analysis.
+[[goal]]
+figure = "net_power_mw"
+value  = "power_mw - 15.0"
+max    = 23.135
 
-[[rebuilt]]
-committed = "views/dpd_estimator_*.lib"
-built     = "build/views/dpd_estimator_*.lib"
-
-[[rebuilt]]
-committed = "views/dpd_estimator_*.sdc"
-built     = "build/views/dpd_estimator_*.sdc"
-
-[[rebuilt]]
-committed = "views/dpd_estimator_vt.txt"
-built     = "build/views/dpd_estimator_vt.txt"
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 10.666

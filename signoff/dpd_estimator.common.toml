@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# dpd_estimator.common.toml
+# Design, files and modes of both power configurations
+# ----------------------------------------------------------------------
+
+design  = "design.json"
+
+[vars]
+flow = "build/pnr/results/asap7/dpd_estimator/base"
+
+[files]
+synth = "build/syn/dpd_estimator.v"
+def   = "$flow/6_final.def"
+gds   = "$flow/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpd_estimator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpd_estimator_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in and the chains stitched by location in the layout"
+
+# ----------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/dpd_estimator.lef"
+built     = "build/views/dpd_estimator.lef"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_*.lib"
+built     = "build/views/dpd_estimator_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_*.sdc"
+built     = "build/views/dpd_estimator_*.sdc"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_vt.txt"
+built     = "build/views/dpd_estimator_vt.txt"
