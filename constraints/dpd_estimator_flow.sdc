@@ -30,3 +30,12 @@ if {![file exists $shared_constraints] && [info exists ::env(DESIGN_DIR)]} {
     set shared_constraints [file join $::env(DESIGN_DIR) .. constraints dpd_estimator_ports.tcl]
 }
 source $shared_constraints
+
+# ----------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------
+
+# Sign-off read a 44 um net behind an INVx1, left by setup repair, at
+# 349 ps against the cells' 320 ps limit, where the routed repair saw it
+# under the limit. The layout holds every slew to 250 ps.
+set_max_transition 250 [current_design]

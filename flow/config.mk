@@ -105,8 +105,8 @@ export ECO_SETUP_MARGIN     = 35
 export ECO_HOLD_MARGIN      = 15
 export ECO_VT_SLACK         = 40
 
-# Scan links whose two flops share a clock leaf get a delay cell on SI
-# below this routed hold slack: sign-off read the worst such link 7 ps
-# below the flow, and flat timing at the top can take 4 to 6 ps more.
-export ECO_SCAN_HOLD_MARGIN = 25
+# Scan inputs get a delay cell below this routed hold slack. Sign-off read
+# the worst scan link 7 ps below the flow, and the worst functional hold
+# path at +11 ps, so 20 ps brings the scan links to that level.
+export ECO_SCAN_HOLD_MARGIN = 20
 export ECO_SCAN_HOLD_CELL   = HB1xp67_ASAP7_75t_R

@@ -28,21 +28,23 @@ proc extract {} {
 }
 
 proc timing_summary {label} {
-  utl::info FLW 971 [format "%-22s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps" $label \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  utl::info FLW 971 [format "%-22s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps, %d slews over" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
 }
 
 extract
 timing_summary "routed"
 
 # ----------------------------------------------------------------------
-# Scan links within one leaf
+# Scan inputs
 # ----------------------------------------------------------------------
 
-# Where a scan flop's QN drives the SI of a flop on the same clock leaf,
-# hold is one clock-to-output against the hold time, with no skew to
-# help, and these links are the block's worst hold paths. Each one below
-# ECO_SCAN_HOLD_MARGIN gets a delay cell on SI, placed at the flop.
+# A scan link is one clock-to-output against the hold time: with both
+# flops on one clock leaf no skew helps, and across gated branches the
+# capture clock can come later. These links are the block's worst hold
+# paths, and sign-off reads them 7 ps below this stage. Each scan input
+# below ECO_SCAN_HOLD_MARGIN gets a delay cell on SI, placed at the flop,
+# which only shift data pass.
 set block [ord::get_db_block]
 set short_links {}
 set links 0
@@ -50,14 +52,7 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set si  [$inst findITerm SI]
-  set net [$si getNet]
-  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-    continue
-  }
-  set source [$driver getInst]
-  if {![string match SDF* [[$source getMaster] getName]]
-      || [[$source findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+  if {[[$inst findITerm SI] getNet] eq "NULL"} {
     continue
   }
   incr links
@@ -69,7 +64,7 @@ foreach inst [$block getInsts] {
     lappend short_links $inst
   }
 }
-utl::info FLW 974 "[llength $short_links] of $links scan links within one leaf below $::env(ECO_SCAN_HOLD_MARGIN) ps of hold slack"
+utl::info FLW 974 "[llength $short_links] of $links scan inputs below $::env(ECO_SCAN_HOLD_MARGIN) ps of hold slack"
 
 proc add_scan_hold_cells {flops} {
   set block  [ord::get_db_block]
@@ -98,12 +93,18 @@ proc add_scan_hold_cells {flops} {
 # Repair on the routed design
 # ----------------------------------------------------------------------
 
-# Only where routing left a miss or a scan link is short: the touched
-# nets are routed again from what is left of their wires.
-if {[llength $short_links] || [worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
+# Only where routing left a miss, a slew over its limit or a short scan
+# input: the touched nets are routed again from what is left of their
+# wires. Setup repair can leave a long wire behind a small inverter, whose
+# slew only the routed parasitics show, and sign-off read one such net at
+# 349 ps where this stage saw it under the 320 ps limit, so slew is
+# repaired here with a margin of 20%.
+if {[llength $short_links] || [sta::max_slew_violation_count] > 0
+    || [worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
   global_route -start_incremental
   add_scan_hold_cells $short_links
   global_connect
+  repair_design -slew_margin 20
   repair_timing -setup_margin $setup_target -hold_margin $hold_target
   detailed_placement
   global_route -end_incremental
@@ -166,8 +167,10 @@ timing_summary "after recovery"
 # path below the margin is repaired once more.
 extract
 timing_summary "recovery extracted"
-if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
+if {[sta::max_slew_violation_count] > 0 || [worst_slack -max] < $setup_target
+    || [worst_slack -min] < $hold_target} {
   global_route -start_incremental
+  repair_design -slew_margin 20
   repair_timing -setup_margin $setup_target -hold_margin $hold_target
   detailed_placement
   global_route -end_incremental
