@@ -16,7 +16,9 @@ plan. Each finding below has its failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers
 it. Rows R1 to R11 come from the first review and rows B1 to B5 from the
 second. Rows E1 to E4 come from the review of the release 1.1 plan, the
-register INDEFINITE_CHAINS made as an ECO on the routed 1.0 layout.
+register INDEFINITE_CHAINS made as an ECO on the routed 1.0 layout. Rows P1
+to P5 come from the review of the release 1.2 plan, a new layout of the 1.1
+function with less power, pin for pin with 1.1.
 
 2 Findings
 ==========
@@ -201,3 +203,56 @@ The findings are listed in the next table.
      - RTL assertion ``a_chain_at_event`` in every bench run of the 1.1
        RTL; bench runs ``muted`` (branches in chains 0 and 2, not 7) and
        ``saturation`` (chain 1)
+   * - P1
+     - An SRAM clock gate built like the others, from an ICGx1, drives the
+       macro's 25 fF clock pin at about 220 ps of transition at TT (limit
+       60 ps) and delays the macro clock by 78 to 184 ps from FF to SS,
+       against a 62.5 ps register offset target, so hold into the SRAM
+       inputs grows and read paths lose up to 184 ps.
+     - high
+     - The SRAM gate is an ICGx5, placed at the macro's clock pin and fed
+       from the net that feeds the nearest leaf buffer, so it takes the
+       place of a leaf buffer.
+     - own clock check at every SRAM clock pin, both modes, SS, TT and FF;
+       sign-off ``electrical`` and ``slack``
+   * - P2
+     - Sign-off adds the 1.5 mW a macro allowed for IR analysis to each
+       SRAM's power, so 15.0 mW of every power figure is that allowance.
+       Goals on the total, and an idle figure that can't fall below
+       16.3 mW, would mostly measure it. Holding the SRAM inputs still is
+       worth 0.1 mW.
+     - high
+     - Figures and goals are net of the allowance, with the allowance given
+       beside them; the inputs are not held.
+     - baseline and final power records (runs r08 and r09); power table of
+       the integration notes
+   * - P3
+     - One configuration can't hold both the idle and the full-activity
+       goals, since goal bounds take no variables, and an idle run added to
+       the design description makes 13 bench runs where 12 are allowed.
+     - high
+     - A second configuration, ``dpd_estimator-idle``, with the same limits,
+       the idle run in its power table and its own goal and record rows.
+     - sign-off runs of both configurations on the 1.1 baseline and on 1.2
+   * - P4
+     - The locked bench checks beats in order and the pass time within a
+       window, so a readout one cycle late or an SRAM input register that
+       adds a cycle passes every run, and equivalence compares 1.2 only
+       with its own RTL.
+     - medium
+     - An own check runs each bench run on the 1.1 RTL and on the 1.2 RTL
+       and compares every functional port at every rising edge; scan chain
+       lengths and polarities are given as changed.
+     - ``make port-compare`` in CI (twelve runs) and in ``make signoff``
+       with the full-activity and idle runs; ``make port-compare-fault``
+   * - P5
+     - 1.1 met the general mutant bar with one to spare, and its survivors
+       are power-saving enables that change no port. Gates with their own
+       enable expressions would add more mutants of that kind, which the
+       locked bench can't answer.
+     - medium
+     - SRAM gate enables are the macros' own ``ce`` nets with no reset
+       term; the register gates are made by synthesis from the registers'
+       existing load enables, so the RTL gains no enable expression. The
+       trial RTL ran design, bench and mutants before it was adopted.
+     - mutant runs on the trial RTL (run r09) and on the release
