@@ -78,6 +78,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
+export SRAM_CLOCK_OFFSET    = 15
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0

@@ -64,7 +64,10 @@ if {![llength $leaves]} {
 # Each SRAM clock gate is fed from the same net as the leaf buffer nearest
 # its macro's clock pin, so that the gate takes the place of a leaf
 # buffer, and is placed at the pin. Hung on a leaf, the gate's delay
-# would clock the macro late against the registers.
+# would clock the macro late against the registers. No two gates share a
+# feed: four capture bank gates on one feed slowed it by 90 ps at SS, and
+# every register behind it.
+set used_feeds {}
 foreach entry $::sram_clock_gates {
   lassign $entry gate iterm old_net
   set box [$iterm getBBox]
@@ -74,14 +77,22 @@ foreach entry $::sram_clock_gates {
   set best_distance -1
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
+    set feed_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    if {[lsearch -exact $used_feeds [$feed_net getName]] >= 0} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 967 "No free leaf feed left for the clock gate of [[$iterm getInst] getName]"
+  }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
+  lappend used_feeds [$feed getName]
   [$gate findITerm CLK] connect $feed
   $gate setLocation $x [expr {$y - 2 * [[$gate getMaster] getHeight]}]
   $gate setPlacementStatus PLACED
@@ -101,6 +112,61 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# SRAM clock offsets
+# ----------------------------------------------------------------------
+
+# Few registers lie near the capture banks, so their gates can be 40 to
+# 60 um from the nearest free leaf feed, and the wire made those macros
+# 66 to 81 ps late at SS against the 62.5 ps target. A gate whose macro
+# is clocked more than SRAM_CLOCK_OFFSET (ps) after the register mean at
+# the slow corner moves one level up the tree, as long as that brings the
+# macro nearer the mean.
+proc pin_of {inst pin} {
+  return [get_pins -quiet "[string map {\[ \\[ \] \\]} [$inst getName]]/$pin"]
+}
+
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend arrivals [get_property [pin_of $inst CLK] arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+proc sram_offset {macro_pin mean} {
+  estimate_parasitics -placement
+  expr {[get_property $macro_pin arrival_max_rise] - $mean}
+}
+
+foreach entry $::sram_clock_gates {
+  lassign $entry gate iterm old_net
+  set macro_pin [pin_of [$iterm getInst] [[$iterm getMTerm] getName]]
+  set clock_pin [$gate findITerm CLK]
+  set offset [sram_offset $macro_pin $register_mean]
+  set levels 0
+  while {$offset > $::env(SRAM_CLOCK_OFFSET)} {
+    set feed   [$clock_pin getNet]
+    set driver [[$feed getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    set raised [sram_offset $macro_pin $register_mean]
+    if {abs($raised) >= abs($offset)} {
+      $clock_pin disconnect
+      $clock_pin connect $feed
+      set offset [sram_offset $macro_pin $register_mean]
+      break
+    }
+    set offset $raised
+    incr levels
+  }
+  utl::info FLW 968 [format "%-24s clocked %+6.1f ps from the register mean, %d levels up" \
+    [[$iterm getInst] getName] $offset $levels]
+}
 
 repair_timing_helper
 detailed_placement
