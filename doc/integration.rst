@@ -10,11 +10,11 @@ DPD Coefficient Estimator: Integration Notes
 The estimator is one flat hard macro, ``dpd_estimator``, of 241.110 x
 161.460 um on ASAP7, clocked at 800 MHz by ``clk``. It takes capture sets
 on the west edge and sends coefficients on the east edge; clock, reset and
-scan enter on the south edge. Figures in this document come from the
-closing sign-off run recorded in ``runs/r06_closing.rst``, unless another
-run is named. Release 1.1 changes the macro by an ECO on that layout;
-section 10 gives what changes for integration and the views that are
-current.
+scan enter on the south edge. This document describes release 1.2, a
+new layout of the 1.1 function with the same outline and pins and less
+power. Its figures come from the release 1.2 sign-off run recorded in
+``runs/r09_release_1_2.rst``, unless another run is named. Section 10
+gives what changed for integration since 1.0 and 1.1.
 
 1 Views
 =======
@@ -44,10 +44,9 @@ Vt count            views/dpd_estimator_vt.txt         ``scripts/vt_mix.py``: ev
                                                        its count and Vt, and the mix
 ==================  =================================  ==============================================
 
-``make eco1-views`` writes the same views of the release 1.1 layout into
-``build/eco1/views/``, and its seven text views are kept in
-``views/eco1/``. The views in ``views/eco1/`` are current for release
-1.1; those in ``views/`` stay the views of release 1.0.
+The views in ``views/`` are those of release 1.2. The views of releases
+1.0 and 1.1 stay at their commits (b843839: ``views/``; 8dee310:
+``views/eco1/``). The 1.2 LEF equals the 1.1 LEF but for its first line.
 
 Each timing model is written in a session with one corner loaded, so the
 fast model carries the fast clock-to-output. The constraints for the
@@ -129,16 +128,16 @@ its M6 wiring lies under every track.
 The coupling check of ``make signoff`` puts a wire on each of the 1,256
 kept tracks, extracts the copy with coupling, and times both modes at the
 slow and fast corners with a Miller factor of 2 on late paths and 0 on
-early paths. The next table gives its worst slacks in the closing run,
+early paths. The next table gives its worst slacks on the 1.2 layout,
 from the check's own extraction, without and with the aggressors.
 
 =====  ======  =====  =============  ============
 Mode   Corner  Check  Without (ps)   With (ps)
 =====  ======  =====  =============  ============
-func   SS      setup  61.3           60.6
-func   FF      hold   12.9           13.6
-shift  SS      setup  4,494.2        4,492.9
-shift  FF      hold   12.9           13.6
+func   SS      setup  30.2           29.0
+func   FF      hold   13.2           11.4
+shift  SS      setup  4,479.8        4,478.1
+shift  FF      hold   13.2           11.4
 =====  ======  =====  =============  ============
 
 The floorplan check
@@ -162,35 +161,85 @@ M1/M2  horizontal   0.018        row pitch         rails on every row
 =====  ===========  ===========  ================  =========================================
 
 Stacked vias join M8 to the rails and to the SRAM supply pins, on the M7
-tracks that the top does not keep. With each net fed at its M9 pins and
-1.5 mW counted for each SRAM on top of the workload's 49.6 mW, the
-block's static drop is 0.41% on VDD (2.84 mV) and 0.47% on VSS
-(3.32 mV), both worst at the coefficient SRAM. Of the 3% per rail, the
-top's grid and bumps therefore have 2.5% to spend.
+tracks that the top does not keep.
+
+The block's power at TT is given in the next table for three runs of the
+bench: full activity (``full_pass``, two streamed passes of all eight
+chains with the readout stalled at random, counted from the first pass's
+start into the second readout), idle (``idle``, all eight chains
+configured and enabled, no capture) and the three-chain workload of
+releases 1.0 and 1.1 (``workload``). The drop analysis counts 1.5 mW for
+each SRAM, as the specification allows for IR analysis; sign-off adds it
+to the macros' power, so each total includes 15.0 mW that the macros do
+not draw. The table gives the power net of that allowance, the
+allowance, and the total with it.
+
+=============  ==============  ==========  ===============  ==============
+Run            Net 1.2 (mW)    Allowance   With it (mW)     Net 1.1 (mW)
+=============  ==============  ==========  ===============  ==============
+Full activity  14.07           15.0        29.07            34.70
+Idle           3.02            15.0        18.02            25.96
+Workload       14.03           15.0        29.03            34.7
+=============  ==============  ==========  ===============  ==============
+
+At full activity the net power splits into 3.43 mW in the SRAM macros
+(2.15 mW of it in their clock pins, 1.29 mW of leakage) and 10.64 mW in
+the standard cells (3.77 mW in registers, 2.07 mW in clock buffers, 0.10
+mW in clock gates and 4.71 mW in other logic). Of the 20.6 mW saved
+against 1.1, 19.4 mW comes from gating the SRAM clocks and 1.2 mW from
+the standard cells, chiefly the register clock gates. The kit's SRAM
+views charge 1.345 pJ on each clock edge whatever ``ce_in`` is. A
+compiled macro gates its internal clock on its enable, so with its views
+most of the SRAM clock saving would already show in 1.1's figures; the
+standard-cell saving would not change. The 1.1 figures are those of the
+1.1 layout on the same runs (run record r08; the workload from run r07).
+
+At the full-activity power, with each net fed at its M9 pins, the
+block's static drop is 0.35% on VDD (2.48 mV) and 0.37% on VSS
+(2.58 mV). Of the 3% per rail, the top's grid and bumps therefore have
+2.6% to spend.
 
 6 Clocking
 ==========
 
-``clk`` drives one register tree from the south centre; the SRAM clock pins
-hang on it. The block has no generated clock and no other clock. The next
-table gives, for each corner, the mean insertion delay at the registers
-from the ``clk`` pin, the spread of the register latencies, and the
-largest slew at a register and at an SRAM clock pin.
+``clk`` drives one register tree from the south centre. The block has no
+generated clock and no other clock. Clock gates shut the clock of
+registers and macros that hold:
 
-======  ===============  ===============  ===================  ===================
-Corner  Insertion (ps)   Skew (ps)        Register slew (ps)   SRAM slew (ps)
-======  ===============  ===============  ===================  ===================
-SS      274              32               44                   79
-TT      192              19               31                   50
-FF      147              17               26                   35
-======  ===============  ===============  ===================  ===================
+- each SRAM macro is clocked through an ICGx5 of its own, placed at its
+  clock pin in the bank channel, whose enable is the macro's chip enable
+  ``ce`` and whose test enable is ``scan_en``. Each gate is fed from the
+  tree one or two levels above the leaves, so that its delay takes the
+  place of a leaf buffer's;
+- 12 ICGx1 gates of the RTL clock the lanes, the register files, the
+  basis generator, the ingest and the readout entries;
+- 187 ICGx1 gates made by synthesis clock 1,412 register bits that share
+  a load enable in sets of eight or more, in the sequencer, reciprocal,
+  quadratic form, readout, ingest and basis generator.
 
-Insertion delays are sign-off's; skew and slew are those of the project's
-clock check, which measures every register and SRAM clock pin in both
-modes. The sign-off constraints drive ``clk`` from a BUFx4_ASAP7_75t_R cell,
-which gives a transition at the pin of 42 ps at SS, 28 ps at TT and 20 ps
-at FF; the top's clock should arrive with no slower an edge. The timing
-models carry the insertion delay in their arcs.
+Every gate's test enable is ``scan_en``, so shift clocks every register.
+The next table gives, for each corner, the mean insertion delay at the
+registers from the ``clk`` pin, the spread of the register latencies, the
+largest slew at a register clock pin and at an SRAM clock pin, and the
+largest distance of an SRAM clock pin from the register mean.
+
+======  ==============  =========  ===================  ===============  ================
+Corner  Insertion (ps)  Skew (ps)  Register slew (ps)   SRAM slew (ps)   SRAM offset (ps)
+======  ==============  =========  ===================  ===============  ================
+SS      312.5           53.4       38.1                 70.3             31.1
+TT      216.8           32.6       27.0                 46.5             20.4
+FF      163.8           28.0       22.1                 34.3             14.2
+======  ==============  =========  ===================  ===============  ================
+
+The figures are those of the project's clock check, which measures every
+register and SRAM clock pin in both modes (the modes agree); its targets
+are 60 ps of slew at TT and 62.5 ps of skew and SRAM offset. The skew is
+larger than in release 1.1 (32.5 ps at SS), since the gated branches are
+balanced only coarsely against the free ones. The sign-off constraints
+drive ``clk`` from a BUFx4_ASAP7_75t_R cell, which gives a transition at
+the pin of 42 ps at SS, 28 ps at TT and 20 ps at FF; the top's clock
+should arrive with no slower an edge. The timing models carry the
+insertion delay in their arcs.
 
 7 Reset
 =======
@@ -209,7 +258,7 @@ specification (section 6) gives the cycle-exact behaviour.
 8 Scan
 ======
 
-Scan is full mux-D scan: every one of the 7,270 flip-flops is on one of 16
+Scan is full mux-D scan: every one of the 7,278 flip-flops is on one of 16
 chains, stitched by location. ``scan_en`` high shifts every chain by one
 flop per ``clk`` cycle, at up to 100 MHz. The chains are listed in the next
 table, as traced in the routed netlist by the scan shift check. Chain n
@@ -218,14 +267,15 @@ runs from ``scan_in[n]`` to ``scan_out[n]``.
 ==========  ======  ==========
 Chains      Flops   Inverting
 ==========  ======  ==========
-0 to 5      455     yes
-6 to 15     454     no
+0 to 13     455     yes
+14, 15      454     no
 ==========  ======  ==========
 
-The SRAMs are not on the chains. In functional mode the top must hold
+The chain lengths and polarities are those of the 1.2 layout; they differ
+from those of 1.0 and 1.1 (section 10). The SRAMs are not on the chains. In functional mode the top must hold
 ``scan_en`` at 0: the functional constraints set it to 0 by case analysis.
-In shift mode the clock gates are held open by their test enables, which
-``scan_en`` drives. Outside shift, ``scan_out`` shows the last flop of its
+In shift mode every clock gate, the SRAM gates included, is held open by
+its test enable, which ``scan_en`` drives. Outside shift, ``scan_out`` shows the last flop of its
 chain and has no defined value after reset.
 
 9 Estimates
@@ -233,45 +283,51 @@ chain and has no defined value after reset.
 
 The SRAM macros have typical timing views only. Sign-off derates their
 delays by 10% at the slow and fast corners, and every path that starts or
-ends at an SRAM pin is an estimate. So are the 37.9 mW of SRAM power in the
-workload's 49.6 mW and the 1.5 mW a macro that the drop analysis counts.
+ends at an SRAM pin is an estimate. So is every SRAM power figure of
+section 5, and the 1.5 mW a macro that the drop analysis counts.
 The timing models inherit this for the paths through the SRAMs.
 
-10 Release 1.1
-==============
+10 Releases
+===========
 
-Release 1.1 adds one register, INDEFINITE_CHAINS at address 0x0B, which
-tells the host which chain took the indefinite branch (interface section
-4). It is made as an ECO on the routed 1.0 layout: every 1.0 cell keeps
-its place, and the ports, pin shapes, pin order and outline are those of
-1.0 (sign-off's frozen check against the 1.0 final DEF). The LEF, the pin
-table of section 3, the M7 rule of section 4 and the power mesh of section
-5 are unchanged. The ECO adds 93 cells: the 8 register bits as scan flops,
-51 gates of their logic, 26 buffers that feed the new logic from 1.0 nets,
-and 8 scan output buffers.
+Release 1.0 is commit b843839 and release 1.1 is commit 8dee310. Release
+1.1 added one register, INDEFINITE_CHAINS at address 0x0B, which tells the
+host which chain took the indefinite branch (interface section 4). It was
+made as an ECO on the routed 1.0 layout, with the ports, pin shapes, pin
+order and outline of 1.0, and eight chains one flop longer.
 
-The eight new flops end eight of the chains 6 to 15, so those chains are
-one flop longer and change polarity at ``scan_out``. The chains of release
-1.1 are listed in the next table, as the scan shift check traced them in
-the routed 1.1 netlist.
+Release 1.2 is a new layout of the 1.1 function with less power. For
+integration it changes:
 
-==========================  ======  ==========
-Chains                      Flops   Inverting
-==========================  ======  ==========
-0 to 5, 7, 8, 10 to 15      455     yes
-6, 9                        454     no
-==========================  ======  ==========
+- nothing at the functional ports: the port comparison runs every bench
+  run, the full-activity run and the idle run on the 1.1 RTL and the 1.2
+  RTL and finds every functional port equal at every rising edge;
+- nothing in the LEF but its first line, so the pin table of section 3,
+  the M7 rule of section 4 and the power mesh of section 5 stand (sign-off's
+  frozen check holds ports, pins, pin order and outline to the routed 1.1
+  layout);
+- the power (section 5), the clock gates and the clock tree (section 6),
+  and the timing models, whose arcs follow the new tree;
+- the scan chains, as the next table shows.
 
-The figures that moved are listed in the next table, from the 1.1
-sign-off run recorded in ``runs/r07_eco1.rst``. Every other figure of this
-document holds for release 1.1 as well.
+=======  ===============================  ===============================
+Release  Chains of 455 flops, inverting   Chains of 454 flops, not
+=======  ===============================  ===============================
+1.0      0 to 5                           6 to 15
+1.1      0 to 5, 7, 8, 10 to 15           6, 9
+1.2      0 to 13                          14, 15
+=======  ===============================  ===============================
+
+The figures that moved are listed in the next table, from the sign-off
+runs r07 (1.1) and r09 (1.2).
 
 ==============================  ===========  ===========
-Figure                          1.0          1.1
+Figure                          1.1          1.2
 ==============================  ===========  ===========
-Setup, functional, FF (ps)      +351.8       +347.5
-Hold, functional, SS (ps)       +30.1        +29.7
-Hold, both modes, FF (ps)       +8.0         +7.8
-Placed cells                    57,478       57,571
-Flip-flops                      7,270        7,278
+Setup, functional, SS (ps)      +59.5        +22.6
+Setup, functional, FF (ps)      +347.5       +374.8
+Hold, functional, SS (ps)       +29.7        +30.9
+Hold, both modes, FF (ps)       +7.8         +12.3
+Placed cells                    57,571       58,363
+Clock skew at SS (ps)           32.5         53.4
 ==============================  ===========  ===========

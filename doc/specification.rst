@@ -470,6 +470,7 @@ Wrappers            sram_256x128,        SRAM macros
                     sram_64x256,
                     sram_128x64
 Clock gate          clock_gate           ICG cell, enable ORed with local reset
+SRAM clock gate     sram_clock_gate      ICGx5 cell of one SRAM, enabled by its ce
 ==================  ===================  =============================================
 
 LANES is 2. At placement it gave 53,695 cells against 39,925 at LANES = 1,
@@ -506,7 +507,13 @@ is 8 cycles of ``clk``. Clock gates (the ICG cell behind ``clock_gate``, test
 enable tied to ``scan_en``) gate each lane, the basis generator, the u, k and
 g register files and the ingest stage. The local reset is ORed into the
 enable of every clock gate, because a synchronous reset needs clock edges to
-act (design review R4). The SRAMs use their chip enables.
+act (design review R4). Each SRAM wrapper clocks its macro through an
+``sram_clock_gate`` whose enable is the macro's chip enable ``ce`` and whose
+test enable is ``scan_en``, with no reset term, since the macro has no
+reset; the kit's SRAM views charge every clock edge, whatever the chip
+enable (design review P1, P2). Synthesis adds a clock gate to every set of
+eight or more register bits that share a load enable and are not behind a
+gate of the RTL; its gates take ``scan_en`` as test enable in the layout.
 
 8.4 Scan
 --------
@@ -519,7 +526,7 @@ flops have QN only, so the chains invert.
 In shift mode the constraints hold the SE pins of the scan flops at 1, not
 the ``scan_en`` port. A clock gate whose test enable is held constant by
 case analysis passes no clock in the timer, which would leave the shift
-hold of the 5,319 registers behind the 12 gates untimed. The gates' test
+hold of the registers behind the gates untimed. The gates' test
 enables are therefore timed as data from ``scan_en``.
 
 9 Floorplan, clocking and budgets
@@ -592,9 +599,12 @@ SRAM.
 9.4 Clock
 ---------
 
-The clock enters at the south centre and drives one register tree. The
-SRAM clock pins hang on the register tree, so the macros and the registers
-that feed them share one insertion delay. Flops and clock buffers are RVT.
+The clock enters at the south centre and drives one register tree. Each
+SRAM clock gate sits at its macro's clock pin and hangs on the register
+tree one or two levels above the leaves, chosen so that the gate's delay
+brings the macro within 15 ps of the mean register latency in the
+placement estimate; the macros and the registers that feed them then share
+one insertion delay. Flops and clock buffers are RVT.
 
 9.5 Stage budget
 ----------------
@@ -654,4 +664,11 @@ the layout is an ECO on the final database of release 1.0 that keeps the
 outline, the pins and the place of every 1.0 cell. The RTL patch keeps the
 1.0 next values of STATUS and of the read response as named wires, and
 adds the 0x0B terms after them, so that the ECO can reuse the routed 1.0
-logic of those registers whole.
+logic of those registers whole. Since then those changes are part of the
+sources.
+
+Release 1.2 changes the RTL for power, with the baseline power report of
+the 1.1 layout (run record r08) as its reason: the SRAM wrappers gain their
+clock gates. The function, formats, rounding, latency and order of
+operations are those of 1.1, and the model is unchanged. The layout is
+new, on the frozen outline, with the pins and pin order of 1.1.

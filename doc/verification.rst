@@ -327,12 +327,12 @@ not tried.
 4 Release 1.1
 =============
 
-The RTL, model and bench of release 1.1 are patches in ``eco/``, applied to
-a copy of the sources under ``build/eco1/src``, and the bench of that copy
-was written from the interface and specification (sections 4, 5 and 4.5)
-by an author other than the RTL patch's. Its twelve runs are those of 1.0,
-with the copy's case data (``+cases``). Two of them check the new
-register:
+The RTL, model and bench changes of release 1.1 were first patches,
+applied to a copy of the sources for the ECO, and are now part of the
+sources. The bench changes were written from the interface and
+specification (sections 4, 5 and 4.5) by an author other than the RTL
+change's. The bench is locked in this form for release 1.2. Two of the
+twelve runs check the new register:
 
 - ``muted`` enables chains 0, 2 and 7 at the lowest lambda: chain 0 (a
   group end) and chain 2 take the indefinite branch 12 times each, the
@@ -360,17 +360,61 @@ cycle after ``chain`` is loaded and the gain rewrite; the simulator runs
 of the 1.1 bench, ``full-pass`` and ``reset-starts`` on the patched RTL
 evaluate it.
 
-The ECO's netlist is proved equal to the synthesis of the patched RTL by
-sign-off's ``equiv`` check, and the patched RTL is compared with the 1.1
-layout by ``rtl``. Before it writes the patch, ``scripts/eco_patch.py``
-simulates the patched 1.0 netlist against the 1.1 synthesis on 4,096
-random and about 4,600 guided patterns, and stops if a register differs.
-Random patterns alone set the 0x0B decode once in 2^18 patterns and found
-no changed register, so the script adds patterns that set each rare net
-of both netlists. The script fails on a register of the old netlist that
-the new one lacks and on a cell missing from Liberty (both tried).
+At release 1.1 the ECO's netlist was proved equal to the synthesis of the
+patched RTL by sign-off's ``equiv`` check (run record r07).
 
-5 Known weaknesses
+5 Release 1.2
+=============
+
+Release 1.2 keeps the function of 1.1 and changes the RTL only in the SRAM
+wrappers, which clock each macro through a gate enabled by its ``ce``. The
+register clock gates are made by synthesis from the registers' existing
+load enables, so the RTL gains no enable expression. The locked bench
+checks beats in order and the pass time within a window, so its runs
+alone would not see a port that moves by a cycle. The port comparison
+``scripts/port_compare.py`` therefore runs each bench run on the 1.1 RTL
+(the RTL of commit 740b70c, unpacked from the repository's history) and on
+the tree's RTL, with a probe (``tests/ports/port_probe.sv``) bound into
+``dpd_estimator`` that records clk, rst_n and every AXI4-Stream port a
+quarter period after each rising edge. It fails on the first edge at
+which a port differs and names the run, the edge and the port; it also
+fails if either run lacks BENCH PASS, if the two records differ in length
+or if no edge was compared. The scan ports are left out, since the chains
+change with the layout.
+
+The comparison covers the twelve runs in CI (``make port-compare``) and,
+in ``make signoff``, the full-activity run ``full_pass`` and the new case
+``idle`` (``make port-compare-power``), which configures all eight
+chains and then runs 20,000 cycles with no capture. The next table gives
+the runs of the 1.2 RTL.
+
+=====================================  ==========================
+Run                                    Result
+=====================================  ==========================
+``make port-compare`` (twelve runs)    equal at 3,047,125 edges
+``full_pass``                          equal at 1,837,978 edges
+``idle``                               equal at 20,217 edges
+=====================================  ==========================
+
+``make port-compare-fault`` applies ``tests/faults/output_delay.patch``, a
+deliberate one-cycle delay of ``s_axis_tready`` at the port, to a copy of
+the RTL, and passes only when the comparison reports that port; it did, at
+edge 12 of ``queue_full``. The check was also seen to fail on a missing
+commit, on a shallow clone, on a kit cell without a model and on a run
+that does not end.
+
+Before the SRAM gates were adopted, the trial RTL ran sign-off's design,
+bench, coverage and mutants: 27 of 30 mutants and 19 of 20 in control
+logic were caught. The survivors are mutations of section 2, under new
+numbers: lane 0's gate test enable stuck at 1 (10), ``row_token`` inverted
+(17, formerly 16), the reset value of ``op_diag[0]`` (25, formerly 22) and
+the basis datapath gate's enable (102). Sign-off set
+aside, by its rules and without proof, ``p_ce[2]`` stuck at 1 at the
+macro's ``ce_in`` (a RAM's idle pins) and ``scan_en`` stuck at 1 at an
+SRAM gate's test enable (scan mode), and drew others in their place. The
+synthesis gating changes no RTL and so no draw.
+
+6 Known weaknesses
 ==================
 
 These weaknesses are known and are not held by any bar.
@@ -410,14 +454,14 @@ These weaknesses are known and are not held by any bar.
 - In ``muted`` the pass time of the first pass is no longer checked,
   because reads behind the waiting data beat may go ahead of the first
   coefficient beat. Other runs still check pass time.
-- A 1.1 bench run without ``+cases`` reads the 1.0 case data and passes on
-  the 1.1 RTL; the 1.1 design description gives it in every run.
-- ``scripts/eco_patch.py`` matches nets by simulation signatures, which is
-  no proof: the proof is sign-off's ``equiv``. Of 1,975 rare nets, about
-  75 a netlist were neither set by its guided patterns nor shown constant.
-  Among equal 1.0 nets it takes the root of a buffer tree, whatever the
-  placement, which is why the ECO stage buffers 1.0 nets that gain new
-  loads.
+- The port comparison runs the simulator with four-state values, so the
+  random start of the ``reset`` run has no effect there; before reset
+  acts both records hold unknown values and compare equal as text.
+- The port comparison reads the 1.1 RTL from the repository's history and
+  fails in a clone that lacks commit 740b70c.
+- The port comparison samples once a cycle, a quarter period after the
+  rising edge; a glitch between samples, or a difference on the scan
+  ports, is not seen.
 - Sign-off's mutant draw of the 1.1 RTL holds one mutant of the new logic
   (``op_read`` stuck at 0 in the 0x0B read decode, caught by
   ``saturation`` in every run). The rest of the new logic is held by the
