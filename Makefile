@@ -227,9 +227,12 @@ m7-coupling: final
 	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 
 # Idle power. The bench and placement runs give the figures of the locked
-# goals; the configuration's other checks are those of the main one.
+# goals; the configuration's other checks are those of the main one. The
+# sign-off command takes the release flag only for a run of every check,
+# so this run leaves it out.
 idle-signoff-run: final
-	signoff run signoff/$(TOP)_idle.toml --only bench,placement,power,ir,goals,record $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_idle.toml --only bench,placement,power,ir,goals,record \
+	    $(filter-out --release,$(SIGNOFF_FLAGS))
 
 # The abstract keeps the pins, outline and obstructions of release 1.1,
 # whose LEF differs only in its header line
