@@ -94,7 +94,36 @@ hold with aggressors); the streamed pass (917,537 cycles); 24 of 24
 random reset starts; the port comparison equal at every edge of the
 twelve bench runs and of the full-activity and idle runs.
 
-3 Unchecked and open
+3 Release run
+=============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran twice from a clean checkout
+beside the locked limits, with ``build/`` empty.
+
+At commit 232ed2b the main configuration passed with the release bars
+(31 passed, record included) and every own check passed, but the idle run
+stopped at once::
+
+    SIGNOFF ERROR: a release runs every check: drop --only
+
+The sign-off command takes the release flag only for a run of every
+check. Commit 6a1507d leaves the flag out of the idle run, and changes
+nothing else.
+
+At commit 6a1507d the run took 52.1 minutes. It rebuilt synthesis, the
+layout to GDS and the views; the final DEF is byte for byte that of the
+recorded build (SHA-256 c7967542fbc4...). It gave ``SIGNOFF PASS
+dpd_estimator: 31 passed`` with the release bars and nothing open, the
+same figures as the recorded run, and the idle configuration passed
+placement, bench, power, IR, goals and record (3.02 mW net). Every own
+check passed: the floorplan check (10 of 10), the LEF
+comparison with 1.1, scan shift through 16 chains, four-state reset on
+the synthesized and routed netlists, the Vt mix, the clock check in both
+modes at SS, TT and FF, M7 coupling, the streamed pass, 24 of 24 random
+reset starts, and the port comparison of the twelve bench runs and of the
+full-activity and idle runs.
+
+4 Unchecked and open
 ====================
 
 - Sign-off's DRC deck ran on 85 of the die's 425 windows.
