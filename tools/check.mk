@@ -3,7 +3,7 @@
 # Lint, simulation, equivalence, views and sign-off runs
 # ----------------------------------------------------------------------
 
-.PHONY: rtl-lint sim model-test signoff-run ci-signoff ci-early ci-flow-check floorplan-check
+.PHONY: rtl-lint sim model-test unit-engine signoff-run ci-signoff ci-early ci-flow-check floorplan-check
 
 CLOCK_PERIOD_NS := $(call design_field,[str(d["clocks"][0]["period_ns"])])
 PYTEST          := python3 -m pytest
@@ -50,6 +50,18 @@ $(BUILD)/sim/passed: $(STAMPS)/bench.sha
 
 model-test:
 	$(PYTEST) -q $(MODEL_TESTS)
+
+# ----------------------------------------------------------------------
+# Update engine unit tests
+# ----------------------------------------------------------------------
+
+# Every bench must pass on the model's vectors and then fail with one
+# expected value changed, so the check is seen to fail on each run.
+UNIT_DIR := $(BUILD)/unit
+
+unit-engine:
+	python3 tests/unit/run_engine.py --build $(UNIT_DIR)/engine
+	python3 tests/unit/run_engine.py --build $(UNIT_DIR)/corrupt --corrupt
 
 # ----------------------------------------------------------------------
 # Equivalence with eqcheck

@@ -39,3 +39,14 @@ export RANDOM_START_BUILD RANDOM_START_RUN
 # One thread a run, since the check runs four of them side by side
 PORT_COMPARE_SIM = poppy sim --threads 1 --build-threads 1 -f {files} --top {top} --seed {seed}
 export PORT_COMPARE_SIM
+
+# ----------------------------------------------------------------------
+# Update engine unit tests
+# ----------------------------------------------------------------------
+
+# Each bench builds and runs at once in four states, reading its vectors
+# from {vectors}. {files} holds the sources and any bench parameters,
+# written with UNIT_PARAMETER.
+UNIT_SIM       = poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps -f {files} --top {top} --seed {seed} +vectors={vectors}
+UNIT_PARAMETER = -G{name}={value}
+export UNIT_SIM UNIT_PARAMETER
