@@ -78,6 +78,7 @@ PLACE_REPORT    := $(CI_DIR)/place_report.log
 
 include flow/flow.mk
 include tools/synth.mk
+include tools/sim.mk
 include tools/check.mk
 
 # Results of the flow's stages
@@ -200,7 +201,7 @@ $(BASELINE_FLOW)/6_final.def:
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
 OWN_CHECKS     := floorplan-final lef-compare scan-shift-check xprop-check xprop-check-synth vt-mix clock-check \
-                  m7-coupling full-pass reset-starts port-compare port-compare-power
+                  m7-coupling full-pass reset-starts port-compare port-compare-power unit-engine
 
 .PHONY: $(OWN_CHECKS) idle-signoff-run lef-compare
 
@@ -289,8 +290,8 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-signoff model-test port-compare port-compare-fault synth $(CI_FLOW_TARGET) ci-flow-check \
-            equivalence-place ci-early floorplan-check
+CI_STEPS := ci-signoff model-test unit-engine port-compare port-compare-fault synth $(CI_FLOW_TARGET) \
+            ci-flow-check equivalence-place ci-early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -114,6 +114,21 @@ every start ends with BENCH PASS and no fault line; a build fault, crash,
 time-out or log without a verdict counts as a failure. Seeds 25 to 200
 also passed in a separate run.
 
+1.2 Unit tests of the update engine
+-----------------------------------
+
+The lane, quadratic form and reciprocal of the update engine have unit
+benches in ``tests/unit/``, which compare every result with vectors that
+``tests/unit/engine_vectors.py`` writes from the model's step functions.
+``make unit-engine`` (``tests/unit/run_engine.py``) runs them in the
+four-state simulator, in CI and in ``make signoff``. The quadratic form
+is run with one and with two lanes, the lane and reciprocal with two, and
+each run must end with UNIT PASS and no failed value. Every bench is then
+run again with its first expected value changed by one bit, and must end
+with UNIT FAIL. A run that cannot start, a time-out or a log without a
+verdict fails the target. The four runs check 5,589 values, and both
+rounds take about 4 s together, vector generation included.
+
 2 Mutants
 =========
 
@@ -317,6 +332,11 @@ below.
    * - ``floorplan-final``, ``lef_m7``
      - A copy of the LEF with one M7 obstruction strip removed
      - ``2 of 2512 other M7 tracks open to the top, such as x 19.088``
+   * - ``unit-engine``
+     - A simulator command that does not exist, one that prints no verdict,
+       and one that prints UNIT PASS whatever the vectors
+     - ``lane_lanes2: broken, pass required`` for the first two, and
+       ``lane_lanes2: pass, fail required`` in the run with changed values
 
 Note that Verilator has two states, so the check for unknown values can
 fail only in a four-state simulation. The guards on the expected streams

@@ -4,23 +4,28 @@
 # Runs the update engine unit tests
 # ----------------------------------------------------------------------
 
-"""Build and run the lane, quadratic-form and reciprocal unit tests with
-Verilator on vectors from the model.
-
-    run_engine.py [--build build/unit/engine] [--seed N] [--corrupt]
-
-With --corrupt one expected value of each bench is changed first, and
-every bench must then fail. The exit status is 0 only when all runs end
-as required.
-"""
+"""Run the lane, quadratic-form and reciprocal unit tests on vectors from the model."""
 
 import argparse
 import os
 import pathlib
+import shlex
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+TEMPLATES = {
+    "UNIT_SIM":       ("{files}", "{top}", "{seed}", "{vectors}"),
+    "UNIT_PARAMETER": ("{name}", "{value}"),
+}
+
+TIMEOUT = 300
+
+
+class CannotRun(Exception):
+    pass
+
 
 # ----------------------------------------------------------------------
 # Benches
@@ -36,10 +41,46 @@ BENCHES = (
 )
 
 
-def run(command, log):
-    with open(log, "w") as out:
-        return subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
+# ----------------------------------------------------------------------
+# Simulator commands
+# ----------------------------------------------------------------------
 
+def template(name):
+    """Command template from the environment, as tools/sim.mk exports it."""
+    command = os.environ.get(name, "").strip()
+    if not command:
+        raise CannotRun(f"{name} is not set: run through make unit-engine, which takes it from tools/sim.mk")
+    missing = [field for field in TEMPLATES[name] if field not in command]
+    if missing:
+        raise CannotRun(f"{name} lacks {', '.join(missing)}: {command}")
+    return command
+
+
+def fill(command, **fields):
+    words = shlex.split(command)
+    for key, value in fields.items():
+        words = [word.replace("{" + key + "}", str(value)) for word in words]
+    return words
+
+
+def run(command, log):
+    """Exit code of command, with its output in log; None if it did not start or end."""
+    with open(log, "w") as out:
+        out.write(shlex.join(command) + "\n")
+        out.flush()
+        try:
+            return subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                  timeout=TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            out.write(f"\nno end within {TIMEOUT} s\n")
+        except OSError as error:
+            out.write(f"\ncannot start: {error}\n")
+    return None
+
+
+# ----------------------------------------------------------------------
+# Vectors and verdicts
+# ----------------------------------------------------------------------
 
 def corrupt(path):
     """Invert the lowest bit of the first line."""
@@ -48,14 +89,17 @@ def corrupt(path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def outcome(log):
-    """'pass', 'fail' or 'broken' from the last lines of a run."""
+def outcome(log, code):
+    """'pass', 'fail' or 'broken' from the verdict and count lines and the exit code."""
     lines = [line.strip() for line in log.read_text().splitlines() if line.strip()]
     verdicts = [line for line in lines if line in ("UNIT PASS", "UNIT FAIL")]
     counts = [line for line in lines if line.endswith(" failed") and " passed, " in line]
-    if len(verdicts) != 1 or len(counts) != 1:
+    if code is None or len(verdicts) != 1 or len(counts) != 1:
         return "broken"
-    return "pass" if verdicts[0] == "UNIT PASS" and counts[0].endswith(" 0 failed") else "fail"
+    if verdicts[0] == "UNIT PASS" and counts[0].endswith(" 0 failed"):
+        # A clean verdict from a run that the simulator still failed
+        return "pass" if code == 0 else "broken"
+    return "fail"
 
 
 # ----------------------------------------------------------------------
@@ -63,11 +107,20 @@ def outcome(log):
 # ----------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "unit" / "engine")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--corrupt", action="store_true")
+    parser.add_argument("--corrupt", action="store_true",
+                        help="change one expected value of each bench, which must then fail")
     arguments = parser.parse_args()
+
+    try:
+        simulate = template("UNIT_SIM")
+        parameter = template("UNIT_PARAMETER")
+    except CannotRun as error:
+        print(f"run_engine: CANNOT RUN: {error}")
+        print(f"0 passed, {len(BENCHES)} failed")
+        return 2
 
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -77,32 +130,28 @@ def main():
     for name, lanes, sources, target in BENCHES:
         label = f"{name}_lanes{lanes}"
         vectors = build / f"vectors_lanes{lanes}"
-        if run([sys.executable, "tests/unit/engine_vectors.py", str(vectors), "--seed", str(arguments.seed),
-                "--lanes", str(lanes)], build / f"{label}_vectors.log"):
-            print(f"{label}: vector generation failed")
+        code = run([sys.executable, "tests/unit/engine_vectors.py", str(vectors), "--seed", str(arguments.seed),
+                    "--lanes", str(lanes)], build / f"{label}_vectors.log")
+        if code != 0:
+            print(f"{label}: vector generation failed, see {build / f'{label}_vectors.log'}")
             failed += 1
             continue
         if arguments.corrupt:
             corrupt(vectors / target)
 
-        objects = build / f"obj_{label}"
-        parameters = [f"-GLANES={lanes}"] if name == "qform" else []
-        command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--top-module", f"tb_{name}", *parameters, "-Mdir", str(objects),
-                   "-j", os.environ.get("UNIT_THREADS", "4"), *sources, f"tests/unit/tb_{name}.sv"]
-        if run(command, build / f"{label}_build.log"):
-            print(f"{label}: build failed, see {build / f'{label}_build.log'}")
-            failed += 1
-            continue
+        options = build / f"{label}.f"
+        settings = fill(parameter, name="LANES", value=lanes) if name == "qform" else []
+        options.write_text("\n".join(settings + sources + [f"tests/unit/tb_{name}.sv"]) + "\n")
 
         log = build / f"{label}.log"
-        run([str(objects / f"Vtb_{name}"), f"+vectors={vectors}"], log)
-        result = outcome(log)
+        code = run(fill(simulate, files=options, top=f"tb_{name}", seed=arguments.seed, vectors=vectors), log)
+        result = outcome(log, code)
         if result == wanted:
             passed += 1
+            print(f"{label}: {result}, {wanted} required")
         else:
             failed += 1
-        print(f"{label}: {result}, {wanted} required")
+            print(f"{label}: {result}, {wanted} required, see {log}")
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
