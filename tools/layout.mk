@@ -7,3 +7,15 @@
 # and variables. Its .odb files cannot be read by openroad, so pictures and
 # checks in openroad read DEF.
 export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# laypnr's tree builder bounds skew only under -max_skew, and otherwise
+# takes a tenth of the period. CTS_ARGS replaces the stock flow's tree
+# arguments, so the buffer list is given again. This file is read again
+# by the layout settings, where CTS_BUF_LIST is set.
+ifdef CTS_BUF_LIST
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CLOCK_TREE_SKEW)
+endif
