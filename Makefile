@@ -41,7 +41,8 @@ FUNC_SDC        := constraints/dpd_estimator_func.sdc
 SHIFT_SDC       := constraints/dpd_estimator_shift.sdc
 FLOW_SDC        := constraints/dpd_estimator_flow.sdc
 SHARED_SDC      := constraints/dpd_estimator_ports.tcl
-SIGNOFF_CONFIG  := signoff/$(TOP).toml
+SIGNOFF_CONFIG  := signoff/$(TOP)_900.toml
+IDLE_CONFIG     := signoff/$(TOP)_900_idle.toml
 
 SYNTH_NETLIST   := $(SYN_DIR)/$(TOP).v
 
@@ -165,35 +166,6 @@ update-views: $(TEXT_VIEWS)
 	cp $(TEXT_VIEWS) views/
 
 # ----------------------------------------------------------------------
-# Power baseline of release 1.1
-# ----------------------------------------------------------------------
-
-# The 1.1 layout is built from its own commit in a worktree, unchanged,
-# and sign-off's power and IR analysis runs on it with the same two
-# configurations as the current layout: full activity and idle.
-BASELINE_COMMIT := 8dee310
-BASELINE_DIR    := $(BUILD)/baseline
-BASELINE_SRC    := $(BASELINE_DIR)/src
-BASELINE_FLOW   := $(BASELINE_SRC)/build/pnr/results/asap7/$(TOP)/eco1
-BASELINE_CHECKS := power,ir
-
-.PHONY: power-baseline
-
-power-baseline: $(BASELINE_FLOW)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) --only $(BASELINE_CHECKS) -D flow=$(BASELINE_FLOW) --out $(BASELINE_DIR)/full
-	signoff run signoff/$(TOP)_idle.toml --only $(BASELINE_CHECKS) -D flow=$(BASELINE_FLOW) --out $(BASELINE_DIR)/idle
-	for run in full idle; do \
-	    python3 scripts/power_breakdown.py --run $(BASELINE_DIR)/$$run --netlist $(BASELINE_FLOW)/6_final.v \
-	        --out $(BASELINE_DIR)/$${run}_breakdown.txt; \
-	done
-
-$(BASELINE_FLOW)/6_final.def:
-	rm -rf $(BASELINE_SRC)
-	git worktree prune
-	git worktree add --detach $(BASELINE_SRC) $(BASELINE_COMMIT)
-	$(MAKE) -C $(BASELINE_SRC) eco1 NUM_CORES=$(NUM_CORES)
-
-# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -232,20 +204,22 @@ m7-coupling: final
 # sign-off command takes the release flag only for a run of every check,
 # so this run leaves it out.
 idle-signoff-run: final
-	signoff run signoff/$(TOP)_idle.toml --only bench,placement,power,ir,goals,record \
+	signoff run $(IDLE_CONFIG) --only bench,placement,power,ir,goals,record \
 	    $(filter-out --release,$(SIGNOFF_FLAGS))
 
-# The abstract keeps the pins, outline and obstructions of release 1.1,
-# whose LEF differs only in its header line
+# The abstract keeps the pins, outline and obstructions of release 1.2,
+# whose LEF differs only in its header lines
+RELEASE_1_2 := 6a1507d
+
 lef-compare: views
 	@mkdir -p $(CHECKS_DIR)
-	git show $(BASELINE_COMMIT):views/eco1/$(TOP).lef | grep -v '^#' > $(CHECKS_DIR)/release_1_1.lef
+	git show $(RELEASE_1_2):views/$(TOP).lef | grep -v '^#' > $(CHECKS_DIR)/release_1_2.lef
 	grep -v '^#' $(VIEWS_DIR)/$(TOP).lef > $(CHECKS_DIR)/built.lef
-	diff -q $(CHECKS_DIR)/release_1_1.lef $(CHECKS_DIR)/built.lef
-	@echo "lef-compare: PASS, the LEF equals that of release 1.1 but for its header"
+	diff -q $(CHECKS_DIR)/release_1_2.lef $(CHECKS_DIR)/built.lef
+	@echo "lef-compare: PASS, the LEF equals that of release 1.2 but for its header"
 
 # Power by SRAM and unit, from a finished sign-off run
-POWER_RUN ?= build/signoff/dpd_estimator
+POWER_RUN ?= build/signoff/$(TOP)_900
 
 .PHONY: power-breakdown
 
@@ -262,7 +236,7 @@ full-pass:
 reset-starts:
 	python3 scripts/reset_starts.py --work $(CHECKS_DIR)/reset_starts
 
-# Every functional port of the tree's RTL against release 1.1, edge by
+# Every functional port of the tree's RTL against release 1.2, edge by
 # edge, in the bench runs and in the two power workloads
 .PHONY: port-compare port-compare-power port-compare-fault
 

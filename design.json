@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {"port": "clk", "period_ns": 1.11, "target_ns": 1.11}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

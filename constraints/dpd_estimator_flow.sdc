@@ -9,7 +9,7 @@
 
 # The layout is timed at the functional period. Shift paths then meet
 # setup with margin, and hold does not depend on the period.
-set clock_period      1250
+set clock_period      1110
 set capture_delay      500
 set coefficient_delay  625
 set reset_delay        600

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------
 # dpd_estimator_func.sdc
-# Functional mode at 800 MHz
+# Functional mode at 900 MHz (1.110 ns)
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
 # Clock and port budgets (ps)
 # ----------------------------------------------------------------------
 
-set clock_period      1250
+set clock_period      1110
 set capture_delay      500
 set coefficient_delay  625
 set reset_delay        600

@@ -14,6 +14,7 @@ prints no figures. The exit code is 1 on any failure.
 
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -25,7 +26,9 @@ import tempfile
 # Targets (ps)
 # ----------------------------------------------------------------------
 
-PERIOD_PS          = 1250.0
+# The functional period, from the design description
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")) as design:
+    PERIOD_PS      = 1000.0 * json.load(design)["clocks"][0]["period_ns"]
 TYPICAL_SLEW_MAX   = 60.0                # register and SRAM clock pins at TT
 SKEW_MAX           = 0.05 * PERIOD_PS    # spread of register latencies
 SRAM_OFFSET_MAX    = 0.05 * PERIOD_PS    # SRAM clock pin from the register mean

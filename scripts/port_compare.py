@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # port_compare.py
-# Functional ports of the RTL against release 1.1
+# Functional ports of the RTL against release 1.2
 # ----------------------------------------------------------------------
 
 """Compare every functional port of the tree's RTL with a reference release, edge by edge.
@@ -29,7 +29,7 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parent.parent
 PROBE = REPO / "tests" / "ports" / "port_probe.sv"
 TEMPLATE = "PORT_COMPARE_SIM"
-DEFAULT_REFERENCE = "740b70c"
+DEFAULT_REFERENCE = "6a1507d"
 
 # Functional ports in the probe's order. The scan ports are left out,
 # since the layout holds or inserts them.

@@ -1,26 +1,28 @@
 # ----------------------------------------------------------------------
-# dpd_estimator_idle.toml
+# dpd_estimator_900_idle.toml
 # Sign-off configuration of the idle power
 # ----------------------------------------------------------------------
 
-include = ["signoff/dpd_estimator.limits.toml", "signoff/dpd_estimator.common.toml"]
-name    = "dpd_estimator-idle"
+include = ["signoff/dpd_estimator_900.limits.toml", "signoff/dpd_estimator.common.toml"]
+name    = "dpd_estimator_900-idle"
 
 # ----------------------------------------------------------------------
 # Power when idle
 # ----------------------------------------------------------------------
 
 # Configured, every chain enabled, the clock running, no capture and no
-# update. The window starts 100 cycles after the last configuration
-# write and ends 100 cycles before the run does.
+# update. The window runs from cycle 120, 100 cycles after the last
+# configuration write, to cycle 20,080, 100 cycles before the run ends;
+# 1.110 ns a cycle.
 [power]
 workload = "+test=idle"
-from_ns  = 150
-to_ns    = 25100
+from_ns  = 133.2
+to_ns    = 22288.8
 
-# Release 1.2's own goal, half of the 1.1 layout's 25.957 mW on the same
-# run (run record r08), net of the 15.0 mW allowance
+# The grade's own goal, net of the 15.0 mW allowance: 9/8 of release
+# 1.2's 3.02 mW less the SRAM leakage of 1.29 mW, plus that leakage,
+# plus 5%
 [[goal]]
 figure = "net_power_mw"
 value  = "power_mw - 15.0"
-max    = 12.978
+max    = 3.4
