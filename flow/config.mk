@@ -76,6 +76,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------------
 
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
+# Skew bound of the tree build (ps). Branches behind the synthesized clock
+# gates, two buffer levels under a leaf, came 35 to 60 ps after the
+# ungated leaves with no bound, and the routed skew at SS reached 63.5 ps.
+export CLOCK_TREE_SKEW      = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
 export SRAM_CLOCK_OFFSET    = 15
@@ -111,3 +116,10 @@ export ECO_VT_SLACK         = 40
 # path at +11 ps, so 20 ps brings the scan links to that level.
 export ECO_SCAN_HOLD_MARGIN = 20
 export ECO_SCAN_HOLD_CELL   = HB1xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Layout program
+# ----------------------------------------------------------------------
+
+# Options that only the layout program takes, from the settings above
+include $(PROJECT_DIR)/tools/layout.mk

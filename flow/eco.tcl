@@ -45,35 +45,40 @@ timing_summary "routed"
 # paths, and sign-off reads them 7 ps below this stage. Each scan input
 # below ECO_SCAN_HOLD_MARGIN gets a delay cell on SI, placed at the flop,
 # which only shift data pass.
-set block [ord::get_db_block]
-set short_links {}
-set links 0
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
+proc short_scan_links {} {
+  set short_links {}
+  set links 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+    incr links
+    set pin [get_pins -quiet "[string map {\[ \\[ \] \\]} [$inst getName]]/SI"]
+    if {$pin eq ""} {
+      utl::error FLW 973 "No timing pin for [$inst getName]/SI"
+    }
+    if {[get_property $pin slack_min] < $::env(ECO_SCAN_HOLD_MARGIN)} {
+      lappend short_links $inst
+    }
   }
-  if {[[$inst findITerm SI] getNet] eq "NULL"} {
-    continue
-  }
-  incr links
-  set pin [get_pins -quiet "[string map {\[ \\[ \] \\]} [$inst getName]]/SI"]
-  if {$pin eq ""} {
-    utl::error FLW 973 "No timing pin for [$inst getName]/SI"
-  }
-  if {[get_property $pin slack_min] < $::env(ECO_SCAN_HOLD_MARGIN)} {
-    lappend short_links $inst
-  }
+  utl::info FLW 974 "[llength $short_links] of $links scan inputs below $::env(ECO_SCAN_HOLD_MARGIN) ps of hold slack"
+  return $short_links
 }
-utl::info FLW 974 "[llength $short_links] of $links scan inputs below $::env(ECO_SCAN_HOLD_MARGIN) ps of hold slack"
+
+set short_links [short_scan_links]
+
+set ::scan_hold_index 0
 
 proc add_scan_hold_cells {flops} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_SCAN_HOLD_CELL)]
-  set index 0
   foreach inst $flops {
     set si  [$inst findITerm SI]
     set net [$si getNet]
-    set name "scan_hold_[incr index]"
+    set name "scan_hold_[incr ::scan_hold_index]"
     set cell [odb::dbInst_create $block $master $name]
     set delayed [odb::dbNet_create $block "${name}_net"]
     $si disconnect
@@ -164,12 +169,17 @@ timing_summary "after recovery"
 
 # The swaps are judged one cell at a time, so cells in series can spend
 # more than the margin together; the layout is extracted again and any
-# path below the margin is repaired once more.
+# path below the margin is repaired once more. Setup repair also sizes up
+# and speeds up launching flops, which shortens their scan links after
+# these were checked, so the links are checked again here.
 extract
 timing_summary "recovery extracted"
-if {[sta::max_slew_violation_count] > 0 || [worst_slack -max] < $setup_target
+set short_links [short_scan_links]
+if {[llength $short_links] || [sta::max_slew_violation_count] > 0 || [worst_slack -max] < $setup_target
     || [worst_slack -min] < $hold_target} {
   global_route -start_incremental
+  add_scan_hold_cells $short_links
+  global_connect
   repair_design -slew_margin 20
   repair_timing -setup_margin $setup_target -hold_margin $hold_target
   detailed_placement
