@@ -21,8 +21,7 @@ read_sdc $::env(TRIAL_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] .. flow parasitics.tcl]
 estimate_parasitics -$::env(TRIAL_PARASITICS)
 
 set out [open $::env(TRIAL_OUT) w]
