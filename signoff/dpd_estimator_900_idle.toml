@@ -11,9 +11,9 @@ name    = "dpd_estimator_900-idle"
 # ----------------------------------------------------------------------
 
 # Configured, every chain enabled, the clock running, no capture and no
-# update. The window runs from cycle 120, 100 cycles after the last
-# configuration write, to cycle 20,080, 100 cycles before the run ends;
-# 1.110 ns a cycle.
+# update. The window runs from cycle 120, about 100 cycles after the
+# last configuration write (cycle 17), to cycle 20,080, 137 cycles before
+# the run's last edge; 1.110 ns a cycle.
 [power]
 workload = "+test=idle"
 from_ns  = 133.2
