@@ -18,7 +18,9 @@ it. Rows R1 to R11 come from the first review and rows B1 to B5 from the
 second. Rows E1 to E4 come from the review of the release 1.1 plan, the
 register INDEFINITE_CHAINS made as an ECO on the routed 1.0 layout. Rows P1
 to P5 come from the review of the release 1.2 plan, a new layout of the 1.1
-function with less power, pin for pin with 1.1.
+function with less power, pin for pin with 1.1. Rows G1 to G5 come from the
+review of the release 1.3 plan, a 900 MHz grade of the 1.2 function, pin
+for pin and cycle for cycle with 1.2.
 
 2 Findings
 ==========
@@ -256,3 +258,59 @@ The findings are listed in the next table.
        existing load enables, so the RTL gains no enable expression. The
        trial RTL ran design, bench and mutants before it was adopted.
      - mutant runs on the trial RTL (run r09) and on the release
+   * - G1
+     - Port budgets written as shares of the period (40%, 50%, 48%) shrink
+       the outside delays to 444, 556 and 533 ps at 1,110 ps, although the
+       capture buffer, the actuators and the reset need 500, 625 and
+       600 ps, so the capture path at the top could take 500 + 667 ps in
+       one cycle. ``s_axis_tready`` and ``m_axis_tvalid`` leave through the
+       block-wide reset register, whose clock-to-output failed an output
+       path once (run record t03).
+     - high
+     - The grade's limits and both modes' constraints keep the budgets in
+       ps. Each edge's port logic may take a reset register of its own,
+       which changes no port; the layout met the budgets without one.
+     - sign-off ``slack`` (port budgets) in mode func at SS and FF on the
+       release layout (run r10)
+   * - G2
+     - The plan counted the threshold-voltage cap as headroom, but 1.2's
+       worst path becomes about -116 ps at 1,110 ps, its near-critical
+       paths already held SLVT and LVT before recovery, and the known worst
+       paths lie in the update loop, where no stage can be added (the
+       locked ``muted`` case fixes the update at 448 cycles).
+     - high
+     - A placed trial at 1,110 ps is the gate. It reports the failing
+       endpoints by unit and cause and the threshold-voltage shares before
+       recovery; retiming, which must keep every port equal, follows only
+       for paths that the other measures can't close.
+     - trial record t05 (``make trial-report``); sign-off ``slack`` on the
+       release layout (run r10)
+   * - G3
+     - Power goals of 1.25 times 1.2's figures leave about 1.5 and 0.4 mW
+       unaccounted for, since SRAM leakage (1.29 mW) doesn't scale with
+       frequency and SLVT leakage at TT adds only 0.1 to 0.2 mW.
+     - medium
+     - Goals are 9/8 of 1.2's power less SRAM leakage, plus that leakage,
+       plus 5%: at most 16.5 mW at full activity and 3.4 mW idle, net of
+       the allowance.
+     - sign-off ``goals`` of ``dpd_estimator_900`` and
+       ``dpd_estimator_900-idle`` (run r10)
+   * - G4
+     - At 1.111 ns the testbench's half period is off its 1 ps grid, so the
+       simulated period is 1.110 or 1.112 ns, and a power window scaled
+       from 1.2's in ns drifts by about 1,650 cycles, past the end of
+       ``full_pass``.
+     - medium
+     - The period is 1.110 ns in the limits, the design description and
+       the constraints, and each power window is 1.2's cycles times
+       1.110 ns.
+     - sign-off ``power`` of both configurations, with the windows and the
+       event cycles of the port comparison in run record r10
+   * - G5
+     - Scaling the flow's measured hold and scan-hold margins with the
+       period (15 and 20 ps to 13.3 and 17.8 ps) leaves about +3 ps of hold
+       at FF, below the 4 to 6 ps that the top's flat timing can take.
+     - medium
+     - The margins stay at 15 and 20 ps. The scan links are checked again
+       after the last setup repair, which had shortened some of them.
+     - sign-off hold at FF in both modes against 1.2's +12.3 ps (run r10)

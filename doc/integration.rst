@@ -8,13 +8,15 @@ DPD Coefficient Estimator: Integration Notes
 ==============================================
 
 The estimator is one flat hard macro, ``dpd_estimator``, of 241.110 x
-161.460 um on ASAP7, clocked at 800 MHz by ``clk``. It takes capture sets
-on the west edge and sends coefficients on the east edge; clock, reset and
-scan enter on the south edge. This document describes release 1.2, a
-new layout of the 1.1 function with the same outline and pins and less
-power. Its figures come from the release 1.2 sign-off run recorded in
-``runs/r09_release_1_2.rst``, unless another run is named. Section 10
-gives what changed for integration since 1.0 and 1.1.
+161.460 um on ASAP7, clocked at 900 MHz (1.110 ns) by ``clk``. It takes
+capture sets on the west edge and sends coefficients on the east edge;
+clock, reset and scan enter on the south edge. This document describes
+release 1.3, the 900 MHz grade of the 1.2 function: the same ports,
+pins, outline and cycle-for-cycle behaviour, closed at a shorter period.
+Its figures come from the sign-off run recorded in
+``runs/r10_release_1_3.rst``, unless another run is named. Release 1.2
+stays the 800 MHz grade. Section 10 gives what changed for integration
+since 1.0, 1.1 and 1.2.
 
 1 Views
 =======
@@ -44,9 +46,11 @@ Vt count            views/dpd_estimator_vt.txt         ``scripts/vt_mix.py``: ev
                                                        its count and Vt, and the mix
 ==================  =================================  ==============================================
 
-The views in ``views/`` are those of release 1.2. The views of releases
-1.0 and 1.1 stay at their commits (b843839: ``views/``; 8dee310:
-``views/eco1/``). The 1.2 LEF equals the 1.1 LEF but for its first line.
+The views in ``views/`` are those of release 1.3, with the timing models
+and constraints at 1.110 ns. The views of the earlier releases stay at
+their commits (b843839: ``views/``; 8dee310: ``views/eco1/``; 6a1507d:
+``views/``). The 1.3 LEF equals the 1.2 LEF, which equals the 1.1 LEF but
+for its first line.
 
 Each timing model is written in a session with one corner loaded, so the
 fast model carries the fast clock-to-output. The constraints for the
@@ -106,8 +110,10 @@ South    scan_in             16     in    M5     x 5.15 to 213.61   5 ns in     
 South    scan_out            16     out   M5     x 11.39 to 218.75  5 ns out     undefined
 =======  ==================  =====  ====  =====  =================  ===========  ==================
 
-The functional budgets are the specification's. The scan budgets are half
-of the 10 ns shift period. In the Reset column, "0" means low from just
+The functional budgets are the specification's, in ps, and equal those of
+the 800 MHz grade, so the block's port logic has 610, 485 and 510 ps of
+the 1,110 ps cycle on the capture, coefficient and reset pins. The scan
+budgets are half of the 10 ns shift period. In the Reset column, "0" means low from just
 after edge t+2 to just after edge f+2, where t and f are the first edges
 that sample ``rst_n`` low and high again. "Held" means that the value has
 no meaning while ``m_axis_tvalid`` is 0, and "ignored" means that the
@@ -128,16 +134,17 @@ its M6 wiring lies under every track.
 The coupling check of ``make signoff`` puts a wire on each of the 1,256
 kept tracks, extracts the copy with coupling, and times both modes at the
 slow and fast corners with a Miller factor of 2 on late paths and 0 on
-early paths. The next table gives its worst slacks on the 1.2 layout,
-from the check's own extraction, without and with the aggressors.
+early paths. The next table gives its worst slacks on the 1.3 layout at
+1.110 ns, from the check's own extraction, without and with the
+aggressors.
 
 =====  ======  =====  =============  ============
 Mode   Corner  Check  Without (ps)   With (ps)
 =====  ======  =====  =============  ============
-func   SS      setup  30.2           29.0
-func   FF      hold   13.2           11.4
-shift  SS      setup  4,479.8        4,478.1
-shift  FF      hold   13.2           11.4
+func   SS      setup  59.2           58.7
+func   FF      hold   13.2           12.7
+shift  SS      setup  4,501.9        4,499.8
+shift  FF      hold   13.2           12.7
 =====  ======  =====  =============  ============
 
 The floorplan check
@@ -164,40 +171,39 @@ Stacked vias join M8 to the rails and to the SRAM supply pins, on the M7
 tracks that the top does not keep.
 
 The block's power at TT is given in the next table for three runs of the
-bench: full activity (``full_pass``, two streamed passes of all eight
-chains with the readout stalled at random, counted from the first pass's
-start into the second readout), idle (``idle``, all eight chains
-configured and enabled, no capture) and the three-chain workload of
-releases 1.0 and 1.1 (``workload``). The drop analysis counts 1.5 mW for
-each SRAM, as the specification allows for IR analysis; sign-off adds it
-to the macros' power, so each total includes 15.0 mW that the macros do
-not draw. The table gives the power net of that allowance, the
-allowance, and the total with it.
+bench at 1.110 ns: full activity (``full_pass``, two streamed passes of
+all eight chains with the readout stalled at random, counted from the
+first pass's start into the second readout), idle (``idle``, all eight
+chains configured and enabled, no capture) and the three-chain workload
+of releases 1.0 and 1.1 (``workload``). The drop analysis counts 1.5 mW
+for each SRAM, as the specification allows for IR analysis; sign-off adds
+it to the macros' power, so each total includes 15.0 mW that the macros
+do not draw. The table gives the power net of that allowance, the
+allowance, the total with it, and the net power of release 1.2 at 800 MHz
+on the same runs.
 
 =============  ==============  ==========  ===============  ==============
-Run            Net 1.2 (mW)    Allowance   With it (mW)     Net 1.1 (mW)
+Run            Net 1.3 (mW)    Allowance   With it (mW)     Net 1.2 (mW)
 =============  ==============  ==========  ===============  ==============
-Full activity  14.07           15.0        29.07            34.70
-Idle           3.02            15.0        18.02            25.96
-Workload       14.03           15.0        29.03            34.7
+Full activity  16.01           15.0        31.01            14.07
+Idle           3.32            15.0        18.32            3.02
+Workload       15.99           15.0        30.99            14.03
 =============  ==============  ==========  ===============  ==============
 
-At full activity the net power splits into 3.43 mW in the SRAM macros
-(2.15 mW of it in their clock pins, 1.29 mW of leakage) and 10.64 mW in
-the standard cells (3.77 mW in registers, 2.07 mW in clock buffers, 0.10
-mW in clock gates and 4.71 mW in other logic). Of the 20.6 mW saved
-against 1.1, 19.4 mW comes from gating the SRAM clocks and 1.2 mW from
-the standard cells, chiefly the register clock gates. The kit's SRAM
-views charge 1.345 pJ on each clock edge whatever ``ce_in`` is. A
-compiled macro gates its internal clock on its enable, so with its views
-most of the SRAM clock saving would already show in 1.1's figures; the
-standard-cell saving would not change. The 1.1 figures are those of the
-1.1 layout on the same runs (run record r08; the workload from run r07).
+At full activity the net power splits into 3.73 mW in the SRAM macros
+(2.44 mW of it from their clock and inputs, 1.29 mW of leakage) and
+12.29 mW in the standard cells (4.28 mW in registers, 2.42 mW in clock
+buffers, 0.11 mW in clock gates and 5.47 mW in other logic). The rise
+over 1.2 is the 9/8 of the clock rate on the dynamic power, with a little
+more from the faster and larger cells that the shorter period needs;
+SRAM leakage does not change. The kit's SRAM views charge 1.345 pJ on
+each clock edge whatever ``ce_in`` is, and are typical only, so the SRAM
+figures are estimates.
 
 At the full-activity power, with each net fed at its M9 pins, the
-block's static drop is 0.35% on VDD (2.48 mV) and 0.37% on VSS
-(2.58 mV). Of the 3% per rail, the top's grid and bumps therefore have
-2.6% to spend.
+block's static drop is 0.44% on VDD (3.09 mV) and 0.38% on VSS
+(2.68 mV). Of the 3% per rail, the top's grid and bumps therefore have
+2.5% to spend.
 
 6 Clocking
 ==========
@@ -226,20 +232,22 @@ largest distance of an SRAM clock pin from the register mean.
 ======  ==============  =========  ===================  ===============  ================
 Corner  Insertion (ps)  Skew (ps)  Register slew (ps)   SRAM slew (ps)   SRAM offset (ps)
 ======  ==============  =========  ===================  ===============  ================
-SS      312.5           53.4       38.1                 70.3             31.1
-TT      216.8           32.6       27.0                 46.5             20.4
-FF      163.8           28.0       22.1                 34.3             14.2
+SS      337.8           36.2       38.6                 65.7             26.7
+TT      235.6           30.6       27.2                 42.4             18.6
+FF      178.6           26.9       22.3                 30.4             13.3
 ======  ==============  =========  ===================  ===============  ================
 
 The figures are those of the project's clock check, which measures every
 register and SRAM clock pin in both modes (the modes agree); its targets
-are 60 ps of slew at TT and 62.5 ps of skew and SRAM offset. The skew is
-larger than in release 1.1 (32.5 ps at SS), since the gated branches are
-balanced only coarsely against the free ones. The sign-off constraints
-drive ``clk`` from a BUFx4_ASAP7_75t_R cell, which gives a transition at
-the pin of 42 ps at SS, 28 ps at TT and 20 ps at FF; the top's clock
-should arrive with no slower an edge. The timing models carry the
-insertion delay in their arcs.
+are 60 ps of slew at TT and 5% of the period, 55.5 ps, of skew and SRAM
+offset. The tree is built with a skew bound of 30 ps, which balances the
+branches behind the synthesized gates against the ungated leaves; the
+insertion delay is about 25 ps longer than in release 1.2 (312.5 ps at
+SS) and the skew smaller (53.4 ps at SS in 1.2). The sign-off
+constraints drive ``clk`` from a BUFx4_ASAP7_75t_R cell, which gives a
+transition at the pin of 42 ps at SS, 28 ps at TT and 20 ps at FF; the
+top's clock should arrive with no slower an edge. The timing models carry
+the insertion delay in their arcs.
 
 7 Reset
 =======
@@ -271,8 +279,9 @@ Chains      Flops   Inverting
 14, 15      454     no
 ==========  ======  ==========
 
-The chain lengths and polarities are those of the 1.2 layout; they differ
-from those of 1.0 and 1.1 (section 10). The SRAMs are not on the chains. In functional mode the top must hold
+The chain lengths and polarities are those of the 1.2 layout, which differ
+from those of 1.0 and 1.1 (section 10); the flops on each chain follow the
+new placement. The SRAMs are not on the chains. In functional mode the top must hold
 ``scan_en`` at 0: the functional constraints set it to 0 by case analysis.
 In shift mode every clock gate, the SRAM gates included, is held open by
 its test enable, which ``scan_en`` drives. Outside shift, ``scan_out`` shows the last flop of its
@@ -330,4 +339,35 @@ Hold, functional, SS (ps)       +29.7        +30.9
 Hold, both modes, FF (ps)       +7.8         +12.3
 Placed cells                    57,571       58,363
 Clock skew at SS (ps)           32.5         53.4
+==============================  ===========  ===========
+
+Release 1.3 is the 900 MHz grade of the 1.2 function, a new layout of the
+1.2 RTL at 1.110 ns. For integration it changes:
+
+- the clock: the top clocks the block at up to 900 MHz (1.110 ns), with
+  the same uncertainty and the same port budgets in ps;
+- the timing models and constraints in ``views/``, written at 1.110 ns,
+  whose arcs follow the new tree;
+- nothing at the functional ports: the port comparison runs every bench
+  run, the full-activity run and the idle run on the 1.2 RTL and the 1.3
+  RTL, each at 1.110 ns, and finds every functional port equal at every
+  rising edge;
+- nothing in the LEF but its first line, so the pins, the M7 rule and the
+  power mesh stand, and the scan chains keep their lengths and polarities.
+
+The figures that moved are listed in the next table, from the sign-off
+runs r09 (1.2) and r10 (1.3).
+
+==============================  ===========  ===========
+Figure                          1.2          1.3
+==============================  ===========  ===========
+Period (ns)                     1.250        1.110
+Setup, functional, SS (ps)      +22.6        +49.0
+Hold, functional, SS (ps)       +30.9        +30.6
+Hold, both modes, FF (ps)       +12.3        +12.6
+Placed cells                    58,363       60,706
+Clock insertion at SS (ps)      312.5        337.8
+Clock skew at SS (ps)           53.4         36.2
+Power, full activity, net (mW)  14.07        16.01
+Power, idle, net (mW)           3.02         3.32
 ==============================  ===========  ===========

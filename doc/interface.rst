@@ -17,7 +17,7 @@ ports are listed below (238 signal pins).
 ==================  ===  =====  ====  ===============================================
 Port                Dir  Width  Edge  Use
 ==================  ===  =====  ====  ===============================================
-clk                 in   1      S     core clock, 800 MHz
+clk                 in   1      S     core clock, 900 MHz (1.110 ns)
 rst_n               in   1      S     synchronous reset, active low
 scan_en             in   1      S     scan shift enable, 0 in functional mode
 scan_in             in   16     S     scan chain inputs

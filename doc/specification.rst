@@ -19,7 +19,7 @@ per chain on an east AXI4-Stream port. Each chain's model is a dual-input
 memory polynomial whose second input is the crosstalk sum c of its two
 neighbours.
 
-The block is one clock domain (``clk``, 800 MHz), hardened as one flat ASAP7
+The block is one clock domain (``clk``, 900 MHz), hardened as one flat ASAP7
 macro with ten single-port SRAM macros. The ports, packet formats, registers
 and the outcome of every meeting of requests are given in the interface
 specification (DPD Coefficient Estimator: Interface). This document fixes the
@@ -604,24 +604,41 @@ SRAM clock gate sits at its macro's clock pin and hangs on the register
 tree one or two levels above the leaves, chosen so that the gate's delay
 brings the macro within 15 ps of the mean register latency in the
 placement estimate; the macros and the registers that feed them then share
-one insertion delay. Flops and clock buffers are RVT.
+one insertion delay. Clock buffers are RVT. Flops start as RVT and take a
+faster threshold voltage or size only where timing repair needs it.
+
+The tree build is bounded at 30 ps of skew, which it meets by balancing
+the branches behind the 187 synthesized clock gates against the ungated
+leaves. Each such branch hangs two buffer levels under a leaf of the
+register tree. Without the bound the tree builder took a tenth of the
+period as its limit, and those branches came 35 to 60 ps after the
+ungated leaves (63.5 ps of routed skew at SS, run record t05). The clock
+check's targets are 5% of the period, 55.5 ps, for the register skew and
+for each SRAM's offset from the register mean.
 
 9.5 Stage budget
 ----------------
 
-One cycle is 1,250 ps. At the slow corner (0.63 V, 100 C), the stage budget
-is derived below.
+One cycle is 1,110 ps (900.9 MHz), chosen so that the half period lies on
+the testbench's 1 ps grid. At the slow corner (0.63 V, 100 C), the stage
+budget is derived below, beside that of the 800 MHz grade of release 1.2.
 
-==================================  ========
-Item                                ps
-==================================  ========
-Period                              1,250
-Setup uncertainty                   -38
-Flop setup                          about -40
-Clock-to-Q                          -85 to -100
-5% derate on data and clock path    about -60
-Logic and wire                      about 1,000
-==================================  ========
+==================================  ============  ============
+Item                                900 MHz (ps)  800 MHz (ps)
+==================================  ============  ============
+Period                              1,110         1,250
+Setup uncertainty                   -38           -38
+Flop setup                          about -40     about -40
+Clock-to-Q                          -85 to -100   -85 to -100
+5% derate on data and clock path    about -55     about -60
+Logic and wire                      about 880     about 1,000
+==================================  ============  ============
+
+The pipeline is that of release 1.2 at both periods. The longest stages
+are the partial products and sums of the lanes, the quadratic form and
+the reciprocal, 20 to 27 cells deep, which the layout meets at 1,110 ps
+with faster threshold voltages and sizes on their cells and launching
+flops (run record t05), so no stage boundary moved.
 
 The SRAM clock-to-output is 218 ps in its typical-only view, 240 ps with
 the 10% derate, so SRAM outputs are registered before further logic. The
@@ -632,7 +649,9 @@ the 10% derate, so SRAM outputs are registered before further logic. The
 
 The input delay on ``s_axis_`` is 500 ps, the output delay on ``m_axis_``
 625 ps and the input delay on ``rst_n`` 600 ps, counted from the mean clock
-arrival at the registers.
+arrival at the registers. They are those of the 800 MHz grade, since the
+wires and registers beyond the pins do not speed up with the block's
+clock, so the port logic keeps 610, 485 and 510 ps of the 1,110 ps cycle.
 
 9.7 Frozen outline and RTL
 --------------------------
@@ -672,3 +691,9 @@ the 1.1 layout (run record r08) as its reason: the SRAM wrappers gain their
 clock gates. The function, formats, rounding, latency and order of
 operations are those of 1.1, and the model is unchanged. The layout is
 new, on the frozen outline, with the pins and pin order of 1.1.
+
+Release 1.3 is the 900 MHz grade of the 1.2 function and leaves the RTL
+as it is: the placed trial at 1,110 ps (run record t05) showed every path
+within reach of threshold voltage and sizing, so no retiming was needed.
+Only the clock period of the constraints and the layout settings of
+section 9.4 change.

@@ -19,7 +19,8 @@ beats. ``tests/gen_cases.py`` writes the beats and the expected streams into
 ``tests/cases/<run>/`` and is run again whenever a case changes. Besides
 the values, the bench checks the handshake rules of the interface (section
 3). Every run starts from the simulator's start state with a reset of the
-minimum length of 8 cycles, at the 1.25 ns clock period.
+minimum length of 8 cycles, at the 1.110 ns clock period of the design
+description.
 
 The runs are listed in the next table, with the simulated time of each.
 All twelve take 10 to 15 s together in Verilator, build excluded.
@@ -434,7 +435,33 @@ macro's ``ce_in`` (a RAM's idle pins) and ``scan_en`` stuck at 1 at an
 SRAM gate's test enable (scan mode), and drew others in their place. The
 synthesis gating changes no RTL and so no draw.
 
-6 Known weaknesses
+6 Release 1.3
+=============
+
+Release 1.3 runs the RTL of release 1.2 at 1.110 ns, so the bench, the
+case data and every RTL check are those of 1.2, now at the grade's period
+from the design description. The port comparison takes the 1.2 RTL
+(commit 6a1507d) as its reference, and both sides run at 1.110 ns. The
+next table gives the runs of the release layout's sign-off run (run
+record r10).
+
+=====================================  ==========================
+Run                                    Result
+=====================================  ==========================
+``make port-compare`` (twelve runs)    equal at 3,047,125 edges
+``full_pass``                          equal at 1,837,978 edges
+``idle``                               equal at 20,217 edges
+Sign-off mutants, all / control        27 of 30, 19 of 20
+``make unit-engine``                   4 of 4, and 4 of 4 failing
+                                       on corrupted vectors
+=====================================  ==========================
+
+No RTL changed, so no trial RTL ran design, bench and mutants on its
+own. The project's clock check, whose targets follow the period (5%,
+55.5 ps), was seen to fail on the first 900 MHz layout (register skew
+63.5 ps at SS, run record t05) and passed on the release layout.
+
+7 Known weaknesses
 ==================
 
 These weaknesses are known and are not held by any bar.
@@ -477,8 +504,8 @@ These weaknesses are known and are not held by any bar.
 - The port comparison runs the simulator with four-state values, so the
   random start of the ``reset`` run has no effect there; before reset
   acts both records hold unknown values and compare equal as text.
-- The port comparison reads the 1.1 RTL from the repository's history and
-  fails in a clone that lacks commit 740b70c.
+- The port comparison reads the 1.2 RTL from the repository's history and
+  fails in a clone that lacks commit 6a1507d.
 - The port comparison samples once a cycle, a quarter period after the
   rising edge; a glitch between samples, or a difference on the scan
   ports, is not seen.
