@@ -119,7 +119,7 @@ estimate_parasitics -placement
 
 # Few registers lie near the capture banks, so their gates can be 40 to
 # 60 um from the nearest free leaf feed, and the wire made those macros
-# 66 to 81 ps late at SS against the 62.5 ps target. A gate whose macro
+# 66 to 81 ps late at SS against the 800 MHz target of 62.5 ps. A gate whose macro
 # is clocked more than SRAM_CLOCK_OFFSET (ps) after the register mean at
 # the slow corner moves one level up the tree, as long as that brings the
 # macro nearer the mean.
