@@ -102,7 +102,31 @@ chains 1 to 3 over two passes, the whole run), 15.99 mW net of the
 allowance, against 14.03 mW for 1.2. It is given in the integration notes
 and judged by no goal.
 
-4 Unchecked and open
+4 Release run
+=============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+95770c6 beside the locked limits, with ``build/`` empty, in 40.5 minutes
+at exit 0. It rebuilt synthesis, the layout to GDS and the views; the
+final DEF is byte for byte that of the recorded build (SHA-256
+1c0c629263c5...). It gave::
+
+    SIGNOFF PASS dpd_estimator_900: 31 passed; not applicable: antenna, levels, faults
+
+with the release bars, the record compared and nothing open, and the
+same figures as the recorded run. The idle configuration passed
+placement, bench, power, IR, goals and record (3.32 mW net). Every own
+check passed: the floorplan check (10 of 10), the LEF comparison with
+1.2, scan shift through 16 chains, four-state reset on the synthesized
+and routed netlists, the Vt mix, the clock check in both modes at SS, TT
+and FF, M7 coupling, the streamed pass, 24 of 24 random reset starts, the
+engine unit tests and their corrupted run, and the port comparison of the
+twelve bench runs and of the full-activity and idle runs against 1.2.
+
+CI (``.ci/run`` with an empty HOME, beside the locked limits) passed its
+11 steps in 4.8 minutes at the same commit.
+
+5 Unchecked and open
 ====================
 
 - Sign-off's DRC deck ran on 85 of the die's 425 windows.

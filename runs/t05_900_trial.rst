@@ -134,7 +134,21 @@ within reach of threshold voltage and sizing, so the RTL was not retimed
 and the ports stay those of 1.2 by construction; the port comparison
 against 1.2 confirms it.
 
-3 Unchecked
+3 Flow margins
+==============
+
+The routed stage's setup margin (35 ps) and threshold recovery slack
+(40 ps) were measured again on trial b. The stage's own extraction read
+the worst setup path at +48.3 ps after its last repair, and sign-off read
++49.0 ps, so at 1.110 ns the stage's timing lies within 1 ps of sign-off's
+on the worst path, where at 1.25 ns it read up to 28 ps above it. Both
+values stay: the margins are what recovery leaves on every path, and the
+goals and the Vt mix were met with them. Hold read +14.3 ps in the stage
+and +12.6 ps in sign-off, and the worst scan link at least 7 ps lower in
+sign-off, as in 1.2, so the hold and scan-hold margins of 15 and 20 ps
+stay as measured differences.
+
+4 Unchecked
 ===========
 
 The trials were judged by sign-off's ``slack``, ``clocks`` and
