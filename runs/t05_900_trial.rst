@@ -49,14 +49,14 @@ The worst path of each unit at placement is given in the next table.
 None is limited by skew, fanout or wire: each is a 20 to 25 stage product
 or sum, and its wire is under 35 ps.
 
-==============  ==========  =====================================================  ======
-Unit            Slack (ps)  Path                                                   Stages
-==============  ==========  =====================================================  ======
-Lanes           -10.7       ``g_lane[0]`` difference_im[26] to lambda_upper_im[38]  23
-Reciprocal      -6.6        step[6] to lower_i[33]                                 25
-Quadratic form  +5.2        quadratic[47] to denominator[47]                       23
-Basis           +29.6       operand_b[11] to partial_high_high[14]                 20
-==============  ==========  =====================================================  ======
+==============  ==========  =======================================================  ======
+Unit            Slack (ps)  Path                                                     Stages
+==============  ==========  =======================================================  ======
+Lanes           -10.7       ``g_lane[0]`` difference_im[26] to lambda_upper_im[38]   23
+Reciprocal      -6.6        step[6] to lower_i[33]                                   25
+Quadratic form  +5.2        quadratic[47] to denominator[47]                         23
+Basis           +29.6       operand_b[11] to partial_high_high[14]                   20
+==============  ==========  =======================================================  ======
 
 The placed design held 56,239 cells, 78.4% RVT, 17.2% LVT and 4.5% SLVT.
 The reciprocal's held gain ``k_held``, which drives 40 loads in the
@@ -115,19 +115,18 @@ RVT, since no worst path lost more than 2 ps to skew.
 The next table gives both trials, from sign-off's checks and the clock
 check on the routed layouts.
 
-========================  ==============  ==============
-Figure                    Trial a         Trial b
-========================  ==============  ==============
-Setup, func, SS (ps)      +44.0           +49.0
-Setup, func, FF (ps)      +313.0          +308.1
-Hold, func, SS (ps)       +27.9           +30.6
-Hold, both modes, FF (ps) +11.8           +12.6
-Setup, shift, SS (ps)     +4,524.6        +4,505.0
-Skew at SS / TT / FF (ps) 63.5 / 45.8 /   36.2 / 30.6 /
-                          35.6            26.9
-SRAM offset at SS (ps)    28.2            26.7
-Clock check               fails at SS     passes
-========================  ==============  ==============
+==========================  ==================  ==================
+Figure                      Trial a             Trial b
+==========================  ==================  ==================
+Setup, func, SS (ps)        +44.0               +49.0
+Setup, func, FF (ps)        +313.0              +308.1
+Hold, func, SS (ps)         +27.9               +30.6
+Hold, both modes, FF (ps)   +11.8               +12.6
+Setup, shift, SS (ps)       +4,524.6            +4,505.0
+Skew at SS, TT, FF (ps)     63.5, 45.8, 35.6    36.2, 30.6, 26.9
+SRAM offset at SS (ps)      28.2                26.7
+Clock check                 fails at SS         passes
+==========================  ==================  ==================
 
 Trial b is the layout of run r10. The placed trial showed every path
 within reach of threshold voltage and sizing, so the RTL was not retimed
