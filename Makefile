@@ -15,7 +15,7 @@ SYN_DIR      := $(BUILD)/syn
 CI_DIR       := $(BUILD)/ci
 VIEWS_DIR    := $(BUILD)/views
 TIMING_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),_SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
-TEXT_VIEWS   := $(TIMING_VIEWS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_vt.txt
+TEXT_VIEWS   := $(TIMING_VIEWS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_vt.txt $(VIEWS_DIR)/$(TOP)_spares.txt
 VIEW_FILES   := $(TEXT_VIEWS) $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef)
 
 # ----------------------------------------------------------------------
@@ -41,8 +41,8 @@ FUNC_SDC        := constraints/dpd_estimator_func.sdc
 SHIFT_SDC       := constraints/dpd_estimator_shift.sdc
 FLOW_SDC        := constraints/dpd_estimator_flow.sdc
 SHARED_SDC      := constraints/dpd_estimator_ports.tcl
-SIGNOFF_CONFIG  := signoff/$(TOP)_900.toml
-IDLE_CONFIG     := signoff/$(TOP)_900_idle.toml
+SIGNOFF_CONFIG  := signoff/$(TOP)_compact.toml
+IDLE_CONFIG     := signoff/$(TOP)_compact_idle.toml
 
 SYNTH_NETLIST   := $(SYN_DIR)/$(TOP).v
 
@@ -159,6 +159,14 @@ $(VIEWS_DIR)/$(TOP)_vt.txt: final scripts/vt_mix.py scripts/view_header.py
 	$(call copy_if_changed,$@.new,$@)
 	rm -f $@.new
 
+# Spare cells with their masters, places and groups
+$(VIEWS_DIR)/$(TOP)_spares.txt: final scripts/spare_list.py scripts/view_header.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(FINAL_DEF) --out $@.new
+	python3 scripts/view_header.py $@.new --by scripts/spare_list.py
+	$(call copy_if_changed,$@.new,$@)
+	rm -f $@.new
+
 # Copies the text views into views/ for a commit
 .PHONY: update-views
 update-views: $(TEXT_VIEWS)
@@ -241,7 +249,7 @@ lef-compare: views
 	@echo "lef-compare: PASS, the LEF equals that of release 1.2 but for its header"
 
 # Power by SRAM and unit, from a finished sign-off run
-POWER_RUN ?= build/signoff/$(TOP)_900
+POWER_RUN ?= build/signoff/$(TOP)_compact
 
 .PHONY: power-breakdown
 

@@ -46,7 +46,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # DIE_AREA and CORE_AREA come from scripts/floorplan.py
 include $(OUTLINE_MK)
 
-export SRAM_CHANNEL         = 17.28
+# Channel between the banks of a pair, whose pins face each other. The
+# gap between the capture and P rows, above the regressor, takes the
+# rest of the north edge and must be at least the regressor's width with
+# its halos (35.41 um): with four channels of 10.8 um it is 36.3 um.
+export SRAM_CHANNEL         = 10.8
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
@@ -69,7 +73,15 @@ export SCAN_OUT_PORT        = scan_out
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY        = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+
+# Spare-cell groups on a square grid, each point at the centre of its
+# cell. Every register must lie within SPARE_REACH (um) of a group after
+# legalization, which moves 99% of the registers by under 1.5 um. With
+# 3 um kept for it, a cell's corners may be 17 um from its point, so the
+# pitch is at most 24 um: 9 by 6 points on the core.
+export SPARE_PITCH          = 24
+export SPARE_REACH          = 20
 
 # ----------------------------------------------------------------------
 # Clock tree

@@ -127,9 +127,10 @@ proc pin_of {inst pin} {
   return [get_pins -quiet "[string map {\[ \\[ \] \\]} [$inst getName]]/$pin"]
 }
 
+# The spare flops, with CLK tied low, have no arrival (-INF)
 set arrivals {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend arrivals [get_property [pin_of $inst CLK] arrival_max_rise]
   }
 }

@@ -44,12 +44,13 @@ timing_summary "routed"
 # capture clock can come later. These links are the block's worst hold
 # paths, and sign-off reads them 7 ps below this stage. Each scan input
 # below ECO_SCAN_HOLD_MARGIN gets a delay cell on SI, placed at the flop,
-# which only shift data pass.
+# which only shift data pass. The spare flops, whose SI is tied, are on
+# no chain and are skipped.
 proc short_scan_links {} {
   set short_links {}
   set links 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
@@ -104,6 +105,11 @@ proc add_scan_hold_cells {flops} {
 # slew only the routed parasitics show, and sign-off read one such net at
 # 349 ps where this stage saw it under the 320 ps limit, so slew is
 # repaired here with a margin of 20%.
+#
+# Repair leaves the spare cells alone. Their gates, tie cells and tie
+# nets are dont_touch. The spare flops can't be, as the tree builder
+# stops on a dont_touch flop, but their inputs are tied and their outputs
+# open, so no path or net that repair works on reaches them.
 if {[llength $short_links] || [sta::max_slew_violation_count] > 0
     || [worst_slack -max] < $setup_target || [worst_slack -min] < $hold_target} {
   global_route -start_incremental
@@ -126,6 +132,7 @@ if {[llength $short_links] || [sta::max_slew_violation_count] > 0
 # those with most slack first. The variants share their layout, so the
 # wiring stays. A swap stands only if every path through the cell keeps
 # the recovery margin; cells in series then share the spare slack.
+# Spare cells keep their RVT masters for later changes.
 proc output_slack {cell} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -140,6 +147,9 @@ proc output_slack {cell} {
 proc raise_threshold {from to floor} {
   set candidates {}
   foreach cell [get_cells *] {
+    if {[string match spare_* [get_full_name $cell]]} {
+      continue
+    }
     set ref [get_property $cell ref_name]
     if {![regexp "^(.+)_ASAP7_75t_${from}\$" $ref -> base]} {
       continue

@@ -72,13 +72,18 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7
             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# The outline was sized from the first synthesis and frozen with the RTL
-FROZEN_CORE = 238.950 159.300
+# The compact derivative's core: the largest 3:2 core on the row and site
+# grid (527 rows by 3,953 sites) whose die, 1.08 um larger on every side,
+# stays within 31,150 um2, 80% of the 1.0 to 1.3 outline
+FROZEN_CORE = 213.462 142.290
 
-$(OUTLINE_MK): $(NETLIST) $(PROJECT_DIR)/scripts/floorplan.py
+# The outline is written again when this file or the netlist changes, and
+# keeps its date when its content is the same
+$(OUTLINE_MK): $(NETLIST) $(PROJECT_DIR)/scripts/floorplan.py $(PROJECT_DIR)/flow/flow.mk
 	@mkdir -p $(@D)
 	python3 $(PROJECT_DIR)/scripts/floorplan.py --netlist $(NETLIST) --core $(FROZEN_CORE) \
-	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) --out $@
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) --out $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(OUTLINE_MK)
 	@mkdir -p $(@D)
@@ -92,7 +97,9 @@ FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_sw
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/floorplan.settings $(FLOORPLAN_SCRIPTS)
 	$(STOCK) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/place.settings $(PROJECT_DIR)/flow/scan_stitch.tcl
+PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,place_post.tcl scan_stitch.tcl spares.tcl)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/place.settings $(PLACE_SCRIPTS)
 	$(STOCK) do-place
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.settings $(PROJECT_DIR)/flow/cts_pre.tcl \

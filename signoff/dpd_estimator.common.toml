@@ -70,3 +70,7 @@ built     = "build/views/dpd_estimator_*.sdc"
 [[rebuilt]]
 committed = "views/dpd_estimator_vt.txt"
 built     = "build/views/dpd_estimator_vt.txt"
+
+[[rebuilt]]
+committed = "views/dpd_estimator_spares.txt"
+built     = "build/views/dpd_estimator_spares.txt"

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# dpd_estimator_900_idle.toml
+# dpd_estimator_compact_idle.toml
 # Sign-off configuration of the idle power
 # ----------------------------------------------------------------------
 
-include = ["signoff/dpd_estimator_900.limits.toml", "signoff/dpd_estimator.common.toml"]
-name    = "dpd_estimator_900-idle"
+include = ["signoff/dpd_estimator_compact.limits.toml", "signoff/dpd_estimator.common.toml"]
+name    = "dpd_estimator_compact-idle"
 
 # ----------------------------------------------------------------------
 # Power when idle
@@ -19,9 +19,9 @@ workload = "+test=idle"
 from_ns  = 133.2
 to_ns    = 22288.8
 
-# The grade's own goal, net of the 15.0 mW allowance: 9/8 of release
-# 1.2's 3.02 mW less the SRAM leakage of 1.29 mW, plus that leakage,
-# plus 5%
+# The release's own goal, that of the 900 MHz grade (release 1.3), net
+# of the 15.0 mW allowance: 9/8 of release 1.2's 3.02 mW less the SRAM
+# leakage of 1.29 mW, plus that leakage, plus 5%
 [[goal]]
 figure = "net_power_mw"
 value  = "power_mw - 15.0"

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# dpd_estimator_900_workload.toml
+# dpd_estimator_compact_workload.toml
 # Sign-off configuration of the three-chain workload's power
 # ----------------------------------------------------------------------
 
-include = ["signoff/dpd_estimator_900.limits.toml", "signoff/dpd_estimator.common.toml"]
-name    = "dpd_estimator_900-workload"
+include = ["signoff/dpd_estimator_compact.limits.toml", "signoff/dpd_estimator.common.toml"]
+name    = "dpd_estimator_compact-workload"
 
 # ----------------------------------------------------------------------
 # Power of the bench workload

@@ -1,22 +1,25 @@
 # ----------------------------------------------------------------------
-# dpd_estimator_900.toml
-# Sign-off configuration of the DPD estimator, 900 MHz grade
+# dpd_estimator_compact.toml
+# Sign-off configuration of the compact 900 MHz derivative
 # ----------------------------------------------------------------------
 
-include = ["signoff/dpd_estimator_900.limits.toml", "signoff/dpd_estimator.common.toml"]
-name    = "dpd_estimator_900"
+include = ["signoff/dpd_estimator_compact.limits.toml", "signoff/dpd_estimator.common.toml"]
+name    = "dpd_estimator_compact"
 
 # ----------------------------------------------------------------------
-# Pins and outline of release 1.1
+# Ports and pin order of release 1.1
 # ----------------------------------------------------------------------
 
-# The grade drops in where 1.1 and 1.2 stand. The start DEF holds the
-# die, rows and pins of the routed 1.1 layout, written by
-# scripts/pins_def.py, which 1.2 kept pin for pin.
+# The derivative has an outline of its own, so its pins stand at new
+# places, but every port keeps its edge and its order along that edge, so
+# that the top's buses keep their order. The start DEF holds the die,
+# rows and pins of the routed 1.1 layout, written by scripts/pins_def.py;
+# each pin's edge is read against its own layout's die. Pin layers are
+# held by the floorplan check, since this check doesn't compare them.
 [frozen]
 start  = "signoff/dpd_estimator_1.1_pins.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 900 MHz grade replaces 1.2 pin for pin: the top keeps its placement, routing and pin access"
+keep   = ["ports", "pin_order"]
+reason = "the compact derivative keeps the ports, pin edges and pin order of 1.1 to 1.3 in a smaller outline"
 
 # ----------------------------------------------------------------------
 # Power at full activity
@@ -36,10 +39,10 @@ to_ns    = 2039824.8
 # Power goal
 # ----------------------------------------------------------------------
 
-# The grade's own goal, net of the 1.5 mW that sign-off adds to each of
-# the ten SRAMs for IR analysis: 9/8 of release 1.2's 14.07 mW less the
-# SRAM leakage of 1.29 mW, plus that leakage, plus 5% for sizing and
-# threshold voltage.
+# The release's own goal, that of the 900 MHz grade (release 1.3), net
+# of the 1.5 mW that sign-off adds to each of the ten SRAMs for IR
+# analysis: 9/8 of release 1.2's 14.07 mW less the SRAM leakage of
+# 1.29 mW, plus that leakage, plus 5% for sizing and threshold voltage.
 [[goal]]
 figure = "net_power_mw"
 value  = "power_mw - 15.0"
