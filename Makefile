@@ -202,10 +202,10 @@ trial-report:
 # The project's own checks of the routed design
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
-OWN_CHECKS     := floorplan-final lef-compare scan-shift-check xprop-check xprop-check-synth vt-mix clock-check \
+OWN_CHECKS     := floorplan-final scan-shift-check xprop-check xprop-check-synth vt-mix clock-check \
                   m7-coupling full-pass reset-starts port-compare port-compare-power unit-engine
 
-.PHONY: $(OWN_CHECKS) idle-signoff-run lef-compare
+.PHONY: $(OWN_CHECKS) idle-signoff-run
 
 floorplan-final: final views
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_SETTINGS) --block-lef $(VIEWS_DIR)/$(TOP).lef
@@ -236,17 +236,6 @@ m7-coupling: final
 idle-signoff-run: final
 	signoff run $(IDLE_CONFIG) --only bench,placement,power,ir,goals,record \
 	    $(filter-out --release,$(SIGNOFF_FLAGS))
-
-# The abstract keeps the pins, outline and obstructions of release 1.2,
-# whose LEF differs only in its header lines
-RELEASE_1_2 := 6a1507d
-
-lef-compare: views
-	@mkdir -p $(CHECKS_DIR)
-	git show $(RELEASE_1_2):views/$(TOP).lef | grep -v '^#' > $(CHECKS_DIR)/release_1_2.lef
-	grep -v '^#' $(VIEWS_DIR)/$(TOP).lef > $(CHECKS_DIR)/built.lef
-	diff -q $(CHECKS_DIR)/release_1_2.lef $(CHECKS_DIR)/built.lef
-	@echo "lef-compare: PASS, the LEF equals that of release 1.2 but for its header"
 
 # Power by SRAM and unit, from a finished sign-off run
 POWER_RUN ?= build/signoff/$(TOP)_compact

@@ -88,18 +88,25 @@ while {[llength $pending]} {
   }
 }
 
-# Every register and SRAM of the block, reached by the walk or not
+# Every register and SRAM of the block, reached by the walk or not.
+# Spare flops are counted apart by name: their clock pins are tied low by
+# design, so they add no clock load and need not be on the tree.
 set registers 0
 set srams 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
     incr srams
   } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-    incr registers
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
+      incr registers
+    }
   }
 }
-puts "COUNT $registers $srams"
+puts "COUNT $registers $srams $spares"
 puts "DONE"
 """
 
@@ -154,7 +161,9 @@ def judge(mode, corner, output, sdc_limit):
         if not words:
             continue
         if words[0] == "COUNT":
-            counts = (int(words[1]), int(words[2]))
+            if len(words) != 4:
+                return [f"{mode} {corner}: unread line: {line.strip()}"], None
+            counts = tuple(int(value) for value in words[1:4])
         elif words[0] == "PERIOD":
             period = float(words[1])
         elif words[0] == "DONE":
@@ -186,9 +195,13 @@ def judge(mode, corner, output, sdc_limit):
                             f" {sdc_limit:.0f} ps, worst {worst_name} {worst_slew:.1f} ps")
 
     # Every register and SRAM clock pin must be on the tree and have an
-    # arrival, in every mode
-    if (len(figures["REG"]), len(figures["SRAM"])) != counts:
-        problems.append(f"{mode} {corner}: {len(figures['REG'])} register and {len(figures['SRAM'])}"
+    # arrival, in every mode. A spare flop found on the tree is measured
+    # like any register.
+    spares_on_tree = sum(1 for name, *_ in figures["REG"] if name.startswith("spare_"))
+    registers_on_tree = len(figures["REG"]) - spares_on_tree
+    skipped = counts[2] - spares_on_tree
+    if (registers_on_tree, len(figures["SRAM"])) != counts[:2]:
+        problems.append(f"{mode} {corner}: {registers_on_tree} register and {len(figures['SRAM'])}"
                         f" SRAM clock pins on the tree, of {counts[0]} and {counts[1]} in the block")
     unclocked = [item for item in figures["REG"] + figures["SRAM"] if not math.isfinite(item[2])]
     if unclocked:
@@ -214,7 +227,10 @@ def judge(mode, corner, output, sdc_limit):
     summary = (f"{mode:<5} {corner}  {len(pins):>6} pins, slew at most {worst_slew:6.1f} ps"
                f" ({sink_slew:.1f} at a clock pin);"
                f" {len(late)} registers at {min(late):6.1f} to {max(late):6.1f} ps,"
-               f" mean {mean:6.1f}, skew {skew:5.1f}; SRAMs within {spread:5.1f} ps of the mean")
+               f" mean {mean:6.1f}, skew {skew:5.1f}; SRAMs within {spread:5.1f} ps of the mean;"
+               f" {skipped} spare flops skipped")
+    if spares_on_tree:
+        summary += f", {spares_on_tree} on the tree measured"
     return problems, summary
 
 

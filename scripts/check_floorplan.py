@@ -23,9 +23,19 @@ import sys
 # ----------------------------------------------------------------------
 
 ASPECT            = 1.5      # core width over height
-START_UTILIZATION = 0.53     # synthesized cells and macros over the core
+
+# The compact derivative is a second, denser outline of the same netlist.
+# Its die is held to at most 31,150 um2, 80 % of the 1.3 outline, and
+# sized on the row and site grid, so it starts at 66.65 % where releases
+# 1.0 to 1.3 start at 53 %.
+START_UTILIZATION = 0.6665   # synthesized cells and macros over the core
 START_TOLERANCE   = 0.005
-PLACED_MAX        = 0.70     # cells, taps and macros over the core
+
+# The placed trial of the compact outline ended at 71.6 % with its
+# global-route overflow on 9 edges, all within free tracks. The ceiling
+# keeps about two points above that for repair in later changes.
+PLACED_MAX        = 0.74     # cells, taps and macros over the core
+
 MACRO_HALO        = 1.08     # um, no cell this near a macro
 CLOCK_CENTRE_TOL  = 2.0      # um from the middle of the south edge
 EDGE_TOL          = 0.1      # um, for flush edges
@@ -47,9 +57,37 @@ SETTINGS          = {
 }
 
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7")
+TAP      = re.compile(r"^TAPCELL\w*_ASAP7")
 BUFFER   = re.compile(r"^(BUF|HB|INV)\w*_ASAP7")
+FLOP     = re.compile(r"^(SDF|DFF)\w*_ASAP7")
 CHECKS   = ["settings", "outline", "utilization", "keepouts", "macros", "pins",
-            "layers", "reserved_m7", "lef_m7", "scan"]
+            "pin_layers", "layers", "reserved_m7", "lef_m7", "scan", "spares"]
+
+# Pin layers of releases 1.1 to 1.3
+ROOT      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+PINS_DEF  = os.path.join(ROOT, "signoff", "dpd_estimator_1.1_pins.def")
+
+# Spare cells
+SPARE_NAME      = re.compile(r"^spare_g(\d\d)_(\w+)$")
+SPARE_MASTERS   = {
+    "inv0":  "INVx2_ASAP7_75t_R",
+    "inv1":  "INVx2_ASAP7_75t_R",
+    "buf":   "BUFx2_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2":  "NOR2x1_ASAP7_75t_R",
+    "aoi21": "AOI21x1_ASAP7_75t_R",
+    "oai21": "OAI21x1_ASAP7_75t_R",
+    "xor2":  "XOR2x1_ASAP7_75t_R",
+    "flop0": "SDFHx1_ASAP7_75t_R",
+    "flop1": "SDFHx1_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+}
+SPARE_FLOPS     = ("flop0", "flop1")
+SPARE_TIES      = {"hi": ("tiehi", "H"), "lo": ("tielo", "L")}
+SPARE_SHARE_MIN = 0.005      # spare cells over the placed standard cells
+SPARE_SHARE_MAX = 0.02
+SPARE_REACH     = 20.0       # um, register to the centre of a group
 
 
 class CheckError(Exception):
@@ -77,8 +115,9 @@ def read_make_settings(paths):
 
 def read_lef(paths):
     """Masters {name: (width, height, class)}, vias {name: [(layer, rect)]},
-    layer widths {layer: width} and the shapes of each MACRO's pins and OBS."""
-    masters, vias, widths, shapes = {}, {}, {}, {}
+    layer widths {layer: width}, the shapes of each MACRO's pins and OBS,
+    and the direction of each MACRO's pins {name: {pin: direction}}."""
+    masters, vias, widths, shapes, directions = {}, {}, {}, {}, {}
     for path in paths:
         words = []
         with open(path) as lef:
@@ -128,17 +167,22 @@ def read_lef(paths):
                 if "CLASS" in body:
                     kind = body[body.index("CLASS") + 1]
                 masters[name] = (width, height, kind)
-                rects, layer = [], None
+                rects, layer, pin = [], None, None
+                directions[name] = {}
                 for position, token in enumerate(body):
                     if token == "LAYER":
                         layer = body[position + 1]
                     elif token == "RECT":
                         rects.append((layer, tuple(float(v) for v in body[position + 1:position + 5])))
+                    elif token == "PIN":
+                        pin = body[position + 1]
+                    elif token == "DIRECTION" and pin is not None:
+                        directions[name][pin] = body[position + 1]
                 shapes[name] = rects
                 index = end + 2
             else:
                 index += 1
-    return masters, vias, widths, shapes
+    return masters, vias, widths, shapes, directions
 
 
 # ----------------------------------------------------------------------
@@ -441,8 +485,8 @@ def check_utilization(context):
         placed += width * height
     placed /= core
     ok = abs(start - START_UTILIZATION) <= START_TOLERANCE and placed <= PLACED_MAX
-    return ok, f"start {100 * start:.2f} % (target {100 * START_UTILIZATION:.0f} %),"\
-               f" placed {100 * placed:.2f} % (at most {100 * PLACED_MAX:.0f} %)"
+    return ok, f"start {100 * start:.2f} % (target {100 * START_UTILIZATION:.2f} %"\
+               f" +- {100 * START_TOLERANCE:.1f}), placed {100 * placed:.2f} % (at most {100 * PLACED_MAX:.1f} %)"
 
 
 def macros_of(context):
@@ -577,6 +621,41 @@ def check_pins(context):
                  f" {counts['supply']} supply pins on M9"
 
 
+def signal_pin_layers(design):
+    return {name.replace("\\", ""): sorted({layer for layer, _ in pin["layers"]})
+            for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+
+
+def check_pin_layers(context):
+    path = context["pins_def"]
+    try:
+        kept = Def(path, {}, {})
+    except (OSError, ValueError, IndexError) as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    before = signal_pin_layers(kept)
+    if not before:
+        raise CheckError(f"no signal pins in {path}")
+    now = signal_pin_layers(context["def"])
+    problems = []
+    for name in sorted(set(before) | set(now)):
+        if name not in now:
+            problems.append(f"{name} is missing")
+        elif name not in before:
+            problems.append(f"{name} is not among the kept pins")
+        elif not now[name]:
+            problems.append(f"{name} has no shape")
+        elif now[name] != before[name]:
+            problems.append(f"{name} on {' '.join(now[name])}, kept on {' '.join(before[name])}")
+    if problems:
+        return False, f"{len(problems)} faults, such as {problems[0]}"
+    counts = {}
+    for layers in now.values():
+        key = " ".join(layers)
+        counts[key] = counts.get(key, 0) + 1
+    return True, f"{len(now)} signal pins on the layers of {os.path.basename(path)}: " + \
+        ", ".join(f"{count} on {layers}" for layers, count in sorted(counts.items()))
+
+
 def check_layers(context):
     design = context["def"]
     problems = []
@@ -654,7 +733,7 @@ def check_lef_m7(context):
     if not context["block_lef"]:
         raise CheckError("no written LEF given (--block-lef)")
     offset, pitch, keep = reserved_setup(context)
-    masters, _, _, shapes = read_lef([context["block_lef"]])
+    masters, _, _, shapes, _ = read_lef([context["block_lef"]])
     if not shapes:
         raise CheckError(f"no MACRO in {context['block_lef']}")
     m7 = []
@@ -737,7 +816,10 @@ def check_scan(context):
                         stack.append(output)
         return found
 
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    # Spare flops have their scan input, scan enable and clock tied, so
+    # they belong to no chain until a later change puts one on a chain.
+    scan_flops = {name for name, master in masters.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
     if not scan_flops:
         raise CheckError("no scan flip-flops in the DEF")
     chains = []
@@ -783,6 +865,185 @@ def check_scan(context):
     return True, f"{len(chains)} chains of {min(chains)} to {max(chains)} flops, {len(covered)} flops in all"
 
 
+def spare_groups(design):
+    """Spare cells by group {number: {role: name}}, and the names that
+    keep to no group's naming."""
+    groups, strays = {}, []
+    for name in design.components:
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE_NAME.match(name)
+        if not found or found.group(2) not in SPARE_MASTERS:
+            strays.append(name)
+            continue
+        groups.setdefault(found.group(1), {})[found.group(2)] = name
+    return groups, strays
+
+
+def centre(component, masters):
+    x1, y1, x2, y2 = component_box(component, masters)
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
+def check_spares(context):
+    design = context["def"]
+    masters = context["masters"]
+    directions = context["directions"]
+    if "NETS" not in design.sections:
+        raise CheckError("the DEF has no NETS section")
+    problems = {"count": [], "spacing": [], "ties": [], "outputs": [], "clock": [], "chain": []}
+
+    # Count and naming
+    groups, strays = spare_groups(design)
+    for name in strays:
+        problems["count"].append(f"{name} keeps to no group's naming")
+    spares = sum(len(cells) for cells in groups.values()) + len(strays)
+    placed_cells = sum(1 for component in design.components.values()
+                       if not PHYSICAL.match(component["master"]) and not TAP.match(component["master"])
+                       and masters.get(component["master"], (0, 0, ""))[2] != "BLOCK")
+    if not spares:
+        return False, f"no spare cells among the {placed_cells} placed cells"
+    share = spares / placed_cells
+    if not SPARE_SHARE_MIN <= share <= SPARE_SHARE_MAX:
+        problems["count"].append(f"{spares} spare cells are {100 * share:.2f} % of {placed_cells},"
+                                 f" outside {100 * SPARE_SHARE_MIN:.1f} to {100 * SPARE_SHARE_MAX:.1f} %")
+    numbers = sorted(groups)
+    if numbers and numbers != [f"{index:02d}" for index in range(len(numbers))]:
+        problems["count"].append(f"groups numbered {numbers[0]} to {numbers[-1]} with gaps, {len(numbers)} in all")
+    for number in numbers:
+        cells = groups[number]
+        for role in SPARE_MASTERS:
+            if role not in cells:
+                problems["count"].append(f"group {number} lacks spare_g{number}_{role}")
+        for role, name in cells.items():
+            component = design.components[name]
+            if component["master"] != SPARE_MASTERS[role]:
+                problems["count"].append(f"{name} is {component['master']}, not {SPARE_MASTERS[role]}")
+            if component["place"] is None:
+                problems["count"].append(f"{name} is not placed")
+
+    # Every register near the centre of a group
+    centres = []
+    for number in numbers:
+        points = [centre(design.components[name], masters) for name in groups[number].values()
+                  if design.components[name]["place"] is not None]
+        if points:
+            centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    registers = [(name, component) for name, component in design.components.items()
+                 if FLOP.match(component["master"]) and not name.startswith("spare_")]
+    if not registers:
+        raise CheckError("no registers in the DEF")
+    worst, worst_name = 0.0, None
+    far = 0
+    for name, component in registers:
+        if component["place"] is None:
+            problems["spacing"].append(f"register {name} is not placed")
+            continue
+        x, y = centre(component, masters)
+        distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        if distance > worst:
+            worst, worst_name = distance, name
+        far += distance > SPARE_REACH
+    if not centres:
+        problems["spacing"].append("no placed group to measure the registers from")
+    elif far:
+        problems["spacing"].append(f"{far} of {len(registers)} registers farther than {SPARE_REACH:.0f} um"
+                                   f" from every group,"
+                                   f" worst {worst_name} at {worst:.1f} um")
+
+    # Connections by pin
+    pin_net, connections = {}, {}
+    for net, data in design.nets.items():
+        if data["special"]:
+            continue
+        connections[net] = data["connections"]
+        for instance, pin in data["connections"]:
+            pin_net[(instance, pin)] = net
+
+    def direction(instance, pin):
+        if instance == "PIN":
+            return "PORT"
+        component = design.components.get(instance)
+        return directions.get(component["master"], {}).get(pin) if component else None
+
+    def sources(net):
+        """Drivers of a net, followed back through buffers and inverters."""
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in connections.get(current, []):
+                kind = direction(instance, pin)
+                if kind == "PORT":
+                    found.append(("PIN", pin))
+                elif kind == "OUTPUT":
+                    master = design.components[instance]["master"]
+                    if BUFFER.match(master) and not instance.startswith("spare_"):
+                        pending.append(pin_net.get((instance, "A")))
+                    else:
+                        found.append((instance, pin))
+        return found
+
+    for number in numbers:
+        cells = groups[number]
+        group_cells = set(cells.values())
+
+        # Tie nets and their drivers
+        for kind, (role, output) in SPARE_TIES.items():
+            net = f"spare_g{number}_{kind}"
+            if net not in connections:
+                problems["ties"].append(f"no net {net}")
+                continue
+            drivers = [(instance, pin) for instance, pin in connections[net]
+                       if direction(instance, pin) in ("OUTPUT", "PORT")]
+            if drivers != [(f"spare_g{number}_{role}", output)]:
+                names = " ".join(f"{instance}/{pin}" for instance, pin in drivers) or "nothing"
+                problems["ties"].append(f"{net} driven by {names}")
+            foreign = [f"{instance}/{pin}" for instance, pin in connections[net]
+                       if instance not in group_cells]
+            if foreign:
+                problems["ties"].append(f"{net} also reaches {foreign[0]}")
+
+        # Inputs tied, outputs open
+        for role, name in cells.items():
+            if role in ("tiehi", "tielo"):
+                continue
+            flop = role in SPARE_FLOPS
+            tie = f"spare_g{number}_{'lo' if flop else 'hi'}"
+            pins = directions.get(design.components[name]["master"], {})
+            if not pins:
+                raise CheckError(f"no LEF pins for {design.components[name]['master']}")
+            for pin, kind in sorted(pins.items()):
+                net = pin_net.get((name, pin))
+                if kind == "INPUT":
+                    if net == tie:
+                        continue
+                    chained = [source for source in sources(net) if source[0] == "PIN"
+                               or FLOP.match(design.components[source[0]]["master"])]
+                    if flop and pin == "CLK":
+                        problems["clock"].append(f"{name}/CLK on {net or 'no net'}, not {tie}")
+                    elif flop and pin == "SI" and chained:
+                        problems["chain"].append(f"{name}/SI driven by {'/'.join(chained[0])}")
+                    else:
+                        problems["ties"].append(f"{name}/{pin} on {net or 'no net'}, not {tie}")
+                elif kind == "OUTPUT" and net is not None and len(connections[net]) > 1:
+                    rule = "chain" if flop else "outputs"
+                    load = next(f"{instance}/{other}" for instance, other in connections[net]
+                                if (instance, other) != (name, pin))
+                    problems[rule].append(f"{name}/{pin} drives {load}")
+
+    shown = [f"{rule} {len(found)} ({found[0]})" for rule, found in problems.items() if found]
+    figures = f"{len(groups)} groups, {spares} cells, {100 * share:.2f} % of {placed_cells} placed cells"
+    if centres:
+        figures += f"; registers within {worst:.1f} um of a group ({worst_name})"
+    if shown:
+        total = sum(len(found) for found in problems.values())
+        return False, f"{total} faults: {'; '.join(shown)}; {figures}"
+    return True, f"{figures}; inputs tied, outputs open, no spare flop clocked or on a chain"
+
+
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
@@ -793,6 +1054,7 @@ def main():
     parser.add_argument("--config", action="append", default=[], help="flow settings (config.mk, outline.mk)")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
     parser.add_argument("--block-lef", help="the block's written LEF")
+    parser.add_argument("--pins-def", default=PINS_DEF, help="DEF whose pin layers every signal pin keeps")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
     args = parser.parse_args()
 
@@ -809,7 +1071,7 @@ def main():
         return 1
 
     try:
-        masters, vias, widths, _ = read_lef(lefs)
+        masters, vias, widths, _, directions = read_lef(lefs)
         design = Def(args.def_path, vias, widths)
         settings = read_make_settings(args.config)
     except (OSError, ValueError, IndexError) as error:
@@ -819,7 +1081,7 @@ def main():
         print(f"check_floorplan.py: FAIL no DIEAREA in {args.def_path}")
         return 1
     context = {"def": design, "masters": masters, "widths": widths, "settings": settings,
-               "block_lef": args.block_lef}
+               "block_lef": args.block_lef, "pins_def": args.pins_def, "directions": directions}
 
     failed = 0
     for name in selected:

@@ -124,6 +124,36 @@ def check_supplies(parts, failures):
             failures.append(f"power grid {net}: {result}")
 
 
+# The spare flops have their clock pins tied low by design, so they are
+# the only unclocked registers that may stand. Every pin of that warning
+# must be one of theirs.
+SPARE_CLOCK_PIN = re.compile(r"^spare_g\d{2}_flop\d/CLK$")
+UNCLOCKED = re.compile(r"^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$")
+
+
+def check_setup(lines, failures):
+    index = 0
+    while index < len(lines):
+        line = lines[index].strip()
+        index += 1
+        if not line.startswith("Warning:"):
+            continue
+        found = UNCLOCKED.match(line)
+        if not found:
+            failures.append(f"check_setup: {line}")
+            continue
+        pins = []
+        while index < len(lines) and lines[index].startswith("  "):
+            pins.append(lines[index].strip())
+            index += 1
+        others = [pin for pin in pins if not SPARE_CLOCK_PIN.match(pin)]
+        if len(pins) != int(found.group(1)) or others:
+            failures.append(f"check_setup: {line} ({len(pins)} listed, {len(others)} not spare flops,"
+                            f" such as {', '.join(others[:3]) or 'none'})")
+        else:
+            print(f"ci_flow_check: {len(pins)} unclocked pins, all spare flop clocks tied low")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--report", required=True, type=pathlib.Path)
@@ -148,9 +178,7 @@ def main():
         failures.append(f"report: sections missing: {', '.join(missing)}")
     parts = sections(report)
 
-    for number, line in enumerate(parts.get("check_setup", []), 1):
-        if line.startswith("Warning:"):
-            failures.append(f"check_setup: {line.strip()}")
+    check_setup(parts.get("check_setup", []), failures)
     for line in report:
         if UNMATCHED.search(line):
             failures.append(f"constraints: {line.strip()}")

@@ -808,9 +808,14 @@ def trace_chains(netlist, chain_count, scan_in="scan_in", scan_out="scan_out", s
     if bad_enable:
         faults.append(f"{len(bad_enable)} chain flops have SE not driven by {scan_en}: {'; '.join(sorted(bad_enable)[:3])}")
 
+    # Spare flops have SI, SE and CLK tied, so they join a chain only when
+    # a later change uses one
     off_chain = [cell.path for index, cell in enumerate(cells)
-                 if cell.model is not None and cell.model.kind == "flop" and index not in on_chain]
-    return chains, faults, off_chain
+                 if cell.model is not None and cell.model.kind == "flop" and index not in on_chain
+                 and not cell.path.startswith("spare_")]
+    spares = sum(1 for cell in cells
+                 if cell.model is not None and cell.model.kind == "flop" and cell.path.startswith("spare_"))
+    return chains, faults, off_chain, spares
 
 
 # ----------------------------------------------------------------------
@@ -949,12 +954,13 @@ def check(args):
     if missing:
         raise CannotRun(f"no model for {', '.join(sorted(missing))}")
 
-    chains, faults, off_chain = trace_chains(netlist, args.chains)
+    chains, faults, off_chain, spares = trace_chains(netlist, args.chains)
     for chain in chains:
         print(f"chain {chain['chain']:2d}  {chain['length']:5d} flops  "
               f"{'inverting' if chain['inverting'] else 'not inverting':13s}  "
               f"{'complete' if chain['complete'] else 'broken'}")
-    print(f"flops     {sum(chain['length'] for chain in chains)} on chains, {len(off_chain)} on none")
+    print(f"flops     {sum(chain['length'] for chain in chains)} on chains, {len(off_chain)} on none,"
+          f" {spares} spare flops skipped")
     if off_chain:
         faults.append(f"{len(off_chain)} flops are on no chain, such as {', '.join(off_chain[:3])}")
 
@@ -998,7 +1004,7 @@ def self_test(args, netlist_paths, netlist, models, chains, faults, started):
     cut_paths = cut_link(netlist, victim, folder)
     cut = read_netlist(cut_paths, args.top, models[0])
     bind_models(cut, models[0])
-    _, trace_faults, _ = trace_chains(cut, args.chains)
+    _, trace_faults, _, _ = trace_chains(cut, args.chains)
 
     # The simulation keeps the intact netlist's chains, so that it alone
     # has to find the cut.
