@@ -115,12 +115,14 @@ ci-flow-check: $(PLACE_REPORT)
 	python3 scripts/ci_flow_check.py --report $(PLACE_REPORT) --logs $(FLOW_LOGS) $(CI_MACROS)
 
 # The written LEF exists only after the final stage, so CI leaves out
-# its reserved-track check.
+# its reserved-track check. The pin-layer and spare-cell items must then
+# fail on corrupted copies of the same DEF.
 FLOORPLAN_SETTINGS := --config flow/config.mk --config $(OUTLINE_MK)
-PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,layers,reserved_m7,scan
+PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,pin_layers,layers,reserved_m7,scan,spares
 
 floorplan-check: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(FLOORPLAN_SETTINGS) --only $(PLACED_FLOORPLAN)
+	python3 tests/floorplan/faults.py --def $(PLACE_DEF) --work $(CI_DIR)/floorplan_faults
 
 # ----------------------------------------------------------------------
 # Hand-off views
