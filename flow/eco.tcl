@@ -19,12 +19,21 @@ set hold_target  $::env(ECO_HOLD_MARGIN)
 # sign-off on long lane-to-quadratic-form paths.
 set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
+# The extraction reaches the timer only through a parasitics file, read
+# for each corner. Without it this stage timed the routed wires by their
+# placement estimates, and read 44 ps more setup slack than sign-off on
+# the P read data into the lanes.
 proc extract {} {
   dict for {layer ohms} $::via_ohms {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_3_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc timing_summary {label} {
