@@ -45,6 +45,7 @@ NEUTRAL = [
     ("clock",  "clock tree buffers",      "#303030"),
     ("buffer", "repair, port buffers",    "#a0a0a0"),
     ("top",    "top level and ties",      "#e0cfa8"),
+    ("spare",  "spare cells",             "#ff00ff"),
 ]
 
 CLOCK_BUFFER  = re.compile(r"^clkbuf_")
@@ -230,6 +231,8 @@ class Design:
 
 
 def named_class(name):
+    if name.startswith("spare_"):
+        return "spare"
     for key, _, _, prefixes in UNITS:
         if name.startswith(prefixes):
             return key
@@ -520,7 +523,10 @@ def unit_picture(design, library, path, pixels_wide, script):
                     canvas.text(layer, text, die_x1 + length + 1.0 + text_height, middle, text_height,
                                 "centre", rotate=True)
                 else:
-                    canvas.text(layer, text, middle, die_y0 - length - 1.0 - text_height, text_height, "centre")
+                    # The clock group's label sits a line lower, clear of the scan labels beside it
+                    drop = 1.2 * text_height if key == "clock" else 0.0
+                    canvas.text(layer, text, middle, die_y0 - length - 1.0 - text_height - drop, text_height,
+                                "centre")
 
     # Legend in three columns below the die
     entries = [(layers[key], f"{text} ({count[key]:,})") for key, text, _, _ in UNITS]
@@ -529,7 +535,7 @@ def unit_picture(design, library, path, pixels_wide, script):
     columns = 3
     per_column = (len(entries) + columns - 1) // columns
     column_width = (die_x1 - die_x0 + 2 * length) / columns
-    top = die_y0 - length - 2.0 - 2 * text_height - 4.0
+    top = die_y0 - length - 2.0 - 3.2 * text_height - 4.0
     row = text_height * 1.7
     for index, (layer, text) in enumerate(entries):
         column, line = divmod(index, per_column)
@@ -544,7 +550,8 @@ def unit_picture(design, library, path, pixels_wide, script):
 
     notes = [
         "Registers are coloured by their unit's name. Other logic takes the unit of the cells that it feeds.",
-        "Clock tree, repair and port buffers have no unit and are grey. Cell and pin counts are in brackets.",
+        "Clock tree, repair and port buffers have no unit and are grey. Spare cells are magenta.",
+        "Cell and pin counts are in brackets.",
         "SRAM macros: CAP0 to CAP3 capture banks, P0 to P3 P banks, REGR regressor, COEF coefficients.",
     ]
     y = top - per_column * row - 1.0
