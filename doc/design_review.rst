@@ -20,7 +20,9 @@ register INDEFINITE_CHAINS made as an ECO on the routed 1.0 layout. Rows P1
 to P5 come from the review of the release 1.2 plan, a new layout of the 1.1
 function with less power, pin for pin with 1.1. Rows G1 to G5 come from the
 review of the release 1.3 plan, a 900 MHz grade of the 1.2 function, pin
-for pin and cycle for cycle with 1.2.
+for pin and cycle for cycle with 1.2. Rows H1 to H5 come from the review
+of the release 1.4 plan, a compact derivative of the 900 MHz block at 80%
+of its area, with spare cells for metal-only changes.
 
 2 Findings
 ==========
@@ -314,3 +316,63 @@ The findings are listed in the next table.
      - The margins stay at 15 and 20 ps. The scan links are checked again
        after the last setup repair, which had shortened some of them.
      - sign-off hold at FF in both modes against 1.2's +12.3 ps (run r10)
+   * - H1
+     - Scaling the 1.3 floorplan to the smaller core shrinks the 35.9 um
+       gap between CAP3 and P0, under which the regressor stands open to
+       the north, to 10.9 um. The horizontal tracks across the regressor's
+       column fall from about 6,150 to 2,760, where the first layout of
+       release 1.0 already had 209 of its 216 overflowed edges on M6.
+     - high
+     - The gap above the regressor stays at least the regressor's width
+       with its halos (35.41 um). The four bank channels share the rest at
+       10.8 um each, which leaves 36.1 um above the regressor.
+     - placed trial's global-route overflow by layer and place, beside
+       1.3's at the same stage (run record t06)
+   * - H2
+     - The requirements give the outline as 3:2 at 53% starting
+       utilization. The synthesized cells and macros (20,244 um2) start at
+       66.65% of the derivative's core, so no outline of 31,150 um2 meets
+       that target.
+     - high
+     - None for the derivative, which is a second, denser outline of the
+       same function by design. Releases 1.0 to 1.3 meet the target and
+       build from their commits. The README's outline row states the
+       derivative's start and that it departs from 53%.
+     - README targets table; floorplan check with the derivative's start
+       bar and its reason
+   * - H3
+     - The floorplan check fails its utilization item above 70% placed and
+       off 53% at start, so the derivative, which places at about 71%,
+       would fail ``make signoff`` while CI passes.
+     - medium
+     - The floorplan check takes the derivative's start (66.65%) and a
+       placed ceiling of 74% from the trial (71.6% placed, overflow within
+       free tracks), each with its reason.
+     - floorplan check in CI and in ``make signoff``, seen to fail on
+       corrupted copies (``tests/floorplan/faults.py``)
+   * - H4
+     - The project's clock check fails unless every flop is on the tree
+       from ``clk``, and its scan item fails on flops on no chain, so about
+       100 spare flops with tied clocks fail both checks. Plain spare flops
+       would also put a register on no chain once a later change uses one.
+     - medium
+     - Spare flops are scan flops with data, scan input, scan enable and
+       clock tied. The clock, scan, scan shift and CI flow checks skip
+       ``spare_*`` by name with that reason, and the floorplan check adds
+       the spare-cell rules.
+     - clock check, floorplan check (spare rules seen to fail), scan shift
+       check (runs t06, r11)
+   * - H5
+     - Hold of +12.6 ps at FF in 1.3 rested on nothing in the flow: trial a
+       of 1.3 gave +11.8 ps, and the flow's 15 ps margin less its measured
+       difference from sign-off guarantees only about +5 ps. The new
+       floorplan rewires every SRAM input.
+     - medium
+     - Hold at FF at least +10 ps in both modes, stated in the integration
+       notes as the block's floor for the top. The trial measured the
+       flow's hold against sign-off's, found that the routed repair timed
+       the wires by their placement estimates, and the repair now reads
+       the extracted parasitics, so the hold margin of 15 ps holds at
+       sign-off.
+     - sign-off hold at FF in both modes; flow against sign-off in run
+       record t06

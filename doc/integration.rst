@@ -7,16 +7,18 @@
 DPD Coefficient Estimator: Integration Notes
 ==============================================
 
-The estimator is one flat hard macro, ``dpd_estimator``, of 241.110 x
-161.460 um on ASAP7, clocked at 900 MHz (1.110 ns) by ``clk``. It takes
+The estimator is one flat hard macro, ``dpd_estimator``, of 215.622 x
+144.450 um on ASAP7, clocked at 900 MHz (1.110 ns) by ``clk``. It takes
 capture sets on the west edge and sends coefficients on the east edge;
 clock, reset and scan enter on the south edge. This document describes
-release 1.3, the 900 MHz grade of the 1.2 function: the same ports,
-pins, outline and cycle-for-cycle behaviour, closed at a shorter period.
-Its figures come from the sign-off run recorded in
-``runs/r10_release_1_3.rst``, unless another run is named. Release 1.2
-stays the 800 MHz grade. Section 10 gives what changed for integration
-since 1.0, 1.1 and 1.2.
+release 1.4, the compact derivative of the 900 MHz block: the same ports,
+pin edges, pin layers, pin order and cycle-for-cycle behaviour as 1.3 in a
+die of 80% of its area, with spare cells for metal-only changes. The top
+places it again from its new LEF. Its figures come from the sign-off run
+recorded in ``runs/r11_release_1_4.rst``, unless another run is named.
+Release 1.3 stays the drop-in 900 MHz grade in the 1.0 to 1.3 outline,
+and release 1.2 the 800 MHz grade. Section 10 gives what changed for
+integration since 1.0, and section 11 the spare cells.
 
 1 Views
 =======
@@ -44,13 +46,16 @@ Timing models       views/dpd_estimator_SS.lib,        ``scripts/write_views.tcl
                     _TT.lib, _FF.lib                   one corner's libraries each
 Vt count            views/dpd_estimator_vt.txt         ``scripts/vt_mix.py``: every cell master with
                                                        its count and Vt, and the mix
+Spare cells         views/dpd_estimator_spares.txt     ``scripts/spare_list.py``: every spare cell
+                                                       with its master, place, orientation and group
 ==================  =================================  ==============================================
 
-The views in ``views/`` are those of release 1.3, with the timing models
-and constraints at 1.110 ns. The views of the earlier releases stay at
-their commits (b843839: ``views/``; 8dee310: ``views/eco1/``; 6a1507d:
-``views/``). The 1.3 LEF equals the 1.2 LEF, which equals the 1.1 LEF but
-for its first line.
+The views in ``views/`` are those of release 1.4, with the timing models
+and constraints at 1.110 ns and the LEF of the compact outline. The views
+of the earlier releases stay at their commits (b843839: ``views/``;
+8dee310: ``views/eco1/``; 6a1507d and 95770c6: ``views/``). The 1.3 LEF
+equals the 1.2 LEF, which equals the 1.1 LEF but for its first line; the
+1.4 LEF has the new outline and pin places.
 
 Each timing model is written in a session with one corner loaded, so the
 fast model carries the fast clock-to-output. The constraints for the
@@ -72,8 +77,8 @@ The next table gives the outline.
 =========  ===============  ===============  ============
 Box        Width (um)       Height (um)      Area (um2)
 =========  ===============  ===============  ============
-Die        241.110          161.460          38,929.6
-Core       238.950          159.300          38,064.7
+Die        215.622          144.450          31,146.6
+Core       213.462          142.290          30,373.6
 =========  ===============  ===============  ============
 
 The LEF obstructs M1 to M6, M8 and M9 over the whole block, around the
@@ -83,8 +88,9 @@ supply straps must land on the block's M9 supply pins.
 3 Pins
 ======
 
-Every signal pin is timed against ``clk``, and every functional port is
-cleared by ``rst_n``. The budgets count from the mean clock arrival at the
+Every signal pin keeps the edge, layer and order along its edge of
+releases 1.1 to 1.3, at a new position. Every signal pin is timed against
+``clk``, and every functional port is cleared by ``rst_n``. The budgets count from the mean clock arrival at the
 block's registers (section 6). The pins are listed by edge in the next
 table; positions are the centres of the pin shapes, measured from the die
 origin.
@@ -92,22 +98,22 @@ origin.
 =======  ==================  =====  ====  =====  =================  ===========  ==================
 Edge     Port                Width  Dir   Layer  Position (um)      Budget       Reset
 =======  ==================  =====  ====  =====  =================  ===========  ==================
-West     s_axis_tdata        128    in    M4     y 2.27 to 71.87    500 ps in    ignored
-West     s_axis_tuser        1      in    M4     y 72.44            500 ps in    ignored
-West     s_axis_tlast        1      in    M4     y 72.97            500 ps in    ignored
-West     s_axis_tvalid       1      in    M4     y 73.50            500 ps in    ignored
-West     s_axis_tready       1      out   M4     y 74.08            500 ps out   0
-East     m_axis_tdata        64     out   M4     y 25.07 to 69.08   625 ps out   held
-East     m_axis_tdest        3      out   M4     y 69.80 to 71.20   625 ps out   held
-East     m_axis_tuser        1      out   M4     y 71.92            625 ps out   held
-East     m_axis_tlast        1      out   M4     y 72.59            625 ps out   held
-East     m_axis_tvalid       1      out   M4     y 73.31            625 ps out   0
-East     m_axis_tready       1      in    M4     y 73.98            625 ps in    ignored
-South    rst_n               1      in    M5     x 119.53           600 ps in    (the reset)
-South    clk                 1      in    M5     x 120.54           clock        none
-South    scan_en             1      in    M5     x 121.55           5 ns in      none
-South    scan_in             16     in    M5     x 5.15 to 213.61   5 ns in      none
-South    scan_out            16     out   M5     x 11.39 to 218.75  5 ns out     undefined
+West     s_axis_tdata        128    in    M4     y 2.22 to 55.45    500 ps in    ignored
+West     s_axis_tuser        1      in    M4     y 55.88            500 ps in    ignored
+West     s_axis_tlast        1      in    M4     y 56.32            500 ps in    ignored
+West     s_axis_tvalid       1      in    M4     y 56.70            500 ps in    ignored
+West     s_axis_tready       1      out   M4     y 57.13            500 ps out   0
+East     m_axis_tdata        64     out   M4     y 24.92 to 53.92   625 ps out   held
+East     m_axis_tdest        3      out   M4     y 54.35 to 55.26   625 ps out   held
+East     m_axis_tuser        1      out   M4     y 55.74            625 ps out   held
+East     m_axis_tlast        1      out   M4     y 56.22            625 ps out   held
+East     m_axis_tvalid       1      out   M4     y 56.65            625 ps out   0
+East     m_axis_tready       1      in    M4     y 57.13            625 ps in    ignored
+South    rst_n               1      in    M5     x 106.81           600 ps in    (the reset)
+South    clk                 1      in    M5     x 107.82           clock        none
+South    scan_en             1      in    M5     x 108.83           5 ns in      none
+South    scan_in             16     in    M5     x 4.72 to 189.32   5 ns in      none
+South    scan_out            16     out   M5     x 10.19 to 193.64  5 ns out     undefined
 =======  ==================  =====  ====  =====  =================  ===========  ==================
 
 The functional budgets are the specification's, in ps, and equal those of
@@ -131,32 +137,32 @@ on these tracks only. Every other M7 track is obstructed in the LEF over
 the whole block, because the block's supply via stacks pass M7 there and
 its M6 wiring lies under every track.
 
-The coupling check of ``make signoff`` puts a wire on each of the 1,256
+The coupling check of ``make signoff`` puts a wire on each of the 1,123
 kept tracks, extracts the copy with coupling, and times both modes at the
 slow and fast corners with a Miller factor of 2 on late paths and 0 on
-early paths. The next table gives its worst slacks on the 1.3 layout at
+early paths. The next table gives its worst slacks on the 1.4 layout at
 1.110 ns, from the check's own extraction, without and with the
 aggressors.
 
 =====  ======  =====  =============  ============
 Mode   Corner  Check  Without (ps)   With (ps)
 =====  ======  =====  =============  ============
-func   SS      setup  59.2           58.7
-func   FF      hold   13.2           12.7
-shift  SS      setup  4,501.9        4,499.8
-shift  FF      hold   13.2           12.7
+func   SS      setup  43.5           40.9
+func   FF      hold   18.4           18.6
+shift  SS      setup  4,485.0        4,483.6
+shift  FF      hold   18.4           18.6
 =====  ======  =====  =============  ============
 
 The floorplan check
 ``lef_m7`` holds the LEF to this rule: every kept track open and the other
-2,512 tracks obstructed.
+2,246 tracks obstructed.
 
 5 Power
 =======
 
 The block has one supply pair, VDD and VSS at 0.7 V nominal (0.63 V at
 the slow corner). The supply pins are the M9 straps of the block's mesh,
-132 shapes a net, which run the whole die height. The mesh is given in the
+117 shapes for VDD and 120 for VSS, which run the whole die height. The mesh is given in the
 next table.
 
 =====  ===========  ===========  ================  =========================================
@@ -168,7 +174,8 @@ M1/M2  horizontal   0.018        row pitch         rails on every row
 =====  ===========  ===========  ================  =========================================
 
 Stacked vias join M8 to the rails and to the SRAM supply pins, on the M7
-tracks that the top does not keep.
+tracks that the top does not keep. The mesh is laid again on the compact
+core with the pitches and widths of 1.3.
 
 The block's power at TT is given in the next table for three runs of the
 bench at 1.110 ns: full activity (``full_pass``, two streamed passes of
@@ -179,31 +186,31 @@ of releases 1.0 and 1.1 (``workload``). The drop analysis counts 1.5 mW
 for each SRAM, as the specification allows for IR analysis; sign-off adds
 it to the macros' power, so each total includes 15.0 mW that the macros
 do not draw. The table gives the power net of that allowance, the
-allowance, the total with it, and the net power of release 1.2 at 800 MHz
-on the same runs.
+allowance, the total with it, and the net power of release 1.3 on the
+same runs.
 
 =============  ==============  ==========  ===============  ==============
-Run            Net 1.3 (mW)    Allowance   With it (mW)     Net 1.2 (mW)
+Run            Net 1.4 (mW)    Allowance   With it (mW)     Net 1.3 (mW)
 =============  ==============  ==========  ===============  ==============
-Full activity  16.01           15.0        31.01            14.07
-Idle           3.32            15.0        18.32            3.02
-Workload       15.99           15.0        30.99            14.03
+Full activity  16.42           15.0        31.42            16.01
+Idle           3.33            15.0        18.33            3.32
+Workload       16.46           15.0        31.46            15.99
 =============  ==============  ==========  ===============  ==============
 
-At full activity the net power splits into 3.73 mW in the SRAM macros
-(2.44 mW of it from their clock and inputs, 1.29 mW of leakage) and
-12.29 mW in the standard cells (4.28 mW in registers, 2.42 mW in clock
-buffers, 0.11 mW in clock gates and 5.47 mW in other logic). The rise
-over 1.2 is the 9/8 of the clock rate on the dynamic power, with a little
-more from the faster and larger cells that the shorter period needs;
-SRAM leakage does not change. The kit's SRAM views charge 1.345 pJ on
+At full activity the net power splits into 3.70 mW in the SRAM macros
+(2.41 mW of it from their clock and inputs, 1.29 mW of leakage) and
+12.72 mW in the standard cells (4.20 mW in registers, 2.68 mW in clock
+buffers, 0.11 mW in clock gates and 5.74 mW in other logic). Against
+1.3 the clock tree has 715 buffers instead of 608, and the other logic
+includes the hold buffers that the routed repair adds once it times the
+extracted wires. The spare cells draw only their leakage. The kit's SRAM views charge 1.345 pJ on
 each clock edge whatever ``ce_in`` is, and are typical only, so the SRAM
 figures are estimates.
 
 At the full-activity power, with each net fed at its M9 pins, the
-block's static drop is 0.44% on VDD (3.09 mV) and 0.38% on VSS
-(2.68 mV). Of the 3% per rail, the top's grid and bumps therefore have
-2.5% to spend.
+block's static drop is 0.30% on VDD (2.12 mV) and 0.53% on VSS
+(3.72 mV). Of the 3% per rail, the top's grid and bumps therefore have
+2.4% to spend.
 
 6 Clocking
 ==========
@@ -232,9 +239,9 @@ largest distance of an SRAM clock pin from the register mean.
 ======  ==============  =========  ===================  ===============  ================
 Corner  Insertion (ps)  Skew (ps)  Register slew (ps)   SRAM slew (ps)   SRAM offset (ps)
 ======  ==============  =========  ===================  ===============  ================
-SS      337.8           36.2       38.6                 65.7             26.7
-TT      235.6           30.6       27.2                 42.4             18.6
-FF      178.6           26.9       22.3                 30.4             13.3
+SS      363.0           35.7       37.9                 65.2             23.4
+TT      253.7           27.6       26.1                 41.9             16.9
+FF      192.5           24.7       23.1                 29.9             14.0
 ======  ==============  =========  ===================  ===============  ================
 
 The figures are those of the project's clock check, which measures every
@@ -242,12 +249,17 @@ register and SRAM clock pin in both modes (the modes agree); its targets
 are 60 ps of slew at TT and 5% of the period, 55.5 ps, of skew and SRAM
 offset. The tree is built with a skew bound of 30 ps, which balances the
 branches behind the synthesized gates against the ungated leaves; the
-insertion delay is about 25 ps longer than in release 1.2 (312.5 ps at
-SS) and the skew smaller (53.4 ps at SS in 1.2). The sign-off
+insertion delay is about 25 ps longer than in release 1.3 (337.8 ps at
+SS), with about the same skew (36.2 ps at SS in 1.3). The 108 spare
+flops have their clock pins tied low and are not on the tree. The sign-off
 constraints drive ``clk`` from a BUFx4_ASAP7_75t_R cell, which gives a
 transition at the pin of 42 ps at SS, 28 ps at TT and 20 ps at FF; the
 top's clock should arrive with no slower an edge. The timing models carry
 the insertion delay in their arcs.
+
+Hold inside the block is at least +10 ps at FF in both modes, which is
+the block's floor for the top's flat timing. Release 1.4 has +17.9 ps,
+on an SRAM data pin (an estimate).
 
 7 Reset
 =======
@@ -279,9 +291,10 @@ Chains      Flops   Inverting
 14, 15      454     no
 ==========  ======  ==========
 
-The chain lengths and polarities are those of the 1.2 layout, which differ
-from those of 1.0 and 1.1 (section 10); the flops on each chain follow the
-new placement. The SRAMs are not on the chains. In functional mode the top must hold
+The chain lengths and polarities are those of the 1.2 and 1.3 layouts,
+which differ from those of 1.0 and 1.1 (section 10); the flops on each
+chain follow the new placement. The 108 spare flops are on no chain
+(section 11). The SRAMs are not on the chains. In functional mode the top must hold
 ``scan_en`` at 0: the functional constraints set it to 0 by case analysis.
 In shift mode every clock gate, the SRAM gates included, is held open by
 its test enable, which ``scan_en`` drives. Outside shift, ``scan_out`` shows the last flop of its
@@ -371,3 +384,62 @@ Clock skew at SS (ps)           53.4         36.2
 Power, full activity, net (mW)  14.07        16.01
 Power, idle, net (mW)           3.02         3.32
 ==============================  ===========  ===========
+
+Release 1.4 is the compact derivative of the 900 MHz block, a new layout
+of the 1.2 RTL at 1.110 ns in a die of 215.622 x 144.450 um, 80% of the
+1.0 to 1.3 outline. For integration it changes:
+
+- the LEF: the outline of section 2 and the pin positions of section 3.
+  Every pin keeps its edge, its layer and its order along the edge, so the
+  top's buses keep their order; sign-off's frozen check holds ports and
+  pin order to the routed 1.1 layout, and the floorplan check holds each
+  pin's layer. The top places the block again from this LEF;
+- the timing models and constraints in ``views/``, whose arcs follow the
+  new tree;
+- the power (section 5) and the supply pins, which are the straps of the
+  mesh laid again on the new core;
+- the spare cells (section 11) and their list in ``views/``;
+- nothing at the functional ports: the port comparison runs every bench
+  run, the full-activity run and the idle run on the 1.2 RTL and the 1.4
+  RTL and finds every functional port equal at every rising edge. The
+  scan chains keep their lengths and polarities.
+
+Release 1.3 stays the drop-in 900 MHz grade where 1.2 stands. The figures
+that moved are listed in the next table, from the sign-off runs r10 (1.3)
+and r11 (1.4).
+
+==============================  ===========  ===========
+Figure                          1.3          1.4
+==============================  ===========  ===========
+Die area (um2)                  38,929.6     31,146.6
+Setup, functional, SS (ps)      +49.0        +39.9
+Hold, functional, SS (ps)       +30.6        +50.5
+Hold, both modes, FF (ps)       +12.6        +17.9
+Placed cells                    60,706       62,952
+Clock insertion at SS (ps)      337.8        363.0
+Clock skew at SS (ps)           36.2         35.7
+Power, full activity, net (mW)  16.01        16.42
+Power, idle, net (mW)           3.32         3.33
+==============================  ===========  ===========
+
+11 Spare cells
+==============
+
+Release 1.4 holds 648 spare cells for later metal-only changes, 1.0% of
+its cells, in 54 groups on a grid of about 24 um, so that every register
+lies within 20 um of a group's centre (16.5 um at most in release 1.4).
+Each group ``spare_gNN_`` holds two INVx2, a BUFx2, a NAND2x1, a NOR2x1,
+an AOI21x1, an OAI21x1, an XOR2x1 and two SDFHx1 scan flops, all RVT, and
+its own TIEHIx1 and TIELOx1. The inputs of the gates are tied to the
+group's net ``spare_gNN_hi`` and the D, SI, SE and CLK pins of the flops to
+``spare_gNN_lo``; every output is open. ``views/dpd_estimator_spares.txt``
+lists each spare cell with its master, place, orientation and group.
+
+A metal-only change can use any spare cell of a group near the logic that
+it changes. It cuts the tie of each input that it needs, connects that
+input and the cell's output on the signal layers, and leaves the base
+layers as they are. A spare flop so used gets its clock from the nearest
+leaf of the register tree, and can join a chain by its SI and SE pins;
+the change must then be timed again at every corner, hold included. The
+tie cells can drive further inputs that the change must hold at 0 or 1.
+

@@ -697,3 +697,66 @@ as it is: the placed trial at 1,110 ps (run record t05) showed every path
 within reach of threshold voltage and sizing, so no retiming was needed.
 Only the clock period of the constraints and the layout settings of
 section 9.4 change.
+
+9.8 Compact derivative
+----------------------
+
+Release 1.4 is a second outline for the same function: the RTL of 1.2, at
+1,110 ps, with the ports, pin edges, pin layers and pin order of 1.1 to
+1.3, the layers, the M7 rule, the port budgets and the scan structure
+unchanged. The top holds four instances of the block, and a 1.3 instance
+fills only a third of its core outside the macros, so the derivative's
+die is held to 80% of the 1.0 to 1.3 outline. Its core is the largest 3:2
+core on the row and site grid within that area:
+
+=========  ===============  ===============  ============
+Box        Width (um)       Height (um)      Area (um2)
+=========  ===============  ===============  ============
+Die        215.622          144.450          31,146.6
+Core       213.462          142.290          30,373.6
+=========  ===============  ===============  ============
+
+The synthesized cells (7,091.1 um2) and the macros (13,153.1 um2) fill
+66.65% of this core at the start, against the 53% of section 9.1, which
+releases 1.0 to 1.3 keep. The derivative departs from that target by
+design. The placed design fills 72.2% of the core (cells, taps and
+macros) and its cells fill 51% of the rows outside the macros.
+
+The floorplan keeps the structure of section 9.2. The bank pairs stand
+10.8 um apart, and the gap between CAP3 and P0 takes the rest of the north
+edge (36.1 um), which is more than the regressor's width with its halos
+(35.41 um). The regressor therefore stays open to the north on every
+layer, where the basis generator's 256-bit write bus crosses it on M6.
+Scaled from 1.3, that gap would be 10.9 um, and the horizontal tracks
+across the regressor's column would fall to less than half. The channels'
+vertical buses also run on M5 over the banks. The west edge holds the 132
+``s_axis_`` pins below the bank row, 0.42 um apart, and the east edge the
+71 ``m_axis_`` pins between the coefficient memory and the bank row. The
+supply mesh of section 9.3 is laid again on the new core with the same
+pitches and via stacks.
+
+Spare cells are designed in for later metal-only changes. They are added
+after global placement in 54 groups on a 24 um grid over the core, and a
+grid point on a macro moves to the nearest row that takes a group, so
+that every register lies within 20 um of a group's centre. Each group
+holds the RVT cells in the next table.
+
+==================  ======  ==============================================
+Master              Count   Connection
+==================  ======  ==============================================
+INVx2               2       input on the group's TIEHI net, output open
+BUFx2               1       input on the TIEHI net, output open
+NAND2x1, NOR2x1     1 each  inputs on the TIEHI net, output open
+AOI21x1, OAI21x1    1 each  inputs on the TIEHI net, output open
+XOR2x1              1       inputs on the TIEHI net, output open
+SDFHx1              2       D, SI, SE and CLK on the TIELO net, QN open
+TIEHIx1, TIELOx1    1 each  drive the nets ``spare_gNN_hi`` and
+                            ``spare_gNN_lo``
+==================  ======  ==============================================
+
+The 648 spare cells are 1.0% of the placed cells. Their instances are
+named ``spare_gNN_`` and the cell's role, they are kept through every
+stage and left out of timing repair and threshold recovery, and their
+list is a hand-off view. A change that uses a spare cuts the tie of each
+input that it needs. A spare flop has no clock load and is on no chain
+until a change connects its clock and scan pins.

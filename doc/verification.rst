@@ -338,6 +338,23 @@ below.
        and one that prints UNIT PASS whatever the vectors
      - ``lane_lanes2: broken, pass required`` for the first two, and
        ``lane_lanes2: pass, fail required`` in the run with changed values
+   * - ``floorplan-check``, ``pin_layers``
+     - A copy of the placed DEF with ``clk`` moved from M5 to M4
+       (``tests/floorplan/faults.py``, in CI)
+     - ``1 faults, such as clk on M4, kept on M5``
+   * - ``floorplan-check``, ``spares``
+     - Seven copies made by the same script: a group missing its XOR, a
+       register 80 um from every group, a tie input moved to a logic net,
+       a spare output given a load, a spare clock on ``clk``, a spare scan
+       input on a chain flop's output, and no spare cells
+     - ``count 1 (group 00 lacks spare_g00_xor2)``, ``spacing 1 (1 of 7278
+       registers farther than 20 um from every group, worst ... at
+       80.4 um)``, ``ties 1``, ``outputs 1``, ``clock 1``, ``chain 1``,
+       ``no spare cells among the 56466 placed cells``
+   * - ``ci-flow-check``, unclocked pins
+     - A copy of the placement report with one listed pin renamed to a
+       lane flop's clock
+     - ``108 listed, 1 not spare flops, such as g_lane_x/CLK``
 
 Note that Verilator has two states, so the check for unknown values can
 fail only in a four-state simulation. The guards on the expected streams
@@ -461,7 +478,38 @@ own. The project's clock check, whose targets follow the period (5%,
 55.5 ps), was seen to fail on the first 900 MHz layout (register skew
 63.5 ps at SS, run record t05) and passed on the release layout.
 
-7 Known weaknesses
+7 Release 1.4
+=============
+
+Release 1.4 lays out the RTL of release 1.2 at 1.110 ns in the compact
+outline, so the bench, the case data and every RTL check are those of
+1.3. The port comparison keeps the 1.2 RTL (commit 6a1507d) as its
+reference. The next table gives the runs of the release layout's sign-off
+run (run record r11).
+
+=====================================  ==========================
+Run                                    Result
+=====================================  ==========================
+``make port-compare`` (twelve runs)    equal at 3,047,125 edges
+``full_pass``                          equal at 1,837,978 edges
+``idle``                               equal at 20,217 edges
+Sign-off mutants, all / control        27 of 30, 19 of 20
+``make unit-engine``                   4 of 4, and 4 of 4 failing
+                                       on corrupted vectors
+``make scan-shift-check``              16 chains shift and flush,
+                                       108 spare flops skipped
+=====================================  ==========================
+
+The spare cells are new logic with no function. Sign-off's equivalence
+and RTL checks compare only what an output or a macro can see, so they
+do not reach the spare cells, and its structure check flags constant
+outputs only on ports. The floorplan check's ``spares`` item holds them
+to their rules (count, reach, ties, open outputs, tied clocks, no chain),
+and section 3 lists its failing copies. The clock, scan, scan shift and
+CI flow checks skip ``spare_*`` by name, because the spare flops' clocks
+and scan inputs are tied by design.
+
+8 Known weaknesses
 ==================
 
 These weaknesses are known and are not held by any bar.
@@ -513,3 +561,9 @@ These weaknesses are known and are not held by any bar.
   (``op_read`` stuck at 0 in the 0x0B read decode, caught by
   ``saturation`` in every run). The rest of the new logic is held by the
   bench cases and the faulty copies of section 4, not by drawn mutants.
+- The spare-cell rules were seen to fail on corrupted copies of a placed
+  DEF, one of which moves a register outside the die to put it beyond
+  every group. No metal-only change has been made with the spare cells.
+- The checks that skip ``spare_*`` do so by name. A logic cell given that
+  prefix would be skipped too; the floorplan check fails any
+  ``spare_*`` name outside the agreed group naming.
