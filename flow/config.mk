@@ -96,6 +96,10 @@ export CLOCK_TREE_SKEW      = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
 export SRAM_CLOCK_OFFSET    = 15
+
+# Threshold voltage of the SRAM clock gates, whose RVT flavour left the
+# macro clock pins at 65 ps of transition at SS against 60 ps
+export SRAM_CLOCK_GATE_VT   = SL
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0

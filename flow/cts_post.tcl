@@ -99,6 +99,19 @@ foreach entry $::sram_clock_gates {
   utl::info FLW 963 [format "%-24s beside %-22s %6.1f um from the leaf buffer" [[$iterm getInst] getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# The RVT gate drove its macro's 25 fF clock pin at up to 65 ps of
+# transition at SS. The twin of the gate in SRAM_CLOCK_GATE_VT, with the
+# same footprint, drives it faster, and the offsets below are set with it.
+foreach entry $::sram_clock_gates {
+  set gate [lindex $entry 0]
+  set name [regsub {_[A-Z]+$} [[$gate getMaster] getName] "_$::env(SRAM_CLOCK_GATE_VT)"]
+  set twin [[ord::get_db] findMaster $name]
+  if {$twin eq "NULL"} {
+    utl::error FLW 969 "No master $name for the SRAM clock gate [$gate getName]"
+  }
+  $gate swapMaster $twin
+}
 global_connect
 detailed_placement
 

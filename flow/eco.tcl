@@ -141,7 +141,8 @@ if {[llength $short_links] || [sta::max_slew_violation_count] > 0
 # those with most slack first. The variants share their layout, so the
 # wiring stays. A swap stands only if every path through the cell keeps
 # the recovery margin; cells in series then share the spare slack.
-# Spare cells keep their RVT masters for later changes.
+# Spare cells keep their RVT masters for later changes, and clock gates
+# their threshold voltage.
 proc output_slack {cell} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -157,6 +158,10 @@ proc raise_threshold {from to floor} {
   set candidates {}
   foreach cell [get_cells *] {
     if {[string match spare_* [get_full_name $cell]]} {
+      continue
+    }
+    # Clock gates keep the threshold voltage that the tree was built with
+    if {[string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     set ref [get_property $cell ref_name]
