@@ -147,10 +147,10 @@ aggressors.
 =====  ======  =====  =============  ============
 Mode   Corner  Check  Without (ps)   With (ps)
 =====  ======  =====  =============  ============
-func   SS      setup  43.5           40.9
-func   FF      hold   18.4           18.6
-shift  SS      setup  4,485.0        4,483.6
-shift  FF      hold   18.4           18.6
+func   SS      setup  46.0           45.5
+func   FF      hold   19.9           20.0
+shift  SS      setup  4,483.4        4,481.9
+shift  FF      hold   19.9           20.0
 =====  ======  =====  =============  ============
 
 The floorplan check
@@ -192,15 +192,15 @@ same runs.
 =============  ==============  ==========  ===============  ==============
 Run            Net 1.4 (mW)    Allowance   With it (mW)     Net 1.3 (mW)
 =============  ==============  ==========  ===============  ==============
-Full activity  16.42           15.0        31.42            16.01
-Idle           3.33            15.0        18.33            3.32
-Workload       16.46           15.0        31.46            15.99
+Full activity  16.48           15.0        31.48            16.01
+Idle           3.34            15.0        18.34            3.32
+Workload       16.52           15.0        31.52            15.99
 =============  ==============  ==========  ===============  ==============
 
 At full activity the net power splits into 3.70 mW in the SRAM macros
 (2.41 mW of it from their clock and inputs, 1.29 mW of leakage) and
-12.72 mW in the standard cells (4.20 mW in registers, 2.68 mW in clock
-buffers, 0.11 mW in clock gates and 5.74 mW in other logic). Against
+12.78 mW in the standard cells (4.22 mW in registers, 2.68 mW in clock
+buffers, 0.11 mW in clock gates and 5.76 mW in other logic). Against
 1.3 the clock tree has 715 buffers instead of 608, and the other logic
 includes the hold buffers that the routed repair adds once it times the
 extracted wires. The spare cells draw only their leakage. The kit's SRAM views charge 1.345 pJ on
@@ -208,8 +208,8 @@ each clock edge whatever ``ce_in`` is, and are typical only, so the SRAM
 figures are estimates.
 
 At the full-activity power, with each net fed at its M9 pins, the
-block's static drop is 0.30% on VDD (2.12 mV) and 0.53% on VSS
-(3.72 mV). Of the 3% per rail, the top's grid and bumps therefore have
+block's static drop is 0.35% on VDD (2.47 mV) and 0.56% on VSS
+(3.90 mV). Of the 3% per rail, the top's grid and bumps therefore have
 2.4% to spend.
 
 6 Clocking
@@ -219,8 +219,9 @@ block's static drop is 0.30% on VDD (2.12 mV) and 0.53% on VSS
 generated clock and no other clock. Clock gates shut the clock of
 registers and macros that hold:
 
-- each SRAM macro is clocked through an ICGx5 of its own, placed at its
-  clock pin in the bank channel, whose enable is the macro's chip enable
+- each SRAM macro is clocked through an ICGx5 of its own (in release 1.4
+  its SLVT flavour, which keeps the macro's clock pin under 50 ps of
+  transition at SS), placed at its clock pin in the bank channel, whose enable is the macro's chip enable
   ``ce`` and whose test enable is ``scan_en``. Each gate is fed from the
   tree one or two levels above the leaves, so that its delay takes the
   place of a leaf buffer's;
@@ -239,9 +240,9 @@ largest distance of an SRAM clock pin from the register mean.
 ======  ==============  =========  ===================  ===============  ================
 Corner  Insertion (ps)  Skew (ps)  Register slew (ps)   SRAM slew (ps)   SRAM offset (ps)
 ======  ==============  =========  ===================  ===============  ================
-SS      363.0           35.7       37.9                 65.2             23.4
-TT      253.7           27.6       26.1                 41.9             16.9
-FF      192.5           24.7       23.1                 29.9             14.0
+SS      364.8           36.5       38.6                 47.3             20.8
+TT      254.8           29.1       26.6                 33.2             12.0
+FF      193.3           25.9       22.3                 25.8             9.8
 ======  ==============  =========  ===================  ===============  ================
 
 The figures are those of the project's clock check, which measures every
@@ -249,7 +250,7 @@ register and SRAM clock pin in both modes (the modes agree); its targets
 are 60 ps of slew at TT and 5% of the period, 55.5 ps, of skew and SRAM
 offset. The tree is built with a skew bound of 30 ps, which balances the
 branches behind the synthesized gates against the ungated leaves; the
-insertion delay is about 25 ps longer than in release 1.3 (337.8 ps at
+insertion delay is about 27 ps longer than in release 1.3 (337.8 ps at
 SS), with about the same skew (36.2 ps at SS in 1.3). The 108 spare
 flops have their clock pins tied low and are not on the tree. The sign-off
 constraints drive ``clk`` from a BUFx4_ASAP7_75t_R cell, which gives a
@@ -258,8 +259,8 @@ top's clock should arrive with no slower an edge. The timing models carry
 the insertion delay in their arcs.
 
 Hold inside the block is at least +10 ps at FF in both modes, which is
-the block's floor for the top's flat timing. Release 1.4 has +17.9 ps,
-on an SRAM data pin (an estimate).
+the block's floor for the top's flat timing. Release 1.4 has +19.8 ps,
+on a scan link.
 
 7 Reset
 =======
@@ -395,7 +396,7 @@ of the 1.2 RTL at 1.110 ns in a die of 215.622 x 144.450 um, 80% of the
   pin order to the routed 1.1 layout, and the floorplan check holds each
   pin's layer. The top places the block again from this LEF;
 - the timing models and constraints in ``views/``, whose arcs follow the
-  new tree;
+  new tree, whose SRAM clock gates are SLVT;
 - the power (section 5) and the supply pins, which are the straps of the
   mesh laid again on the new core;
 - the spare cells (section 11) and their list in ``views/``;
@@ -412,14 +413,14 @@ and r11 (1.4).
 Figure                          1.3          1.4
 ==============================  ===========  ===========
 Die area (um2)                  38,929.6     31,146.6
-Setup, functional, SS (ps)      +49.0        +39.9
-Hold, functional, SS (ps)       +30.6        +50.5
-Hold, both modes, FF (ps)       +12.6        +17.9
-Placed cells                    60,706       62,952
-Clock insertion at SS (ps)      337.8        363.0
-Clock skew at SS (ps)           36.2         35.7
-Power, full activity, net (mW)  16.01        16.42
-Power, idle, net (mW)           3.32         3.33
+Setup, functional, SS (ps)      +49.0        +43.2
+Hold, functional, SS (ps)       +30.6        +53.0
+Hold, both modes, FF (ps)       +12.6        +19.8
+Placed cells                    60,706       63,596
+Clock insertion at SS (ps)      337.8        364.8
+Clock skew at SS (ps)           36.2         36.5
+Power, full activity, net (mW)  16.01        16.48
+Power, idle, net (mW)           3.32         3.34
 ==============================  ===========  ===========
 
 11 Spare cells

@@ -719,7 +719,7 @@ Core       213.462          142.290          30,373.6
 The synthesized cells (7,091.1 um2) and the macros (13,153.1 um2) fill
 66.65% of this core at the start, against the 53% of section 9.1, which
 releases 1.0 to 1.3 keep. The derivative departs from that target by
-design. The placed design fills 72.2% of the core (cells, taps and
+design. The placed design fills 72.4% of the core (cells, taps and
 macros) and its cells fill 51% of the rows outside the macros.
 
 The floorplan keeps the structure of section 9.2. The bank pairs stand
@@ -733,7 +733,10 @@ vertical buses also run on M5 over the banks. The west edge holds the 132
 ``s_axis_`` pins below the bank row, 0.42 um apart, and the east edge the
 71 ``m_axis_`` pins between the coefficient memory and the bank row. The
 supply mesh of section 9.3 is laid again on the new core with the same
-pitches and via stacks.
+pitches and via stacks. The SRAM clock gates of section 9.4 are the SLVT
+flavour of the same ICGx5, which drives each macro's 25 fF clock pin at
+under 50 ps of transition at SS, where the RVT gate reached 65 ps; the
+clock buffers stay RVT.
 
 Spare cells are designed in for later metal-only changes. They are added
 after global placement in 54 groups on a 24 um grid over the core, and a

@@ -2,26 +2,26 @@ name,figure,value
 dpd_estimator_compact,bench_lanes,2
 dpd_estimator_compact,bench_pass_cycles,344099
 dpd_estimator_compact,bench_update_cycles,448
-dpd_estimator_compact,cell_area_um2,8639.15
+dpd_estimator_compact,cell_area_um2,8712.59
 dpd_estimator_compact,core_area_um2,30373.5
 dpd_estimator_compact,die_area_um2,31146.6
 dpd_estimator_compact,excepted_endpoints,0
 dpd_estimator_compact,exceptions,2
-dpd_estimator_compact,hold_slack_ns,0.017908
-dpd_estimator_compact,net_power_mw,16.4203
+dpd_estimator_compact,hold_slack_ns,0.019777
+dpd_estimator_compact,net_power_mw,16.4808
 dpd_estimator_compact,period_ns,1.11
-dpd_estimator_compact,power_mw,31.4203
-dpd_estimator_compact,setup_slack_ns,0.039922
+dpd_estimator_compact,power_mw,31.4808
+dpd_estimator_compact,setup_slack_ns,0.043241
 dpd_estimator_compact,synth_cells,51248
 dpd_estimator_compact,timed_endpoints,32499
 dpd_estimator_compact,update_lane_cycles,896
-dpd_estimator_compact,wire_length_um,458457
+dpd_estimator_compact,wire_length_um,474613
 dpd_estimator_compact-idle,bench_lanes,2
 dpd_estimator_compact-idle,bench_pass_cycles,344099
 dpd_estimator_compact-idle,bench_update_cycles,448
-dpd_estimator_compact-idle,cell_area_um2,8639.15
+dpd_estimator_compact-idle,cell_area_um2,8712.59
 dpd_estimator_compact-idle,core_area_um2,30373.5
 dpd_estimator_compact-idle,die_area_um2,31146.6
-dpd_estimator_compact-idle,net_power_mw,3.33171
-dpd_estimator_compact-idle,power_mw,18.3317
+dpd_estimator_compact-idle,net_power_mw,3.33996
+dpd_estimator_compact-idle,power_mw,18.34
 dpd_estimator_compact-idle,update_lane_cycles,896

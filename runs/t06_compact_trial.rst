@@ -82,9 +82,9 @@ x operand. It runs 963 ps through 20 stages, of which 242 ps are four
 buffered stages of 16 to 48 loads, and its wire is 51 ps. The placement
 repair splits those loads, and at global route the worst path of every
 unit is positive (+33.1 ps in the reciprocal). The density map of the
-final layout (``runs/closing_density.png``) has its densest bins (80 to
-85%) east of the regressor, where the reciprocal stands, and 66 of 764
-bins at 70% or more.
+final layout of run r11 (``runs/closing_density.png``) has its densest
+bins (up to 96%) just east of the regressor, where the reciprocal stands,
+and 71 of 764 bins at 70% or more.
 
 Sign-off read trial a at +44.1 ps of setup and +12.1 ps of hold at FF,
 with every item of the four checks passed.
@@ -123,8 +123,8 @@ stage's timing with sign-off's in earlier records (up to 28 ps of setup
 at 1.25 ns, 9 to 10 ps of hold, within 1 ps at 1.110 ns in run record
 t05) were therefore between sign-off and those estimates.
 
-Trial d is the final layout of run r11, with the stage reading its
-extraction and the hold margin back at 15 ps.
+Trial d has the stage reading its extraction and the hold margin back at
+15 ps.
 
 =========  ============  ==================  ==================
 Trial      Hold margin   Flow setup, hold    Sign-off setup,
@@ -146,14 +146,53 @@ and 7,553 from LVT to RVT. The setup margin (35 ps) and threshold
 recovery slack (40 ps) stay, and the final mix is 87.6% RVT, 11.8% LVT
 and 0.6% SLVT.
 
-4 Unchecked
+4 Trial e: SRAM clock gates
+===========================
+
+Trial d then ran the whole ``make signoff SIGNOFF_FLAGS=--record`` in
+34.6 minutes and gave ``SIGNOFF PASS dpd_estimator_compact: 30 passed``,
+with the idle configuration and every project check passed (setup
++39.9 ps, hold +17.9 ps at FF, 16.42 and 3.33 mW net). The project's clock
+check read the SRAM clock pins at 63.8 to 65.2 ps of transition at SS,
+against 60 ps; it holds that bound at TT, where they read 41.9 ps, as
+sign-off does, and release 1.3 had 65.7 ps there too. Each SRAM is
+clocked through an ICGx5, the strongest gate that fits between the supply
+via stacks, which drives the macro's 25 fF clock pin.
+
+The project's clock check was run on a copy of trial d's final layout
+with the ten SRAM gates changed to the SLVT twin of the ICGx5, which has
+the same footprint, on the same parasitics: the worst clock pin at SS was
+46.5 ps and the SRAMs stayed within 30.6 ps of the register mean. Trial e
+makes that change in the tree stage, before the gates' taps are chosen,
+and the routed threshold recovery now leaves every clock gate as built.
+It is the layout of run r11.
+
+=================================  ==============  ==============
+Figure                             Trial d         Trial e (r11)
+=================================  ==============  ==============
+SRAM clock-pin slew, SS (ps)       65.2            47.3
+SRAM clock-pin slew, TT (ps)       41.9            33.2
+SRAM offset, SS (ps)               23.4            20.8
+Setup, func, SS (ps)               +39.9           +43.2
+Hold, both modes, FF (ps)          +17.9           +19.8
+Power, full activity, net (mW)     16.42           16.48
+Power, idle, net (mW)              3.33            3.34
+=================================  ==============  ==============
+
+The tree stage and everything after it changed, so the two layouts
+differ in more than the gates: trial e has 63,596 cells against 62,952
+and 474,613 um of signal wire against 458,457.
+
+5 Unchecked
 ===========
 
 The trials were judged by sign-off's ``placement``, ``slack``, ``clocks``
 and ``electrical`` checks (trial d by ``slack``, ``electrical`` and
-``placement`` before run r11) and by the project's floorplan and scan
-shift checks; the other checks ran on trial d in run r11. Trial c was
-also read by most of sign-off's other checks before it was stopped in
-favour of trial d, and those results are not used. The causes of the
+``placement`` first, then by the whole sign-off) and by the project's
+floorplan, scan shift and clock checks; the other checks ran on trial e
+in run r11. Trial c was also read by most of sign-off's other checks
+before it was stopped in favour of trial d, and those results are not
+used. The SLVT gate was tried on trial d's layout by the clock check
+alone. The causes of the
 trial report are its rule of thumb on each path's figures, not a measured
 split of the delay.
