@@ -121,14 +121,15 @@ export SKIP_REPORT_METRICS  = 1
 # through a cell that the threshold recovery moves up. With the extracted
 # parasitics the routed stage read setup within 1 ps and hold within 3 ps
 # of sign-off on the compact layout, so the hold margin keeps the block's
-# floor of +10 ps at FF with 5 ps to spare.
+# floor of +10 ps at FF with 5 ps to spare. The setup margin and recovery
+# slack were set against the placement estimates that the stage used
+# before, and are kept, since the power goals are met with them.
 export ECO_SETUP_MARGIN     = 35
 export ECO_HOLD_MARGIN      = 15
 export ECO_VT_SLACK         = 40
 
-# Scan inputs get a delay cell below this routed hold slack. Sign-off read
-# the worst scan link 7 ps below the flow, and the worst functional hold
-# path at +11 ps, so 20 ps brings the scan links to that level.
+# Scan inputs get a delay cell below this routed hold slack, which only
+# shift data pass. The scan links are the block's worst hold paths.
 export ECO_SCAN_HOLD_MARGIN = 20
 export ECO_SCAN_HOLD_CELL   = HB1xp67_ASAP7_75t_R
 
