@@ -123,7 +123,23 @@ The three-chain workload gave 31.52 mW, 16.52 mW net of the allowance
 (1.3: 15.99 mW). It is given in the integration notes and judged by no
 goal.
 
-4 Unchecked and open
+4 Release run
+=============
+
+Release 1.4 is commit c939bb0, which differs from the build of the run
+above only in the comments of the routed stage's settings; that stage ran
+again and wrote the same final DEF. ``make signoff
+SIGNOFF_FLAGS=--release`` ran from a clean clone of c939bb0, beside the
+locked limits, with ``build/`` empty, in 39.4 minutes at exit 0: it built
+the layout from synthesis, and gave ``SIGNOFF PASS dpd_estimator_compact:
+31 passed; not applicable: antenna, levels, faults``, with the record
+compared (19 of 19 items) and the release bars. The idle configuration
+passed placement, bench, power, IR, goals and record (10 of 10 items), and
+every project check passed. Its final DEF is byte for byte that of the run
+above (SHA-256 0b57695fbd06...). CI (``.ci/run`` with an empty HOME)
+passed its 11 steps at c939bb0 in 5.9 minutes.
+
+5 Unchecked and open
 ====================
 
 DRC ran on 66 of the die's 330 windows, as sign-off draws them. Sign-off's
