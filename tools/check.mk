@@ -67,8 +67,10 @@ unit-engine:
 # Equivalence with eqcheck
 # ----------------------------------------------------------------------
 
-# $(call equivalence,FOLDER,NETLIST) proves NETLIST equal to the RTL,
-# with scan_en held low and the scan outputs taken off both sides.
+# $(call equivalence,FOLDER,NETLIST[,RTL_FILES,SYN_DIR]) proves NETLIST
+# equal to the RTL (by default the tree's, with the hints of its own
+# synthesis), with scan_en held low and the scan outputs taken off both
+# sides.
 # eqcheck refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with the inputs one level down.
 comma           := ,
@@ -78,11 +80,11 @@ DROP_SCAN_OUT   := perl -0pe 's{(module\s+$(TOP)\s*\()(.*?)(\)\s*;)}{my ($$h, $$
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) --remove-port scan_out \
-	    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(or $(3),$(RTL_FILES)) > $(1)/reference.log 2>&1 \
 	    || { cat $(1)/reference.log; exit 1; }
 	$(DROP_SCAN_OUT) $(2) > $(1)/in/netlist.v
 	grep -q 'wire.*scan_out' $(1)/in/netlist.v
-	cp -r $(SYN_DIR)/stages $(1)/in/stages
+	cp -r $(or $(4),$(SYN_DIR))/stages $(1)/in/stages
 	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@HINTS@|'in/stages'|" tools/equivalence.yaml > $(1)/job.yaml
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep 'Verdict: EQUIVALENT' $(1)/run.log
