@@ -82,8 +82,8 @@ answer. Writes to read-only registers are ignored and set BAD_COMMAND.
 The registers are listed below. A write to a configuration register loads
 its shadow, which takes effect at the next pass start; a read returns the
 shadow. STATUS and INDEFINITE_CHAINS bits are sticky and cleared by writing
-1 to them. INDEFINITE_CHAINS is new in release 1.1; every other register
-behaves as in release 1.0.
+1 to them. INDEFINITE_CHAINS is new in release 1.1 and REVISION in release
+1.5; every other register behaves as in release 1.0.
 
 =======  ==================  ====  ============  ==============================================
 Addr     Name                Bits  Reset         Meaning
@@ -100,6 +100,8 @@ Addr     Name                Bits  Reset         Meaning
 0x0B     INDEFINITE_CHAINS   8     0x00          bit ch: an update of chain ch took the
                                                  indefinite branch; write 1 to clear (1.1)
 0x10+ch  EXPONENT            6     (undefined)   exponent E of chain ch, signed (RO)
+0x1F     REVISION            16    0x0105        release, major in bits 15:8 and minor in
+                                                 bits 7:0 (RO, 1.5)
 =======  ==================  ====  ============  ==============================================
 
 The STATUS bits are:
@@ -124,6 +126,14 @@ behaviour. A set and a clear of the same bit in one cycle leave the bit
 set, in INDEFINITE_CHAINS as in STATUS. In release 1.0 address 0x0B was
 unassigned, and a read or write of it set BAD_COMMAND and a read returned
 0; from release 1.1 neither sets BAD_COMMAND.
+
+REVISION returns the release that the block was built as, 0x0105 in
+release 1.5. A read of it is answered like any register read and leaves
+BAD_COMMAND as it was. A write is ignored and sets BAD_COMMAND, as a write
+to any read-only register does. Releases 1.0 to 1.4 have no register at
+0x1F, so a read there returns 0 and sets BAD_COMMAND, and firmware can take
+a value of 0 as release 1.4 or earlier. Addresses 0x1E and 0x20 stay
+unassigned.
 
 A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
 for a register and ``tdest`` = ch for a coefficient read. A register read
