@@ -439,7 +439,7 @@ revision-check-gates: eco2-final eco2-sources
 # Each net that the change taps carries the function that it names, on
 # the 1.4 netlist
 eco-taps: final
-	python3 scripts/eco_taps.py --patch flow/eco2.tcl --netlist $(FINAL_NETLIST) \
+	python3 scripts/eco_taps.py --flow flow/eco2.tcl --netlist $(FINAL_NETLIST) \
 	    $(foreach lib,$(LAYOUT_LIBERTY),--lib $(lib))
 
 # Masks of 1.5 against 1.4: only metal and via layers may differ, and the

@@ -22,7 +22,9 @@ function with less power, pin for pin with 1.1. Rows G1 to G5 come from the
 review of the release 1.3 plan, a 900 MHz grade of the 1.2 function, pin
 for pin and cycle for cycle with 1.2. Rows H1 to H5 come from the review
 of the release 1.4 plan, a compact derivative of the 900 MHz block at 80%
-of its area, with spare cells for metal-only changes.
+of its area, with spare cells for metal-only changes. Rows J1 to J3 come
+from the review of the release 1.5 plan, the register REVISION made as a
+metal-only change of the routed 1.4 layout with its spare cells.
 
 2 Findings
 ==========
@@ -376,3 +378,42 @@ The findings are listed in the next table.
        sign-off.
      - sign-off hold at FF in both modes; flow against sign-off in run
        record t06
+   * - J1
+     - The design description already holds twelve bench runs, sign-off's
+       most, and all twelve are locked. A thirteenth run ``+test=revision``
+       fails sign-off's design check; left out, no run reads 0x1F, so the
+       new decode is seen by no bench, gate-level run, coverage or mutant.
+     - high
+     - The design description of 1.5 keeps the twelve locked runs. The
+       ``revision`` case runs as a project check with the locked bench on
+       the patched RTL, on the 1.5 routed netlist and on the 1.4 RTL, where
+       it must fail on the responses, and it is an extra bench of the 1.5
+       configuration for coverage and mutants, which sign-off does not
+       count at a release.
+     - ``make revision-check``, ``revision-check-base`` (CI and
+       ``make signoff``) and ``revision-check-gates`` (``make signoff``);
+       sign-off's lock, design and bench checks of
+       ``dpd_estimator_compact-eco2`` (runs t07, r12)
+   * - J2
+     - A plan in which the top re-reads only the netlist, timing models and
+       parasitics ships 1.4's metal if the top merges the 1.4 GDS, and the
+       top's simulations on the 1.4 RTL read 0 with BAD_COMMAND at 0x1F where
+       the 1.5 netlist answers 0x0105.
+     - medium
+     - The hand-off names the GDS with its changed masks, the netlist,
+       Liberty, SPEF and the patched RTL. The LEF is that of 1.4 but for its
+       first line.
+     - ``make mask-compare`` (layers that differ, none a base layer) and
+       ``mask-faults``; sign-off's ``rebuilt`` check of the LEF; integration
+       notes section 12
+   * - J3
+     - Setting the value by tie connections cannot work: synthesis folds the
+       constant, so only bits 0, 2 and 8 get a gate, and 0x0106 would need a
+       new cut on bit 1 and a spare gate. Gating all sixteen bits would take
+       about 32 spare cells from about 16 groups, few of them near the
+       response register.
+     - medium
+     - A later change gates the bits that it sets with spare cells. The
+       change's record lists the spare cells used and those left within
+       20 um of the response and status registers.
+     - run record t07
