@@ -5,6 +5,8 @@
 # ----------------------------------------------------------------------
 """Check a placed or routed DEF, the flow settings and, if given, the
 written LEF against the floorplan and scan targets of the estimator.
+Given a metal-only change script, the spare-cell check also holds the
+used spare cells to the gates that the script lists.
 
 Every check prints PASS or FAIL with its figures. A check that cannot
 run, for a missing file, section or setting, fails. The exit code is 1
@@ -431,6 +433,107 @@ def component_box(component, masters):
         width, height = height, width
     x, y = component["place"]
     return (x, y, x + width, y + height)
+
+
+# ----------------------------------------------------------------------
+# Patch tables
+# ----------------------------------------------------------------------
+
+def closing_brace(text, start):
+    """Index of the brace that closes the one at start."""
+    depth, index = 0, start
+    while index < len(text):
+        if text[index] == "\\":
+            index += 2
+            continue
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    raise CheckError(f"unbalanced braces in {text[start:start + 40]!r}")
+
+
+def tcl_list(text):
+    """Elements of a Tcl list, each without its outer braces or quotes."""
+    elements, index = [], 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index == len(text):
+            return elements
+        if text[index] == "{":
+            end = closing_brace(text, index)
+            elements.append(text[index + 1:end])
+            index = end + 1
+        elif text[index] == '"':
+            end = index + 1
+            while end < len(text) and text[end] != '"':
+                end += 2 if text[end] == "\\" else 1
+            if end >= len(text):
+                raise CheckError(f"unclosed quote in the list {text.strip()[:40]!r}")
+            elements.append(text[index + 1:end])
+            index = end + 1
+        else:
+            word = []
+            while index < len(text) and not text[index].isspace():
+                if text[index] == "\\" and index + 1 < len(text):
+                    index += 1
+                word.append(text[index])
+                index += 1
+            elements.append("".join(word))
+        if index < len(text) and not text[index].isspace():
+            raise CheckError(f"no space after the element {elements[-1][:40]!r}")
+
+
+def tcl_table(text, name, path):
+    """The list that a 'set NAME {...}' command of a Tcl script holds."""
+    found = list(re.finditer(rf"^[ \t]*set[ \t]+{name}[ \t]+\{{", text, re.M))
+    if not found:
+        raise CheckError(f"no 'set {name} {{...}}' table in {path}")
+    if len(found) > 1:
+        raise CheckError(f"{len(found)} 'set {name} {{...}}' tables in {path}, one required")
+    start = found[0].end() - 1
+    return tcl_list(text[start + 1:closing_brace(text, start)])
+
+
+def read_patch(path):
+    """Gates [{name, function, inputs, register}] and realizations
+    {function: [{role, pins, tie}]} of a metal-only patch script."""
+    try:
+        with open(path) as script:
+            text = script.read()
+    except OSError as error:
+        raise CheckError(f"cannot read the patch {path}: {error}")
+
+    words = tcl_table(text, "gates", path)
+    if not words or len(words) % 4:
+        raise CheckError(f"the gates table of {path} holds {len(words)} words, not four for each gate")
+    gates = []
+    for position in range(0, len(words), 4):
+        name, function, inputs, register = words[position:position + 4]
+        registers = tcl_list(register)
+        if len(registers) > 1:
+            raise CheckError(f"gate {name} of {path} names {len(registers)} registers")
+        gates.append({"name": name, "function": function, "inputs": tcl_list(inputs),
+                      "register": registers[0] if registers else None})
+
+    words = tcl_table(text, "realizations", path)
+    if not words or len(words) % 2:
+        raise CheckError(f"the realizations table of {path} holds {len(words)} words, not pairs")
+    realizations = {}
+    for function, ways in zip(words[0::2], words[1::2]):
+        realizations[function] = []
+        for way in tcl_list(ways):
+            fields = tcl_list(way)
+            if len(fields) not in (2, 4) or fields[0] not in SPARE_MASTERS or \
+               (len(fields) == 4 and fields[3] not in SPARE_TIES):
+                raise CheckError(f"{function} realization {{{way}}} of {path} is not a spare cell, its pins"
+                                 f" and an optional tie pin with hi or lo")
+            realizations[function].append({"role": fields[0], "pins": tcl_list(fields[1]), "tie": tuple(fields[2:])})
+    return gates, realizations
 
 
 # ----------------------------------------------------------------------
@@ -885,13 +988,102 @@ def centre(component, masters):
     return (x1 + x2) / 2, (y1 + y2) / 2
 
 
+def patch_faults(gates, realizations, used, design, directions, pin_net, connections):
+    """Faults of the used spare cells against the gates of a patch."""
+    faults = []
+    tie_net = re.compile(r"^spare_g\d\d_(hi|lo)$")
+    registers = {name.replace("\\", ""): name for name in design.components}
+    masters = {name: component["master"] for name, component in design.components.items()}
+
+    # Table
+    names = [gate["name"] for gate in gates]
+    for gate in gates:
+        if names.count(gate["name"]) > 1:
+            faults.append(f"gate {gate['name']} listed {names.count(gate['name'])} times")
+        if gate["function"] not in realizations:
+            faults.append(f"gate {gate['name']} is {gate['function']}, which has no realization")
+        for source in gate["inputs"]:
+            if source.startswith("eco2_") and source[5:] not in names:
+                faults.append(f"gate {gate['name']} reads {source}, which no gate builds")
+
+    def way_faults(gate, way, cell, number):
+        found = []
+        master = design.components[cell]["master"]
+        if master != SPARE_MASTERS[way["role"]]:
+            found.append(f"{cell} is {master}, not {SPARE_MASTERS[way['role']]}")
+        if len(way["pins"]) != len(gate["inputs"]):
+            found.append(f"gate {gate['name']} has {len(gate['inputs'])} inputs,"
+                         f" its {way['role']} realization {len(way['pins'])}")
+        wanted = dict(zip(way["pins"], gate["inputs"]))
+        if way["tie"]:
+            wanted[way["tie"][0]] = f"spare_g{number}_{way['tie'][1]}"
+        inputs = sorted(pin for pin, kind in directions.get(master, {}).items() if kind == "INPUT")
+        for pin in sorted(set(wanted) - set(inputs)):
+            found.append(f"{cell} has no input {pin}")
+        for pin in inputs:
+            net = pin_net.get((cell, pin))
+            source = wanted.get(pin)
+            if source is None:
+                found.append(f"{cell}/{pin} on {net or 'no net'}, set by no pin of the {way['role']} realization")
+            elif source.startswith("eco2_") or tie_net.match(source):
+                if net != source:
+                    found.append(f"{cell}/{pin} on {net or 'no net'}, not {source}")
+            elif net is None or tie_net.match(net) or net.startswith("eco2_"):
+                found.append(f"{cell}/{pin} for tap {source} on {net or 'no net'}")
+        return found
+
+    # Gates
+    builders = {}
+    for cell, (number, role, nets) in sorted(used.items()):
+        for net in nets:
+            if net.startswith("eco2_"):
+                builders.setdefault(net[5:], []).append(cell)
+    claimed = set()
+    for gate in gates:
+        name, function = gate["name"], gate["function"]
+        net = f"eco2_{name}"
+        cells = builders.get(name, [])
+        claimed.update(cells)
+        if not cells:
+            faults.append(f"gate {name} built by no used spare cell")
+            continue
+        if len(cells) > 1:
+            faults.append(f"gate {name} built by {len(cells)} used spare cells ({' '.join(cells)}), not one")
+            continue
+        cell = cells[0]
+        number, role, _ = used[cell]
+        drivers = [f"{instance}/{pin}" for instance, pin in connections.get(net, [])
+                   if instance == "PIN" or directions.get(masters.get(instance), {}).get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            faults.append(f"{net} driven by {' '.join(drivers)}")
+        ways = [way for way in realizations.get(function, []) if way["role"] == role]
+        if not ways:
+            faults.append(f"gate {name} ({function}) on {cell}, which builds no {function}")
+        else:
+            found = [way_faults(gate, way, cell, number) for way in ways]
+            if all(found):
+                faults.append(f"gate {name} ({function}) on {cell}: {found[0][0]}")
+        if gate["register"]:
+            register = registers.get(gate["register"])
+            if register is None:
+                faults.append(f"gate {name} drives {gate['register']}, which is not in the DEF")
+            elif pin_net.get((register, "D")) != net:
+                faults.append(f"{gate['register']}/D on {pin_net.get((register, 'D')) or 'no net'}, not {net}")
+
+    # Used cells that no gate names
+    for cell in sorted(set(used) - claimed):
+        faults.append(f"{cell} drives {' '.join(used[cell][2])}, which no gate of the patch names")
+    return faults
+
+
 def check_spares(context):
     design = context["def"]
     masters = context["masters"]
     directions = context["directions"]
     if "NETS" not in design.sections:
         raise CheckError("the DEF has no NETS section")
-    problems = {"count": [], "spacing": [], "ties": [], "outputs": [], "clock": [], "chain": []}
+    patch = read_patch(context["patch"]) if context.get("patch") else None
+    problems = {"count": [], "spacing": [], "ties": [], "outputs": [], "clock": [], "chain": [], "patch": []}
 
     # Count and naming
     groups, strays = spare_groups(design)
@@ -986,6 +1178,21 @@ def check_spares(context):
                         found.append((instance, pin))
         return found
 
+    # Used cells, which the patch alone accounts for
+    used = {}
+    if patch is not None:
+        for number in numbers:
+            for role, name in groups[number].items():
+                if role in ("tiehi", "tielo"):
+                    continue
+                pins = directions.get(design.components[name]["master"], {})
+                if not pins:
+                    raise CheckError(f"no LEF pins for {design.components[name]['master']}")
+                nets = [pin_net[(name, pin)] for pin, kind in sorted(pins.items())
+                        if kind == "OUTPUT" and (name, pin) in pin_net]
+                if nets:
+                    used[name] = (number, role, nets)
+
     for number in numbers:
         cells = groups[number]
         group_cells = set(cells.values())
@@ -1008,7 +1215,7 @@ def check_spares(context):
 
         # Inputs tied, outputs open
         for role, name in cells.items():
-            if role in ("tiehi", "tielo"):
+            if role in ("tiehi", "tielo") or name in used:
                 continue
             flop = role in SPARE_FLOPS
             tie = f"spare_g{number}_{'lo' if flop else 'hi'}"
@@ -1034,13 +1241,22 @@ def check_spares(context):
                                 if (instance, other) != (name, pin))
                     problems[rule].append(f"{name}/{pin} drives {load}")
 
+    if patch is not None:
+        problems["patch"] = patch_faults(*patch, used, design, directions, pin_net, connections)
+
     shown = [f"{rule} {len(found)} ({found[0]})" for rule, found in problems.items() if found]
     figures = f"{len(groups)} groups, {spares} cells, {100 * share:.2f} % of {placed_cells} placed cells"
+    if patch is not None:
+        figures += f"; {len(used)} cells used in {len({number for number, _, _ in used.values()})} of {len(groups)} groups" \
+                   f" for the {len(patch[0])} gates of {os.path.basename(context['patch'])}"
     if centres:
         figures += f"; registers within {worst:.1f} um of a group ({worst_name})"
     if shown:
         total = sum(len(found) for found in problems.values())
         return False, f"{total} faults: {'; '.join(shown)}; {figures}"
+    if patch is not None:
+        return True, f"{figures}; every gate built as the patch says, the other cells with inputs tied," \
+                     f" outputs open, no spare flop clocked or on a chain"
     return True, f"{figures}; inputs tied, outputs open, no spare flop clocked or on a chain"
 
 
@@ -1056,6 +1272,7 @@ def main():
     parser.add_argument("--block-lef", help="the block's written LEF")
     parser.add_argument("--pins-def", default=PINS_DEF, help="DEF whose pin layers every signal pin keeps")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
+    parser.add_argument("--patch", help="metal-only change script whose gates the used spare cells must build")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -1081,7 +1298,8 @@ def main():
         print(f"check_floorplan.py: FAIL no DIEAREA in {args.def_path}")
         return 1
     context = {"def": design, "masters": masters, "widths": widths, "settings": settings,
-               "block_lef": args.block_lef, "pins_def": args.pins_def, "directions": directions}
+               "block_lef": args.block_lef, "pins_def": args.pins_def, "directions": directions,
+               "patch": args.patch}
 
     failed = 0
     for name in selected:
