@@ -334,7 +334,7 @@ RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/con
 OWN_CHECKS     := floorplan-final patch-faults scan-shift-check xprop-check xprop-check-synth vt-mix clock-check \
                   m7-coupling full-pass reset-starts port-compare port-compare-power unit-engine eco2-model-test \
                   cases-regenerate revision-check revision-check-base revision-check-gates eco-taps \
-                  mask-compare mask-faults
+                  mask-compare mask-faults spare-reach
 
 .PHONY: $(OWN_CHECKS) idle-signoff-run
 
@@ -441,6 +441,15 @@ revision-check-gates: eco2-final eco2-sources
 eco-taps: final
 	python3 scripts/eco_taps.py --flow flow/eco2.tcl --netlist $(FINAL_NETLIST) \
 	    $(foreach lib,$(LAYOUT_LIBERTY),--lib $(lib))
+
+# Spare cells left free near the response and status registers, for a
+# later change of the value
+SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+spare-reach: eco2-final
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_reach.py $(ECO_FINAL_DEF) --registers '^u_ingest\.(response_value|status)\[' \
+	    $(addprefix --lef ,$(SPARE_LEFS)) | tee $(CHECKS_DIR)/spare_reach.txt
 
 # Masks of 1.5 against 1.4: only metal and via layers may differ, and the
 # comparison must fail on a moved cell and on a base-layer shape

@@ -113,6 +113,16 @@ proc report_patch_paths {label} {
       [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack] slow \
       [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack] fast]
   }
+  # Paths through the taps, the capture banks' write data among them
+  foreach {tap pin_name function} $::taps {
+    if {[string match */D $pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    utl::info FLW 914 [format "%-8s through %-36s setup %7.1f ps at slow, hold %7.1f ps at fast" $label $pin_name \
+      [get_property [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0] slack] \
+      [get_property [lindex [find_timing_paths -through $pin -path_delay min -corner fast] 0] slack]]
+  }
   utl::info FLW 904 [format "%-8s design setup WNS %.1f ps, hold WNS %.1f ps" $label \
     [worst_slack -max] [worst_slack -min]]
 }
