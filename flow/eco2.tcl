@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 load_design 6_eco2_start.odb 6_eco2_start.sdc
 
 set ::clock_tree_built 1
@@ -143,7 +144,7 @@ proc rule_markers {report} {
   return $markers
 }
 
-set start_faults  [check_wiring]
+set start_faults  [hook_wiring_faults]
 set start_markers [rule_markers $::env(REPORTS_DIR)/6_eco2_start_drc.rpt]
 utl::info FLW 912 "start: $start_faults wiring faults, $start_markers lines of rule markers"
 
@@ -330,7 +331,7 @@ foreach name [dict keys $changed] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set_net_routing -layers M2-M6 [get_nets $name]
+  hook_net_layers [get_nets $name] M2-M6
 }
 
 set held {}
@@ -361,7 +362,7 @@ foreach net [$block getNets] {
 utl::info FLW 908 "[dict size $changed] nets to route, [expr {[llength $held] / 2}] nets held"
 
 global_route -allow_congestion
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -no_timing
+hook_route_open_nets M2 M6
 
 foreach {net wire} $held {
   odb::dbNet_destroySWires $net
@@ -373,7 +374,7 @@ foreach {net wire} $held {
 # Checks and timing
 # ----------------------------------------------------------------------
 
-set faults  [check_wiring]
+set faults  [hook_wiring_faults]
 set markers [rule_markers $::env(REPORTS_DIR)/6_eco2_drc.rpt]
 utl::info FLW 909 "routed: $faults wiring faults, $markers lines of rule markers"
 if {$faults > $start_faults || $markers > $start_markers} {

@@ -520,7 +520,7 @@ def main():
 
     seconds = time.time() - started
     if passed == len(runs):
-        what = f"differ in {args.expect_difference} as expected" if args.patch else "equal"
+        what = f"differ in {args.expect_difference} as expected" if args.expect_difference else "equal"
         print(f"{label}: PASS, {passed} of {len(runs)} runs {what}, {total_edges:,} edges, {seconds:.0f} s")
         return 0
     print(f"{label}: FAIL, {passed} of {len(runs)} runs passed, {seconds:.0f} s")
