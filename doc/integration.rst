@@ -11,20 +11,26 @@ The estimator is one flat hard macro, ``dpd_estimator``, of 215.622 x
 144.450 um on ASAP7, clocked at 900 MHz (1.110 ns) by ``clk``. It takes
 capture sets on the west edge and sends coefficients on the east edge;
 clock, reset and scan enter on the south edge. This document describes
-release 1.4, the compact derivative of the 900 MHz block: the same ports,
-pin edges, pin layers, pin order and cycle-for-cycle behaviour as 1.3 in a
-die of 80% of its area, with spare cells for metal-only changes. The top
-places it again from its new LEF. Its figures come from the sign-off run
-recorded in ``runs/r11_release_1_4.rst``, unless another run is named.
-Release 1.3 stays the drop-in 900 MHz grade in the 1.0 to 1.3 outline,
-and release 1.2 the 800 MHz grade. Section 10 gives what changed for
-integration since 1.0, and section 11 the spare cells.
+release 1.5, the compact block of release 1.4 with one register more,
+REVISION, made as a metal-only change of the routed 1.4 layout with its
+spare cells: the LEF, pins, timing arcs and cells of 1.4, new metal and
+via masks. Release 1.4, the compact derivative of the 900 MHz block, has
+the same ports, pin edges, pin layers, pin order and cycle-for-cycle
+behaviour as 1.3 in a die of 80% of its area. Figures that 1.5 changes
+come from the sign-off run recorded in ``runs/r12_release_1_5.rst``, the
+others from run r11 (``runs/r11_release_1_4.rst``), unless another run is
+named. Release 1.3 stays the drop-in 900 MHz grade in the 1.0 to 1.3
+outline, and release 1.2 the 800 MHz grade. Section 10 gives what changed
+for integration since 1.0, section 11 the spare cells and section 12 what
+the top takes for release 1.5.
 
 1 Views
 =======
 
-``make views`` writes every view from the routed database into
-``build/views/``. The seven text views are also kept in ``views/``, each
+``make views`` writes every view of the routed 1.4 database into
+``build/views/``, and ``make eco2-views`` those of the 1.5 database into
+``build/eco2/views/``. The eight text views of each are also kept, in
+``views/`` and ``views/eco2/``, each
 with a first line that says that it is generated and by which script, and
 the sign-off run proves the kept copies equal to the ones that it has just
 built (check ``rebuilt``). The GDS, netlist and SPEF are too large to keep
@@ -50,8 +56,10 @@ Spare cells         views/dpd_estimator_spares.txt     ``scripts/spare_list.py``
                                                        with its master, place, orientation and group
 ==================  =================================  ==============================================
 
-The views in ``views/`` are those of release 1.4, with the timing models
-and constraints at 1.110 ns and the LEF of the compact outline. The views
+The views in ``views/eco2/`` are those of release 1.5 and the views in
+``views/`` those of release 1.4, with the timing models and constraints
+at 1.110 ns and the LEF of the compact outline. The 1.5 LEF equals the
+1.4 LEF but for its first line. The views
 of the earlier releases stay at their commits (b843839: ``views/``;
 8dee310: ``views/eco1/``; 6a1507d and 95770c6: ``views/``). The 1.3 LEF
 equals the 1.2 LEF, which equals the 1.1 LEF but for its first line; the
@@ -423,6 +431,21 @@ Power, full activity, net (mW)  16.01        16.48
 Power, idle, net (mW)           3.32         3.34
 ==============================  ===========  ===========
 
+Release 1.5 adds the read-only register REVISION at 0x1F, which returns
+0x0105 (interface section 4), so that firmware can tell the release
+apart: 1.0 to 1.4 answer a read of 0x1F with 0 and BAD_COMMAND. It is a
+metal-only change of the routed 1.4 layout with 17 of its spare cells.
+For integration it changes:
+
+- the GDS, whose metal and via masks M1 to M6 and V1 to V5 change, and
+  the netlist, parasitics and timing models (section 12);
+- the RTL for the top's simulations, which is the 1.4 RTL with
+  ``eco/rtl.patch`` applied;
+- nothing else: LEF, pins, outline, cells, clock tree, scan chains and
+  the M7 rule are those of 1.4, and every functional port equals that of
+  the 1.2 RTL at every rising edge in every locked bench run and in the
+  full-activity and idle runs, since no locked case reads 0x1F.
+
 11 Spare cells
 ==============
 
@@ -444,3 +467,39 @@ leaf of the register tree, and can join a chain by its SI and SE pins;
 the change must then be timed again at every corner, hold included. The
 tie cells can drive further inputs that the change must hold at 0 or 1.
 
+Release 1.5 uses 17 spare cells in groups 06, 07, 15 and 21 for the
+REVISION register (specification section 9.9). The spare-cell list marks
+each of them ``used`` with the function that it builds and its gate, and
+the floorplan check holds them to the gate list of ``flow/eco2.tcl`` and
+every other spare cell to the rules above. Groups 06 and 07 keep their
+buffer, XOR2 and flops, group 15 an inverter, its buffer, AOI21, XOR2 and
+flops, and group 21 all but its buffer. ``make spare-reach`` lists the
+free spare cells within 20 um of the response and status registers, where
+a later change of the value would gate its bits: 89 cells in 11 groups
+(run record t07, section 4).
+
+12 Release 1.5 hand-off
+=======================
+
+The top takes the views in the next table for release 1.5. The layout and
+netlist views are built by ``make eco2-views`` and are not kept in the
+repository.
+
+=========================  ==============================================
+View                       For release 1.5
+=========================  ==============================================
+GDS                        new: metal and via masks M1 to M6 and V1 to V5
+                           differ from 1.4, every base layer is equal
+                           (``make mask-compare``)
+Netlist                    new: 17 spare cells take part in the logic
+SPEF                       new
+Timing models, SDC         new (``views/eco2/``), from the 1.5 extraction
+LEF                        1.4's but for its first line
+RTL                        the 1.4 RTL with ``eco/rtl.patch``
+=========================  ==============================================
+
+A top that merges the 1.4 GDS ships 1.4's metal, and a top that simulates
+the 1.4 RTL reads 0 with BAD_COMMAND at 0x1F where the 1.5 netlist
+answers 0x0105. Firmware reads REVISION once after reset: a value of
+0x0105 means release 1.5, and 0 with BAD_COMMAND set means release 1.4
+or earlier, after which it clears BAD_COMMAND.

@@ -509,7 +509,58 @@ and section 3 lists its failing copies. The clock, scan, scan shift and
 CI flow checks skip ``spare_*`` by name, because the spare flops' clocks
 and scan inputs are tied by design.
 
-8 Known weaknesses
+8 Release 1.5
+=============
+
+Release 1.5 adds REVISION at 0x1F. The 1.4 RTL, bench and cases stay as
+they are; ``eco/`` holds the patches of the RTL, the model (with a model
+test that a write leaves the register at 0x0105), the generator with the
+``revision`` case and its data, and the design description, whose twelve
+locked runs read the patched copy's cases. The case reads REVISION after
+reset and after a reset in mid-run, reads 0x1E, 0x20 and the other
+one-bit neighbours of 0x1F (0x1D, 0x1B, 0x0F, 0x3F, 0x5F, 0x9F), reads it
+back to back with other registers, with BAD_COMMAND set and clear around
+it, with the response queue full and the east port stalled, inside a
+short data packet, and after a write to 0x1F, with STATUS read and
+cleared around each step (1,317 cycles, 94 responses).
+
+Sign-off's bench holds twelve runs, all locked, so the case runs as the
+project's revision check with the locked bench (design review J1). The
+next table gives the checks of release 1.5 and how each was seen to fail.
+
+======================================  ======================================  =====================================
+Check                                   Passes on                               Seen to fail on
+======================================  ======================================  =====================================
+``make revision-check``                 the patched RTL                         REVISION bit 8 stuck at 0 (data
+                                                                                0x0005)
+``make revision-check-base``            the 1.4 RTL, which must fail on         (a pass there fails it)
+                                        response mismatches alone (10)
+``make revision-check-gates``           the 1.5 routed netlist                  the 1.4 routed netlist; a synthesized
+                                                                                netlist with D of response_value[8]
+                                                                                tied low
+``make cases-regenerate``               every locked case regenerated from      (byte comparison)
+                                        the patched model and generator,
+                                        byte for byte
+``make eco-taps``                       13 taps of ``flow/eco2.tcl`` on the     a tap moved to another address bit;
+                                        1.4 netlist, 4,096 patterns             a wrong function
+``make floorplan-final`` (spares with   17 used cells built as the gate list    ``make patch-faults``: a changed
+the gate list)                          says                                    function, a missing gate, an input
+                                                                                back on its tie, an extra output
+``make mask-compare``                   1.5 against 1.4: M1 to M6, V1 to V5     ``make mask-faults``: a cell moved
+                                        differ                                  by one site, a shape on a base layer,
+                                                                                two top cells, a cut file
+======================================  ======================================  =====================================
+
+The revision case is also an extra bench of the 1.5 configuration, so
+sign-off's coverage and mutants count it while working; at a release
+they count only the locked bench. Sign-off's equivalence check proves the
+1.5 routed netlist equal to the synthesis of the patched RTL, which
+eqcheck proves equal to the patched RTL. The port comparison runs the
+patched RTL against the 1.2 RTL over every locked run and the
+full-activity and idle runs. The engine unit tests run on the lane,
+quadratic-form and reciprocal RTL, which the patch does not touch.
+
+9 Known weaknesses
 ==================
 
 These weaknesses are known and are not held by any bar.
@@ -567,3 +618,20 @@ These weaknesses are known and are not held by any bar.
 - The checks that skip ``spare_*`` do so by name. A logic cell given that
   prefix would be skipped too; the floorplan check fails any
   ``spare_*`` name outside the agreed group naming.
+- No locked bench run reads 0x1F, so sign-off's release bench, gate-level
+  runs, coverage and mutants do not see the REVISION decode. Only the
+  project's revision checks do; the 0xFF read in ``malformed`` is the one
+  locked read that a decode of five address bits would answer wrongly.
+- The revision case's coefficient read of word 0x1F checks only tdest
+  and BAD_COMMAND, since its data is undefined before init, so REVISION
+  leaking into a coefficient response would not be seen.
+- Configuration beats are taken at most every second cycle (reads every
+  fourth), in 1.4 as in 1.5, so a bad command and a REVISION read on
+  adjacent edges cannot reach the port and were not exercised.
+- The gate-level revision run uses the simulator's default seed only.
+- ``eco_taps.py`` simulates; it proves nothing, and the taps named by a D
+  pin are checked by structure alone. The floorplan check holds a used
+  spare's tap inputs only to nets that are neither tie nor new nets.
+- The mask comparison works cell by cell and can report a layer as
+  changed where the flat mask is equal; it ignores names, so a swap of
+  two equal cells would not be seen.

@@ -16,6 +16,32 @@ dpd_estimator_compact,synth_cells,51248
 dpd_estimator_compact,timed_endpoints,32499
 dpd_estimator_compact,update_lane_cycles,896
 dpd_estimator_compact,wire_length_um,474613
+dpd_estimator_compact-eco2,bench_lanes,2
+dpd_estimator_compact-eco2,bench_pass_cycles,344099
+dpd_estimator_compact-eco2,bench_update_cycles,448
+dpd_estimator_compact-eco2,cell_area_um2,8712.59
+dpd_estimator_compact-eco2,core_area_um2,30373.5
+dpd_estimator_compact-eco2,die_area_um2,31146.6
+dpd_estimator_compact-eco2,excepted_endpoints,0
+dpd_estimator_compact-eco2,exceptions,2
+dpd_estimator_compact-eco2,hold_slack_ns,0.019777
+dpd_estimator_compact-eco2,net_power_mw,16.4836
+dpd_estimator_compact-eco2,period_ns,1.11
+dpd_estimator_compact-eco2,power_mw,31.4836
+dpd_estimator_compact-eco2,setup_slack_ns,0.040835
+dpd_estimator_compact-eco2,synth_cells,50318
+dpd_estimator_compact-eco2,timed_endpoints,32499
+dpd_estimator_compact-eco2,update_lane_cycles,896
+dpd_estimator_compact-eco2,wire_length_um,475199
+dpd_estimator_compact-eco2-idle,bench_lanes,2
+dpd_estimator_compact-eco2-idle,bench_pass_cycles,344099
+dpd_estimator_compact-eco2-idle,bench_update_cycles,448
+dpd_estimator_compact-eco2-idle,cell_area_um2,8712.59
+dpd_estimator_compact-eco2-idle,core_area_um2,30373.5
+dpd_estimator_compact-eco2-idle,die_area_um2,31146.6
+dpd_estimator_compact-eco2-idle,net_power_mw,3.34166
+dpd_estimator_compact-eco2-idle,power_mw,18.3417
+dpd_estimator_compact-eco2-idle,update_lane_cycles,896
 dpd_estimator_compact-idle,bench_lanes,2
 dpd_estimator_compact-idle,bench_pass_cycles,344099
 dpd_estimator_compact-idle,bench_update_cycles,448
