@@ -36,9 +36,9 @@ run that writes it). The idle configuration passed placement, bench,
 power, IR and goals, and every own check passed. The main figures are
 listed in the next table, beside those of release 1.4.
 
-================================  ================  ================
+================================  ================  ===================
 Figure                            1.4 (r11)         1.5
-================================  ================  ================
+================================  ================  ===================
 Cells added, removed, moved       (start)           0, 0, 0
 Nets rerouted                     (start)           34 (bound 34)
 Masks that differ from 1.4        (start)           M1 to M6, V1 to V5
@@ -58,13 +58,13 @@ Standard cells, full (mW)         12.78             12.78
 Power, idle, net (mW)             3.340             3.342
 Clock skew, SS / TT / FF (ps)     36.5 / 29.1 /     36.3 / 29.1 /
                                   25.9              25.8
-Clock-pin slew, SS / TT / FF (ps) 47.3 / 33.2 /     47.3 / 33.1 /
+Clock-pin slew, SS/TT/FF (ps)     47.3 / 33.2 /     47.3 / 33.1 /
                                   25.8              25.8
 SRAM clock offset, SS (ps)        20.8              19.4
 Port register skew (ps)           15.9              15.4
 Coverage, lines / branches        99.2% / 98.5%     99.2% / 98.5%
 Mutants, all / control            27/30, 19/20      27/30, 19/20
-================================  ================  ================
+================================  ================  ===================
 
 Both power goals are met, by 0.02 mW at full activity (16.48 against
 16.5 mW) and by 0.06 mW idle (3.34 against 3.4 mW); the change adds

@@ -29,27 +29,27 @@ the nearest pin of the nets that it taps, or at the registers that it
 drives. The mapping of the final run (b) is given below, with each
 group's distance from the aim.
 
-================  ========  ======================  =============
-Gate              Function  Spare cell              Distance (um)
-================  ========  ======================  =============
-not_value_0       nor2      spare_g06_nor2          10.5
-value_0_new       inv       spare_g06_inv0          10.5
-not_value_2       nor2      spare_g06_oai21 (B hi)  8.2
-value_2_new       inv       spare_g06_inv1          8.2
-not_value_8       nor2      spare_g07_nor2          5.7
-value_8_new       inv       spare_g07_inv0          5.7
-not_bad_command   inv       spare_g15_inv0          15.2
-bad_command_new   aoi21     spare_g06_aoi21         8.5
-not_address_2_0   nand2     spare_g06_nand2         7.3
-not_address_4_3   nand2     spare_g15_nand2         14.0
-address_low       nor2      spare_g07_oai21 (B hi)  15.7
-not_address_low   inv       spare_g07_inv1          15.7
-address_6_5       nor2      spare_g15_nor2          10.0
-address_7_east    buf       spare_g21_buf           13.1
-read_7            nor2      spare_g07_aoi21 (A2 hi) 19.0
-not_high          nand2     spare_g07_nand2         15.7
-revision_read     nor2      spare_g15_oai21 (B hi)  20.9
-================  ========  ======================  =============
+================  ========  =======================  =============
+Gate              Function  Spare cell               Distance (um)
+================  ========  =======================  =============
+not_value_0       nor2      spare_g06_nor2           10.5
+value_0_new       inv       spare_g06_inv0           10.5
+not_value_2       nor2      spare_g06_oai21 (B hi)   8.2
+value_2_new       inv       spare_g06_inv1           8.2
+not_value_8       nor2      spare_g07_nor2           5.7
+value_8_new       inv       spare_g07_inv0           5.7
+not_bad_command   inv       spare_g15_inv0           15.2
+bad_command_new   aoi21     spare_g06_aoi21          8.5
+not_address_2_0   nand2     spare_g06_nand2          7.3
+not_address_4_3   nand2     spare_g15_nand2          14.0
+address_low       nor2      spare_g07_oai21 (B hi)   15.7
+not_address_low   inv       spare_g07_inv1           15.7
+address_6_5       nor2      spare_g15_nor2           10.0
+address_7_east    buf       spare_g21_buf            13.1
+read_7            nor2      spare_g07_aoi21 (A2 hi)  19.0
+not_high          nand2     spare_g07_nand2          15.7
+revision_read     nor2      spare_g15_oai21 (B hi)   20.9
+================  ========  =======================  =============
 
 The stage starts from the rebuilt 1.4 database after checking its final
 DEF against run r11's SHA-256. It cuts and joins nets only. It holds the
