@@ -420,7 +420,7 @@ cases-regenerate: eco2-sources
 	cp -r $(ECO_SRC)/model $(ECO_SRC)/tests $(CHECKS_DIR)/cases/
 	rm -rf $(CHECKS_DIR)/cases/tests/cases/*/
 	cd $(CHECKS_DIR)/cases && python3 tests/gen_cases.py > generate.log
-	diff -r -x revision tests/cases $(CHECKS_DIR)/cases/tests/cases
+	diff -r -x revision -x __pycache__ tests/cases $(CHECKS_DIR)/cases/tests/cases
 	diff -r $(ECO_CASES)/revision $(CHECKS_DIR)/cases/tests/cases/revision
 
 # The REVISION case with the locked bench: on the patched RTL, on the 1.4
