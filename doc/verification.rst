@@ -553,7 +553,9 @@ the gate list)                          says                                    
 
 The revision case is also an extra bench of the 1.5 configuration, so
 sign-off's coverage and mutants count it while working; at a release
-they count only the locked bench. Sign-off's equivalence check proves the
+they count only the locked bench, whose branch coverage is then 98.3%
+(run record r12, section 5), the new REVISION conditional being the
+branch that it leaves. Sign-off's equivalence check proves the
 1.5 routed netlist equal to the synthesis of the patched RTL, which
 eqcheck proves equal to the patched RTL. The port comparison runs the
 patched RTL against the 1.2 RTL over every locked run and the

@@ -124,3 +124,24 @@ of the tree, which the patch does not touch. The 1.4 configuration was
 not signed off again; its layout is the start of this run by its SHA-256.
 Sign-off's release bench does not run the ``revision`` case (design
 review J1). DRC sampled 66 of the die's 330 windows.
+
+5 Release from a clean checkout
+===============================
+
+Release 1.5 is commit a5ef49c. ``make signoff SIGNOFF_FLAGS=--release``
+ran in a clean clone of it beside the locked limits, with ``build/``
+empty, in 44.6 minutes at exit 0. The rebuilt 1.4 final DEF matched run
+r11's SHA-256, and the 1.5 final DEF and netlist equal this run's byte
+for byte. Sign-off gave ``SIGNOFF PASS dpd_estimator_compact-eco2: 31
+passed; not applicable: antenna, levels, faults``, with the release bars
+and the record compared (19 of 19 figures). The idle configuration passed
+placement, bench, power, IR, goals and record, and every project check
+passed.
+
+At a release sign-off counts the locked bench alone, so its coverage
+reads 99.2% of lines and 98.3% of branches: the branch left is the new
+``revision_read ? REVISION : 0`` of ``dpd_ingest.sv``, which only the
+``revision`` case reaches. CI (``.ci/run`` with an empty HOME) passed its
+15 steps at a5ef49c in 6.2 minutes; at fa70086 it had failed one, the
+comparison of the regenerated cases, on a byte-code folder that the model
+tests leave in the tree, which a5ef49c leaves out.
