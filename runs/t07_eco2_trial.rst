@@ -52,7 +52,8 @@ revision_read     nor2      spare_g15_oai21 (B hi)   20.9
 ================  ========  =======================  =============
 
 The stage starts from the rebuilt 1.4 database after checking its final
-DEF against run r11's SHA-256. It cuts and joins nets only. It holds the
+DEF against run r11's SHA-256; the check stopped the stage on a copy of
+that DEF with one comment line added. It cuts and joins nets only. It holds the
 wiring of every other net as special wiring, routes the changed nets on
 M2 to M6 and gives the held nets their wires back, so no other wire
 moves. It ran in 11 seconds at 8 threads.
