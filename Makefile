@@ -41,9 +41,9 @@ FUNC_SDC        := constraints/dpd_estimator_func.sdc
 SHIFT_SDC       := constraints/dpd_estimator_shift.sdc
 FLOW_SDC        := constraints/dpd_estimator_flow.sdc
 SHARED_SDC      := constraints/dpd_estimator_ports.tcl
-SIGNOFF_CONFIG  := signoff/$(TOP)_compact_eco2.toml
-IDLE_CONFIG     := signoff/$(TOP)_compact_eco2_idle.toml
-BASE_CONFIG     := signoff/$(TOP)_compact.toml
+SIGNOFF_CONFIG  := signoff/$(TOP)_compact_lp.toml
+IDLE_CONFIG     := signoff/$(TOP)_compact_lp_idle.toml
+SIGNOFF_NAME    := $(TOP)_compact-lp
 
 SYNTH_NETLIST   := $(SYN_DIR)/$(TOP).v
 
@@ -86,6 +86,7 @@ include tools/check.mk
 # Results of the flow's stages
 FLOW_RESULTS    := $(RESULTS)
 FLOW_LOGS       := $(LOGS)
+FLOW_REPORTS    := $(REPORTS)
 PLACE_ODB       := $(FLOW_RESULTS)/3_place.odb
 FINAL_ODB       := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF       := $(FLOW_RESULTS)/6_final.def
@@ -116,7 +117,7 @@ $(eval $(call content_stamp,views,$(FINAL_ODB) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT
 
 .PHONY: all synth equivalence equivalence-place equivalence-final views signoff ci
 
-all: synth equivalence equivalence-final views eco2
+all: synth equivalence equivalence-final views
 
 synth: $(SYNTH_NETLIST)
 
@@ -175,132 +176,6 @@ update-views: $(TEXT_VIEWS)
 	cp $(TEXT_VIEWS) views/
 
 # ----------------------------------------------------------------------
-# Release 1.5: metal-only change on the routed 1.4 layout
-# ----------------------------------------------------------------------
-
-# The 1.4 RTL, bench and scripts stay as they are, so the rules above
-# rebuild the 1.4 layout. The patches in eco/ are applied to a copy of the
-# sources under build/eco2/src, whose synthesis is the reference netlist
-# of the change; the change itself is flow/eco2.tcl on the 1.4 database.
-ECO_DIR           := $(BUILD)/eco2
-ECO_SRC           := $(ECO_DIR)/src
-ECO_SYN_DIR       := $(ECO_DIR)/syn
-ECO_DESIGN        := $(ECO_DIR)/design.json
-ECO_PATCHES       := eco/rtl.patch eco/model.patch eco/cases.patch eco/design.patch
-ECO_SOURCES       := rtl model models tb tests design.json
-ECO_RTL_FILES     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_NETLIST       := $(abspath $(ECO_SYN_DIR)/$(TOP).v)
-ECO_CASES         := $(ECO_SRC)/tests/cases
-
-include flow/eco2.mk
-
-ECO_FINAL_ODB     := $(ECO_RESULTS)/6_final.odb
-ECO_FINAL_DEF     := $(ECO_RESULTS)/6_final.def
-ECO_FINAL_GDS     := $(ECO_RESULTS)/6_final.gds
-ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
-ECO_FINAL_SPEF    := $(ECO_RESULTS)/6_final.spef
-ECO_VIEWS_DIR     := $(ECO_DIR)/views
-ECO_TIMING_VIEWS  := $(addprefix $(ECO_VIEWS_DIR)/$(TOP),_SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
-ECO_TEXT_VIEWS    := $(ECO_TIMING_VIEWS) $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.lef _vt.txt _spares.txt)
-ECO_VIEW_FILES    := $(ECO_TEXT_VIEWS) $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.gds .v .spef)
-ECO_VIEW_HEADER   := --target eco2-views --layout "the routed 1.5 layout"
-
-$(eval $(call content_stamp,eco2-sources,$(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) scripts/eco_design.py))
-$(eval $(call content_stamp,eco2-equivalence,$(ECO_NETLIST) $(ECO_SRC)/applied tools/equivalence.yaml tools/check.mk,eco2-synth))
-$(eval $(call content_stamp,eco2-equivalence-final,$(ECO_FINAL_NETLIST) $(ECO_SRC)/applied tools/equivalence.yaml tools/check.mk,eco2-final))
-$(eval $(call content_stamp,eco2-views,$(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) scripts/write_views.tcl scripts/view_header.py,eco2-final))
-
-.PHONY: eco2 eco2-sources eco2-synth eco2-equivalence eco2-equivalence-final eco2-views update-eco2-views
-
-eco2: eco2-final eco2-equivalence eco2-equivalence-final eco2-views
-
-# The patched copy, and its design description with the copy's paths
-eco2-sources: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(STAMPS)/eco2-sources.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DESIGN)
-	touch $@
-
-eco2-synth: $(ECO_SYN_DIR)/done
-
-$(ECO_SYN_DIR)/done: $(ECO_SRC)/applied
-	$(call synthesis,$(ECO_SYN_DIR),$(ECO_RTL_FILES))
-
-$(ECO_NETLIST): $(ECO_SYN_DIR)/done
-	@test -f $@
-
-eco2-equivalence: $(ECO_SYN_DIR)/equivalence/passed
-
-$(ECO_SYN_DIR)/equivalence/passed: $(STAMPS)/eco2-equivalence.sha
-	$(call equivalence,$(ECO_SYN_DIR)/equivalence,$(ECO_NETLIST),$(ECO_RTL_FILES),$(ECO_SYN_DIR))
-
-eco2-equivalence-final: $(ECO_DIR)/final/equivalence/passed
-
-$(ECO_DIR)/final/equivalence/passed: $(STAMPS)/eco2-equivalence-final.sha eco2-synth
-	$(call equivalence,$(ECO_DIR)/final/equivalence,$(ECO_FINAL_NETLIST),$(ECO_RTL_FILES),$(ECO_SYN_DIR))
-
-$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_FINAL_ODB): eco2-final
-
-# Hand-off views of the 1.5 layout, kept in views/eco2. The LEF is that
-# of 1.4 but for its header, since the change keeps pins and outline.
-eco2-views: $(ECO_VIEW_FILES)
-
-$(ECO_VIEWS_DIR)/$(TOP).gds: eco2-final
-	@mkdir -p $(@D)
-	$(call copy_if_changed,$(ECO_FINAL_GDS),$@)
-
-$(ECO_VIEWS_DIR)/$(TOP).v: eco2-final
-	@mkdir -p $(@D)
-	$(call copy_if_changed,$(ECO_FINAL_NETLIST),$@)
-
-$(ECO_VIEWS_DIR)/$(TOP).spef: eco2-final
-	@mkdir -p $(@D)
-	$(call copy_if_changed,$(ECO_FINAL_SPEF),$@)
-
-$(ECO_VIEWS_DIR)/$(TOP).lef: eco2-final scripts/view_header.py
-	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco2.mk eco2-abstract
-	cp $(ECO_RESULTS)/$(TOP).lef $@.new
-	python3 scripts/view_header.py $@.new --by flow/abstract.tcl $(ECO_VIEW_HEADER)
-	$(call copy_if_changed,$@.new,$@)
-	rm -f $@.new
-
-$(ECO_VIEWS_DIR)/$(TOP)_vt.txt: eco2-final scripts/vt_mix.py scripts/view_header.py
-	@mkdir -p $(@D)
-	python3 scripts/vt_mix.py $(ECO_FINAL_DEF) --out $@.new
-	python3 scripts/view_header.py $@.new --by scripts/vt_mix.py $(ECO_VIEW_HEADER)
-	$(call copy_if_changed,$@.new,$@)
-	rm -f $@.new
-
-$(ECO_VIEWS_DIR)/$(TOP)_spares.txt: eco2-final scripts/spare_list.py scripts/view_header.py
-	@mkdir -p $(@D)
-	python3 scripts/spare_list.py $(ECO_FINAL_DEF) --out $@.new
-	python3 scripts/view_header.py $@.new --by scripts/spare_list.py $(ECO_VIEW_HEADER)
-	$(call copy_if_changed,$@.new,$@)
-	rm -f $@.new
-
-$(ECO_TIMING_VIEWS): VIEWS_DIR = $(ECO_VIEWS_DIR)
-$(ECO_TIMING_VIEWS): FINAL_ODB = $(ECO_FINAL_ODB)
-$(ECO_TIMING_VIEWS): FINAL_SPEF = $(ECO_FINAL_SPEF)
-$(ECO_TIMING_VIEWS): VIEW_HEADER_FLAGS = $(ECO_VIEW_HEADER)
-$(ECO_TIMING_VIEWS) &: $(STAMPS)/eco2-views.sha
-	mkdir -p $(ECO_VIEWS_DIR)
-	$(call view_session,SS,SS,$(FUNC_SDC))
-	$(call view_session,TT,TT,$(FUNC_SDC))
-	$(call view_session,FF,FF,$(FUNC_SDC))
-	$(call view_session,func,SS,$(FUNC_SDC))
-	$(call view_session,shift,SS,$(SHIFT_SDC))
-
-update-eco2-views: $(ECO_TEXT_VIEWS)
-	@mkdir -p views/eco2
-	cp $(ECO_TEXT_VIEWS) views/eco2/
-
-# ----------------------------------------------------------------------
 # Trial reports
 # ----------------------------------------------------------------------
 
@@ -326,140 +201,149 @@ trial-report:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The project's own checks of the routed 1.5 layout and the patched RTL.
-# The 1.4 layout under it is the released one (run r11), which the change
-# stage holds to its final DEF's SHA-256; its checks are not run again.
+# The project's own checks of the routed design
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
-OWN_CHECKS     := floorplan-final patch-faults scan-shift-check xprop-check xprop-check-synth vt-mix clock-check \
-                  m7-coupling full-pass reset-starts port-compare port-compare-power unit-engine eco2-model-test \
-                  cases-regenerate revision-check revision-check-base revision-check-gates eco-taps \
-                  mask-compare mask-faults spare-reach
+OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-check xprop-check-synth vt-mix \
+                  clock-check m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
+                  port-compare-power unit-engine model-test cases-regenerate revision-check revision-check-base \
+                  revision-check-gates spare-reach
 
 .PHONY: $(OWN_CHECKS) idle-signoff-run
 
-floorplan-final: eco2-final eco2-views
-	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) $(FLOORPLAN_SETTINGS) \
-	    --block-lef $(ECO_VIEWS_DIR)/$(TOP).lef --patch flow/eco2.tcl
+floorplan-final: final views
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_SETTINGS) --block-lef $(VIEWS_DIR)/$(TOP).lef \
+	    --netlist $(FINAL_NETLIST)
 
-# The used spare cells must be held to the change's list
-patch-faults: eco2-final
-	python3 tests/floorplan/patch_faults.py --def $(ECO_FINAL_DEF) --patch flow/eco2.tcl \
-	    --work $(CHECKS_DIR)/patch_faults
+# The REVISION item must fail on a netlist with one tie swapped
+revision-ties-faults: final
+	python3 tests/floorplan/revision_faults.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
+	    --work $(CHECKS_DIR)/revision_faults
 
-scan-shift-check: eco2-final
-	python3 scripts/scan_shift_check.py $(ECO_FINAL_NETLIST) --work $(CHECKS_DIR)/scan_shift
+scan-shift-check: final
+	python3 scripts/scan_shift_check.py $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan_shift
 
-xprop-check: eco2-final
-	python3 scripts/xprop_check.py $(ECO_FINAL_NETLIST) --work $(CHECKS_DIR)/xprop_final
+xprop-check: final
+	python3 scripts/xprop_check.py $(FINAL_NETLIST) --work $(CHECKS_DIR)/xprop_final
 
-xprop-check-synth: eco2-synth
-	python3 scripts/xprop_check.py $(ECO_NETLIST) --work $(CHECKS_DIR)/xprop_synth
+xprop-check-synth: synth
+	python3 scripts/xprop_check.py $(SYNTH_NETLIST) --work $(CHECKS_DIR)/xprop_synth
 
-clock-check: eco2-final
-	python3 scripts/check_clock.py --def $(ECO_FINAL_DEF) --spef $(ECO_FINAL_SPEF) --logs $(CHECKS_DIR)/clock
+clock-check: final
+	python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --logs $(CHECKS_DIR)/clock
 
-vt-mix: eco2-final
+vt-mix: final
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/vt_mix.py $(ECO_FINAL_DEF) --out $(CHECKS_DIR)/vt_mix.txt
+	python3 scripts/vt_mix.py $(FINAL_DEF) --out $(CHECKS_DIR)/vt_mix.txt
 
-m7-coupling: eco2-final
-	python3 scripts/m7_coupling.py $(ECO_FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
+m7-coupling: final
+	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	    --work $(CHECKS_DIR)/m7_coupling
+
+# No edge of the final global route over its adjusted capacity; sign-off
+# routes nothing globally, so it can't judge this
+# The stage's last global route follows the power recovery, and writes
+# the report named here.
+GRT_REPORT := $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+GRT_LOG    := $(FLOW_LOGS)/5_1_grt.log
+
+grt-overflow: grt
+	python3 scripts/grt_overflow_check.py --report $(GRT_REPORT) --log $(GRT_LOG) --adjustments M2-M6=0.25,M6=0.05
+
+grt-faults: grt
+	python3 tests/grt/faults.py --report $(GRT_REPORT) --log $(GRT_LOG) --work $(CHECKS_DIR)/grt_faults
 
 # Idle power. The bench and placement runs give the figures of the locked
 # goals; the configuration's other checks are those of the main one. The
 # sign-off command takes the release flag only for a run of every check,
 # so this run leaves it out.
-idle-signoff-run: eco2-final eco2-sources
+idle-signoff-run: final
 	signoff run $(IDLE_CONFIG) --only bench,placement,power,ir,goals,record \
 	    $(filter-out --release,$(SIGNOFF_FLAGS))
 
 # Power by SRAM and unit, from a finished sign-off run
-POWER_RUN ?= build/signoff/$(TOP)_compact-eco2
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown layout-split
 
 power-breakdown:
-	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(ECO_FINAL_NETLIST) --out $(CHECKS_DIR)/power_breakdown.txt
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/power_breakdown.txt
 
-# A streamed pass of all eight chains on the patched RTL, against the
-# throughput limit; too long for the sign-off bench
-full-pass: eco2-sources
-	python3 scripts/full_pass_check.py --design $(ECO_DESIGN) --plusarg +cases=$(ECO_CASES) \
-	    --out $(CHECKS_DIR)/full_pass
+# A streamed pass of all eight chains on the RTL, against the throughput
+# limit; too long for the sign-off bench
+full-pass:
+	python3 scripts/full_pass_check.py --out $(CHECKS_DIR)/full_pass
 
-# The reset run from 24 random start states on the patched RTL, with the
-# RTL's assertions on
-reset-starts: eco2-sources
-	python3 scripts/reset_starts.py --design $(ECO_DESIGN) --work $(CHECKS_DIR)/reset_starts
+# The reset run from 24 random start states on the RTL, with the RTL's
+# assertions on
+reset-starts:
+	python3 scripts/reset_starts.py --work $(CHECKS_DIR)/reset_starts
 
-# Every functional port of the patched RTL against release 1.2, edge by
+# Every functional port of the tree's RTL against release 1.2, edge by
 # edge, in the bench runs and in the two power workloads
 .PHONY: port-compare port-compare-power port-compare-fault
 
 port-compare:
-	python3 scripts/port_compare.py --runs all --patch eco/rtl.patch --work $(CHECKS_DIR)/port_compare/bench
+	python3 scripts/port_compare.py --runs all --work $(CHECKS_DIR)/port_compare/bench
 
 port-compare-power:
-	python3 scripts/port_compare.py --runs +test=full_pass +test=idle --events --patch eco/rtl.patch \
-	    --work $(CHECKS_DIR)/port_compare/power
+	python3 scripts/port_compare.py --runs +test=full_pass +test=idle --events --work $(CHECKS_DIR)/port_compare/power
 
 # The comparison must see the port that the deliberate fault delays
 port-compare-fault:
 	python3 scripts/port_compare.py --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
 	    --expect-difference s_axis_tready --work $(CHECKS_DIR)/port_compare/fault
 
-# The patched model's tests, and every locked case regenerated from the
-# patched model and generator, byte for byte
-eco2-model-test: eco2-sources
-	cd $(ECO_SRC) && $(PYTEST) -q $(MODEL_TESTS)
-
-cases-regenerate: eco2-sources
+# Every case regenerated from the model and generator, byte for byte
+cases-regenerate:
 	rm -rf $(CHECKS_DIR)/cases && mkdir -p $(CHECKS_DIR)/cases
-	cp -r $(ECO_SRC)/model $(ECO_SRC)/tests $(CHECKS_DIR)/cases/
+	cp -r model tests $(CHECKS_DIR)/cases/
+	find $(CHECKS_DIR)/cases -name __pycache__ -prune -exec rm -rf {} +
 	rm -rf $(CHECKS_DIR)/cases/tests/cases/*/
 	cd $(CHECKS_DIR)/cases && python3 tests/gen_cases.py > generate.log
-	diff -r -x revision -x __pycache__ tests/cases $(CHECKS_DIR)/cases/tests/cases
-	diff -r $(ECO_CASES)/revision $(CHECKS_DIR)/cases/tests/cases/revision
+	diff -r -x __pycache__ tests/cases $(CHECKS_DIR)/cases/tests/cases
 
-# The REVISION case with the locked bench: on the patched RTL, on the 1.4
-# RTL where it must fail on the responses, and on the 1.5 netlist
-revision-check: eco2-sources
-	python3 scripts/revision_check.py --design $(ECO_DESIGN) --cases $(ECO_CASES) --work $(CHECKS_DIR)/revision/rtl
+# The REVISION case with the locked bench: on the RTL, on release 1.5's
+# RTL, where it must fail on the responses alone, and on the final netlist.
+# Release 1.5's RTL is that of its commit with its change applied.
+REVISION_BASE        := a5ef49c
+REVISION_BASE_DIR    := $(BUILD)/revision_base
+REVISION_BASE_DESIGN := $(REVISION_BASE_DIR)/design.json
 
-revision-check-base: eco2-sources
-	python3 scripts/revision_check.py --design design.json --cases $(ECO_CASES) --expect fail \
+revision-check:
+	python3 scripts/revision_check.py --design design.json --cases tests/cases --work $(CHECKS_DIR)/revision/rtl
+
+$(REVISION_BASE_DESIGN): scripts/copy_design.py
+	rm -rf $(REVISION_BASE_DIR) && mkdir -p $(REVISION_BASE_DIR)/src
+	git archive --format=tar $(REVISION_BASE) rtl models design.json eco/rtl.patch | tar -x -C $(REVISION_BASE_DIR)/src
+	patch -p1 -s -d $(REVISION_BASE_DIR)/src < $(REVISION_BASE_DIR)/src/eco/rtl.patch
+	grep -q "16'h0105" $(REVISION_BASE_DIR)/src/rtl/dpd_ingest.sv
+	python3 scripts/copy_design.py $(REVISION_BASE_DIR)/src/design.json --prefix $(REVISION_BASE_DIR)/src \
+	    --out $@
+
+revision-check-base: $(REVISION_BASE_DESIGN)
+	python3 scripts/revision_check.py --design $(REVISION_BASE_DESIGN) --cases tests/cases --expect fail \
 	    --work $(CHECKS_DIR)/revision/base
 
-revision-check-gates: eco2-final eco2-sources
-	python3 scripts/revision_check.py --netlist $(ECO_FINAL_NETLIST) --cases $(ECO_CASES) \
-	    --work $(CHECKS_DIR)/revision/gates
-
-# Each net that the change taps carries the function that it names, on
-# the 1.4 netlist
-eco-taps: final
-	python3 scripts/eco_taps.py --flow flow/eco2.tcl --netlist $(FINAL_NETLIST) \
-	    $(foreach lib,$(LAYOUT_LIBERTY),--lib $(lib))
+revision-check-gates: final
+	python3 scripts/revision_check.py --netlist $(FINAL_NETLIST) --cases tests/cases --work $(CHECKS_DIR)/revision/gates
 
 # Spare cells left free near the response and status registers, for a
-# later change of the value
+# later change of the read logic
 SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-spare-reach: eco2-final
+spare-reach: final
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/spare_reach.py $(ECO_FINAL_DEF) --registers '^u_ingest\.(response_value|status)\[' \
+	python3 scripts/spare_reach.py $(FINAL_DEF) --registers '^u_ingest\.(response_value|status)\[' \
 	    $(addprefix --lef ,$(SPARE_LEFS)) | tee $(CHECKS_DIR)/spare_reach.txt
 
-# Masks of 1.5 against 1.4: only metal and via layers may differ, and the
-# comparison must fail on a moved cell and on a base-layer shape
-mask-compare: eco2-final final
+# Placed cells, hold buffers and power of the final layout by cause,
+# from a finished sign-off run and its idle twin
+layout-split:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/mask_compare.py --reference $(FINAL_GDS) --changed $(ECO_FINAL_GDS) \
-	    --report $(CHECKS_DIR)/masks.txt
-
-mask-faults: final
-	python3 tests/masks/faults.py --gds $(FINAL_GDS) --work $(CHECKS_DIR)/mask_faults
+	python3 scripts/layout_split.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
+	    --power $(POWER_RUN)/power/instances.tsv --idle-power $(POWER_RUN)-idle/power/instances.tsv \
+	    $(addprefix --lef ,$(SPARE_LEFS)) --out $(CHECKS_DIR)/layout_split
 
 # The sign-off command and every own check run, whatever the others gave,
 # and the target fails if any of them failed.
@@ -475,8 +359,8 @@ signoff: all
 # ----------------------------------------------------------------------
 
 CI_STEPS := ci-signoff model-test unit-engine port-compare port-compare-fault synth $(CI_FLOW_TARGET) \
-            ci-flow-check equivalence-place ci-early floorplan-check eco2-model-test cases-regenerate \
-            revision-check revision-check-base
+            ci-flow-check equivalence-place ci-early floorplan-check cases-regenerate revision-check \
+            revision-check-base
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -8,6 +8,7 @@
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",
     "rtl/dpd_regfile.sv",
+    "rtl/dpd_revision.sv",
     "rtl/dpd_ingest.sv",
     "rtl/dpd_basis.sv",
     "rtl/dpd_lane.sv",

@@ -39,3 +39,14 @@ source $shared_constraints
 # 349 ps against the cells' 320 ps limit, where the routed repair saw it
 # under the limit. The layout holds every slew to 250 ps.
 set_max_transition 250 [current_design]
+
+# ----------------------------------------------------------------------
+# REVISION tie cells
+# ----------------------------------------------------------------------
+
+# Each REVISION bit keeps the tie cell and net that synthesis gives it,
+# so that a metal-only change can move the bit's net to the spare tie
+# beside it. Left free, the layout's tie repair would give the load a new
+# tie under another name.
+set_dont_touch [get_cells -quiet {u_ingest.u_revision.*}]
+set_dont_touch [get_nets -quiet {u_ingest.revision_value*}]

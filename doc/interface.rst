@@ -100,7 +100,7 @@ Addr     Name                Bits  Reset         Meaning
 0x0B     INDEFINITE_CHAINS   8     0x00          bit ch: an update of chain ch took the
                                                  indefinite branch; write 1 to clear (1.1)
 0x10+ch  EXPONENT            6     (undefined)   exponent E of chain ch, signed (RO)
-0x1F     REVISION            16    0x0105        release, major in bits 15:8 and minor in
+0x1F     REVISION            16    0x0106        release, major in bits 15:8 and minor in
                                                  bits 7:0 (RO, 1.5)
 =======  ==================  ====  ============  ==============================================
 
@@ -127,10 +127,13 @@ set, in INDEFINITE_CHAINS as in STATUS. In release 1.0 address 0x0B was
 unassigned, and a read or write of it set BAD_COMMAND and a read returned
 0; from release 1.1 neither sets BAD_COMMAND.
 
-REVISION returns the release that the block was built as, 0x0105 in
-release 1.5. A read of it is answered like any register read and leaves
-BAD_COMMAND as it was. A write is ignored and sets BAD_COMMAND, as a write
-to any read-only register does. Releases 1.0 to 1.4 have no register at
+REVISION returns the release that the block was built as: 0x0105 in
+release 1.5 and 0x0106 in release 1.6, where reading it is the only way in
+which the two differ at a port. Each bit is set by a tie cell, with a tie
+of the other kind beside it, so that a later metal-only change sets
+another value (specification section 9.9). A read of it is answered like
+any register read and leaves BAD_COMMAND as it was. A write is ignored
+and sets BAD_COMMAND, as a write to any read-only register does. Releases 1.0 to 1.4 have no register at
 0x1F, so a read there returns 0 and sets BAD_COMMAND, and firmware can take
 a value of 0 as release 1.4 or earlier. Addresses 0x1E and 0x20 stay
 unassigned.

@@ -767,42 +767,24 @@ until a change connects its clock and scan pins.
 9.9 Revision register
 ---------------------
 
-Release 1.5 adds the read-only register REVISION at 0x1F (interface
-section 4), which returns 0x0105, so that firmware can tell the release
-apart. It is a metal-only change of the routed 1.4 layout: no cell is
-added, removed, moved or resized, and only metal and via masks change. The
-1.4 sources stay as they are, and the RTL, model and case changes are
-patches applied to a copy.
+REVISION at 0x1F (interface section 4) is read-only and returns the
+release that the block was built as, major in bits 15:8 and minor in
+bits 7:0, so that firmware can tell the release apart. Release 1.5 added
+it, reading 0x0105, as a metal-only change of the routed 1.4 layout; the
+1.5 RTL, model and case changes are those of its commit (a5ef49c), where
+they are patches applied to a copy of the 1.4 sources.
 
+From release 1.6 the register is part of the sources and reads 0x0106.
 In the RTL the decoded read is ORed into the response value after the
 read multiplexer, and BAD_COMMAND holds its value on such a read, as it
-does on a command to INDEFINITE_CHAINS. The next values that change are
-those of response value bits 0, 2 and 8 (the ones of 0x0105) and of
-STATUS bit 3. In the layout the decode is rebuilt from nets of the 1.4
-read multiplexer that carry address and command terms, and mapped onto
-spare cells in the functions of section 9.8:
+does on a command to INDEFINITE_CHAINS. Each of the 16 bits comes from a
+tie cell of its own (``u_ingest.u_revision``), instantiated in the RTL and
+kept through synthesis and layout, so that no bit is folded into the read
+logic. The layout puts a tie cell of the other kind beside each one, its
+output open (``u_ingest.u_revision.g_bit[N].u_spare_tie``), and keeps
+both within 20 um of the gate that reads the bit. A later release sets
+another value by a metal-only change that moves a bit's net from its tie
+to the spare one, with no new gate. The spare-cell view lists the 32 tie
+cells with the bit that each serves, and the floorplan check holds the
+value that the ties give in the netlist to the one stated here.
 
-=====================================  ======================================
-Term                                   Gates
-=====================================  ======================================
-address[4:0] = 0x1F                    two NAND2 on address[1] & address[0],
-                                       address[2], address[3], address[4],
-                                       a NOR2 and an inverter
-address[7:5] = 0 and op_read           a NOR2 on address[5] and address[6],
-                                       a buffer on address[7], a NOR2 with
-                                       ~op_read, a NAND2
-revision_read                          a NOR2
-response value bits 0, 2, 8            a NOR2 and an inverter each, between
-                                       the old next value and the D pin
-STATUS bit 3                           an inverter on the old next value and
-                                       an AOI21 with revision_read and
-                                       ~status[3]
-=====================================  ======================================
-
-The 17 gates use cells of four groups: three beside the response register
-and, for the buffer on address[7], one in the middle of the die, where that
-bit's net ends. Four of them are three-input cells with one input tied to
-the group's TIEHI net. Each net that the change taps has more than 100 ps of setup
-slack in 1.4 and gains a short branch. The 34 nets whose pins change are
-routed on M2 to M6 with every other wire held as it was, so the kept M7
-tracks stay free.

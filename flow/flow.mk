@@ -97,7 +97,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_sw
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/floorplan.settings $(FLOORPLAN_SCRIPTS)
 	$(STOCK) do-floorplan
 
-PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,place_post.tcl scan_stitch.tcl spares.tcl)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,place_post.tcl scan_stitch.tcl spares.tcl revision_ties.tcl)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/place.settings $(PLACE_SCRIPTS)
 	$(STOCK) do-place

@@ -30,6 +30,10 @@ UPDATE_CYCLES     = 0x09
 PASS_COUNT        = 0x0A
 INDEFINITE_CHAINS = 0x0B
 EXPONENT          = 0x10
+REVISION          = 0x1F
+
+# release 1.6, major in bits 15:8 and minor in bits 7:0
+RELEASE = 0x0106
 
 # address: (name, writable mask, reset value)
 CONFIG_REGISTERS = {
@@ -257,6 +261,8 @@ class Block:
             return self.pass_count
         if address == INDEFINITE_CHAINS:
             return self.indefinite_chains
+        if address == REVISION:
+            return RELEASE
         if EXPONENT <= address < EXPONENT + CHAINS:
             state = self.chains[address - EXPONENT]
             if state is None:

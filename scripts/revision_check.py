@@ -28,7 +28,7 @@ from scan_shift_check import (CANNOT_RUN, DEFAULT_CELL_MODELS, DEFAULT_MACRO_MOD
 TEST = "revision"
 CASE_FILES = ("stimulus.hex", "coefficients.hex", "responses.hex")
 
-DEFAULT_CASES = os.path.join(REPO, "build", "eco2", "src", "tests", "cases")
+DEFAULT_CASES = os.path.join(REPO, "tests", "cases")
 DEFAULT_BENCH = os.path.join(REPO, "tb", "tb_dpd_estimator.sv")
 
 # A netlist runs with the template of the other netlist checks, which

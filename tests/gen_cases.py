@@ -381,6 +381,11 @@ def read_all_registers(case):
         case.read(address)
 
 
+def read_and_clear_status(case):
+    case.read(dm.STATUS)
+    case.write(dm.STATUS, dm.STATUS_BITS)
+
+
 def saturation_summary(record):
     used = {key: count for key, count in record.saturations.items() if count}
     return f"chains {record.chains}: saturations {used or 'none'}, " \
@@ -859,6 +864,107 @@ def run_idle():
     return case
 
 
+def run_revision():
+    """Reads of REVISION after reset, among other reads, behind a full queue and in a packet."""
+    case = Case("revision")
+
+    # first beat after reset
+    case.read(dm.REVISION, BEAT_NO_GAP | BEAT_AFTER_RESET)
+    read_and_clear_status(case)
+
+    # unassigned neighbours
+    for address in (dm.REVISION - 1, dm.REVISION + 1):
+        case.read(address)
+        read_and_clear_status(case)
+        case.read(dm.STATUS)
+
+    # BAD_COMMAND kept set, then kept clear
+    case.read(dm.REVISION - 1)
+    case.read(dm.REVISION)
+    read_and_clear_status(case)
+    case.read(dm.REVISION)
+    read_and_clear_status(case)
+
+    # back to back with other reads, and with the addresses one bit away
+    for address in (dm.LAMBDA, dm.REVISION, dm.REVISION, dm.ENABLE, dm.REVISION, dm.STATUS,
+                    dm.REVISION - 1, dm.REVISION, dm.STATUS, dm.REVISION, dm.REVISION + 1, dm.STATUS):
+        case.read(address)
+    case.write(dm.STATUS, dm.STATUS_BITS)
+    for address in (dm.PASS_COUNT, dm.REVISION, dm.INDEFINITE_CHAINS, dm.REVISION, dm.STATUS):
+        case.read(address)
+    for address in (0x1D, 0x1B, 0x0F, 0x3F, 0x5F, 0x9F):
+        case.read(address)
+        case.read(dm.REVISION)
+    read_and_clear_status(case)
+
+    # Other opcodes at 0x1F. The coefficient read (chain 1) is good.
+    # Opcode 0x82 differs from a read in bit 7 alone, and as an unknown
+    # opcode it must set BAD_COMMAND and get no response.
+    case.coefficient_read(1, arith.TERMS - 1)
+    case.read(dm.REVISION)
+    read_and_clear_status(case)
+    case.raw_command(0x82, dm.REVISION)
+    case.read(dm.REVISION)
+    read_and_clear_status(case)
+
+    # queue full: the fifth read waits for the east port
+    case.wait_responses()
+    case.east(0, hold=400)
+    for address in (dm.STATUS, dm.REVISION, dm.LAMBDA):
+        case.read(address, BEAT_PROMPT)
+    case.write(dm.P0_EXP, 0x09)
+    case.read(dm.REVISION, BEAT_PROMPT)
+    case.hold(200)
+    case.read(dm.REVISION, 0)
+    case.read(dm.STATUS, 0)
+    case.wait_responses()
+    case.write(dm.STATUS, dm.STATUS_BITS)
+
+    # a full queue of REVISION reads, then random stalls
+    case.east(0, hold=300)
+    for _ in range(4):
+        case.read(dm.REVISION, BEAT_PROMPT)
+    case.hold(150)
+    case.read(dm.REVISION, 0)
+    case.wait_responses()
+    case.east(128)
+    for address in range(dm.REVISION - 3, dm.REVISION + 4):
+        case.read(address)
+        case.read(dm.REVISION)
+    case.read(dm.STATUS)
+    case.wait_responses()
+    case.east(0)
+    case.write(dm.STATUS, dm.STATUS_BITS)
+
+    # inside a short data packet
+    case.read(dm.STATUS)
+    beats = dm.capture_beats(*pa_capture(1401))[:24]
+    data, user, _ = beats[-1]
+    beats[-1] = (data, user, 1)
+    case.capture(None, None, beats=beats[:9])
+    case.read(dm.REVISION)
+    case.capture(None, None, beats=beats[9:])
+    read_and_clear_status(case)
+
+    # write ignored, other registers unchanged
+    case.read(dm.STATUS)
+    case.write(dm.REVISION, 0x5A5AFEFA)
+    case.read(dm.REVISION)
+    read_and_clear_status(case)
+    read_all_registers(case)
+    case.read(dm.INDEFINITE_CHAINS)
+    case.read(dm.REVISION)
+
+    # after a reset in mid-run
+    case.read(dm.REVISION + 1)
+    case.wait_responses()
+    case.reset(hold=RESET_HOLD_LATE)
+    case.read(dm.REVISION, BEAT_NO_GAP | BEAT_AFTER_RESET)
+    case.read(dm.STATUS)
+    case.wait_responses()
+    return case
+
+
 RUNS = {
     "workload":     run_workload,
     "config":       run_config,
@@ -874,6 +980,7 @@ RUNS = {
     "saturation":   run_saturation,
     "full_pass":    run_full_pass,
     "idle":         run_idle,
+    "revision":     run_revision,
 }
 
 

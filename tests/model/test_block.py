@@ -375,6 +375,22 @@ def test_indefinite_chains_is_not_a_bad_command():
     assert block.status == dm.BAD_COMMAND
 
 
+def test_revision_is_read_only():
+    block = dm.Block()
+    assert read(block, dm.REVISION) == (0x0106, 0, 1, 1)
+    assert block.status == 0
+
+    block.beat(*dm.write_beat(dm.REVISION, 0xFFFFFFFF))
+    assert block.status == dm.BAD_COMMAND
+    assert read(block, dm.REVISION) == (0x0106, 0, 1, 1)
+    assert block.status == dm.BAD_COMMAND
+
+    for address in (dm.REVISION - 1, dm.REVISION + 1):
+        block.beat(*dm.write_beat(dm.STATUS, dm.BAD_COMMAND))
+        assert read(block, address) == (0, 0, 1, 1)
+        assert block.status == dm.BAD_COMMAND
+
+
 def negative_chain_5(inverse):
     """Chains 4 and 5, with chain 5 taking the branch at update 256."""
     block = block_with((dm.ENABLE, 0x30))

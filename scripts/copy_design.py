@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# eco_design.py
+# copy_design.py
 # Design description of a patched source copy
 # ----------------------------------------------------------------------
 """Write the design description of a patched copy of the sources, with every

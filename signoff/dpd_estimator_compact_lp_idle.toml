@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# dpd_estimator_compact_idle.toml
-# Sign-off configuration of the idle power
+# dpd_estimator_compact_lp_idle.toml
+# Sign-off configuration of release 1.6's idle power
 # ----------------------------------------------------------------------
 
 include = ["signoff/dpd_estimator_compact.limits.toml", "signoff/dpd_estimator.common.toml"]
-name    = "dpd_estimator_compact-idle"
+name    = "dpd_estimator_compact-lp-idle"
 
 # ----------------------------------------------------------------------
 # Power when idle
@@ -19,10 +19,8 @@ workload = "+test=idle"
 from_ns  = 133.2
 to_ns    = 22288.8
 
-# The release's own goal, that of the 900 MHz grade (release 1.3), net
-# of the 15.0 mW allowance: 9/8 of release 1.2's 3.02 mW less the SRAM
-# leakage of 1.29 mW, plus that leakage, plus 5%
+# Net of the 15.0 mW allowance; no more than release 1.5's 3.34 mW
 [[goal]]
 figure = "net_power_mw"
 value  = "power_mw - 15.0"
-max    = 3.4
+max    = 3.34
