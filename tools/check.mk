@@ -161,9 +161,8 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-ci-signoff: eco2-sources
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
-# The placed design is that of 1.4, which the 1.5 change starts from
 ci-early: $(PLACE_DEF)
-	signoff run $(BASE_CONFIG) --early $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)

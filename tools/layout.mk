@@ -19,11 +19,3 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 ifdef CTS_BUF_LIST
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CLOCK_TREE_SKEW)
 endif
-
-# ----------------------------------------------------------------------
-# Hooks
-# ----------------------------------------------------------------------
-
-# Router commands that the layout scripts reach by the procedures of
-# this file
-export LAYOUT_HOOKS = $(PROJECT_DIR)/tools/layout_hooks.tcl

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# router_log.py
+# Lines of the router's global-route log that the project's checks read
+# ----------------------------------------------------------------------
+
+"""Patterns of laypnr's own global-route messages (LPN-0155, GRT-9010).
+
+scripts/grt_overflow_check.py takes them from here, so that a change of
+router changes this file alone.
+"""
+
+import re
+
+# Total of the edges over their adjusted capacity, after each global route
+SUMMARY = re.compile(r"\b(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
+
+# The layer adjustments that the router took
+ADJUSTMENTS = re.compile(r"Adjustments of layers:\s*(.*?)\.?\s*$")
