@@ -55,4 +55,6 @@ foreach bit [lsort -integer [dict keys $ties]] {
     utl::error FLW 985 "Spare tie $name has a connected output"
   }
 }
+# The spare ties join the supply nets
+global_connect
 utl::info FLW 986 "[dict size $ties] spare ties placed beside the REVISION tie cells"

@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------
 """Check a placed or routed DEF, the flow settings and, if given, the
 written LEF against the floorplan and scan targets of the estimator.
-Given a metal-only change script, the spare-cell check also holds the
-used spare cells to the gates that the script lists.
+Given the block's netlist, the REVISION item also reads the register's
+value from its tie cells and holds the ties and their spares in the DEF
+to the read logic.
 
 Every check prints PASS or FAIL with its figures. A check that cannot
 run, for a missing file, section or setting, fails. The exit code is 1
@@ -63,7 +64,7 @@ TAP      = re.compile(r"^TAPCELL\w*_ASAP7")
 BUFFER   = re.compile(r"^(BUF|HB|INV)\w*_ASAP7")
 FLOP     = re.compile(r"^(SDF|DFF)\w*_ASAP7")
 CHECKS   = ["settings", "outline", "utilization", "keepouts", "macros", "pins",
-            "pin_layers", "layers", "reserved_m7", "lef_m7", "scan", "spares"]
+            "pin_layers", "layers", "reserved_m7", "lef_m7", "scan", "spares", "revision"]
 
 # Pin layers of releases 1.1 to 1.3
 ROOT      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -90,6 +91,20 @@ SPARE_TIES      = {"hi": ("tiehi", "H"), "lo": ("tielo", "L")}
 SPARE_SHARE_MIN = 0.005      # spare cells over the placed standard cells
 SPARE_SHARE_MAX = 0.02
 SPARE_REACH     = 20.0       # um, register to the centre of a group
+
+# REVISION tie cells, one a bit, each with a spare of the other kind. The
+# value is the specification's (section 9.9, "reads 0x...."), and the
+# RTL's localparam must state the same.
+REVISION_SPEC   = os.path.join(ROOT, "doc", "specification.rst")
+REVISION_TITLE  = "9.9 Revision register"
+REVISION_READS  = re.compile(r"\breads\s+0x([0-9A-Fa-f]{4})\b")
+REVISION_RTL    = os.path.join(ROOT, "rtl", "dpd_ingest.sv")
+REVISION_VALUE  = re.compile(r"localparam\s+logic\s*\[15:0\]\s*REVISION\s*=\s*16'h([0-9A-Fa-f_]+)\s*;")
+REVISION_BITS   = 16
+REVISION_NET    = "u_ingest.revision_value[{}]"
+REVISION_CELL   = re.compile(r"^u_ingest\.u_revision\.g_bit\[(\d+)\]\.(g_high\.u_tie|g_low\.u_tie|u_spare_tie)$")
+REVISION_REACH  = 20.0       # um, Manhattan, tie centre to reader centre
+TIE_CELLS       = {"TIEHIx1_ASAP7_75t_R": ("H", 1), "TIELOx1_ASAP7_75t_R": ("L", 0)}
 
 
 class CheckError(Exception):
@@ -436,104 +451,53 @@ def component_box(component, masters):
 
 
 # ----------------------------------------------------------------------
-# Patch tables
+# Netlist
 # ----------------------------------------------------------------------
 
-def closing_brace(text, start):
-    """Index of the brace that closes the one at start."""
-    depth, index = 0, start
-    while index < len(text):
-        if text[index] == "\\":
-            index += 2
-            continue
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index
-        index += 1
-    raise CheckError(f"unbalanced braces in {text[start:start + 40]!r}")
+def plain_name(name):
+    """A Verilog or DEF name without its escapes."""
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:].strip()
+    return re.sub(r"\s+", "", name).replace("\\", "")
 
 
-def tcl_list(text):
-    """Elements of a Tcl list, each without its outer braces or quotes."""
-    elements, index = [], 0
-    while True:
-        while index < len(text) and text[index].isspace():
-            index += 1
-        if index == len(text):
-            return elements
-        if text[index] == "{":
-            end = closing_brace(text, index)
-            elements.append(text[index + 1:end])
-            index = end + 1
-        elif text[index] == '"':
-            end = index + 1
-            while end < len(text) and text[end] != '"':
-                end += 2 if text[end] == "\\" else 1
-            if end >= len(text):
-                raise CheckError(f"unclosed quote in the list {text.strip()[:40]!r}")
-            elements.append(text[index + 1:end])
-            index = end + 1
-        else:
-            word = []
-            while index < len(text) and not text[index].isspace():
-                if text[index] == "\\" and index + 1 < len(text):
-                    index += 1
-                word.append(text[index])
-                index += 1
-            elements.append("".join(word))
-        if index < len(text) and not text[index].isspace():
-            raise CheckError(f"no space after the element {elements[-1][:40]!r}")
-
-
-def tcl_table(text, name, path):
-    """The list that a 'set NAME {...}' command of a Tcl script holds."""
-    found = list(re.finditer(rf"^[ \t]*set[ \t]+{name}[ \t]+\{{", text, re.M))
-    if not found:
-        raise CheckError(f"no 'set {name} {{...}}' table in {path}")
-    if len(found) > 1:
-        raise CheckError(f"{len(found)} 'set {name} {{...}}' tables in {path}, one required")
-    start = found[0].end() - 1
-    return tcl_list(text[start + 1:closing_brace(text, start)])
-
-
-def read_patch(path):
-    """Gates [{name, function, inputs, register}] and realizations
-    {function: [{role, pins, tie}]} of a metal-only patch script."""
+def read_revision_netlist(path):
+    """Instances on the REVISION nets {name: (master, {pin: net})} of a
+    flat netlist, and the assign statements that name those nets."""
     try:
-        with open(path) as script:
-            text = script.read()
+        with open(path) as source:
+            text = source.read()
     except OSError as error:
-        raise CheckError(f"cannot read the patch {path}: {error}")
+        raise CheckError(f"cannot read the netlist {path}: {error}")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"(?m)^\s*//.*$", "", text)
+    modules = re.findall(r"^\s*module\s", text, re.M)
+    if len(modules) != 1:
+        raise CheckError(f"{len(modules)} modules in {path}, a flat netlist required")
 
-    words = tcl_table(text, "gates", path)
-    if not words or len(words) % 4:
-        raise CheckError(f"the gates table of {path} holds {len(words)} words, not four for each gate")
-    gates = []
-    for position in range(0, len(words), 4):
-        name, function, inputs, register = words[position:position + 4]
-        registers = tcl_list(register)
-        if len(registers) > 1:
-            raise CheckError(f"gate {name} of {path} names {len(registers)} registers")
-        gates.append({"name": name, "function": function, "inputs": tcl_list(inputs),
-                      "register": registers[0] if registers else None})
-
-    words = tcl_table(text, "realizations", path)
-    if not words or len(words) % 2:
-        raise CheckError(f"the realizations table of {path} holds {len(words)} words, not pairs")
-    realizations = {}
-    for function, ways in zip(words[0::2], words[1::2]):
-        realizations[function] = []
-        for way in tcl_list(ways):
-            fields = tcl_list(way)
-            if len(fields) not in (2, 4) or fields[0] not in SPARE_MASTERS or \
-               (len(fields) == 4 and fields[3] not in SPARE_TIES):
-                raise CheckError(f"{function} realization {{{way}}} of {path} is not a spare cell, its pins"
-                                 f" and an optional tie pin with hi or lo")
-            realizations[function].append({"role": fields[0], "pins": tcl_list(fields[1]), "tie": tuple(fields[2:])})
-    return gates, realizations
+    instances, assigns = {}, []
+    for statement in text.split(";"):
+        if "revision_value" not in statement:
+            continue
+        statement = statement.strip()
+        keyword = statement.split(None, 1)[0]
+        if keyword in ("wire", "input", "output", "inout"):
+            continue
+        if keyword == "assign":
+            assigns.append(" ".join(statement.split()))
+            continue
+        found = re.match(r"^(\w+)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
+        if not found:
+            raise CheckError(f"unparsed netlist statement {' '.join(statement.split())[:80]!r}")
+        master, name, body = found.group(1), plain_name(found.group(2)), found.group(3)
+        pins = {}
+        for pin, net in re.findall(r"\.\s*(\w+)\s*\(\s*((?:\\\S+\s)?[^()]*?)\s*\)", body):
+            pins[pin] = plain_name(net) if net else None
+        if "revision_value" in body and not any(net and "revision_value" in net for net in pins.values()):
+            raise CheckError(f"unparsed connections of {name} in {path}")
+        instances[name] = (master, pins)
+    return instances, assigns
 
 
 # ----------------------------------------------------------------------
@@ -988,102 +952,13 @@ def centre(component, masters):
     return (x1 + x2) / 2, (y1 + y2) / 2
 
 
-def patch_faults(gates, realizations, used, design, directions, pin_net, connections):
-    """Faults of the used spare cells against the gates of a patch."""
-    faults = []
-    tie_net = re.compile(r"^spare_g\d\d_(hi|lo)$")
-    registers = {name.replace("\\", ""): name for name in design.components}
-    masters = {name: component["master"] for name, component in design.components.items()}
-
-    # Table
-    names = [gate["name"] for gate in gates]
-    for gate in gates:
-        if names.count(gate["name"]) > 1:
-            faults.append(f"gate {gate['name']} listed {names.count(gate['name'])} times")
-        if gate["function"] not in realizations:
-            faults.append(f"gate {gate['name']} is {gate['function']}, which has no realization")
-        for source in gate["inputs"]:
-            if source.startswith("eco2_") and source[5:] not in names:
-                faults.append(f"gate {gate['name']} reads {source}, which no gate builds")
-
-    def way_faults(gate, way, cell, number):
-        found = []
-        master = design.components[cell]["master"]
-        if master != SPARE_MASTERS[way["role"]]:
-            found.append(f"{cell} is {master}, not {SPARE_MASTERS[way['role']]}")
-        if len(way["pins"]) != len(gate["inputs"]):
-            found.append(f"gate {gate['name']} has {len(gate['inputs'])} inputs,"
-                         f" its {way['role']} realization {len(way['pins'])}")
-        wanted = dict(zip(way["pins"], gate["inputs"]))
-        if way["tie"]:
-            wanted[way["tie"][0]] = f"spare_g{number}_{way['tie'][1]}"
-        inputs = sorted(pin for pin, kind in directions.get(master, {}).items() if kind == "INPUT")
-        for pin in sorted(set(wanted) - set(inputs)):
-            found.append(f"{cell} has no input {pin}")
-        for pin in inputs:
-            net = pin_net.get((cell, pin))
-            source = wanted.get(pin)
-            if source is None:
-                found.append(f"{cell}/{pin} on {net or 'no net'}, set by no pin of the {way['role']} realization")
-            elif source.startswith("eco2_") or tie_net.match(source):
-                if net != source:
-                    found.append(f"{cell}/{pin} on {net or 'no net'}, not {source}")
-            elif net is None or tie_net.match(net) or net.startswith("eco2_"):
-                found.append(f"{cell}/{pin} for tap {source} on {net or 'no net'}")
-        return found
-
-    # Gates
-    builders = {}
-    for cell, (number, role, nets) in sorted(used.items()):
-        for net in nets:
-            if net.startswith("eco2_"):
-                builders.setdefault(net[5:], []).append(cell)
-    claimed = set()
-    for gate in gates:
-        name, function = gate["name"], gate["function"]
-        net = f"eco2_{name}"
-        cells = builders.get(name, [])
-        claimed.update(cells)
-        if not cells:
-            faults.append(f"gate {name} built by no used spare cell")
-            continue
-        if len(cells) > 1:
-            faults.append(f"gate {name} built by {len(cells)} used spare cells ({' '.join(cells)}), not one")
-            continue
-        cell = cells[0]
-        number, role, _ = used[cell]
-        drivers = [f"{instance}/{pin}" for instance, pin in connections.get(net, [])
-                   if instance == "PIN" or directions.get(masters.get(instance), {}).get(pin) == "OUTPUT"]
-        if len(drivers) != 1:
-            faults.append(f"{net} driven by {' '.join(drivers)}")
-        ways = [way for way in realizations.get(function, []) if way["role"] == role]
-        if not ways:
-            faults.append(f"gate {name} ({function}) on {cell}, which builds no {function}")
-        else:
-            found = [way_faults(gate, way, cell, number) for way in ways]
-            if all(found):
-                faults.append(f"gate {name} ({function}) on {cell}: {found[0][0]}")
-        if gate["register"]:
-            register = registers.get(gate["register"])
-            if register is None:
-                faults.append(f"gate {name} drives {gate['register']}, which is not in the DEF")
-            elif pin_net.get((register, "D")) != net:
-                faults.append(f"{gate['register']}/D on {pin_net.get((register, 'D')) or 'no net'}, not {net}")
-
-    # Used cells that no gate names
-    for cell in sorted(set(used) - claimed):
-        faults.append(f"{cell} drives {' '.join(used[cell][2])}, which no gate of the patch names")
-    return faults
-
-
 def check_spares(context):
     design = context["def"]
     masters = context["masters"]
     directions = context["directions"]
     if "NETS" not in design.sections:
         raise CheckError("the DEF has no NETS section")
-    patch = read_patch(context["patch"]) if context.get("patch") else None
-    problems = {"count": [], "spacing": [], "ties": [], "outputs": [], "clock": [], "chain": [], "patch": []}
+    problems = {"count": [], "spacing": [], "ties": [], "outputs": [], "clock": [], "chain": []}
 
     # Count and naming
     groups, strays = spare_groups(design)
@@ -1178,21 +1053,6 @@ def check_spares(context):
                         found.append((instance, pin))
         return found
 
-    # Used cells, which the patch alone accounts for
-    used = {}
-    if patch is not None:
-        for number in numbers:
-            for role, name in groups[number].items():
-                if role in ("tiehi", "tielo"):
-                    continue
-                pins = directions.get(design.components[name]["master"], {})
-                if not pins:
-                    raise CheckError(f"no LEF pins for {design.components[name]['master']}")
-                nets = [pin_net[(name, pin)] for pin, kind in sorted(pins.items())
-                        if kind == "OUTPUT" and (name, pin) in pin_net]
-                if nets:
-                    used[name] = (number, role, nets)
-
     for number in numbers:
         cells = groups[number]
         group_cells = set(cells.values())
@@ -1215,7 +1075,7 @@ def check_spares(context):
 
         # Inputs tied, outputs open
         for role, name in cells.items():
-            if role in ("tiehi", "tielo") or name in used:
+            if role in ("tiehi", "tielo"):
                 continue
             flop = role in SPARE_FLOPS
             tie = f"spare_g{number}_{'lo' if flop else 'hi'}"
@@ -1241,23 +1101,197 @@ def check_spares(context):
                                 if (instance, other) != (name, pin))
                     problems[rule].append(f"{name}/{pin} drives {load}")
 
-    if patch is not None:
-        problems["patch"] = patch_faults(*patch, used, design, directions, pin_net, connections)
-
     shown = [f"{rule} {len(found)} ({found[0]})" for rule, found in problems.items() if found]
     figures = f"{len(groups)} groups, {spares} cells, {100 * share:.2f} % of {placed_cells} placed cells"
-    if patch is not None:
-        figures += f"; {len(used)} cells used in {len({number for number, _, _ in used.values()})} of {len(groups)} groups" \
-                   f" for the {len(patch[0])} gates of {os.path.basename(context['patch'])}"
     if centres:
         figures += f"; registers within {worst:.1f} um of a group ({worst_name})"
     if shown:
         total = sum(len(found) for found in problems.values())
         return False, f"{total} faults: {'; '.join(shown)}; {figures}"
-    if patch is not None:
-        return True, f"{figures}; every gate built as the patch says, the other cells with inputs tied," \
-                     f" outputs open, no spare flop clocked or on a chain"
     return True, f"{figures}; inputs tied, outputs open, no spare flop clocked or on a chain"
+
+
+def stated_revision():
+    """REVISION as the specification states it, which the RTL must also state."""
+    try:
+        with open(REVISION_SPEC) as source:
+            lines = source.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {REVISION_SPEC}: {error}")
+    if REVISION_TITLE not in lines:
+        raise CheckError(f"{os.path.basename(REVISION_SPEC)} has no section '{REVISION_TITLE}'")
+    start = lines.index(REVISION_TITLE) + 2
+    end = next((index for index in range(start, len(lines) - 1)
+                if lines[index + 1] and set(lines[index + 1]) <= set("-=~") and lines[index]), len(lines))
+    found = REVISION_READS.findall(" ".join(lines[start:end]))
+    if len(found) != 1:
+        raise CheckError(f"section '{REVISION_TITLE}' states {len(found)} values as 'reads 0x....', one required")
+    value = int(found[0], 16)
+
+    try:
+        with open(REVISION_RTL) as source:
+            stated = REVISION_VALUE.findall(source.read())
+    except OSError as error:
+        raise CheckError(f"cannot read {REVISION_RTL}: {error}")
+    if len(stated) != 1:
+        raise CheckError(f"{len(stated)} REVISION localparams in {os.path.basename(REVISION_RTL)}, one required")
+    if int(stated[0].replace("_", ""), 16) != value:
+        raise CheckError(f"the RTL's REVISION localparam 0x{stated[0]} is not the specification's 0x{value:04X}")
+    return value
+
+
+def netlist_revision(path, directions, problems):
+    """The value that the ties on the REVISION nets of a netlist give."""
+    instances, assigns = read_revision_netlist(path)
+    for statement in assigns:
+        problems["value"].append(f"the netlist ties a REVISION net by '{statement}'")
+    value = 0
+    for bit in range(REVISION_BITS):
+        net = REVISION_NET.format(bit)
+        drivers, unknown = [], []
+        for name, (master, pins) in sorted(instances.items()):
+            for pin, other in pins.items():
+                if other != net:
+                    continue
+                kind = directions.get(master, {}).get(pin)
+                if kind is None:
+                    unknown.append(f"{name}/{pin} ({master})")
+                elif kind == "OUTPUT":
+                    drivers.append((name, master, pin))
+        if unknown:
+            problems["value"].append(f"{net} reaches {unknown[0]}, a pin of no LEF master")
+        if len(drivers) != 1:
+            shown = " ".join(f"{name}/{pin}" for name, _, pin in drivers) or "nothing"
+            problems["value"].append(f"{net} driven by {shown} in the netlist, one tie required")
+            continue
+        name, master, pin = drivers[0]
+        cell = REVISION_CELL.match(name)
+        if master not in TIE_CELLS or not cell or int(cell.group(1)) != bit:
+            problems["value"].append(f"{net} driven by {name} ({master}), not by a tie of bit {bit}")
+            continue
+        value |= TIE_CELLS[master][1] << bit
+    return value
+
+
+def check_revision(context):
+    design = context["def"]
+    masters = context["masters"]
+    directions = context["directions"]
+    if not context.get("netlist"):
+        raise CheckError("the REVISION item needs the netlist (--netlist)")
+    if "NETS" not in design.sections:
+        raise CheckError("the DEF has no NETS section")
+    problems = {"value": [], "layout": [], "ties": [], "nets": [], "distance": []}
+
+    # Value of the netlist's ties
+    stated = stated_revision()
+    value = netlist_revision(context["netlist"], directions, problems)
+    if not problems["value"] and value != stated:
+        differ = [bit for bit in range(REVISION_BITS) if (value ^ stated) >> bit & 1]
+        problems["value"].append(f"the netlist's ties give 0x{value:04X}, the specification's REVISION is"
+                                 f" 0x{stated:04X} (bit {' '.join(str(bit) for bit in differ)})")
+
+    # Ties and spares of each bit
+    names = {name.replace("\\", ""): name for name in design.components}
+    ties = {}
+    for name in sorted(names):
+        if not name.startswith("u_ingest.u_revision."):
+            continue
+        found = REVISION_CELL.match(name)
+        if not found or int(found.group(1)) >= REVISION_BITS:
+            problems["ties"].append(f"{name} is no tie of a REVISION bit")
+            continue
+        role = "spare" if found.group(2) == "u_spare_tie" else found.group(2).split(".")[0]
+        ties.setdefault(int(found.group(1)), {})[role] = name
+
+    pin_net, connections = {}, {}
+    for net, data in design.nets.items():
+        if data["special"]:
+            continue
+        net = net.replace("\\", "")
+        connections[net] = [(instance.replace("\\", ""), pin) for instance, pin in data["connections"]]
+        for instance, pin in connections[net]:
+            pin_net[(instance, pin)] = net
+
+    def component(name):
+        return design.components[names[name]]
+
+    layout_value, worst, worst_pair = 0, 0.0, None
+    for bit in range(REVISION_BITS):
+        cells = ties.get(bit, {})
+        tie = cells.get("g_high") or cells.get("g_low")
+        spare = cells.get("spare")
+        if "g_high" in cells and "g_low" in cells:
+            problems["ties"].append(f"bit {bit} has both a high and a low tie")
+        if tie is None or spare is None:
+            problems["ties"].append(f"bit {bit} has no {'tie' if tie is None else 'spare tie'}")
+            continue
+        kind = "TIEHIx1_ASAP7_75t_R" if "g_high" in cells else "TIELOx1_ASAP7_75t_R"
+        other = next(master for master in TIE_CELLS if master != kind)
+        for name, wanted in ((tie, kind), (spare, other)):
+            if component(name)["master"] != wanted:
+                problems["ties"].append(f"{name} is {component(name)['master']}, not {wanted}")
+            if component(name)["place"] is None:
+                problems["ties"].append(f"{name} is not placed")
+        if any(component(name)["master"] not in TIE_CELLS or component(name)["place"] is None
+               for name in (tie, spare)):
+            continue
+        output = TIE_CELLS[component(spare)["master"]][0]
+        if (spare, output) in pin_net:
+            problems["ties"].append(f"{spare}/{output} drives {pin_net[(spare, output)]}, open required")
+
+        # Driver and readers of the bit's net
+        net = REVISION_NET.format(bit)
+        if net not in connections:
+            problems["nets"].append(f"no net {net} in the DEF")
+            continue
+        drivers, readers = [], []
+        for instance, pin in connections[net]:
+            if instance == "PIN":
+                problems["nets"].append(f"{net} reaches the port {pin}")
+                continue
+            pin_kind = directions.get(component(instance)["master"], {}).get(pin) if instance in names else None
+            if pin_kind == "OUTPUT":
+                drivers.append((instance, pin))
+            elif pin_kind == "INPUT":
+                readers.append(instance)
+            else:
+                problems["nets"].append(f"{net} reaches {instance}/{pin}, which is no cell input")
+        if drivers != [(tie, TIE_CELLS[component(tie)["master"]][0])]:
+            shown = " ".join(f"{instance}/{pin}" for instance, pin in drivers) or "nothing"
+            problems["nets"].append(f"{net} driven by {shown}, not by {tie} alone")
+        elif TIE_CELLS[component(tie)["master"]][1]:
+            layout_value |= 1 << bit
+        if not readers:
+            problems["nets"].append(f"{net} read by no cell")
+
+        # Distance to every reader
+        placed = []
+        for reader in sorted(set(readers)):
+            if component(reader)["place"] is None:
+                problems["distance"].append(f"reader {reader} of {net} is not placed")
+            else:
+                placed.append((reader, centre(component(reader), masters)))
+        for name in (tie, spare):
+            x, y = centre(component(name), masters)
+            for reader, (rx, ry) in placed:
+                distance = abs(x - rx) + abs(y - ry)
+                if distance > worst:
+                    worst, worst_pair = distance, (name, reader)
+                if distance > REVISION_REACH:
+                    problems["distance"].append(f"{name} {distance:.1f} um from {reader}, which reads {net}")
+
+    if not any(problems[rule] for rule in ("value", "ties", "nets")) and layout_value != value:
+        problems["layout"].append(f"the DEF's ties give 0x{layout_value:04X}, the netlist's 0x{value:04X}")
+
+    shown = [f"{rule} {len(found)} ({found[0]})" for rule, found in problems.items() if found]
+    if shown:
+        total = sum(len(found) for found in problems.values())
+        return False, f"{total} faults: {'; '.join(shown)}"
+    return True, f"0x{value:04X} from the netlist's ties, as the specification and RTL state;" \
+                 f" {REVISION_BITS} ties and {REVISION_BITS} spares of the other kind with open outputs," \
+                 f" all within {worst:.1f} um (Manhattan, centre to centre) of the cells that read their bits," \
+                 f" worst {worst_pair[0]} to {worst_pair[1]}"
 
 
 # ----------------------------------------------------------------------
@@ -1272,7 +1306,7 @@ def main():
     parser.add_argument("--block-lef", help="the block's written LEF")
     parser.add_argument("--pins-def", default=PINS_DEF, help="DEF whose pin layers every signal pin keeps")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
-    parser.add_argument("--patch", help="metal-only change script whose gates the used spare cells must build")
+    parser.add_argument("--netlist", help="the block's netlist, for the REVISION item")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -1281,7 +1315,9 @@ def main():
         lefs = sorted(glob.glob(os.path.join(platform, "asap7_tech_*.lef"))) + \
             sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))) + \
             [os.path.join(platform, name + ".lef") for name in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64")]
-    selected = CHECKS if not args.only else args.only.split(",")
+    selected = [name for name in CHECKS if name != "revision" or args.netlist]
+    if args.only:
+        selected = args.only.split(",")
     unknown = [name for name in selected if name not in CHECKS]
     if unknown:
         print(f"check_floorplan.py: FAIL unknown check {unknown[0]}")
@@ -1299,7 +1335,7 @@ def main():
         return 1
     context = {"def": design, "masters": masters, "widths": widths, "settings": settings,
                "block_lef": args.block_lef, "pins_def": args.pins_def, "directions": directions,
-               "patch": args.patch}
+               "netlist": args.netlist}
 
     failed = 0
     for name in selected:

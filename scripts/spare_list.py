@@ -4,19 +4,19 @@
 # Spare cells of a layout, with masters, places and use
 # ----------------------------------------------------------------------
 """List every spare cell of a DEF with its master, place (um),
-orientation, group and use, for later metal-only changes.
+orientation, group and use, for later metal-only changes, and then the
+tie cells of the REVISION register with the bit that each serves.
 
 Spare cells are named spare_gNN_<cell>. A cell whose output drives a net
-is used. Its use names the function that its master builds with the
-inputs tied to the group's TIEHI or TIELO net, and the gate of its
-output net eco2_<gate> (or the net itself under another name). Every
-other cell is shown as spare. The list fails when the DEF holds no spare
-cell, when a group lacks a cell, has one of another master or has one
-that is not placed, or when a used cell has an open input.
+other than its group's tie net is shown with that net, every other cell
+as spare. Each REVISION bit has a tie and a spare tie of the other kind,
+and the one whose output drives the bit's net is in use. The list fails
+when the DEF holds no spare cell, when a group lacks a cell, has one of
+another master or has one that is not placed, or when a REVISION bit
+lacks a tie or has other than one of its two ties in use.
 """
 
 import argparse
-import itertools
 import re
 import sys
 
@@ -40,43 +40,21 @@ GROUP_CELLS = {
 }
 CELL_ORDER = list(GROUP_CELLS)
 
-# Inputs, outputs and logic of each master
-CELL_LOGIC = {
-    "INVx2_ASAP7_75t_R":   (("A",), ("Y",), lambda a: not a),
-    "BUFx2_ASAP7_75t_R":   (("A",), ("Y",), lambda a: a),
-    "NAND2x1_ASAP7_75t_R": (("A", "B"), ("Y",), lambda a, b: not (a and b)),
-    "NOR2x1_ASAP7_75t_R":  (("A", "B"), ("Y",), lambda a, b: not (a or b)),
-    "AOI21x1_ASAP7_75t_R": (("A1", "A2", "B"), ("Y",), lambda a1, a2, b: not ((a1 and a2) or b)),
-    "OAI21x1_ASAP7_75t_R": (("A1", "A2", "B"), ("Y",), lambda a1, a2, b: not ((a1 or a2) and b)),
-    "XOR2x1_ASAP7_75t_R":  (("A", "B"), ("Y",), lambda a, b: a != b),
-    "SDFHx1_ASAP7_75t_R":  (("D", "SI", "SE", "CLK"), ("QN",), None),
-    "TIEHIx1_ASAP7_75t_R": ((), ("H",), lambda: True),
-    "TIELOx1_ASAP7_75t_R": ((), ("L",), lambda: False),
-}
-
-# Functions by name, matched on the inputs left free in pin order
-FUNCTIONS = {
-    "buf":   lambda a: a,
-    "inv":   lambda a: not a,
-    "nand2": lambda a, b: not (a and b),
-    "nor2":  lambda a, b: not (a or b),
-    "and2":  lambda a, b: a and b,
-    "or2":   lambda a, b: a or b,
-    "xor2":  lambda a, b: a != b,
-    "xnor2": lambda a, b: a == b,
-    "aoi21": lambda a, b, c: not ((a and b) or c),
-    "oai21": lambda a, b, c: not ((a or b) and c),
-    "one":   lambda: True,
-    "zero":  lambda: False,
-}
-
 SPARE_NAME = re.compile(r"^spare_g(\d{2})_(\w+)$")
-TIE_NET    = re.compile(r"^spare_g\d{2}_(hi|lo)$")
+OUTPUTS    = {"INVx2_ASAP7_75t_R": "Y", "BUFx2_ASAP7_75t_R": "Y", "NAND2x1_ASAP7_75t_R": "Y",
+              "NOR2x1_ASAP7_75t_R": "Y", "AOI21x1_ASAP7_75t_R": "Y", "OAI21x1_ASAP7_75t_R": "Y",
+              "XOR2x1_ASAP7_75t_R": "Y", "SDFHx1_ASAP7_75t_R": "QN",
+              "TIEHIx1_ASAP7_75t_R": "H", "TIELOx1_ASAP7_75t_R": "L"}
 COMPONENT  = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
 PLACEMENT  = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 UNITS      = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", re.M)
 NET_HEAD   = re.compile(r"^-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+# REVISION ties, one a bit, each with a spare of the other kind
+REVISION_BITS = 16
+REVISION_CELL = re.compile(r"^u_ingest\.u_revision\.g_bit\[(\d+)\]\.(g_high\.u_tie|g_low\.u_tie|u_spare_tie)$")
+REVISION_NET  = "u_ingest.revision_value[{}]"
 
 
 def section(text, name, path):
@@ -89,7 +67,8 @@ def section(text, name, path):
 
 def read_design(path):
     """The DEF's units per micron, the name, master and rest of each
-    COMPONENTS statement, and the net on each pin of a spare cell."""
+    COMPONENTS statement, and the net on each pin of a spare cell or a
+    REVISION tie, all names without their escapes."""
     with open(path) as design:
         text = design.read()
     units = UNITS.search(text)
@@ -99,62 +78,30 @@ def read_design(path):
     for statement in section(text, "COMPONENTS", path).split(";"):
         found = COMPONENT.match(statement.strip())
         if found:
-            components.append(found.groups())
+            name, master, rest = found.groups()
+            components.append((name.replace("\\", ""), master, rest))
 
     pin_net = {}
     for statement in section(text, "NETS", path).split(";"):
-        if "spare_" not in statement:
+        if "spare_" not in statement and "u_revision" not in statement:
             continue
         found = NET_HEAD.match(statement.strip())
         if not found:
             raise ValueError(f"unparsed NETS statement {statement.strip()[:60]!r} in {path}")
         for instance, pin in CONNECTION.findall(found.group(2)):
-            if instance.startswith("spare_"):
-                pin_net[(instance, pin)] = found.group(1)
+            instance = instance.replace("\\", "")
+            if instance.startswith(("spare_", "u_ingest.u_revision.")):
+                pin_net[(instance, pin)] = found.group(1).replace("\\", "")
     return int(units.group(1)), components, pin_net
 
 
-def truth_table(logic, count):
-    return tuple(bool(logic(*values)) for values in itertools.product((False, True), repeat=count))
-
-
-def cell_use(name, master, group, pin_net, failures):
-    """'spare', or 'used', the function built and the gate or net driven."""
-    inputs, outputs, logic = CELL_LOGIC[master]
-    nets = [pin_net[(name, pin)] for pin in outputs if (name, pin) in pin_net]
-    if master.startswith("TIE"):
-        nets = [net for net in nets if not TIE_NET.match(net) or not net.startswith(f"spare_g{group}_")]
-    if not nets:
+def cell_use(name, master, group, pin_net):
+    """'spare', or the net that the cell's output drives."""
+    net = pin_net.get((name, OUTPUTS[master]))
+    group_tie = {"TIEHIx1_ASAP7_75t_R": f"spare_g{group}_hi", "TIELOx1_ASAP7_75t_R": f"spare_g{group}_lo"}
+    if net is None or net == group_tie.get(master):
         return "spare"
-    targets = " ".join(net[5:] if net.startswith("eco2_") else f"net {net}" for net in nets)
-    if logic is None:
-        return f"used flop {targets}"
-
-    # Tied inputs are fixed, the others left free in pin order
-    fixed, free = {}, []
-    for pin in inputs:
-        net = pin_net.get((name, pin))
-        if net is None:
-            failures.append(f"{name} is used and {name}/{pin} is open")
-            return f"used open {targets}"
-        tie = TIE_NET.match(net)
-        if tie:
-            fixed[pin] = tie.group(1) == "hi"
-        else:
-            free.append(pin)
-
-    def value(given):
-        return bool(logic(*(fixed[pin] if pin in fixed else given[pin] for pin in inputs)))
-
-    # Free inputs that the output ignores are dropped before matching
-    cases = [dict(zip(free, values)) for values in itertools.product((False, True), repeat=len(free))]
-    relevant = [pin for pin in free if any(value(case) != value({**case, pin: not case[pin]}) for case in cases)]
-    table = tuple(value({**dict.fromkeys(free, False), **dict(zip(relevant, values))})
-                  for values in itertools.product((False, True), repeat=len(relevant)))
-    function = next((function for function, named in FUNCTIONS.items()
-                     if named.__code__.co_argcount == len(relevant) and truth_table(named, len(relevant)) == table),
-                    f"logic of {' '.join(relevant)}")
-    return f"used {function} {targets}"
+    return f"drives {net}"
 
 
 def spare_cells(units, components, pin_net, failures):
@@ -174,13 +121,61 @@ def spare_cells(units, components, pin_net, failures):
             failures.append(f"{name} is not placed")
             continue
         x, y, orient = place.group(2, 3, 4)
-        use = cell_use(name, master, group, pin_net, failures) if master in CELL_LOGIC else "unknown master"
+        use = cell_use(name, master, group, pin_net) if master in OUTPUTS else "unknown master"
         groups.setdefault(group, {})[cell] = (name, master, int(x) / units, int(y) / units, orient, use)
     for group, cells in sorted(groups.items()):
         missing = [cell for cell in CELL_ORDER if cell not in cells]
         if missing:
             failures.append(f"group {group} lacks {', '.join(missing)}")
     return groups
+
+
+def revision_ties(units, components, pin_net, failures):
+    """Rows (name, master, x, y, orient, bit, use) of the REVISION ties,
+    by bit with the tie ahead of its spare."""
+    bits = {}
+    for name, master, rest in components:
+        if not name.startswith("u_ingest.u_revision."):
+            continue
+        found = REVISION_CELL.match(name)
+        if not found or int(found.group(1)) >= REVISION_BITS:
+            failures.append(f"{name} is no tie of a REVISION bit")
+            continue
+        bit, role = int(found.group(1)), found.group(2)
+        if master not in ("TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"):
+            failures.append(f"{name} is a {master}, not a tie cell")
+            continue
+        place = PLACEMENT.search(rest)
+        if not place:
+            failures.append(f"{name} is not placed")
+            continue
+        x, y, orient = place.group(2, 3, 4)
+        net = pin_net.get((name, OUTPUTS[master]))
+        if net is None:
+            use = "spare"
+        elif net == REVISION_NET.format(bit):
+            use = "in use"
+        else:
+            failures.append(f"{name} drives {net}, not the net of bit {bit}")
+            use = f"drives {net}"
+        row = (name, master, int(x) / units, int(y) / units, orient, bit, use)
+        bits.setdefault(bit, []).append((role == "u_spare_tie", row))
+
+    rows = []
+    for bit in range(REVISION_BITS):
+        cells = sorted(bits.get(bit, []))
+        kinds = [spare for spare, _ in cells]
+        if kinds != [False, True]:
+            failures.append(f"REVISION bit {bit} has {kinds.count(False)} tie and {kinds.count(True)} spare tie"
+                            f" cells, one of each required")
+            continue
+        if cells[0][1][1] == cells[1][1][1]:
+            failures.append(f"REVISION bit {bit} has two ties of one kind, {cells[0][1][1]}")
+        in_use = [row[0] for _, row in cells if row[6] == "in use"]
+        if len(in_use) != 1:
+            failures.append(f"REVISION bit {bit} has {len(in_use)} ties in use, not one")
+        rows += [row for _, row in cells]
+    return rows
 
 
 def table(groups):
@@ -190,6 +185,14 @@ def table(groups):
             if cell in groups[group]:
                 name, master, x, y, orient, use = groups[group][cell]
                 lines.append(f"{name:<20} {master:<22} {x:>9.3f} {y:>9.3f}  {orient:<6} {group:<5}  {use}")
+    return lines
+
+
+def revision_table(rows):
+    lines = ["", "# REVISION tie cells, a tie and a spare of the other kind for each bit",
+             f"{'cell':<44} {'master':<22} {'x (um)':>9} {'y (um)':>9}  {'orient':<6} bit    use"]
+    for name, master, x, y, orient, bit, use in rows:
+        lines.append(f"{name:<44} {master:<22} {x:>9.3f} {y:>9.3f}  {orient:<6} {bit:<5}  {use}")
     return lines
 
 
@@ -209,13 +212,14 @@ def main():
     groups = spare_cells(units, components, pin_net, failures)
     if not groups and not failures:
         failures.append(f"no spare cells in {args.design}")
+    ties = revision_ties(units, components, pin_net, failures)
     if failures:
         for failure in failures:
             print(f"spare_list.py: FAIL {failure}")
         return 1
 
     # The count goes to standard error when the list takes standard output
-    lines = table(groups)
+    lines = table(groups) + revision_table(ties)
     summary = sys.stdout
     if args.out:
         with open(args.out, "w") as out:
@@ -225,8 +229,9 @@ def main():
         summary = sys.stderr
     cells = sum(len(cells) for cells in groups.values())
     used = [group for group, members in groups.items() for member in members.values() if member[5] != "spare"]
-    print(f"spare_list.py: {len(groups)} groups, {cells} cells, {len(used)} used in {len(set(used))} groups",
-          file=summary)
+    swapped = [row[0] for row in ties if row[6] == "in use" and row[0].endswith("u_spare_tie")]
+    print(f"spare_list.py: {len(groups)} groups, {cells} cells, {len(used)} used in {len(set(used))} groups;"
+          f" {len(ties)} REVISION ties, {len(swapped)} spares in use", file=summary)
     return 0
 
 
