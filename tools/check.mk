@@ -120,11 +120,14 @@ ci-flow-check: $(PLACE_REPORT)
 # its reserved-track check. The pin-layer and spare-cell items must then
 # fail on corrupted copies of the same DEF.
 FLOORPLAN_SETTINGS := --config flow/config.mk --config $(OUTLINE_MK)
-PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,pin_layers,layers,reserved_m7,scan,spares
+PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,pin_layers,layers,reserved_m7,scan,spares,revision
 
-floorplan-check: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(FLOORPLAN_SETTINGS) --only $(PLACED_FLOORPLAN)
+floorplan-check: $(PLACE_DEF) $(PLACE_NETLIST)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(FLOORPLAN_SETTINGS) --netlist $(PLACE_NETLIST) \
+	    --only $(PLACED_FLOORPLAN)
 	python3 tests/floorplan/faults.py --def $(PLACE_DEF) --work $(CI_DIR)/floorplan_faults
+	python3 tests/floorplan/revision_faults.py --def $(PLACE_DEF) --netlist $(PLACE_NETLIST) \
+	    --work $(CI_DIR)/revision_faults
 
 # ----------------------------------------------------------------------
 # Hand-off views
