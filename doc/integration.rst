@@ -490,7 +490,10 @@ View                       For release 1.5
 =========================  ==============================================
 GDS                        new: metal and via masks M1 to M6 and V1 to V5
                            differ from 1.4, every base layer is equal
-                           (``make mask-compare``)
+                           (``make mask-compare`` at a5ef49c); on M1 only
+                           the lower enclosures of 18 new V1 vias at the
+                           joined pins, no M1 wire (run record r12,
+                           section 6)
 Netlist                    new: 17 spare cells take part in the logic
 SPEF                       new
 Timing models, SDC         new (``views/eco2/``), from the 1.5 extraction

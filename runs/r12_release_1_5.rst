@@ -145,3 +145,26 @@ reads 99.2% of lines and 98.3% of branches: the branch left is the new
 15 steps at a5ef49c in 6.2 minutes; at fa70086 it had failed one, the
 comparison of the regenerated cases, on a byte-code folder that the model
 tests leave in the tree, which a5ef49c leaves out.
+
+6 Corrections
+=============
+
+Two statements of the 1.5 record were corrected when the layout was split
+for release 1.6 (trial t08).
+
+The 1.5 configuration's comment on ``nets_rerouted`` split the 34 nets as
+17 new nets, 9 taps and cut D nets with the status register's QN, and 8
+tie nets. The change routed 17 new nets, 8 tap nets, 4 cut D nets, the
+status register's QN net and 4 tie nets (``spare_g06_hi``,
+``spare_g07_hi``, ``spare_g15_hi`` and ``spare_g21_hi``), as trial t07
+gives; the total of 34 and the bound stand.
+
+The mask comparison lists M1 as changed although the change routed on M2
+to M6. Its output gives 1,135,862 M1 shapes in 1.4 and 1,135,880 in 1.5,
+and 2,021,461 V1 cuts against 2,021,479: 18 more of each. In the final
+DEFs the 34 changed nets hold no M1 wire: every M1 statement of theirs is
+a ``VIA12`` via from a cell pin up to M2, 118 in 1.4 and 136 in 1.5. Each
+such via draws an M1 enclosure under its V1 cut, so the 18 new M1 shapes
+are the lower enclosures of the 18 new vias at the pins that the change
+joined. No M1 wire or cell shape changed, and the M1 pin layer (19/251)
+is equal.
