@@ -7,9 +7,13 @@
 # Clock clk
 # ----------------------------------------------------------------------
 
+# The layout's routed repair reads the hold uncertainty back from
+# hold_uncertainty (ps).
+set hold_uncertainty 8
+
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
-set_clock_uncertainty -hold   8 [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # The flow sources this file again once the tree is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

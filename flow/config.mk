@@ -54,6 +54,14 @@ export SRAM_CHANNEL         = 10.8
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+
+# Edge of the regressor that its pins face. The placer puts the gates
+# that read its 256 data outputs west of it (x 20 to 76 um), so with the
+# pins facing east all 513 such connections crossed the macro on M6, the
+# one horizontal layer over it: 4% of the placement's wire, and every
+# edge over capacity at the end of global route lay on that crossing
+# (runs/t08_lp_split.rst, runs/t09_lp_trials.rst).
+export REGRESSOR_PINS       = west
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
@@ -89,9 +97,16 @@ export SPARE_REACH          = 20
 
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
+# Leaf buffers, which drive the registers. BUFx12f leaves drew most of the
+# tree's power when idle; without BUFx12f in the tree at all the latency
+# at SS passed the clock check's 400 ps (runs/t09_lp_trials.rst).
+export CTS_LEAF_BUF_LIST    = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+
 # Skew bound of the tree build (ps). Branches behind the synthesized clock
 # gates, two buffer levels under a leaf, came 35 to 60 ps after the
 # ungated leaves with no bound, and the routed skew at SS reached 63.5 ps.
+# A bound of 40 ps built fewer buffers, but read 30 to 54 ps at SS in the
+# clock check, by placement, against its 55.5 ps (runs/t09_lp_trials.rst).
 export CLOCK_TREE_SKEW      = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
@@ -101,7 +116,13 @@ export SRAM_CLOCK_OFFSET    = 15
 # macro clock pins at 65 ps of transition at SS against 60 ps
 export SRAM_CLOCK_GATE_VT   = SL
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN    = 10
+
+# Hold is repaired once, on the routed and extracted layout (ECO below).
+# The repairs after the tree and at global route worked on estimated wires
+# and each padded ends that met hold narrowly; in 1.5 they left 4,340 of
+# the 5,217 hold buffers (runs/t08_lp_split.rst). Before routing, only a
+# hold miss of more than 100 ps would be repaired, which no trial had.
+export HOLD_SLACK_MARGIN    = -100
 export SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------

@@ -36,6 +36,23 @@ proc extract {} {
   }
 }
 
+# Hold is repaired to its target through the clock's hold uncertainty,
+# with a repair margin just under zero. With a margin above zero the
+# router's repair also pads every end that meets hold narrowly, for
+# coupling and variation, which the target already holds: it is the
+# block's floor plus the flow-to-sign-off difference measured on extracted
+# parasitics. In trial t2 that padding put 759 buffers on a layout with 3
+# ends below the target (runs/t08_lp_split.rst).
+if {![info exists ::hold_uncertainty]} {
+  utl::error FLW 975 "The constraints set no hold_uncertainty"
+}
+
+proc repair_to_targets {} {
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_target}] [get_clocks clk]
+  repair_timing -setup_margin $::setup_target -hold_margin -0.1
+  set_clock_uncertainty -hold $::hold_uncertainty [get_clocks clk]
+}
+
 proc timing_summary {label} {
   utl::info FLW 971 [format "%-22s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps, %d slews over" $label \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
@@ -125,7 +142,7 @@ if {[llength $short_links] || [sta::max_slew_violation_count] > 0
   add_scan_hold_cells $short_links
   global_connect
   repair_design -slew_margin 20
-  repair_timing -setup_margin $setup_target -hold_margin $hold_target
+  repair_to_targets
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
@@ -205,7 +222,7 @@ if {[llength $short_links] || [sta::max_slew_violation_count] > 0 || [worst_slac
   add_scan_hold_cells $short_links
   global_connect
   repair_design -slew_margin 20
-  repair_timing -setup_margin $setup_target -hold_margin $hold_target
+  repair_to_targets
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1

@@ -15,7 +15,9 @@ VARIANT    ?= base
 WORK       ?= $(PROJECT_DIR)/build/pnr
 NETLIST    ?= $(PROJECT_DIR)/build/syn/dpd_estimator.v
 SDC        ?= $(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc
-NUM_CORES  ?= 8
+# The stages repeat byte for byte at a fixed thread count; the trials of
+# release 1.6 and its layout ran at 4.
+NUM_CORES  ?= 4
 
 CONFIG     := $(PROJECT_DIR)/flow/config.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -163,13 +163,19 @@ if {$capture_east > $p_west} {
 
 # The regressor stands at the middle of the south edge, between the basis
 # generator under the capture banks and the lanes under the P banks, with
-# its pins facing the lanes.
+# its pins facing REGRESSOR_PINS (east or west).
 set inst     [lindex $regressor 0]
 set master   [$inst getMaster]
 set width    [expr {[$master getWidth] / double($dbu)}]
 set middle   [expr {($capture_east + $p_west) / 2.0}]
 set x        [expr {round(($middle - $width / 2.0) * $dbu) / double($dbu)}]
-place_bank $inst $x $core_ly MY 1 1
+if {$::env(REGRESSOR_PINS) eq "east"} {
+  place_bank $inst $x $core_ly MY 1 1
+} elseif {$::env(REGRESSOR_PINS) eq "west"} {
+  place_bank $inst $x $core_ly R0 -1 1
+} else {
+  utl::error FLW 906 "REGRESSOR_PINS is '$::env(REGRESSOR_PINS)', not east or west"
+}
 
 # The coefficient memory takes the south-east corner, pins facing west
 set inst     [lindex $coefficients 0]

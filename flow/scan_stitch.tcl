@@ -6,8 +6,9 @@
 # The scan flip-flops are cut into equal chains by x, west to east, so
 # that chain i lies over its own strip of the die. Each chain climbs the
 # west half of its strip and comes down the east half, so it starts and
-# ends near the south edge, where its ports are. ASAP7's scan flops have
-# QN only, and QN of one flop drives SI of the next.
+# ends near the south edge, where its ports are. Within a chain the flops
+# of one clock gate follow each other. ASAP7's scan flops have QN only,
+# and QN of one flop drives SI of the next.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -77,6 +78,53 @@ proc remove_dead_drivers {net} {
 }
 
 # ----------------------------------------------------------------------
+# Order within a chain by clock gate
+# ----------------------------------------------------------------------
+
+# The clock gate that drives a flop's clock pin, or "" for a flop on the
+# ungated clock. Before the tree is built a gated clock net runs straight
+# from the gate's output to the flops.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# A scan link between flops behind different clock gates sees the skew
+# between the gated branches, and needs hold padding where the capture
+# clock comes later. In the 1.5 layout 2,111 of the 7,262 links joined
+# such flops (runs/t08_lp_split.rst). Along the strip's path, the flops
+# of one gate are kept together, at the median place of that gate's flops
+# in the strip; ungated flops keep their own place.
+proc by_clock_gate {members} {
+  set groups [dict create]
+  set position 0
+  foreach inst $members {
+    set gate [clock_gate_of $inst]
+    set key [expr {$gate eq "" ? "flop:$position" : "gate:$gate"}]
+    dict lappend groups $key [list $position $inst]
+    incr position
+  }
+  set keyed {}
+  dict for {key items} $groups {
+    set middle [lindex [lsort -integer -index 0 $items] [expr {[llength $items] / 2}] 0]
+    foreach item $items {
+      lappend keyed [list $middle [lindex $item 0] [lindex $item 1]]
+    }
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  # lsort is a stable merge sort, so a group keeps its path order
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
+# ----------------------------------------------------------------------
 # Scan flip-flops, by strip
 # ----------------------------------------------------------------------
 
@@ -111,7 +159,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set half   [expr {$length / 2}]
   set up     [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set down   [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  lappend order [lmap item [concat $up $down] {lindex $item 2}]
+  lappend order [by_clock_gate [lmap item [concat $up $down] {lindex $item 2}]]
 }
 
 # ----------------------------------------------------------------------
@@ -121,11 +169,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set wire 0
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $order $chain]
 
   set previous [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
   set last_xy  {}
+  set last_gate ""
   foreach inst $members {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -133,6 +183,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $si connect $previous
     set previous [output_net $inst QN]
+    set gate [clock_gate_of $inst]
+    if {$last_xy ne "" && $gate ne $last_gate} {
+      incr crossings
+    }
+    set last_gate $gate
     set xy [centre $inst]
     if {$last_xy ne ""} {
       incr wire [expr {abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
@@ -170,4 +225,4 @@ global_connect
 
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 955 "$count scan flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}],\
-  [format %.0f [expr {$wire / double($dbu)}]] um between neighbours"
+  [format %.0f [expr {$wire / double($dbu)}]] um between neighbours, $crossings links between clock domains"
