@@ -45,6 +45,7 @@ ROUTE_COMMAND = re.compile(r"^global_route(?:\s|$)")
 REPORT_OPTION = re.compile(r"-congestion_report_file\s+(\S+)")
 SUMMARY       = router_log.SUMMARY
 ADJUSTMENTS   = router_log.ADJUSTMENTS
+NO_MARKERS    = router_log.NO_MARKERS
 ADJUSTMENT    = re.compile(r"^(\w+) (\d+(?:\.\d+)?)%$")
 TABLE_TITLE   = re.compile(r"Final congestion report:")
 TABLE_ROW     = re.compile(r"^(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
@@ -133,6 +134,16 @@ def read_log(path):
         summaries = [SUMMARY.search(line) for line in call["lines"]]
         summaries = [match for match in summaries if match]
         call["summary"] = (int(summaries[0].group(1)), int(summaries[0].group(2))) if summaries else None
+        # A route with no edge over stores no markers; its report then
+        # repeats those of an earlier route, which the router says
+        stale = [NO_MARKERS.search(line) for line in call["lines"]]
+        stale = [match for match in stale if match]
+        call["stale"] = int(stale[0].group(1)) if stale else None
+        if stale and summaries:
+            raise CheckFailed(f"{path}: the route at line {call['line'] + 1} both gives an overflow summary "
+                              f"and stores no markers")
+        if stale:
+            call["summary"] = (0, 0)
 
     adjustments = None
     for line in lines:
@@ -251,6 +262,21 @@ def run(arguments):
                           f"{last['report'] or 'no report'}, not {report_name}")
 
     edges = read_report(arguments.report)
+    stale_note = None
+    if last["stale"] is not None:
+        # The report must then equal that of an earlier route of the stage,
+        # and hold as many markers as the router says
+        folder = os.path.dirname(os.path.abspath(arguments.report))
+        earlier = [call["report"] for call in log["calls"] if call["line"] < last["line"] and call["report"]
+                   and call["report"] != report_name and call["stale"] is None]
+        same = [name for name in earlier if os.path.isfile(os.path.join(folder, name))
+                and read_report(os.path.join(folder, name)) == edges]
+        if len(edges) != last["stale"] or not same:
+            problems.append(f"{report_name} holds {len(edges)} edges, which the router calls {last['stale']} "
+                            f"markers of an earlier route, and equals no earlier report of the stage")
+        stale_note = f"{report_name} repeats the {len(edges)} markers of {same[-1] if same else '?'}; " \
+                     f"the last route stored none"
+        edges = []
     agree(edges, last["summary"], report_name, problems)
 
     # Full route's table against the report it wrote
@@ -277,6 +303,8 @@ def run(arguments):
           f"(log table: {by_layer}total {total['overflow']})")
     print(f"final route     {report_name}: {len(edges)} edges over their adjusted capacity, "
           f"{total_tracks(edges)} tracks")
+    if stale_note:
+        print(f"                {stale_note}")
     for line in describe(edges):
         print(line)
     if edges:

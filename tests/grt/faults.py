@@ -25,7 +25,12 @@ ROOT    = pathlib.Path(__file__).resolve().parents[2]
 CHECK   = ROOT / "scripts" / "grt_overflow_check.py"
 TIMEOUT = 120        # s for one check
 
-SUMMARY       = re.compile(r"\b\d+ gcell edges exceed the adjusted capacity by \d+ tracks")
+# The router's own messages, as the check reads them
+sys.path.insert(0, str(ROOT / "tools"))
+import router_log  # noqa: E402
+
+SUMMARY       = router_log.SUMMARY
+NO_MARKERS    = router_log.NO_MARKERS
 REPORT_OPTION = re.compile(r"-congestion_report_file\s+(\S+)")
 TABLE_TITLE   = re.compile(r"Final congestion report:")
 TABLE_ROW     = re.compile(r"^(\s*\w+\s+\d+\s+\d+\s+[\d.]+%\s+)\d+\s*/\s*\d+\s*/\s*\d+\s*$")
@@ -43,6 +48,11 @@ def summary(edges, tracks):
     return f"{edges} gcell edges exceed the adjusted capacity by {tracks} tracks"
 
 
+def no_markers(count):
+    return f"This global route stored no congestion markers. The {count} markers in category " \
+           f"\"Global route\" are from an earlier global route; its report holds those old markers."
+
+
 def clean_log(lines):
     """The log with every overflow summary and the congestion table at zero."""
     if not any(TABLE_TITLE.search(line) for line in lines):
@@ -57,6 +67,9 @@ def clean_log(lines):
             in_table = False
         if in_table or line.strip().startswith("Total"):
             line = TABLE_ROW.sub(lambda match: match.group(1) + "0 /  0 /  0", line)
+        # A route that stored no markers gets a summary of its own at zero
+        if NO_MARKERS.search(line):
+            line = summary(0, 0)
         cleaned.append(SUMMARY.sub(summary(0, 0), line))
     return cleaned
 
@@ -102,6 +115,11 @@ def build_cases(report, log):
     index = last_summary_index(one_edge)
     one_edge[index] = SUMMARY.sub(summary(1, 1), one_edge[index])
 
+    # Log whose last route says that it stored no markers, while its report
+    # holds an edge that no earlier report of the stage holds
+    stale = list(clean)
+    stale[index] = no_markers(1)
+
     # Log without its congestion table
     title = next(index for index, line in enumerate(clean) if TABLE_TITLE.search(line))
     total = next(index for index in range(title, len(clean)) if clean[index].strip().startswith("Total"))
@@ -118,6 +136,7 @@ def build_cases(report, log):
         ("unparseable",     1, "cannot parse",                one_edge, garbled),
         ("no table",        1, "no final congestion table",   no_table, []),
         ("earlier report",  1, "stage's last global route",   clean,    []),
+        ("stale report",    1, "equals no earlier report",    stale,    edge),
     ], reports
 
 
