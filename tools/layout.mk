@@ -14,10 +14,13 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 
 # laypnr's tree builder bounds skew only under -max_skew, and otherwise
 # takes a tenth of the period. Its leaves aim at a slew from the
-# libraries unless -max_slew gives CLOCK_LEAF_SLEW. CTS_ARGS replaces the stock flow's tree
-# arguments, so the buffer list is given again. This file is read again
-# by the layout settings, where CTS_BUF_LIST is set.
+# libraries unless -max_slew gives CLOCK_LEAF_SLEW, and take the cells of
+# CTS_LEAF_BUF_LIST (-sink_clustering_buffer) where that is set. CTS_ARGS
+# replaces the stock flow's tree arguments, so the buffer list is given
+# again. This file is read again by the layout settings, where
+# CTS_BUF_LIST is set.
 ifdef CTS_BUF_LIST
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CLOCK_TREE_SKEW) \
-                  $(if $(CLOCK_LEAF_SLEW),-max_slew $(CLOCK_LEAF_SLEW))
+                  $(if $(CLOCK_LEAF_SLEW),-max_slew $(CLOCK_LEAF_SLEW)) \
+                  $(if $(CTS_LEAF_BUF_LIST),-sink_clustering_buffer {$(CTS_LEAF_BUF_LIST)})
 endif

@@ -16,3 +16,7 @@ SUMMARY = re.compile(r"\b(\d+) gcell edges exceed the adjusted capacity by (\d+)
 
 # The layer adjustments that the router took
 ADJUSTMENTS = re.compile(r"Adjustments of layers:\s*(.*?)\.?\s*$")
+
+# A route that stored no congestion markers, whose report repeats those
+# of an earlier route (GRT-1279)
+NO_MARKERS = re.compile(r"stored no congestion markers\. The (\d+) markers .* are from an earlier global route")
