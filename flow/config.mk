@@ -97,6 +97,13 @@ export SPARE_REACH          = 20
 
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
+# Slew that the leaves aim at on the register clock pins (ps), above the
+# 37.5 ps that the builder takes from the libraries: larger leaf clusters
+# took the idle power from 3.38 to 3.27 mW on the release placement, with
+# the clock-pin slew at SS at 46.7 ps against the 60 ps of the clock check
+# (runs/t09_lp_trials.rst, trial t24).
+export CLOCK_LEAF_SLEW      = 45
+
 # Leaf buffers, which drive the registers. BUFx12f leaves drew most of the
 # tree's power when idle; without BUFx12f in the tree at all the latency
 # at SS passed the clock check's 400 ps (runs/t09_lp_trials.rst).

@@ -172,7 +172,27 @@ set x        [expr {round(($middle - $width / 2.0) * $dbu) / double($dbu)}]
 if {$::env(REGRESSOR_PINS) eq "east"} {
   place_bank $inst $x $core_ly MY 1 1
 } elseif {$::env(REGRESSOR_PINS) eq "west"} {
-  place_bank $inst $x $core_ly R0 -1 1
+  # The box of the east-facing placement, so that the scan pins, which
+  # are spread from the regressor's edges, stay where 1.4 and 1.5 have
+  # them. An M5 track must still cross every pin.
+  place_bank $inst $x $core_ly MY 1 1
+  set box [$inst getBBox]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -orientation R0 -exact
+  lassign [track_grid M5 x] origin step
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set first [expr {$origin + $step * int(ceil(([$pin xMin] - $origin) / double($step)))}]
+    if {$first > [$pin xMax]} {
+      utl::error FLW 907 "No M5 track crosses the regressor pin [[$iterm getMTerm] getName]"
+    }
+  }
+  $inst setPlacementStatus FIRM
 } else {
   utl::error FLW 906 "REGRESSOR_PINS is '$::env(REGRESSOR_PINS)', not east or west"
 }
