@@ -46,6 +46,7 @@ REPORT_OPTION = re.compile(r"-congestion_report_file\s+(\S+)")
 SUMMARY       = router_log.SUMMARY
 ADJUSTMENTS   = router_log.ADJUSTMENTS
 NO_MARKERS    = router_log.NO_MARKERS
+WROTE         = router_log.WROTE
 ADJUSTMENT    = re.compile(r"^(\w+) (\d+(?:\.\d+)?)%$")
 TABLE_TITLE   = re.compile(r"Final congestion report:")
 TABLE_ROW     = re.compile(r"^(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
@@ -144,6 +145,8 @@ def read_log(path):
                               f"and stores no markers")
         if stale:
             call["summary"] = (0, 0)
+        written = [WROTE.match(line) for line in call["lines"]]
+        call["wrote"] = {os.path.basename(match.group(1)) for match in written if match}
 
     adjustments = None
     for line in lines:
@@ -220,6 +223,21 @@ def check_adjustments(log, expected, log_path, problems):
             problems.append(f"layer {layer} derated by {reduction:.2%}, less than its adjustment {fraction:.0%}")
 
 
+def route_edges(call, path, problems):
+    """Edges of a route's report. The router writes one only for a route that
+    stored markers, so an absent report stands for none when the route gave no
+    overflow summary and the log names no such file."""
+    if os.path.isfile(path):
+        return read_report(path)
+    name = os.path.basename(path)
+    if call["summary"] is None and call["stale"] is None and name not in call["wrote"]:
+        call["summary"] = (0, 0)
+        call["absent"] = True
+        return []
+    raise CheckFailed(f"{path}: no such report, while the log gives its route "
+                      f"{'an overflow summary' if call['summary'] else 'the file'}")
+
+
 def total_tracks(edges):
     return sum(edge["over"] for edge in edges)
 
@@ -261,7 +279,7 @@ def run(arguments):
         raise CheckFailed(f"the stage's last global route (log line {last['line']}) writes "
                           f"{last['report'] or 'no report'}, not {report_name}")
 
-    edges = read_report(arguments.report)
+    edges = route_edges(last, arguments.report, problems)
     stale_note = None
     if last["stale"] is not None:
         # The report must then equal that of an earlier route of the stage,
@@ -287,7 +305,7 @@ def run(arguments):
     if full[-1]["report"] is None:
         raise CheckFailed(f"{arguments.log}: the full global route writes no congestion report")
     first_path = os.path.join(os.path.dirname(os.path.abspath(arguments.report)), full[-1]["report"])
-    first_edges = read_report(first_path)
+    first_edges = route_edges(full[-1], first_path, problems)
     if total_tracks(first_edges) != total["overflow"]:
         problems.append(f"{full[-1]['report']} holds {total_tracks(first_edges)} tracks of overflow, "
                         f"the log's table {total['overflow']}")
@@ -305,6 +323,9 @@ def run(arguments):
           f"{total_tracks(edges)} tracks")
     if stale_note:
         print(f"                {stale_note}")
+    for call in (full[-1], last):
+        if call.get("absent"):
+            print(f"                {call['report']}: not written, as for a route that stored no markers")
     for line in describe(edges):
         print(line)
     if edges:

@@ -31,6 +31,7 @@ import router_log  # noqa: E402
 
 SUMMARY       = router_log.SUMMARY
 NO_MARKERS    = router_log.NO_MARKERS
+WROTE         = router_log.WROTE
 REPORT_OPTION = re.compile(r"-congestion_report_file\s+(\S+)")
 TABLE_TITLE   = re.compile(r"Final congestion report:")
 TABLE_ROW     = re.compile(r"^(\s*\w+\s+\d+\s+\d+\s+[\d.]+%\s+)\d+\s*/\s*\d+\s*/\s*\d+\s*$")
@@ -54,11 +55,13 @@ def no_markers(count):
 
 
 def clean_log(lines):
-    """The log with every overflow summary and the congestion table at zero."""
+    """The log with the congestion table at zero and every route that writes a
+    report given an overflow summary of zero right after its command, in place
+    of the summaries, the no-marker warnings and the report notes that it had."""
     if not any(TABLE_TITLE.search(line) for line in lines):
         raise CannotBuild("the log has no congestion table")
-    if not any(SUMMARY.search(line) for line in lines):
-        raise CannotBuild("the log has no overflow summary")
+    if not any(REPORT_OPTION.search(line) for line in lines):
+        raise CannotBuild("no global route in the log writes a congestion report")
     cleaned, in_table = [], False
     for line in lines:
         if TABLE_TITLE.search(line):
@@ -67,10 +70,11 @@ def clean_log(lines):
             in_table = False
         if in_table or line.strip().startswith("Total"):
             line = TABLE_ROW.sub(lambda match: match.group(1) + "0 /  0 /  0", line)
-        # A route that stored no markers gets a summary of its own at zero
-        if NO_MARKERS.search(line):
-            line = summary(0, 0)
-        cleaned.append(SUMMARY.sub(summary(0, 0), line))
+        if SUMMARY.search(line) or NO_MARKERS.search(line) or WROTE.match(line):
+            continue
+        cleaned.append(line)
+        if line.startswith("global_route") and REPORT_OPTION.search(line):
+            cleaned.append(summary(0, 0))
     return cleaned
 
 
@@ -80,11 +84,15 @@ def last_summary_index(lines):
 
 
 def first_edge(report):
-    """The first four-line entry of the real report, the fault to add."""
-    lines = report.read_text().splitlines()
-    if len(lines) < 4:
-        raise CannotBuild(f"{report} holds no overflowed edge to copy")
-    return lines[:4]
+    """The first four-line entry of the real report, the fault to add, or an
+    entry of the same form where the layout's report holds none."""
+    lines = report.read_text().splitlines() if report.is_file() else []
+    if len(lines) >= 4:
+        return lines[:4]
+    return ["violation type: Horizontal congestion",
+            "\tsrcs: net:fault_net",
+            "\tcomment: capacity:6 usage:7 congestion:1",
+            "\tbbox = (10.0000, 10.0000) - (10.5700, 10.5700) on Layer -"]
 
 
 def write_case(directory, log_lines, reports, final_name, final_lines):
@@ -137,6 +145,7 @@ def build_cases(report, log):
         ("no table",        1, "no final congestion table",   no_table, []),
         ("earlier report",  1, "stage's last global route",   clean,    []),
         ("stale report",    1, "equals no earlier report",    stale,    edge),
+        ("missing report",  1, "no such report",              one_edge, edge),
     ], reports
 
 
@@ -173,6 +182,9 @@ def main():
         # The first route's report must be refused as the final one
         if name == "earlier report":
             report = directory / next(other for other in reports if other != arguments.report.name)
+        if name == "missing report":
+            # The log's last route gives overflow, so its report must exist
+            report.unlink()
         code, output = run_check(report, log)
         (directory / "check.out").write_text(output)
         verdict = output.strip().splitlines()[-1] if output.strip() else "(no output)"
