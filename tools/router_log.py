@@ -20,3 +20,7 @@ ADJUSTMENTS = re.compile(r"Adjustments of layers:\s*(.*?)\.?\s*$")
 # A route that stored no congestion markers, whose report repeats those
 # of an earlier route (GRT-1279)
 NO_MARKERS = re.compile(r"stored no congestion markers\. The (\d+) markers .* are from an earlier global route")
+
+# The router's note of each file that it writes; it writes a congestion
+# report only for a route that stored markers
+WROTE = re.compile(r"^wrote (\S+) sha256=")
