@@ -176,6 +176,19 @@ update-views: $(TEXT_VIEWS)
 	cp $(TEXT_VIEWS) views/
 
 # ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# The README's picture of the final layout and the placement density
+# picture of the run records, drawn from the final DEF
+.PHONY: pictures
+
+pictures: final
+	$(MAKE) --no-print-directory -f flow/flow.mk layout-picture
+	cp $(FLOW_REPORTS)/layout.png doc/layout.png
+	cp $(FLOW_REPORTS)/closing_density.png runs/closing_density.png
+
+# ----------------------------------------------------------------------
 # Trial reports
 # ----------------------------------------------------------------------
 

@@ -145,9 +145,8 @@ pictures: $(foreach s,2_floorplan 3_place 4_cts 5_route,$(if $(wildcard $(RESULT
 # Pictures of the final layout for the README and the run record
 # ----------------------------------------------------------------------
 
-# The final DEF comes from the finishing stage (the final target). The
-# committed pictures are those of release 1.5 (eco2.mk), so these stay in
-# the build.
+# The final DEF comes from the finishing stage (the final target).
+# ``make pictures`` copies both into the repository.
 PICTURE_DEF     ?= $(RESULTS)/6_final.def
 UNIT_PICTURE    := $(REPORTS)/layout.png
 DENSITY_PICTURE := $(REPORTS)/closing_density.png
