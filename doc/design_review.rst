@@ -24,7 +24,9 @@ for pin and cycle for cycle with 1.2. Rows H1 to H5 come from the review
 of the release 1.4 plan, a compact derivative of the 900 MHz block at 80%
 of its area, with spare cells for metal-only changes. Rows J1 to J3 come
 from the review of the release 1.5 plan, the register REVISION made as a
-metal-only change of the routed 1.4 layout with its spare cells.
+metal-only change of the routed 1.4 layout with its spare cells. Rows K1
+to K5 come from the review of the release 1.6 plan, a new layout of the
+1.5 function in the same outline and pins with less power and cell area.
 
 2 Findings
 ==========
@@ -417,3 +419,60 @@ The findings are listed in the next table.
        change's record lists the spare cells used and those left within
        20 um of the response and status registers.
      - run record t07
+   * - K1
+     - Hold repair to "the 10 ps floor and no more" ends at +10.0 ps in the
+       flow, while sign-off reads hold 2.3 to 4.1 ps lower even on
+       extracted parasitics (trial t06). Scan links, the block's worst hold
+       paths, then read about +7 ps at FF, below the floor that the
+       integration notes give the top.
+     - high
+     - The flow's hold target is the floor plus the measured difference:
+       15 ps, and 20 ps on scan links, until a trial measures again. Hold
+       is repaired once, on the routed and extracted layout, to that
+       target through the clock's hold uncertainty, so that the repair adds
+       no padding of its own above it.
+     - sign-off hold at FF in both modes (run r13); trial record t09 with
+       the flow-to-sign-off difference
+   * - K2
+     - A clock tree built "against 55.5 ps" fails the clock check: 1.3's
+       trial a built 36.7 ps by the builder's figure and read 63.5 ps at SS.
+       More skew also adds hold padding, against the hold-buffer saving
+       counted beside it.
+     - high
+     - The tree's skew bound and leaf slew are set by a trial that reads the
+       clock check at SS, TT and FF on the routed layout, with the hold
+       buffers of the same layout.
+     - ``make clock-check``; trial record t09 (tree, clock check and hold
+       buffers of each trial); run r13
+   * - K3
+     - Design-repair limits "from the kit's tables" give back the 250 ps
+       slew set after sign-off's electrical check failed at 349 ps against
+       the cells' 320 ps on a net that the routed repair read as legal
+       (trial t04).
+     - high
+     - The 250 ps design limit stays; no trial of 1.6 compared routed and
+       sign-off slews, so none was eased.
+     - sign-off's electrical check (run r13)
+   * - K4
+     - Goals fixed before the split don't rest on it: 16.0 mW needs 0.48 of
+       the 0.49 mW standard-cell rise back, below 1.3's figure in a die with
+       more wire; 3.30 mW idle needs twice the compact outline's idle
+       penalty, which hold buffers barely touch; 8,500 um2 needs about
+       215 um2, of which hold buffers give about 75 and clock buffers about
+       28.
+     - medium
+     - The split sets the goals from its recoverable classes, with the
+       clock tree's 0.06 mW spread as margin, before the runs that judge
+       them: 16.2 mW at full activity, 3.34 mW idle and 8,600 um2 of cells.
+     - trial record t08; sign-off goals of ``dpd_estimator_compact-lp`` and
+       its idle twin (run r13)
+   * - K5
+     - A sign-off goal on global-route overflow can't run, since sign-off
+       routes nothing globally and gives no overflow figure, so it fails;
+       against the raw capacity 1.5 already passes, and against the
+       adjusted one a smaller adjustment meets it for nothing.
+     - medium
+     - A project check reads the router's last global-route report and log
+       and finds no edge over its adjusted capacity with 1.5's layer
+       adjustments.
+     - ``make grt-overflow`` and ``grt-faults`` (trial t08, run r13)

@@ -11,26 +11,23 @@ The estimator is one flat hard macro, ``dpd_estimator``, of 215.622 x
 144.450 um on ASAP7, clocked at 900 MHz (1.110 ns) by ``clk``. It takes
 capture sets on the west edge and sends coefficients on the east edge;
 clock, reset and scan enter on the south edge. This document describes
-release 1.5, the compact block of release 1.4 with one register more,
-REVISION, made as a metal-only change of the routed 1.4 layout with its
-spare cells: the LEF, pins, timing arcs and cells of 1.4, new metal and
-via masks. Release 1.4, the compact derivative of the 900 MHz block, has
-the same ports, pin edges, pin layers, pin order and cycle-for-cycle
-behaviour as 1.3 in a die of 80% of its area. Figures that 1.5 changes
-come from the sign-off run recorded in ``runs/r12_release_1_5.rst``, the
-others from run r11 (``runs/r11_release_1_4.rst``), unless another run is
-named. Release 1.3 stays the drop-in 900 MHz grade in the 1.0 to 1.3
-outline, and release 1.2 the 800 MHz grade. Section 10 gives what changed
-for integration since 1.0, section 11 the spare cells and section 12 what
-the top takes for release 1.5.
+release 1.6, a new layout of the 1.5 function in the outline, pins, pin
+order, layers and M7 rule of releases 1.4 and 1.5, with less power and
+cell area: a drop-in for both at the top, whose only difference at a
+port is the value that REVISION reads (0x0106). Its figures come from
+the sign-off run recorded in ``runs/r13_release_1_6.rst`` unless another
+run is named. Release 1.5 (commit a5ef49c) and 1.4 (c939bb0) are the
+compact block before it; release 1.3 stays the drop-in 900 MHz grade in
+the 1.0 to 1.3 outline, and release 1.2 the 800 MHz grade. Section 10
+gives what changed for integration since 1.0, section 11 the spare cells
+and REVISION's tie cells, section 12 what the top took for release 1.5
+and section 13 what it takes for release 1.6.
 
 1 Views
 =======
 
-``make views`` writes every view of the routed 1.4 database into
-``build/views/``, and ``make eco2-views`` those of the 1.5 database into
-``build/eco2/views/``. The eight text views of each are also kept, in
-``views/`` and ``views/eco2/``, each
+``make views`` writes every view of the routed database into
+``build/views/``. The eight text views are also kept in ``views/``, each
 with a first line that says that it is generated and by which script, and
 the sign-off run proves the kept copies equal to the ones that it has just
 built (check ``rebuilt``). The GDS, netlist and SPEF are too large to keep
@@ -53,17 +50,18 @@ Timing models       views/dpd_estimator_SS.lib,        ``scripts/write_views.tcl
 Vt count            views/dpd_estimator_vt.txt         ``scripts/vt_mix.py``: every cell master with
                                                        its count and Vt, and the mix
 Spare cells         views/dpd_estimator_spares.txt     ``scripts/spare_list.py``: every spare cell
-                                                       with its master, place, orientation and group
+                                                       with its master, place, orientation and group,
+                                                       and the 32 REVISION tie cells with their bits
 ==================  =================================  ==============================================
 
-The views in ``views/eco2/`` are those of release 1.5 and the views in
-``views/`` those of release 1.4, with the timing models and constraints
-at 1.110 ns and the LEF of the compact outline. The 1.5 LEF equals the
-1.4 LEF but for its first line. The views
-of the earlier releases stay at their commits (b843839: ``views/``;
-8dee310: ``views/eco1/``; 6a1507d and 95770c6: ``views/``). The 1.3 LEF
-equals the 1.2 LEF, which equals the 1.1 LEF but for its first line; the
-1.4 LEF has the new outline and pin places.
+The views in ``views/`` are those of release 1.6, with the timing models
+and constraints at 1.110 ns and the LEF of the compact outline, which
+equals the 1.5 LEF but for its first line. The views of the earlier
+releases stay at their commits (b843839: ``views/``; 8dee310:
+``views/eco1/``; 6a1507d, 95770c6 and c939bb0: ``views/``; a5ef49c:
+``views/eco2/``). The 1.5 LEF equals the 1.4 LEF, and the 1.3 LEF the
+1.2 LEF, which equals the 1.1 LEF, each but for its first line; the 1.4
+LEF has the compact outline and pin places.
 
 Each timing model is written in a session with one corner loaded, so the
 fast model carries the fast clock-to-output. The constraints for the
@@ -198,26 +196,30 @@ allowance, the total with it, and the net power of release 1.3 on the
 same runs.
 
 =============  ==============  ==========  ===============  ==============
-Run            Net 1.4 (mW)    Allowance   With it (mW)     Net 1.3 (mW)
+Run            Net 1.6 (mW)    Allowance   With it (mW)     Net 1.5 (mW)
 =============  ==============  ==========  ===============  ==============
-Full activity  16.48           15.0        31.48            16.01
-Idle           3.34            15.0        18.34            3.32
-Workload       16.52           15.0        31.52            15.99
+Full activity  15.94           15.0        30.94            16.48
+Idle           3.27            15.0        18.27            3.34
 =============  ==============  ==========  ===============  ==============
+
+The three-chain workload of releases 1.0 and 1.1 (``workload``) was not
+run on the 1.6 layout; 1.4 drew 16.52 mW net on it (run r11).
 
 At full activity the net power splits into 3.70 mW in the SRAM macros
 (2.41 mW of it from their clock and inputs, 1.29 mW of leakage) and
-12.78 mW in the standard cells (4.22 mW in registers, 2.68 mW in clock
-buffers, 0.11 mW in clock gates and 5.76 mW in other logic). Against
-1.3 the clock tree has 715 buffers instead of 608, and the other logic
-includes the hold buffers that the routed repair adds once it times the
-extracted wires. The spare cells draw only their leakage. The kit's SRAM views charge 1.345 pJ on
-each clock edge whatever ``ce_in`` is, and are typical only, so the SRAM
-figures are estimates.
+12.25 mW in the standard cells, 0.53 mW less than in 1.5: the clock tree
+has 741 buffers drawing 2.46 mW (1.5: 715 and 2.69 mW) with BUFx4 and
+BUFx8 at its leaves, the hold repair's 1,431 cells draw 0.06 mW (1.5:
+5,731 and 0.21 mW), and the signal wire is 8.8% shorter (run record
+r13, section 3). Idle, the ungated part of the clock tree is most of the
+standard cells' 1.98 mW. The spare cells and the REVISION ties draw only
+their leakage. The kit's SRAM views charge 1.345 pJ on each clock edge
+whatever ``ce_in`` is, and are typical only, so the SRAM figures are
+estimates.
 
 At the full-activity power, with each net fed at its M9 pins, the
-block's static drop is 0.35% on VDD (2.47 mV) and 0.56% on VSS
-(3.90 mV). Of the 3% per rail, the top's grid and bumps therefore have
+block's static drop is 0.46% on VDD (3.20 mV) and 0.56% on VSS
+(3.89 mV). Of the 3% per rail, the top's grid and bumps therefore have
 2.4% to spend.
 
 6 Clocking
@@ -235,7 +237,7 @@ registers and macros that hold:
   place of a leaf buffer's;
 - 12 ICGx1 gates of the RTL clock the lanes, the register files, the
   basis generator, the ingest and the readout entries;
-- 187 ICGx1 gates made by synthesis clock 1,412 register bits that share
+- 187 ICGx1 gates made by synthesis clock the register bits that share
   a load enable in sets of eight or more, in the sequencer, reciprocal,
   quadratic form, readout, ingest and basis generator.
 
@@ -245,30 +247,32 @@ registers from the ``clk`` pin, the spread of the register latencies, the
 largest slew at a register clock pin and at an SRAM clock pin, and the
 largest distance of an SRAM clock pin from the register mean.
 
-======  ==============  =========  ===================  ===============  ================
-Corner  Insertion (ps)  Skew (ps)  Register slew (ps)   SRAM slew (ps)   SRAM offset (ps)
-======  ==============  =========  ===================  ===============  ================
-SS      364.8           36.5       38.6                 47.3             20.8
-TT      254.8           29.1       26.6                 33.2             12.0
-FF      193.3           25.9       22.3                 25.8             9.8
-======  ==============  =========  ===================  ===============  ================
+======  ==============  =========  ===================  ================
+Corner  Insertion (ps)  Skew (ps)  Clock-pin slew (ps)  SRAM offset (ps)
+======  ==============  =========  ===================  ================
+SS      323.5           38.3       46.7                 28.8
+TT      225.2           29.0       32.7                 22.8
+FF      170.7           24.8       25.3                 18.9
+======  ==============  =========  ===================  ================
 
-The figures are those of the project's clock check, which measures every
-register and SRAM clock pin in both modes (the modes agree); its targets
-are 60 ps of slew at TT and 5% of the period, 55.5 ps, of skew and SRAM
-offset. The tree is built with a skew bound of 30 ps, which balances the
-branches behind the synthesized gates against the ungated leaves; the
-insertion delay is about 27 ps longer than in release 1.3 (337.8 ps at
-SS), with about the same skew (36.2 ps at SS in 1.3). The 108 spare
-flops have their clock pins tied low and are not on the tree. The sign-off
-constraints drive ``clk`` from a BUFx4_ASAP7_75t_R cell, which gives a
-transition at the pin of 42 ps at SS, 28 ps at TT and 20 ps at FF; the
-top's clock should arrive with no slower an edge. The timing models carry
-the insertion delay in their arcs.
+The figures are those of the project's clock check in run r13, which
+measures every register and SRAM clock pin in both modes (the modes
+agree); its targets are 60 ps of slew, 400 ps of insertion and 5% of the
+period, 55.5 ps, of skew and SRAM offset. The tree is built with a skew
+bound of 30 ps, BUFx4 and BUFx8 leaves and a leaf slew aim of 45 ps; its
+insertion delay at SS is 41 ps shorter than in release 1.5 (364.8 ps)
+with 2 ps more skew. The 108 spare flops have their clock pins tied low
+and are not on the tree. The sign-off constraints drive ``clk`` from a
+BUFx4_ASAP7_75t_R cell, which gives a transition at the pin of 42 ps at
+SS, 28 ps at TT and 20 ps at FF; the top's clock should arrive with no
+slower an edge. The timing models carry the insertion delay in their
+arcs.
 
 Hold inside the block is at least +10 ps at FF in both modes, which is
-the block's floor for the top's flat timing. Release 1.4 has +19.8 ps,
-on a scan link.
+the block's floor for the top's flat timing. Release 1.6 has +13.0 ps,
+on an SRAM data input, where 1.4 and 1.5 had +19.8 ps: the flow now
+repairs hold to the floor plus the measured flow-to-sign-off difference
+and no further.
 
 7 Reset
 =======
@@ -300,9 +304,10 @@ Chains      Flops   Inverting
 14, 15      454     no
 ==========  ======  ==========
 
-The chain lengths and polarities are those of the 1.2 and 1.3 layouts,
+The chain lengths and polarities are those of the 1.2 to 1.5 layouts,
 which differ from those of 1.0 and 1.1 (section 10); the flops on each
-chain follow the new placement. The 108 spare flops are on no chain
+chain follow the placement, and from release 1.6 the flops of one clock
+gate follow each other along the chain. The 108 spare flops are on no chain
 (section 11). The SRAMs are not on the chains. In functional mode the top must hold
 ``scan_en`` at 0: the functional constraints set it to 0 by case analysis.
 In shift mode every clock gate, the SRAM gates included, is held open by
@@ -446,6 +451,42 @@ For integration it changes:
   the 1.2 RTL at every rising edge in every locked bench run and in the
   full-activity and idle runs, since no locked case reads 0x1F.
 
+Release 1.6 is a new layout of the 1.5 function in the outline, pins,
+pin order, layers and M7 rule of 1.4 and 1.5, with less power and cell
+area. REVISION reads 0x0106, set by tie cells (section 11). For
+integration it changes:
+
+- the GDS, netlist, SPEF, timing models and constraints, all new
+  (section 13); the LEF is 1.5's but for its first line, and sign-off's
+  frozen check holds ports, pins, pin order and outline to the routed
+  1.5 layout;
+- the power (section 5), the clock insertion delay and skew (section 6)
+  and the hold floor's margin: +13.0 ps at FF against 1.5's +19.8 ps;
+- the RTL for the top's simulations, which is the tree's, with
+  ``rtl/dpd_revision.sv`` and the kit's tie cells;
+- nothing else at the ports: every functional port equals that of the
+  1.2 RTL at every rising edge in every locked bench run and in the
+  full-activity and idle runs. The scan chains keep their lengths and
+  polarities; the flops on them are ordered anew.
+
+The figures that moved are listed in the next table, from the sign-off
+runs r12 (1.5) and r13 (1.6).
+
+==============================  ===========  ===========
+Figure                          1.5          1.6
+==============================  ===========  ===========
+Setup, functional, SS (ps)      +40.8        +44.4
+Hold, functional, SS (ps)       +52.3        +49.2
+Hold, both modes, FF (ps)       +19.8        +13.0
+Placed cells                    63,596       58,292
+Cell area (um2)                 8,713        8,240
+Clock insertion at SS (ps)      364.8        323.5
+Clock skew at SS (ps)           36.3         38.3
+Power, full activity, net (mW)  16.48        15.94
+Power, idle, net (mW)           3.34         3.27
+REVISION                        0x0105       0x0106
+==============================  ===========  ===========
+
 11 Spare cells
 ==============
 
@@ -470,7 +511,7 @@ tie cells can drive further inputs that the change must hold at 0 or 1.
 Release 1.5 uses 17 spare cells in groups 06, 07, 15 and 21 for the
 REVISION register (specification section 9.9). The spare-cell list marks
 each of them ``used`` with the function that it builds and its gate, and
-the floorplan check holds them to the gate list of ``flow/eco2.tcl`` and
+the floorplan check of a5ef49c holds them to the gate list of ``flow/eco2.tcl`` and
 every other spare cell to the rules above. Groups 06 and 07 keep their
 buffer, XOR2 and flops, group 15 an inverter, its buffer, AOI21, XOR2 and
 flops, and group 21 all but its buffer. ``make spare-reach`` lists the
@@ -478,11 +519,26 @@ free spare cells within 20 um of the response and status registers, where
 a later change of the value would gate its bits: 89 cells in 11 groups
 (run record t07, section 4).
 
+From release 1.6 the layout is new and no spare cell is used: the 648
+cells stand in their 54 groups with the rules above. REVISION, which
+reads 0x0106, needs no spare gate for a later value. Each of its 16 bits
+comes from a tie cell of its own, ``u_ingest.u_revision.g_bit[N].g_high.u_tie``
+(TIEHIx1, bits 1, 2 and 8) or ``...g_low.u_tie`` (TIELOx1, the others),
+which drives the net ``u_ingest.revision_value[N]`` into the read logic,
+and a tie of the other kind, ``u_ingest.u_revision.g_bit[N].u_spare_tie``,
+stands beside it with its output open. Both lie within 20 um of the gate
+that reads the bit. A later release sets another value by a metal-only
+change that moves each bit that changes from its tie's output to its
+spare tie's output, with no gate and no other net touched; the floorplan
+check then needs its rule that the spare outputs are open changed with
+it. The spare-cell list gives the 32 tie cells with the bit that each
+serves and which one is in use.
+
 12 Release 1.5 hand-off
 =======================
 
 The top takes the views in the next table for release 1.5. The layout and
-netlist views are built by ``make eco2-views`` and are not kept in the
+netlist views are built by ``make eco2-views`` at a5ef49c and are not kept in the
 repository.
 
 =========================  ==============================================
@@ -496,7 +552,7 @@ GDS                        new: metal and via masks M1 to M6 and V1 to V5
                            section 6)
 Netlist                    new: 17 spare cells take part in the logic
 SPEF                       new
-Timing models, SDC         new (``views/eco2/``), from the 1.5 extraction
+Timing models, SDC         new (``views/eco2/`` at a5ef49c), from the 1.5 extraction
 LEF                        1.4's but for its first line
 RTL                        the 1.4 RTL with ``eco/rtl.patch``
 =========================  ==============================================
@@ -506,3 +562,28 @@ the 1.4 RTL reads 0 with BAD_COMMAND at 0x1F where the 1.5 netlist
 answers 0x0105. Firmware reads REVISION once after reset: a value of
 0x0105 means release 1.5, and 0 with BAD_COMMAND set means release 1.4
 or earlier, after which it clears BAD_COMMAND.
+
+13 Release 1.6 hand-off
+=======================
+
+The top takes the views in the next table for release 1.6. ``make
+views`` builds them; the text views are kept in ``views/``.
+
+=========================  ==============================================
+View                       For release 1.6
+=========================  ==============================================
+GDS                        new: a new layout in the same outline
+Netlist                    new, with the 16 REVISION ties and their 16
+                           spare ties
+SPEF                       new
+Timing models, SDC         new (``views/``), from the 1.6 extraction
+LEF                        1.5's but for its first line
+RTL                        the tree's RTL (``rtl/``), REVISION 0x0106
+Spare-cell list            the 648 spare cells and the 32 REVISION ties
+=========================  ==============================================
+
+A top that still merges the 1.5 GDS or netlist reads 0x0105 at 0x1F and
+has 1.5's timing; the views of 1.6 go together. Firmware reads REVISION
+once after reset: 0x0106 means release 1.6, 0x0105 release 1.5, and 0
+with BAD_COMMAND set release 1.4 or earlier, after which it clears
+BAD_COMMAND.

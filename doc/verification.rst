@@ -562,8 +562,52 @@ patched RTL against the 1.2 RTL over every locked run and the
 full-activity and idle runs. The engine unit tests run on the lane,
 quadratic-form and reciprocal RTL, which the patch does not touch.
 
-9 Known weaknesses
-==================
+9 Release 1.6
+=============
+
+Release 1.6 builds the 1.5 function as a full implementation: the 1.5
+patches of RTL, model, case generator and case data are part of the
+tree, and REVISION reads 0x0106. Each REVISION bit comes from a tie cell
+that the RTL instantiates (``rtl/dpd_revision.sv``); the simulator takes
+the tie cells' models from ``models/``, sign-off from the kit. The model
+test that a write leaves the register unchanged now expects 0x0106, and
+the ``revision`` case regenerates from the model with 0x0106; no other
+case changes. The twelve locked runs read the tree's cases again.
+
+======================================  ======================================  =====================================
+Check                                   Passes on                               Seen to fail on
+======================================  ======================================  =====================================
+``make revision-check``                 the 1.6 RTL                             release 1.5's RTL (the base check)
+``make revision-check-base``            release 1.5's RTL (a5ef49c with its     (a pass there fails it)
+                                        change), which must fail on response
+                                        mismatches alone (10)
+``make revision-check-gates``           the 1.6 routed netlist                  (as in release 1.5)
+``make cases-regenerate``               every case regenerated from the model   (byte comparison)
+                                        and generator, byte for byte
+``make floorplan-final`` and CI's       the value that the netlist's ties give  ``make revision-ties-faults`` and
+``floorplan-check`` (revision item)     equals specification section 9.9 and    CI: a swapped tie, a spare tie moved
+                                        the RTL; 16 ties and 16 spare ties of   40 um, a missing spare tie, a bit
+                                        the other kind within 20 um of their    joined to a port
+                                        readers
+``make grt-overflow``                   no edge of the final global route over  ``make grt-faults``: an added edge,
+                                        its adjusted capacity (design review    a log that disagrees, a truncated or
+                                        K5)                                     garbled report, no table, the wrong
+                                                                                report, a stale report that matches
+                                                                                no earlier one
+``scripts/layout_split.py``,            (records t08)                           ``tests/split``: unknown masters,
+``scripts/tree_wire_split.py``                                                  garbled components, missing power
+                                                                                rows, a missing LEF; broken wiring
+======================================  ======================================  =====================================
+
+The port comparison runs the 1.6 RTL against the 1.2 RTL over every
+locked run and the full-activity and idle runs; the streamed pass, the
+24 random reset starts and the engine unit tests run on the 1.6 RTL. The
+``revision`` case stays an extra bench of the 1.6 configuration for
+coverage and mutants outside a release, and sign-off's equivalence check
+sees the ties as constants.
+
+10 Known weaknesses
+===================
 
 These weaknesses are known and are not held by any bar.
 
@@ -631,9 +675,19 @@ These weaknesses are known and are not held by any bar.
   fourth), in 1.4 as in 1.5, so a bad command and a REVISION read on
   adjacent edges cannot reach the port and were not exercised.
 - The gate-level revision run uses the simulator's default seed only.
-- ``eco_taps.py`` simulates; it proves nothing, and the taps named by a D
-  pin are checked by structure alone. The floorplan check holds a used
-  spare's tap inputs only to nets that are neither tie nor new nets.
-- The mask comparison works cell by cell and can report a layer as
-  changed where the flat mask is equal; it ignores names, so a swap of
-  two equal cells would not be seen.
+- Release 1.5's checks of its change (``eco_taps.py``, the mask
+  comparison, the patch rules of the floorplan check) stay at a5ef49c.
+  ``eco_taps.py`` simulated and proved nothing, and the mask comparison
+  worked cell by cell and ignored names.
+- The floorplan check's revision item requires each spare tie's output
+  to be open, so a later metal-only change that moves a bit to its spare
+  tie must change that rule with it.
+- The global-route check reads the router's own messages (its overflow
+  summary and its warning that a route stored no markers), through
+  ``tools/router_log.py``; a router that words them otherwise fails the
+  check rather than passing it.
+- In trial t09 (t7) sign-off read hold at FF 7.6 ps below the flow's on
+  the path from a scan input port to its chain's first register, since
+  the port budget counts from the mean register latency, which the flow
+  estimates. The released layout's worst hold is elsewhere (run r13); the
+  flow keeps no extra margin on port paths.

@@ -51,3 +51,29 @@ dpd_estimator_compact-idle,die_area_um2,31146.6
 dpd_estimator_compact-idle,net_power_mw,3.33996
 dpd_estimator_compact-idle,power_mw,18.34
 dpd_estimator_compact-idle,update_lane_cycles,896
+dpd_estimator_compact-lp,bench_lanes,2
+dpd_estimator_compact-lp,bench_pass_cycles,344099
+dpd_estimator_compact-lp,bench_update_cycles,448
+dpd_estimator_compact-lp,cell_area_um2,8240.38
+dpd_estimator_compact-lp,core_area_um2,30373.5
+dpd_estimator_compact-lp,die_area_um2,31146.6
+dpd_estimator_compact-lp,excepted_endpoints,0
+dpd_estimator_compact-lp,exceptions,2
+dpd_estimator_compact-lp,hold_slack_ns,0.012952
+dpd_estimator_compact-lp,net_power_mw,15.9448
+dpd_estimator_compact-lp,period_ns,1.11
+dpd_estimator_compact-lp,power_mw,30.9448
+dpd_estimator_compact-lp,setup_slack_ns,0.044437
+dpd_estimator_compact-lp,synth_cells,50605
+dpd_estimator_compact-lp,timed_endpoints,32499
+dpd_estimator_compact-lp,update_lane_cycles,896
+dpd_estimator_compact-lp,wire_length_um,433275
+dpd_estimator_compact-lp-idle,bench_lanes,2
+dpd_estimator_compact-lp-idle,bench_pass_cycles,344099
+dpd_estimator_compact-lp-idle,bench_update_cycles,448
+dpd_estimator_compact-lp-idle,cell_area_um2,8240.38
+dpd_estimator_compact-lp-idle,core_area_um2,30373.5
+dpd_estimator_compact-lp-idle,die_area_um2,31146.6
+dpd_estimator_compact-lp-idle,net_power_mw,3.27112
+dpd_estimator_compact-lp-idle,power_mw,18.2711
+dpd_estimator_compact-lp-idle,update_lane_cycles,896

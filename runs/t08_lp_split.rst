@@ -1,5 +1,5 @@
 Trial t08: split of the 1.5 layout by cause
-==========================================
+===========================================
 
 Release 1.6 recovers power and cell area of the compact layout
 (architecture, section 15). Before any change, the routed 1.5 layout of
@@ -88,19 +88,19 @@ did. Of the functional ends, 212 of 246 also cross clock gates.
 Clock tree
 ----------
 
-=====================================  ======  ======
-Figure                                 1.5     1.3
-=====================================  ======  ======
-levels                                 9       8
-buffers                                715     608
-  BUFx12f / BUFx8 / BUFx4              302 / 153 / 260  182 / 245 / 181
-clock gates                            209     209
-leaf buffers (mean fanout)             521 (13.7)  490 (14.6)
-single-load buffers                    62      23
-buffers on the ungated clock           185     128
-clock wire (um)                        17,141  15,688
-sink spread of a gated domain (um)     18.2    13.7
-=====================================  ======  ======
+=====================================  ===============  ===============
+Figure                                 1.5              1.3
+=====================================  ===============  ===============
+levels                                 9                8
+buffers                                715              608
+BUFx12f / BUFx8 / BUFx4                302 / 153 / 260  182 / 245 / 181
+clock gates                            209              209
+leaf buffers (mean fanout)             521 (13.7)       490 (14.6)
+single-load buffers                    62               23
+buffers on the ungated clock           185              128
+clock wire (um)                        17,141           15,688
+sink spread of a gated domain (um)     18.2             13.7
+=====================================  ===============  ===============
 
 The tree draws 2.69 mW at full activity and 1.27 mW idle, the largest
 class that synthesis did not make, and the ungated part alone (185
@@ -154,7 +154,7 @@ hold, all kinds           three repairs, estimates     repair once, on the    th
                           and padding above target     routed layout, to      estimate-driven part: 100 to
                                                        15 ps (20 on scan)     200 um2, up to 0.1 mW
 clock tree                deeper trunk, latency pads,  a build bound and      0.1 to 0.3 mW of its 2.69 mW,
-                          spread gated domains         leaf slew set by trial  about 0.05 mW idle
+                          spread gated domains         leaf slew by trial     about 0.05 mW idle
 placement buffers         timing-driven design repair  none tried (the        (1.02 mW, 386 um2 in 1.5)
                           at the 250 ps slew limit     limit stays, K3)
 global-route overflow     bus fan-out at the           cells kept off the     no edge over
