@@ -519,7 +519,9 @@ gate of the RTL; its gates take ``scan_en`` as test enable in the layout.
 --------
 
 Scan is full mux-D scan with 16 chains balanced to one flop, swapped and
-stitched by location in the flow. The RTL declares ``scan_en``,
+stitched by location in the flow; from release 1.6 the flops of one clock
+gate follow each other within a chain, so that few scan links cross
+between gated branches. The RTL declares ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties the outputs low. ASAP7 scan
 flops have QN only, so the chains invert.
 
@@ -575,7 +577,10 @@ groups: in the channel between CAP3 and P0, under P1 to P3, and for lane 1
 also under CAP1 to CAP3. Half of the ingest registers stand east of the
 regressor macro, near the capture banks that they write. Timing closed
 with this placement, so no region constrains the placer. The README's
-picture shows the cells by unit.
+picture shows the cells by unit. The placer puts the gates that read the
+regressor's outputs west of it, so from release 1.6 its pins face west,
+in the box that the east-facing macro had; facing east, its 513 read
+connections crossed the macro on M6 (run record t09).
 
 9.3 Routing layers and supply
 -----------------------------

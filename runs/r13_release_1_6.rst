@@ -159,3 +159,22 @@ again; release 1.5 stays at a5ef49c. DRC samples windows of the die, as
 in earlier runs. The tree's run-to-run spread under these settings was
 seen only through the trials (t09), not through repeated runs of this
 layout, which repeats byte for byte at 4 threads.
+
+6 Release from a clean checkout
+===============================
+
+Release 1.6 is commit 0a3485b. ``make signoff SIGNOFF_FLAGS=--release``
+ran in a clean clone of it beside the locked limits, with ``build/``
+empty, in 40.9 minutes at exit 0. Its final DEF and netlist equal this
+run's byte for byte (SHA-256 297fa08c... for the DEF). Sign-off gave
+``SIGNOFF PASS dpd_estimator_compact-lp: 31 passed; not applicable:
+antenna, levels, faults``, with the release bars and the record compared
+(19 of 19 figures). The idle configuration passed bench, placement,
+power, IR, goals and record (10 of 10), and every project check passed.
+
+At a release sign-off counts the locked bench alone, so its coverage
+reads 99.2% of lines and 98.3% of branches: the branch left is the
+REVISION read of ``dpd_ingest.sv``, which only the ``revision`` case
+reaches. The mutants were those of this run (27 of 30, 18 of 20). CI
+(``.ci/run`` with an empty HOME) passed its 14 steps at 0a3485b in 6.9
+minutes.
