@@ -90,13 +90,21 @@ module dpd_estimator
   // Memories
   // ----------------------------------------------------------------------
 
+`ifndef DPD_WIDE_BANKS
   logic [3:0]             cap_ce;
   logic [3:0]             cap_we;
   logic [3:0][7:0]        cap_addr;
+`endif
   logic [3:0][127:0]      cap_rdata;
+`ifdef DPD_WIDE_BANKS
+  logic [1:0]             cap_wr_en;
+  logic [7:0]             cap_wr_addr;
+  logic [255:0]           cap_wr_data;
+`else
   logic [3:0]             cap_wr_en;
   logic [7:0]             cap_wr_addr;
   logic [127:0]           cap_wr_data;
+`endif
   logic                   seq_cap_rd_en;
   logic [1:0]             seq_cap_rd_bank;
   logic [7:0]             seq_cap_rd_addr;
@@ -110,6 +118,9 @@ module dpd_estimator
   logic [7:0]             p_addr;
   logic [95:0]            p_wdata;
   logic [3:0][127:0]      p_rdata;
+`ifdef DPD_WIDE_BANKS
+  logic [22:0]            p_init_mant;
+`endif
 
   logic                   reg_ce;
   logic                   reg_we;
@@ -141,6 +152,55 @@ module dpd_estimator
   // x ahead of the basis generator, which retries when not granted.
   assign cap_gnt = ~seq_cap_rd_en;
 
+`ifdef DPD_WIDE_BANKS
+  // Capture macro m holds banks 2m (bits 127:0) and 2m+1 (bits 255:128)
+  // of the bank map. Writes come in whole words from ingest. The basis
+  // generator reads every bank at one address, and the crosstalk fetch
+  // reads two banks at one address, so a macro serves both halves in one
+  // access.
+  logic [1:0]             capture_ce;
+  logic [1:0][7:0]        capture_addr;
+  logic [1:0][255:0]      capture_rdata;
+
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      logic seq_read;
+      logic basis_read;
+      seq_read             = seq_cap_rd_en & (seq_cap_rd_bank[1] == 1'(macro));
+      basis_read           = (basis_cap_rd_en[2 * macro] | basis_cap_rd_en[2 * macro + 1]) & cap_gnt;
+      capture_ce[macro]    = cap_wr_en[macro] | seq_read | basis_read;
+      if (cap_wr_en[macro])
+        capture_addr[macro] = cap_wr_addr;
+      else if (seq_read)
+        capture_addr[macro] = seq_cap_rd_addr;
+      else
+        capture_addr[macro] = basis_cap_rd_addr;
+      cap_rdata[2 * macro]     = capture_rdata[macro][127:0];
+      cap_rdata[2 * macro + 1] = capture_rdata[macro][255:128];
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      cap_y[64 * bank +: 32]      = cap_rdata[bank][63:32];
+      cap_y[64 * bank + 32 +: 32] = cap_rdata[bank][127:96];
+    end
+  end
+
+  sram_256x256 u_cap0 (.clk(clk), .ce(capture_ce[0]), .scan_en(scan_en), .we(cap_wr_en[0]), .addr(capture_addr[0]), .wdata(cap_wr_data), .rdata(capture_rdata[0]));
+  sram_256x256 u_cap1 (.clk(clk), .ce(capture_ce[1]), .scan_en(scan_en), .we(cap_wr_en[1]), .addr(capture_addr[1]), .wdata(cap_wr_data), .rdata(capture_rdata[1]));
+
+  // P matrices, the engine's alone
+  dpd_p_wide u_p (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .p_ce        (p_ce),
+    .p_we        (p_we),
+    .p_addr      (p_addr),
+    .p_wdata     (p_wdata),
+    .p_init_mant (p_init_mant),
+    .p_rdata     (p_rdata)
+  );
+
+`else
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic seq_read;
@@ -174,6 +234,8 @@ module dpd_estimator
   sram_256x128 u_p1 (.clk(clk), .ce(p_ce[1]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[1]));
   sram_256x128 u_p2 (.clk(clk), .ce(p_ce[2]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[2]));
   sram_256x128 u_p3 (.clk(clk), .ce(p_ce[3]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[3]));
+
+`endif
 
   // Regressor ring: the sequencer reads, the basis generator writes
   assign reg_gnt  = ~seq_reg_rd_en;
@@ -397,6 +459,9 @@ module dpd_estimator
     .p_addr           (p_addr),
     .p_wdata          (p_wdata),
     .p_rdata          (p_rdata),
+`ifdef DPD_WIDE_BANKS
+    .p_init_mant      (p_init_mant),
+`endif
     .u_wr_en          (u_wr_en),
     .u_wr_index       (u_wr_index),
     .u_rd_index       (u_rd_index),

@@ -14,9 +14,15 @@ module dpd_ingest (
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
 
+`ifdef DPD_WIDE_BANKS
+  output logic [1:0]   cap_wr_en,
+  output logic [7:0]   cap_wr_addr,
+  output logic [255:0] cap_wr_data,
+`else
   output logic [3:0]   cap_wr_en,
   output logic [7:0]   cap_wr_addr,
   output logic [127:0] cap_wr_data,
+`endif
   output logic         capture_full,
   input  logic         capture_release,
 
@@ -65,8 +71,13 @@ module dpd_ingest (
   localparam logic [7:0] ADDR_INDEFINITE    = 8'h0B;
   localparam logic [7:0] ADDR_REVISION      = 8'h1F;
 
-  // Release 1.6: major in bits 15:8, minor in bits 7:0
+  // Major in bits 15:8, minor in bits 7:0: release 1.6, and 1.7 for the
+  // wide-bank derivative
+`ifdef DPD_WIDE_BANKS
+  localparam logic [15:0] REVISION = 16'h0107;
+`else
   localparam logic [15:0] REVISION = 16'h0106;
+`endif
 
   localparam logic [9:0] LAST_BEAT = 10'd1023;
 
@@ -190,12 +201,33 @@ module dpd_ingest (
   // start again on it before held falls.
   assign capture_full = held & ~capture_release;
   assign cap_wr_addr  = beat_count[9:2];
+
+`ifdef DPD_WIDE_BANKS
+  // A wide capture word holds beats 4n and 4n+1, or 4n+2 and 4n+3. The
+  // first is held until the second is accepted, and only data beats of
+  // the set load it, so a command or a dropped beat between the two
+  // leaves it as it was.
+  logic [127:0] first_beat;
+
+  always_ff @(posedge clk) begin
+    if (capture_write & ~beat_count[0])
+      first_beat <= beat_data;
+  end
+
+  assign cap_wr_data = {beat_data, first_beat};
+
+  always_comb begin
+    cap_wr_en = '0;
+    cap_wr_en[beat_count[1]] = capture_write & beat_count[0];
+  end
+`else
   assign cap_wr_data  = beat_data;
 
   always_comb begin
     cap_wr_en = '0;
     cap_wr_en[beat_count[1:0]] = capture_write;
   end
+`endif
 
   // --------------------------------------------------------------------
   // Shadow registers

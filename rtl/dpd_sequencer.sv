@@ -63,6 +63,9 @@ module dpd_sequencer
   output logic [7:0]                   p_addr,
   output logic [95:0]                  p_wdata,
   input  logic [3:0][127:0]            p_rdata,
+`ifdef DPD_WIDE_BANKS
+  output logic [22:0]                  p_init_mant,
+`endif
 
   // register files
   output logic                         u_wr_en,
@@ -727,6 +730,11 @@ module dpd_sequencer
     return (row == term) ? {24'd0, 1'b0, mant} : 48'd0;
   endfunction
 
+`ifdef DPD_WIDE_BANKS
+  // The wide P banks build their own init words
+  assign p_init_mant = p0_mant;
+
+`endif
   logic [3:0] bank_select;
 
   assign bank_select = 4'b0001 << chain[2:1];

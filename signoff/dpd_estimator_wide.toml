@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# dpd_estimator_wide.toml
+# Sign-off configuration of the wide-bank derivative
+# ----------------------------------------------------------------------
+
+include = ["signoff/dpd_estimator_wide.limits.toml", "signoff/dpd_estimator_wide.common.toml"]
+name    = "dpd_estimator_wide"
+
+# ----------------------------------------------------------------------
+# Ports, pins and outline of releases 1.4 to 1.6
+# ----------------------------------------------------------------------
+
+# The derivative takes the place of 1.6 at the top, so ports, pin
+# places, pin order and outline are those of the routed 1.5 layout, which
+# 1.6 keeps too. Pin layers are held by the floorplan check.
+[frozen]
+start  = "signoff/dpd_estimator_1.5_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the derivative keeps the outline and the pins of releases 1.4 to 1.6, so that the top takes it in their place"
+
+# ----------------------------------------------------------------------
+# Extra cases
+# ----------------------------------------------------------------------
+
+# The locked bench takes twelve runs, all locked, so the derivative's
+# REVISION case and the half-word case count for coverage and mutants as
+# benches of their own. Sign-off doesn't count them at a release; the
+# project's checks run them there.
+[[extra_bench]]
+top      = "tb_dpd_estimator"
+files    = ["tb/tb_dpd_estimator.sv"]
+plusargs = ["+test=revision_wide"]
+
+# ----------------------------------------------------------------------
+# Power at full activity
+# ----------------------------------------------------------------------
+
+# The window of releases 1.4 to 1.6: from cycle 1,040, the last capture
+# beat of the first set, to cycle 1,837,680, in the second pass's
+# readout; 1.110 ns a cycle.
+[power]
+workload = "+test=full_pass"
+from_ns  = 1154.4
+to_ns    = 2039824.8
