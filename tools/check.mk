@@ -13,14 +13,19 @@ MODEL_TESTS     := tests/model
 # RTL lint
 # ----------------------------------------------------------------------
 
-# Every RTL file is in design.json, and the RTL keeps to the rules for
-# hand-written SystemVerilog. The cell and macro models are trusted.
+# Every RTL file is in a design description, and the RTL keeps to the
+# rules for hand-written SystemVerilog. The cell and macro models are
+# trusted.
+ALL_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f for p in sys.argv[1:] for f in json.load(open(p))["files"]))' \
+                     design.json designs/*.json)
+
 rtl-lint:
 	@for file in rtl/*.sv; do \
-	    case " $(RTL_FILES) " in *" $$file "*) ;; \
-	    *) echo "rtl-lint: $$file is missing from design.json"; exit 1;; esac; \
+	    case " $(ALL_RTL_FILES) " in *" $$file "*) ;; \
+	    *) echo "rtl-lint: $$file is in no design description"; exit 1;; esac; \
 	done
-	gatesyn lint --rules chip --top $(TOP) $(addprefix --ours ,$(MACRO_MODELS) $(CELL_MODELS)) $(RTL_FILES)
+	gatesyn lint --rules chip --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) \
+	    $(addprefix --ours ,$(MACRO_MODELS) $(CELL_MODELS)) $(RTL_FILES)
 
 # ----------------------------------------------------------------------
 # Bench on the RTL
@@ -32,12 +37,12 @@ sim: $(BUILD)/sim/passed
 
 $(BUILD)/sim/passed: $(STAMPS)/bench.sha
 	rm -rf $(BUILD)/sim && mkdir -p $(BUILD)/sim
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	    > $(BUILD)/sim/runs.txt
 	run=0; while read -r arguments; do \
 	    run=$$((run + 1)); log=$(BUILD)/sim/run$$run.log; \
 	    echo "sim: $$arguments"; \
-	    poppy sim $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --seed $$run \
+	    poppy sim $(addprefix -D,$(RTL_DEFINES)) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --seed $$run \
 	        $$arguments +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "sim: no BENCH PASS"; exit 1; }; \
 	done < $(BUILD)/sim/runs.txt; \
@@ -79,7 +84,7 @@ DROP_SCAN_OUT   := perl -0pe 's{(module\s+$(TOP)\s*\()(.*?)(\)\s*;)}{my ($$h, $$
 
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 	    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(or $(3),$(RTL_FILES)) > $(1)/reference.log 2>&1 \
 	    || { cat $(1)/reference.log; exit 1; }
 	$(DROP_SCAN_OUT) $(2) > $(1)/in/netlist.v
@@ -111,7 +116,8 @@ $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_REPORT) &: $(STAMPS)/place-report.sha
 	CI_LIBERTY="$(LAYOUT_LIBERTY)" PLACE_ODB=$(PLACE_ODB) FLOW_SDC=$(FLOW_SDC) CI_OUT=$(CI_DIR) \
 	    laypnr -exit scripts/ci_place_report.tcl > $(PLACE_REPORT) 2>&1 || { tail -20 $(PLACE_REPORT); exit 1; }
 
-CI_MACROS := --macro fakeram_256x128=8 --macro fakeram7_64x256=1 --macro fakeram7_128x64=1
+CI_MACROS := $(if $(VARIANT),--macro fakeram7_256x256=4,--macro fakeram_256x128=8) --macro fakeram7_64x256=1 \
+             --macro fakeram7_128x64=1
 
 ci-flow-check: $(PLACE_REPORT)
 	python3 scripts/ci_flow_check.py --report $(PLACE_REPORT) --logs $(FLOW_LOGS) $(CI_MACROS)
@@ -119,15 +125,15 @@ ci-flow-check: $(PLACE_REPORT)
 # The written LEF exists only after the final stage, so CI leaves out
 # its reserved-track check. The pin-layer and spare-cell items must then
 # fail on corrupted copies of the same DEF.
-FLOORPLAN_SETTINGS := --config flow/config.mk --config $(OUTLINE_MK)
+FLOORPLAN_SETTINGS := --config flow/config.mk --config $(OUTLINE_MK) --variant $(or $(VARIANT),default)
 PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,pin_layers,layers,reserved_m7,scan,spares,revision
 
 floorplan-check: $(PLACE_DEF) $(PLACE_NETLIST)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(FLOORPLAN_SETTINGS) --netlist $(PLACE_NETLIST) \
 	    --only $(PLACED_FLOORPLAN)
-	python3 tests/floorplan/faults.py --def $(PLACE_DEF) --work $(CI_DIR)/floorplan_faults
+	python3 tests/floorplan/faults.py --def $(PLACE_DEF) --work $(CI_DIR)/floorplan_faults --variant $(or $(VARIANT),default)
 	python3 tests/floorplan/revision_faults.py --def $(PLACE_DEF) --netlist $(PLACE_NETLIST) \
-	    --work $(CI_DIR)/revision_faults
+	    --work $(CI_DIR)/revision_faults --variant $(or $(VARIANT),default)
 
 # ----------------------------------------------------------------------
 # Hand-off views

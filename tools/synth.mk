@@ -28,7 +28,7 @@ define synthesis
 	rm -rf $(1)/run
 	mkdir -p $(1)/run
 	printf '%s\n' $(2) > $(1)/run/rtl.f
-	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" gatesyn tools/synth.tcl $(1)/run/rtl.f $(FUNC_SDC) $(1)/run \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(1)/run/rtl.f $(FUNC_SDC) $(1)/run \
 	    > $(1)/run/synth.log 2>&1 || { tail -30 $(1)/run/synth.log; exit 1; }
 	@if grep -E '\[(SDC-002|SDC-003|SDC-006)\]' $(1)/run/synth.log; then \
 	    echo "synthesis: a constraint failed or left ports or registers untimed"; exit 1; fi

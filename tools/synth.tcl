@@ -57,7 +57,12 @@ set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R 
 set list_file [open $rtl_list]
 set rtl_files [split [string trim [read $list_file]] "\n"]
 close $list_file
-read_rtl -top dpd_estimator {*}$rtl_files
+# Defines of the design description, such as the wide-bank derivative's
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+}
+read_rtl -top dpd_estimator {*}$define_options {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
