@@ -9,7 +9,34 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP          := dpd_estimator
-BUILD        := build
+
+# ----------------------------------------------------------------------
+# Build variant
+# ----------------------------------------------------------------------
+
+# make builds release 1.6; make VARIANT=wide builds the wide-bank
+# derivative in build/wide, from the same sources with its own design
+# description, configurations and views.
+VARIANT ?=
+
+ifeq ($(VARIANT),)
+DESIGN_JSON     := design.json
+BUILD           := build
+VIEWS_KEPT      := views
+SIGNOFF_CONFIG  := signoff/dpd_estimator_compact_lp.toml
+IDLE_CONFIG     := signoff/dpd_estimator_compact_lp_idle.toml
+SIGNOFF_NAME    := dpd_estimator_compact-lp
+else ifeq ($(VARIANT),wide)
+DESIGN_JSON     := designs/dpd_estimator_wide.json
+BUILD           := build/wide
+VIEWS_KEPT      := views/wide
+SIGNOFF_CONFIG  := signoff/dpd_estimator_wide.toml
+IDLE_CONFIG     := signoff/dpd_estimator_wide_idle.toml
+SIGNOFF_NAME    := dpd_estimator_wide
+else
+$(error VARIANT is '$(VARIANT)': leave it empty for release 1.6, or set it to wide)
+endif
+
 STAMPS       := $(BUILD)/stamps
 SYN_DIR      := $(BUILD)/syn
 CI_DIR       := $(BUILD)/ci
@@ -22,28 +49,28 @@ VIEW_FILES   := $(TEXT_VIEWS) $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef)
 # Sources
 # ----------------------------------------------------------------------
 
-# design.json holds the RTL list in compile order and the bench.
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# The design description holds the RTL list in compile order, the
+# defines, the macros and the bench.
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 
 RTL_FILES       := $(call design_field,d["files"])
 BENCH_TOP       := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES     := $(sort $(wildcard $(call design_field,d["bench"]["files"])))
 BENCH_DATA      := $(sort $(shell find $(call design_field,d["bench"]["data"]) -type f))
-MACROS          := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+RTL_DEFINES     := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+                       print(" ".join(f"{name}={value}" for name, value in d.get("defines", {}).items()))')
+MACROS          := $(call design_field,d["macros"])
 MACRO_MODELS    := $(addprefix models/,$(addsuffix .v,$(MACROS)))
 CELL_MODELS     := $(filter-out $(MACRO_MODELS),$(wildcard models/*.v))
 
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json names no RTL files)
+$(error $(DESIGN_JSON) names no RTL files)
 endif
 
 FUNC_SDC        := constraints/dpd_estimator_func.sdc
 SHIFT_SDC       := constraints/dpd_estimator_shift.sdc
 FLOW_SDC        := constraints/dpd_estimator_flow.sdc
 SHARED_SDC      := constraints/dpd_estimator_ports.tcl
-SIGNOFF_CONFIG  := signoff/$(TOP)_compact_lp.toml
-IDLE_CONFIG     := signoff/$(TOP)_compact_lp_idle.toml
-SIGNOFF_NAME    := $(TOP)_compact-lp
 
 SYNTH_NETLIST   := $(SYN_DIR)/$(TOP).v
 
@@ -105,7 +132,7 @@ $(abspath $(SYNTH_NETLIST)): $(SYN_DIR)/done
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl tools/synth.mk))
 $(eval $(call content_stamp,equivalence,$(SYNTH_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk))
-$(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(MACRO_MODELS) $(CELL_MODELS) design.json tools/check.mk))
+$(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(MACRO_MODELS) $(CELL_MODELS) $(DESIGN_JSON) tools/check.mk))
 $(eval $(call content_stamp,place-report,$(PLACE_ODB) $(FLOW_SDC) $(SHARED_SDC) scripts/ci_place_report.tcl,$(CI_FLOW_TARGET)))
 $(eval $(call content_stamp,equivalence-place,$(PLACE_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk))
 $(eval $(call content_stamp,equivalence-final,$(FINAL_NETLIST) $(RTL_FILES) tools/equivalence.yaml tools/check.mk,final))
@@ -231,7 +258,7 @@ floorplan-final: final views
 # The REVISION item must fail on a netlist with one tie swapped
 revision-ties-faults: final
 	python3 tests/floorplan/revision_faults.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-	    --work $(CHECKS_DIR)/revision_faults
+	    --work $(CHECKS_DIR)/revision_faults --variant $(or $(VARIANT),default)
 
 scan-shift-check: final
 	python3 scripts/scan_shift_check.py $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan_shift
@@ -307,6 +334,21 @@ port-compare-fault:
 	python3 scripts/port_compare.py --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
 	    --expect-difference s_axis_tready --work $(CHECKS_DIR)/port_compare/fault
 
+# The default's synthesized netlist is that of release 1.6 (0a3485b),
+# which run r13 laid out and signed off
+RELEASE_NETLIST_SHA := 1ce88f7181fff8ea2f209028e21b705630c24d475d7d49c1c2cb50a5e6cd5a6b
+
+.PHONY: release-netlist release-netlist-fault
+
+release-netlist: synth
+	python3 scripts/netlist_sha.py $(SYNTH_NETLIST) --sha256 $(RELEASE_NETLIST_SHA) --release "release 1.6"
+
+# The same check must fail on another netlist, the derivative's
+release-netlist-fault: synth
+	@result=$$(python3 scripts/netlist_sha.py $(SYNTH_NETLIST) --sha256 $(RELEASE_NETLIST_SHA) \
+	    --release "release 1.6" || true); echo "$$result"; \
+	echo "$$result" | grep -q 'FAIL .*, not the netlist of release 1.6'
+
 # Every case regenerated from the model and generator, byte for byte
 cases-regenerate:
 	rm -rf $(CHECKS_DIR)/cases && mkdir -p $(CHECKS_DIR)/cases
@@ -371,15 +413,21 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-signoff model-test unit-engine port-compare port-compare-fault synth $(CI_FLOW_TARGET) \
-            ci-flow-check equivalence-place ci-early floorplan-check cases-regenerate revision-check \
-            revision-check-base
+# Steps named wide: run on the wide-bank derivative. The default's
+# netlist must stay that of release 1.6, so that its layout and sign-off
+# stand, and the check must fail on the derivative's netlist.
+CI_STEPS := ci-signoff model-test unit-engine port-compare port-compare-fault synth release-netlist \
+            $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check cases-regenerate \
+            revision-check revision-check-base \
+            wide:ci-signoff wide:synth wide:release-netlist-fault wide:$(CI_FLOW_TARGET) wide:ci-flow-check \
+            wide:equivalence-place wide:ci-early wide:floorplan-check wide:port-compare
 
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    case $$step in wide:*) target="VARIANT=wide $${step#wide:}";; *) target=$$step;; esac; \
+	    if $(MAKE) --no-print-directory $$target; then \
 	        passed=$$((passed + 1)); echo "==== $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step FAILED"; \

@@ -83,7 +83,6 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical view only, so their delays carry a
 # wider derate at the slow and fast corners.
-foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
-}
+set sram_cells [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells

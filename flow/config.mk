@@ -21,7 +21,12 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc
 # read again after the clock tree, so they also go under a name of their own.
 export CONSTRAINTS_SDC      = $(SDC_FILE)
 
-SRAM_MASTERS                = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+# MEMORY_MAP is wide for the wide-bank derivative, whose capture and P
+# sets take two 256 x 256 macros each
+MEMORY_MAP                 ?= default
+BANK_MASTER                 = $(if $(filter wide,$(MEMORY_MAP)),fakeram7_256x256,fakeram_256x128)
+SRAM_MASTERS                = $(BANK_MASTER) fakeram7_64x256 fakeram7_128x64
+export BANK_MASTER
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS      = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
@@ -50,7 +55,21 @@ include $(OUTLINE_MK)
 # gap between the capture and P rows, above the regressor, takes the
 # rest of the north edge and must be at least the regressor's width with
 # its halos (35.41 um): with four channels of 10.8 um it is 36.3 um.
-export SRAM_CHANNEL         = 10.8
+# A wide macro's pin edge brings the 512 data pins of two 256 x 128
+# edges, so its channel takes 10.8 um for every 512 pins that carry a
+# signal: 1,024 between the capture macros, and 768 between the P
+# macros, whose bits 255:192 carry none. The gap is then 42.6 um.
+# The derivative's regressor keeps the place that it has in 1.6, 2.7 um
+# west of the middle of its gap, since the scan pins are spread from its
+# edges and must stay where 1.4 to 1.6 have them.
+ifeq ($(MEMORY_MAP),wide)
+export CAPTURE_CHANNEL      = 21.6
+export P_CHANNEL            = 16.2
+export REGRESSOR_X          = 91.196
+else
+export CAPTURE_CHANNEL      = 10.8
+export P_CHANNEL            = 10.8
+endif
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl

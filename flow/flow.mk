@@ -11,9 +11,15 @@ include $(PROJECT_DIR)/tools/layout.mk
 # Inputs and folders
 # ----------------------------------------------------------------------
 
-VARIANT    ?= base
-WORK       ?= $(PROJECT_DIR)/build/pnr
-NETLIST    ?= $(PROJECT_DIR)/build/syn/dpd_estimator.v
+# VARIANT selects the design: empty for the default build, release 1.6,
+# or wide for the wide-bank derivative, which builds in build/wide.
+# FLOW_VARIANT names a layout trial within that build.
+VARIANT      ?=
+FLOW_VARIANT ?= base
+MEMORY_MAP   := $(or $(VARIANT),default)
+DESIGN_BUILD := $(PROJECT_DIR)/build$(if $(VARIANT),/$(VARIANT))
+WORK       ?= $(DESIGN_BUILD)/pnr
+NETLIST    ?= $(DESIGN_BUILD)/syn/dpd_estimator.v
 SDC        ?= $(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc
 # The stages repeat byte for byte at a fixed thread count; the trials of
 # release 1.6 and its layout ran at 4.
@@ -21,9 +27,9 @@ NUM_CORES  ?= 4
 
 CONFIG     := $(PROJECT_DIR)/flow/config.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-RESULTS    := $(WORK)/results/asap7/dpd_estimator/$(VARIANT)
-LOGS       := $(WORK)/logs/asap7/dpd_estimator/$(VARIANT)
-REPORTS    := $(WORK)/reports/asap7/dpd_estimator/$(VARIANT)
+RESULTS    := $(WORK)/results/asap7/dpd_estimator/$(FLOW_VARIANT)
+LOGS       := $(WORK)/logs/asap7/dpd_estimator/$(FLOW_VARIANT)
+REPORTS    := $(WORK)/reports/asap7/dpd_estimator/$(FLOW_VARIANT)
 OUTLINE_MK := $(RESULTS)/outline.mk
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on make's
@@ -31,7 +37,7 @@ OUTLINE_MK := $(RESULTS)/outline.mk
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 STOCK = cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) MEMORY_MAP=$(MEMORY_MAP) \
         NUM_CORES=$(NUM_CORES) OUTLINE_MK=$(OUTLINE_MK) \
         SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
         DONT_USE_CELLS='$(DONT_USE)'
@@ -70,7 +76,8 @@ $(RESULTS)/%.settings: $(CONFIG)
 # Stages
 # ----------------------------------------------------------------------
 
-SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+BANK_MASTER = $(if $(filter wide,$(MEMORY_MAP)),fakeram7_256x256,fakeram_256x128)
+SRAM_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -159,4 +166,4 @@ $(UNIT_PICTURE) $(DENSITY_PICTURE) &: $(PICTURE_DEF) $(PROJECT_DIR)/scripts/layo
 layout-picture: $(UNIT_PICTURE) $(DENSITY_PICTURE)
 
 clean:
-	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/dpd_estimator/$(VARIANT)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/dpd_estimator/$(FLOW_VARIANT)

@@ -10,7 +10,8 @@ set core_lx  [expr {[$core xMin] / double($dbu)}]
 set core_ly  [expr {[$core yMin] / double($dbu)}]
 set core_ux  [expr {[$core xMax] / double($dbu)}]
 set core_uy  [expr {[$core yMax] / double($dbu)}]
-set channel  $::env(SRAM_CHANNEL)
+set capture_channel $::env(CAPTURE_CHANNEL)
+set p_channel       $::env(P_CHANNEL)
 
 # ----------------------------------------------------------------------
 # Find the memories
@@ -44,9 +45,10 @@ proc sort_banks {instances} {
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
 
+# Four banks of each set in 256 x 128 macros, or two in 256 x 256 ones
 set capture_banks {}
 set p_banks       {}
-foreach inst [find_instances fakeram_256x128] {
+foreach inst [find_instances $::env(BANK_MASTER)] {
   if {[regexp {cap} [$inst getName]]} {
     lappend capture_banks $inst
   } else {
@@ -58,9 +60,10 @@ set p_banks       [sort_banks $p_banks]
 set regressor     [find_instances fakeram7_64x256]
 set coefficients  [find_instances fakeram7_128x64]
 
-if {[llength $capture_banks] != 4 || [llength $p_banks] != 4 ||
+set bank_count [expr {$::env(BANK_MASTER) eq "fakeram7_256x256" ? 2 : 4}]
+if {[llength $capture_banks] != $bank_count || [llength $p_banks] != $bank_count ||
     [llength $regressor] != 1 || [llength $coefficients] != 1} {
-  utl::error FLW 902 "Expected 4 capture banks, 4 P banks, 1 regressor and\
+  utl::error FLW 902 "Expected $bank_count capture banks, $bank_count P banks, 1 regressor and\
     1 coefficient memory, found [llength $capture_banks], [llength $p_banks],\
     [llength $regressor] and [llength $coefficients]"
 }
@@ -140,16 +143,22 @@ proc west_edge {inst} {
 set back 0.1
 
 set x $core_lx
-foreach inst $capture_banks orientation {R180 MX R180 MX} gap [list $channel $back $channel $back] {
+set index 0
+foreach inst $capture_banks {
+  set orientation [expr {$index % 2 ? "MX" : "R180"}]
   place_bank $inst $x $row_y $orientation 1 -1
-  set x [expr {[east_edge $inst] + $gap}]
+  set x [expr {[east_edge $inst] + ($index % 2 ? $back : $capture_channel)}]
+  incr index
 }
 set capture_east [east_edge [lindex $capture_banks end]]
 
 set x $core_ux
-foreach inst [lreverse $p_banks] orientation {MX R180 MX R180} gap [list $channel $back $channel $back] {
+set index 0
+foreach inst [lreverse $p_banks] {
+  set orientation [expr {$index % 2 ? "R180" : "MX"}]
   place_bank $inst [expr {$x - $width}] $row_y $orientation -1 -1
-  set x [expr {[west_edge $inst] - $gap}]
+  set x [expr {[west_edge $inst] - ($index % 2 ? $back : $p_channel)}]
+  incr index
 }
 set p_west [west_edge [lindex $p_banks 0]]
 
@@ -169,6 +178,9 @@ set master   [$inst getMaster]
 set width    [expr {[$master getWidth] / double($dbu)}]
 set middle   [expr {($capture_east + $p_west) / 2.0}]
 set x        [expr {round(($middle - $width / 2.0) * $dbu) / double($dbu)}]
+if {[info exists ::env(REGRESSOR_X)]} {
+  set x $::env(REGRESSOR_X)
+}
 if {$::env(REGRESSOR_PINS) eq "east"} {
   place_bank $inst $x $core_ly MY 1 1
 } elseif {$::env(REGRESSOR_PINS) eq "west"} {

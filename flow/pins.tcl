@@ -69,7 +69,7 @@ proc spread_pins {names layer edge from to} {
 # ----------------------------------------------------------------------
 
 set clearance  2.0
-set banks      [lsort -real -index 0 [macro_box fakeram_256x128]]
+set banks      [lsort -real -index 0 [macro_box $::env(BANK_MASTER)]]
 set bank_south [lindex $banks 0 1]
 set regressor  [lindex [macro_box fakeram7_64x256] 0]
 set coefficient [lindex [macro_box fakeram7_128x64] 0]

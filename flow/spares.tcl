@@ -257,8 +257,32 @@ dict for {prefix insts} $members {
   }
   lappend centres [list [expr {$sum_x / $group_size}] [expr {$sum_y / $group_size}]]
 }
+# A register that global placement left over a macro is moved off it by
+# legalization, so it is judged there, by the floorplan check of the
+# placed design.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set worst 0.0
+set over_macros 0
 foreach point $registers {
+  lassign $point x y
+  set inside 0
+  foreach box $macro_boxes {
+    lassign $box lx ly ux uy
+    if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    incr over_macros
+    continue
+  }
   set worst [expr {max($worst, [nearest_distance {*}$point $centres])}]
 }
 if {$worst > $reach} {
@@ -267,5 +291,5 @@ if {$worst > $reach} {
 }
 
 utl::info FLW 998 [format "%d spare groups (%d moved off macros, %d dropped), %d cells,\
-  %.2f%% of %d cells, registers at most %.2f um from a group" \
-  $group $moved $dropped $spares [expr {100.0 * $spares / $cells}] $cells [expr {$worst / $dbu}]]
+  %.2f%% of %d cells, registers at most %.2f um from a group (%d over macros left out)" \
+  $group $moved $dropped $spares [expr {100.0 * $spares / $cells}] $cells [expr {$worst / $dbu}] $over_macros]

@@ -43,7 +43,17 @@ MACRO_HALO        = 1.08     # um, no cell this near a macro
 CLOCK_CENTRE_TOL  = 2.0      # um from the middle of the south edge
 EDGE_TOL          = 0.1      # um, for flush edges
 ORIENTATIONS      = {"N", "S", "FN", "FS"}
-BANK_PATTERN      = ["S", "FS", "S", "FS", "S", "FS", "S", "FS"]
+
+# Bank row of each build: the default's eight 256 x 128 banks, or the
+# wide-bank derivative's four 256 x 256 macros, R180 beside MX in pairs.
+# Each states its REVISION in a section of the specification, and the
+# RTL states the derivative's under its define.
+VARIANTS = {
+    "default": {"bank": "fakeram_256x128", "banks": 8, "section": "9.9 Revision register",
+                "guard": "else"},
+    "wide":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.10 Wide-bank derivative",
+                "guard": "ifdef"},
+}
 SCAN_CHAINS       = 16
 SIGNAL_LAYERS     = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_LAYERS     = {"M8", "M9"}
@@ -93,13 +103,14 @@ SPARE_SHARE_MAX = 0.02
 SPARE_REACH     = 20.0       # um, register to the centre of a group
 
 # REVISION tie cells, one a bit, each with a spare of the other kind. The
-# value is the specification's (section 9.9, "reads 0x...."), and the
-# RTL's localparam must state the same.
+# value is the specification's ("reads 0x...." in the variant's section),
+# and the RTL's localparam must state the same.
 REVISION_SPEC   = os.path.join(ROOT, "doc", "specification.rst")
-REVISION_TITLE  = "9.9 Revision register"
 REVISION_READS  = re.compile(r"\breads\s+0x([0-9A-Fa-f]{4})\b")
 REVISION_RTL    = os.path.join(ROOT, "rtl", "dpd_ingest.sv")
 REVISION_VALUE  = re.compile(r"localparam\s+logic\s*\[15:0\]\s*REVISION\s*=\s*16'h([0-9A-Fa-f_]+)\s*;")
+REVISION_GUARD  = re.compile(r"`ifdef\s+DPD_WIDE_BANKS\s+" + REVISION_VALUE.pattern + r"\s+`else\s+" +
+                             REVISION_VALUE.pattern + r"\s+`endif")
 REVISION_BITS   = 16
 REVISION_NET    = "u_ingest.revision_value[{}]"
 REVISION_CELL   = re.compile(r"^u_ingest\.u_revision\.g_bit\[(\d+)\]\.(g_high\.u_tie|g_low\.u_tie|u_spare_tie)$")
@@ -597,20 +608,23 @@ def check_macros(context):
     for name, component in macros.items():
         if component["orient"] not in ORIENTATIONS:
             problems.append(f"{name} stands {component['orient']}")
+    variant = context["variant"]
     banks = sorted((component_box(c, masters)[0], name, c) for name, c in macros.items()
-                   if c["master"] == "fakeram_256x128")
-    if len(banks) != 8:
-        problems.append(f"{len(banks)} banks, not 8")
+                   if c["master"] == variant["bank"])
+    count = variant["banks"]
+    if len(banks) != count:
+        problems.append(f"{len(banks)} banks of {variant['bank']}, not {count}")
     else:
         orients = [c["orient"] for _, _, c in banks]
-        if orients != BANK_PATTERN:
+        if orients != ["S", "FS"] * (count // 2):
             problems.append(f"bank orientations west to east {' '.join(orients)}")
         tops = [component_box(c, masters)[3] for _, _, c in banks]
         if max(abs(top - y2) for top in tops) > EDGE_TOL:
             problems.append("banks not flush with the north core edge")
         names = [name for _, name, _ in banks]
-        if not all("cap" in name for name in names[:4]) or any("cap" in name for name in names[4:]):
-            problems.append(f"capture banks are not the four western ones: {' '.join(names)}")
+        half = count // 2
+        if not all("cap" in name for name in names[:half]) or any("cap" in name for name in names[half:]):
+            problems.append(f"capture banks are not the {half} western ones: {' '.join(names)}")
         for (left_x, left, left_c), (right_x, right, right_c) in zip(banks[0::2], banks[1::2]):
             channel = component_box(right_c, masters)[0] - component_box(left_c, masters)[2]
             if channel < MACRO_HALO * 2:
@@ -631,7 +645,7 @@ def check_pins(context):
     masters = context["masters"]
     die_x1, die_y1, die_x2, die_y2 = design.die
     macros = macros_of(context)
-    banks = [component_box(c, masters) for c in macros.values() if c["master"] == "fakeram_256x128"]
+    banks = [component_box(c, masters) for c in macros.values() if c["master"] == context["variant"]["bank"]]
     coefficient = [component_box(c, masters) for c in macros.values() if c["master"] == "fakeram7_128x64"]
     bank_south = min(box[1] for box in banks)
     problems = []
@@ -1111,32 +1125,37 @@ def check_spares(context):
     return True, f"{figures}; inputs tied, outputs open, no spare flop clocked or on a chain"
 
 
-def stated_revision():
-    """REVISION as the specification states it, which the RTL must also state."""
+def stated_revision(variant):
+    """REVISION of the build as the specification states it, which the RTL
+    must also state."""
     try:
         with open(REVISION_SPEC) as source:
             lines = source.read().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read {REVISION_SPEC}: {error}")
-    if REVISION_TITLE not in lines:
-        raise CheckError(f"{os.path.basename(REVISION_SPEC)} has no section '{REVISION_TITLE}'")
-    start = lines.index(REVISION_TITLE) + 2
+    title = variant["section"]
+    if title not in lines:
+        raise CheckError(f"{os.path.basename(REVISION_SPEC)} has no section '{title}'")
+    start = lines.index(title) + 2
     end = next((index for index in range(start, len(lines) - 1)
                 if lines[index + 1] and set(lines[index + 1]) <= set("-=~") and lines[index]), len(lines))
     found = REVISION_READS.findall(" ".join(lines[start:end]))
     if len(found) != 1:
-        raise CheckError(f"section '{REVISION_TITLE}' states {len(found)} values as 'reads 0x....', one required")
+        raise CheckError(f"section '{title}' states {len(found)} values as 'reads 0x....', one required")
     value = int(found[0], 16)
 
     try:
         with open(REVISION_RTL) as source:
-            stated = REVISION_VALUE.findall(source.read())
+            text = source.read()
     except OSError as error:
         raise CheckError(f"cannot read {REVISION_RTL}: {error}")
-    if len(stated) != 1:
-        raise CheckError(f"{len(stated)} REVISION localparams in {os.path.basename(REVISION_RTL)}, one required")
-    if int(stated[0].replace("_", ""), 16) != value:
-        raise CheckError(f"the RTL's REVISION localparam 0x{stated[0]} is not the specification's 0x{value:04X}")
+    guarded = REVISION_GUARD.findall(text)
+    if len(guarded) != 1 or len(REVISION_VALUE.findall(text)) != 2:
+        raise CheckError(f"{os.path.basename(REVISION_RTL)} must state REVISION twice, under"
+                         " `ifdef DPD_WIDE_BANKS and `else")
+    stated = guarded[0][0 if variant["guard"] == "ifdef" else 1]
+    if int(stated.replace("_", ""), 16) != value:
+        raise CheckError(f"the RTL's REVISION localparam 0x{stated} is not the specification's 0x{value:04X}")
     return value
 
 
@@ -1184,7 +1203,7 @@ def check_revision(context):
     problems = {"value": [], "layout": [], "ties": [], "nets": [], "distance": []}
 
     # Value of the netlist's ties
-    stated = stated_revision()
+    stated = stated_revision(context["variant"])
     value = netlist_revision(context["netlist"], directions, problems)
     if not problems["value"] and value != stated:
         differ = [bit for bit in range(REVISION_BITS) if (value ^ stated) >> bit & 1]
@@ -1307,14 +1326,17 @@ def main():
     parser.add_argument("--pins-def", default=PINS_DEF, help="DEF whose pin layers every signal pin keeps")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
     parser.add_argument("--netlist", help="the block's netlist, for the REVISION item")
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="default",
+                        help="the build: default (release 1.6) or wide (the wide-bank derivative)")
     args = parser.parse_args()
+    variant = VARIANTS[args.variant]
 
     lefs = args.lef
     if not lefs:
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = sorted(glob.glob(os.path.join(platform, "asap7_tech_*.lef"))) + \
             sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))) + \
-            [os.path.join(platform, name + ".lef") for name in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64")]
+            [os.path.join(platform, name + ".lef") for name in (variant["bank"], "fakeram7_64x256", "fakeram7_128x64")]
     selected = [name for name in CHECKS if name != "revision" or args.netlist]
     if args.only:
         selected = args.only.split(",")
@@ -1335,7 +1357,7 @@ def main():
         return 1
     context = {"def": design, "masters": masters, "widths": widths, "settings": settings,
                "block_lef": args.block_lef, "pins_def": args.pins_def, "directions": directions,
-               "netlist": args.netlist}
+               "netlist": args.netlist, "variant": variant}
 
     failed = 0
     for name in selected:

@@ -212,10 +212,10 @@ FAULTS = (
 # Runs
 # ----------------------------------------------------------------------
 
-def run_check(path, items):
+def run_check(path, items, variant):
     """The line of each item, or None where the check printed none."""
-    result = subprocess.run([sys.executable, str(CHECK), "--def", path, "--only", ",".join(items)],
-                            capture_output=True, text=True, timeout=TIMEOUT)
+    result = subprocess.run([sys.executable, str(CHECK), "--def", path, "--variant", variant,
+                             "--only", ",".join(items)], capture_output=True, text=True, timeout=TIMEOUT)
     found = {}
     for line in result.stdout.splitlines():
         words = line.split()
@@ -228,6 +228,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF with spare cells")
     parser.add_argument("--work", required=True, help="folder for the corrupted copies")
+    parser.add_argument("--variant", default="default", help="the build, as the floorplan check takes it")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -239,7 +240,7 @@ def main():
         return 1
 
     # The clean DEF must pass, or a failure below proves nothing
-    found, result = run_check(arguments.def_path, ITEMS)
+    found, result = run_check(arguments.def_path, ITEMS, arguments.variant)
     for item, line in found.items():
         print(f"original: {line or 'no line for ' + item}")
     if not all(line and line.startswith("PASS") for line in found.values()):
@@ -260,7 +261,7 @@ def main():
         with open(copy, "w") as out:
             out.write("\n".join(lines))
         try:
-            line = run_check(copy, (item,))[0][item]
+            line = run_check(copy, (item,), arguments.variant)[0][item]
         except subprocess.TimeoutExpired:
             line = None
         if line and line.startswith("FAIL") and words in line:

@@ -100,10 +100,11 @@ FAULTS = (
 # Runs
 # ----------------------------------------------------------------------
 
-def run_check(def_path, netlist_path):
+def run_check(def_path, netlist_path, variant):
     """The check's line for the item, or None where it printed none."""
     result = subprocess.run([sys.executable, str(CHECK), "--def", def_path, "--netlist", netlist_path,
-                             "--only", ITEM], capture_output=True, text=True, timeout=TIMEOUT)
+                             "--variant", variant, "--only", ITEM], capture_output=True, text=True,
+                            timeout=TIMEOUT)
     for line in result.stdout.splitlines():
         words = line.split()
         if len(words) >= 2 and words[0] in ("PASS", "FAIL") and words[1] == ITEM:
@@ -116,6 +117,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--netlist", required=True, help="netlist of the same layout")
     parser.add_argument("--work", required=True, help="folder for the corrupted copies")
+    parser.add_argument("--variant", default="default", help="the build, as the floorplan check takes it")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -130,7 +132,7 @@ def main():
 
     # The clean files must pass, or a failure below proves nothing
     try:
-        line, result = run_check(arguments.def_path, arguments.netlist)
+        line, result = run_check(arguments.def_path, arguments.netlist, arguments.variant)
     except subprocess.TimeoutExpired:
         line, result = None, None
     print(f"original: {line or 'no line for ' + ITEM}")
@@ -158,7 +160,7 @@ def main():
             out.write(changed)
         paths = (arguments.def_path, copy) if kind == "netlist" else (copy, arguments.netlist)
         try:
-            line = run_check(*paths)[0]
+            line = run_check(*paths, arguments.variant)[0]
         except subprocess.TimeoutExpired:
             line = None
         if line and line.startswith("FAIL") and all(word in line for word in words):
