@@ -128,15 +128,16 @@ unassigned, and a read or write of it set BAD_COMMAND and a read returned
 0; from release 1.1 neither sets BAD_COMMAND.
 
 REVISION returns the release that the block was built as: 0x0105 in
-release 1.5 and 0x0106 in release 1.6, where reading it is the only way in
-which the two differ at a port. Each bit is set by a tie cell, with a tie
-of the other kind beside it, so that a later metal-only change sets
-another value (specification section 9.9). A read of it is answered like
-any register read and leaves BAD_COMMAND as it was. A write is ignored
-and sets BAD_COMMAND, as a write to any read-only register does. Releases 1.0 to 1.4 have no register at
-0x1F, so a read there returns 0 and sets BAD_COMMAND, and firmware can take
-a value of 0 as release 1.4 or earlier. Addresses 0x1E and 0x20 stay
-unassigned.
+release 1.5, 0x0106 in release 1.6 and 0x0107 in release 1.7, the
+wide-bank derivative (section 7). Reading it is the only way in which these
+releases differ at a port. Each bit is set by a tie cell, with a tie of
+the other kind beside it, so that a later metal-only change sets another
+value (specification sections 9.9 and 9.10). A read of it is answered
+like any register read and leaves BAD_COMMAND as it was. A write is
+ignored and sets BAD_COMMAND, as a write to any read-only register does.
+Releases 1.0 to 1.4 have no register at 0x1F, so a read there returns 0
+and sets BAD_COMMAND, and firmware can take a value of 0 as release 1.4
+or earlier. Addresses 0x1E and 0x20 stay unassigned.
 
 A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
 for a register and ``tdest`` = ch for a coefficient read. A register read
@@ -210,3 +211,31 @@ at edge f, the logic is reset at edges t+3 to f+2, ``s_axis_tready`` and
 ``m_axis_tvalid`` are 0 from just after edge t+2 to just after edge f+2, and
 the first beat can transfer at edge f+3. The minimum reset length is 8
 cycles.
+
+7 Wide-bank derivative
+======================
+
+Release 1.7, the wide-bank derivative, holds the capture set and the P
+matrices in 256 x 256 SRAMs (specification section 9.10). Its ports, pins,
+packet formats, registers, outcomes (section 5) and reset (section 6) are
+those of release 1.6, cycle for cycle. The half of a capture word that
+ingest holds between two beats of a set never shows at a port
+(specification section 7.1). The next table lists its memories and
+REVISION beside those of 1.6.
+
+==============  ========================  ========================
+Item            1.6                       Wide-bank derivative
+==============  ========================  ========================
+Capture         4 x fakeram_256x128       2 x fakeram7_256x256
+P               4 x fakeram_256x128       2 x fakeram7_256x256
+Regressor       1 x fakeram7_64x256       1 x fakeram7_64x256
+Coefficients    1 x fakeram7_128x64       1 x fakeram7_128x64
+REVISION        0x0106                    0x0107
+==============  ========================  ========================
+
+The derivative's capture macros are ``u_cap0.u_ram`` and ``u_cap1.u_ram``
+and its P macros ``u_p.u_p0.u_ram`` and ``u_p.u_p1.u_ram``, in place of
+the eight 1.6 instances ``u_cap0.u_ram`` to ``u_cap3.u_ram`` and
+``u_p0.u_ram`` to ``u_p3.u_ram``. The derivative is a drop-in for 1.6 at
+the top, with the same outline, pins and pin order, except for its SRAM
+macros and the value of REVISION.

@@ -20,7 +20,8 @@ memory polynomial whose second input is the crosstalk sum c of its two
 neighbours.
 
 The block is one clock domain (``clk``, 900 MHz), hardened as one flat ASAP7
-macro with ten single-port SRAM macros. The ports, packet formats, registers
+macro with ten single-port SRAM macros. The wide-bank derivative (section
+9.10) holds the same function in six. The ports, packet formats, registers
 and the outcome of every meeting of requests are given in the interface
 specification (DPD Coefficient Estimator: Interface). This document fixes the
 arithmetic, the schedule, the memories and the implementation plan. The
@@ -360,6 +361,11 @@ enable mask, so a chain enabled later starts from defined state (design
 review R3). It writes the four P banks in parallel, 256 words each, and the
 128 coefficient words, in 256 cycles, and clears restart pending.
 
+On the wide-bank derivative init writes the two P macros in parallel, 256
+words each, in the same 256 cycles. Each macro word is written whole, with
+P0_MANT in its diagonal entry where it holds one and zero in every other
+field (section 7.2).
+
 6.3 Readout
 -----------
 
@@ -400,6 +406,23 @@ Coefficients    fakeram7_128x64       1       sequencer and lanes, readout
 The capture banks are written only by ingest while no pass runs, and read
 only during a pass.
 
+On the wide-bank derivative each pair of capture banks and each pair of P
+banks share one 256 x 256 macro, as the next table shows beside 1.6. The
+users and their priority are those of the table above.
+
+==============  ========================  ========================
+Memory          1.6                       Wide-bank derivative
+==============  ========================  ========================
+Capture         4 x fakeram_256x128       2 x fakeram7_256x256
+P               4 x fakeram_256x128       2 x fakeram7_256x256
+Regressor       1 x fakeram7_64x256       1 x fakeram7_64x256
+Coefficients    1 x fakeram7_128x64       1 x fakeram7_128x64
+==============  ========================  ========================
+
+The 256 x 256 macro has no write mask, so every write to it is a whole
+word. Sections 7.1 and 7.2 give how ingest and the P matrices build their
+words from the narrower words of 1.6.
+
 7.1 Capture bank
 ----------------
 
@@ -417,6 +440,55 @@ Bits       Field         Bits       Field
 The crosstalk fetch for chain 2p+h reads bank p and one neighbouring bank
 (p-1 for h = 0, p+1 for h = 1) at the same address in one cycle.
 
+On the wide-bank derivative, capture macro m (0 or 1) holds chains 4m to
+4m+3. Word n is sample n of the four chains, laid out as the next table
+shows, with the field order of the table above in each half.
+
+=========  ===========================================
+Bits       Contents
+=========  ===========================================
+127:0      word n of bank 2m (chains 4m and 4m+1)
+255:128    word n of bank 2m+1 (chains 4m+2 and 4m+3)
+=========  ===========================================
+
+Beat 4n+b of a set still carries bank b's word n, so a macro word takes
+two beats. Ingest holds the first of them (beat 4n or 4n+2) in a 128-bit
+register and writes the whole word when the second is accepted, macro 0
+at beat 4n+1 and macro 1 at beat 4n+3, with the held beat in bits 127:0.
+Only data beats of the set load the register.
+
+Banks 1 and 2 lie in different macros, so the crosstalk fetch of chains 3
+and 4 reads both capture macros at one address in one cycle. For every
+other chain both banks lie in one macro word.
+
+Each outcome that the interface specification (sections 5 and 6) gives
+for short and long capture packets, a configuration beat inside a capture
+packet, restart, enable changes and reset stays that of 1.6 on the
+derivative. The held half behaves as in the next table.
+
+==========================  ================================================
+Case                        Held half
+==========================  ================================================
+Short capture packet        A packet that ends on beat 4n or 4n+2 leaves a
+                            held half that is never written. The set is
+                            incomplete and is discarded as in 1.6, so no
+                            pass reads the partial word, and beat 0 of
+                            the next set loads the register again.
+Long capture packet         Beat 1,023 writes word 255 of macro 1 with the
+                            held beat 1,022. The dropped beats after it
+                            do not load the register.
+Configuration beat inside   The beat leaves the held half. Between the two
+a capture packet            beats of a macro word it is carried out at
+                            once, and the held half is written with the
+                            next data beat of the set.
+Restart                     Restart leaves the held half, and init writes
+                            no capture memory.
+Enable change               An enable change leaves the held half.
+Reset                       The register has no reset and is left
+                            undefined. The next set starts at beat 0,
+                            which loads it before any write uses it.
+==========================  ================================================
+
 7.2 P bank
 ----------
 
@@ -431,6 +503,31 @@ Bits       Field          Bits       Field
 47:24      M_i,2v .Q      95:72      M_i,2v+1 .Q
 127:96     zero
 =========  =============  =========  =============
+
+On the wide-bank derivative, P macro m holds chains 4m to 4m+3, 64 words
+each from word 64 (ch mod 4). Row i of a chain is words 4i to 4i+3, and
+word 4i+v holds entries j = 4v to 4v+3, 48 bits each in the entry format
+above (I in the low 24 bits). The fields are given below.
+
+=========  =============  =========  =============
+Bits       Field          Bits       Field
+=========  =============  =========  =============
+47:0       M_i,4v         143:96     M_i,4v+2
+95:48      M_i,4v+1       191:144    M_i,4v+3
+255:192    zero
+=========  =============  =========  =============
+
+Bits 255:192 are written zero and never read. Their write inputs are tied
+low and their read outputs are left open.
+
+The sequencer addresses P as on 1.6, and the P unit maps two of its words
+onto one macro word. Words 8i+2v and 8i+2v+1 of a chain in the bank map
+give bits 95:0 and 191:96 of word 4i+v. A read of the even word accesses
+the macro, and its bits 95:0 are returned in the next cycle, as on 1.6.
+Bits 191:96 are held and returned one cycle later for the read of the odd
+word, which does not access the macro. In pass C the even word from the
+lanes is held, and the odd word from the next lane cycle writes the whole
+macro word with it.
 
 7.3 Regressor ring
 ------------------
@@ -476,6 +573,10 @@ SRAM clock gate     sram_clock_gate      ICGx5 cell of one SRAM, enabled by its 
 LANES is 2. At placement it gave 53,695 cells against 39,925 at LANES = 1,
 the nearer of the two to the planned 50,000.
 
+On the wide-bank derivative the wrapper ``sram_256x256`` takes the place of
+``sram_256x128``, and the two P macros stand in the P unit ``dpd_p_wide``,
+which maps the sequencer's P words onto them (section 7.2).
+
 8.2 Update schedule
 -------------------
 
@@ -498,6 +599,12 @@ update takes 704 cycles. The loop through the P banks, lanes, quadratic form,
 reciprocal and gain fixes the update interval, so each stage added there
 lengthens the update.
 
+On the wide-bank derivative one macro access serves two P words of the
+schedule above. Pass A reads the chain's P macro 64 times, and pass C
+reads it 64 times and writes it 64 times, so a P macro is accessed 192
+times an update instead of 384. The schedule is unchanged, the update
+stays 448 cycles, and every port sees the cycles of 1.6.
+
 8.3 Clock gating and reset
 --------------------------
 
@@ -511,9 +618,11 @@ act (design review R4). Each SRAM wrapper clocks its macro through an
 ``sram_clock_gate`` whose enable is the macro's chip enable ``ce`` and whose
 test enable is ``scan_en``, with no reset term, since the macro has no
 reset; the kit's SRAM views charge every clock edge, whatever the chip
-enable (design review P1, P2). Synthesis adds a clock gate to every set of
-eight or more register bits that share a load enable and are not behind a
-gate of the RTL; its gates take ``scan_en`` as test enable in the layout.
+enable (design review P1, P2). The derivative's wrapper ``sram_256x256``
+clocks its macro through an ``sram_clock_gate`` of its own in the same
+way. Synthesis adds a clock gate to every set of eight or more register
+bits that share a load enable and are not behind a gate of the RTL; its
+gates take ``scan_en`` as test enable in the layout.
 
 8.4 Scan
 --------
@@ -580,7 +689,8 @@ with this placement, so no region constrains the placer. The README's
 picture shows the cells by unit. The placer puts the gates that read the
 regressor's outputs west of it, so from release 1.6 its pins face west,
 in the box that the east-facing macro had; facing east, its 513 read
-connections crossed the macro on M6 (run record t09).
+connections crossed the macro on M6 (run record t09). The bank row of
+the wide-bank derivative is derived in section 9.10.
 
 9.3 Routing layers and supply
 -----------------------------
@@ -793,3 +903,56 @@ to the spare one, with no new gate. The spare-cell view lists the 32 tie
 cells with the bit that each serves, and the floorplan check holds the
 value that the ties give in the netlist to the one stated here.
 
+9.10 Wide-bank derivative
+-------------------------
+
+Release 1.7, the wide-bank derivative, is a build option of the same
+sources. The define ``DPD_WIDE_BANKS`` selects it, and is set in the
+derivative's own design description, from which synthesis takes it. The
+four capture banks go into two 256 x 256 macros and the four P banks into
+two more (section 7), so the block holds six SRAMs instead of ten. The
+function is that of 1.6, cycle for cycle at every port. The outline,
+ports, pins and pin order are those of releases 1.4 to 1.6 (section 9.8).
+
+On the derivative REVISION reads 0x0107. As in 1.6, each bit comes from a
+tie cell of its own with a spare tie of the other kind beside it (section
+9.9), and the floorplan check holds the ties to this value.
+
+The derivative's memories are listed below.
+
+==============  ==================  =====  ===============  ======================
+Memory          Macro               Count  Size (um)        Instances
+==============  ==================  =====  ===============  ======================
+Capture         fakeram7_256x256    2      33.25 x 84.00    ``u_cap0.u_ram``,
+                                                            ``u_cap1.u_ram``
+P               fakeram7_256x256    2      33.25 x 84.00    ``u_p.u_p0.u_ram``,
+                                                            ``u_p.u_p1.u_ram``
+Regressor       fakeram7_64x256     1      33.25 x 46.80    ``u_regressor.u_ram``
+Coefficients    fakeram7_128x64     1      16.72 x 21.60    ``u_coef.u_ram``
+==============  ==================  =====  ===============  ======================
+
+The floorplan keeps the structure of sections 9.2 and 9.8. The bank row
+stays flush with the north edge, with the capture macros at the west over
+the basis generator and the P macros at the east over the lanes. A
+256 x 256 macro is 33.25 x 84 um, against 16.72 x 84 um for the
+256 x 128. All 512 of its data pins lie on its west edge, 0.144 um apart
+on M4, which is twice the pin density of the 256 x 128. Each pair stands
+R180 beside MX, so that both pin edges face one channel.
+
+A channel of 1.6 is 10.8 um wide and carries the 512 data pins of two
+256 x 128 pin edges. The derivative's channels therefore take 10.8 um for
+every 512 pins that carry a signal. The channel between the capture
+macros carries 1,024 and is 21.6 um wide. The channel between the P
+macros carries 768, since bits 255:192 of the P macros carry none, and is
+16.2 um wide. The four macros of 33.25 um and the two channels leave a gap
+of 42.6 um between the capture and P macros for the regressor's column.
+That is more than the 35.41 um that the regressor needs with its halos.
+
+The regressor keeps its 1.6 place (x = 91.196 um), 2.7 um west of the
+middle of the gap, because the scan pins are spread from its edges and
+must stay where releases 1.4 to 1.6 have them. The via stacks of section
+9.3 reach the macros' M4 supply pins by querying their shapes, as in 1.6.
+
+These figures give the derivative's first floorplan. Its trial record
+gives how that floorplan was judged, at placement and global route
+against 1.6.
