@@ -49,4 +49,5 @@ export PORT_COMPARE_SIM
 # written with UNIT_PARAMETER.
 UNIT_SIM       = poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps -f {files} --top {top} --seed {seed} +vectors={vectors}
 UNIT_PARAMETER = -G{name}={value}
-export UNIT_SIM UNIT_PARAMETER
+UNIT_DEFINE    = +define+{name}
+export UNIT_SIM UNIT_PARAMETER UNIT_DEFINE
