@@ -246,8 +246,9 @@ CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
 OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-check xprop-check-synth vt-mix \
                   clock-check m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
-                  port-compare-power unit-engine model-test cases-regenerate revision-check revision-check-base \
-                  revision-check-gates spare-reach
+                  port-compare-power unit-engine unit-ingest model-test cases-regenerate revision-check \
+                  revision-check-other revision-check-base revision-check-gates held-half-check \
+                  held-half-check-gates held-half-fault spare-reach
 
 .PHONY: $(OWN_CHECKS) idle-signoff-run
 
@@ -365,8 +366,19 @@ REVISION_BASE        := a5ef49c
 REVISION_BASE_DIR    := $(BUILD)/revision_base
 REVISION_BASE_DESIGN := $(REVISION_BASE_DIR)/design.json
 
+# The REVISION case of each build, revision or revision_wide, passes on
+# its RTL and final netlist, and fails on the other build's RTL on the
+# responses alone
+REVISION_VARIANT := $(or $(VARIANT),default)
+OTHER_DESIGN     := $(if $(VARIANT),design.json,designs/dpd_estimator_wide.json)
+
 revision-check:
-	python3 scripts/revision_check.py --design design.json --cases tests/cases --work $(CHECKS_DIR)/revision/rtl
+	python3 scripts/revision_check.py --design $(DESIGN_JSON) --variant $(REVISION_VARIANT) --cases tests/cases \
+	    --work $(CHECKS_DIR)/revision/rtl
+
+revision-check-other:
+	python3 scripts/revision_check.py --design $(OTHER_DESIGN) --variant $(REVISION_VARIANT) --cases tests/cases \
+	    --expect fail --work $(CHECKS_DIR)/revision/other
 
 $(REVISION_BASE_DESIGN): scripts/copy_design.py
 	rm -rf $(REVISION_BASE_DIR) && mkdir -p $(REVISION_BASE_DIR)/src
@@ -377,11 +389,48 @@ $(REVISION_BASE_DESIGN): scripts/copy_design.py
 	    --out $@
 
 revision-check-base: $(REVISION_BASE_DESIGN)
-	python3 scripts/revision_check.py --design $(REVISION_BASE_DESIGN) --cases tests/cases --expect fail \
-	    --work $(CHECKS_DIR)/revision/base
+	python3 scripts/revision_check.py --design $(REVISION_BASE_DESIGN) --variant $(REVISION_VARIANT) \
+	    --cases tests/cases --expect fail --work $(CHECKS_DIR)/revision/base
 
 revision-check-gates: final
-	python3 scripts/revision_check.py --netlist $(FINAL_NETLIST) --cases tests/cases --work $(CHECKS_DIR)/revision/gates
+	python3 scripts/revision_check.py --netlist $(FINAL_NETLIST) --variant $(REVISION_VARIANT) --cases tests/cases \
+	    --work $(CHECKS_DIR)/revision/gates
+
+# The held_half case puts commands, short packets and resets where the
+# derivative's ingest holds half a capture word. It passes on each
+# build's RTL and final netlist, and fails on the derivative's RTL with
+# a holding register that every accepted beat loads.
+.PHONY: held-half-check held-half-check-gates held-half-fault
+
+held-half-check:
+	python3 scripts/case_check.py --case held_half --design $(DESIGN_JSON) --work $(CHECKS_DIR)/held_half/rtl
+
+held-half-check-gates: final
+	python3 scripts/case_check.py --case held_half --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/held_half/gates
+
+held-half-fault:
+	python3 scripts/case_check.py --case held_half --design designs/dpd_estimator_wide.json \
+	    --patch tests/faults/held_half_load.patch --expect fail --work $(CHECKS_DIR)/held_half/fault
+
+# The ingest unit bench, with the build's defines: on the derivative it
+# checks every wide capture write and the held first beat
+INGEST_UNIT_FILES := rtl/dpd_pkg.sv rtl/clock_gate.sv rtl/sram_clock_gate.sv rtl/sram_128x64.sv rtl/dpd_revision.sv \
+                     rtl/dpd_ingest.sv rtl/dpd_readout.sv models/ICGx1_ASAP7_75t_R.v models/ICGx5_ASAP7_75t_R.v \
+                     models/TIEHIx1_ASAP7_75t_R.v models/TIELOx1_ASAP7_75t_R.v models/fakeram7_128x64.v \
+                     tests/unit/tb_ingest_readout.sv
+ingest_sim = $(subst {files},$(1),$(subst {top},tb_ingest_readout,$(subst {seed},$(2),$(subst {vectors},none,$(UNIT_SIM)))))
+
+.PHONY: unit-ingest
+
+unit-ingest:
+	rm -rf $(UNIT_DIR)/ingest && mkdir -p $(UNIT_DIR)/ingest
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),$(subst {name},$(define),$(UNIT_DEFINE))) $(INGEST_UNIT_FILES) \
+	    > $(UNIT_DIR)/ingest/files.f
+	for seed in 1 2 3; do \
+	    $(call ingest_sim,$(UNIT_DIR)/ingest/files.f,$$seed) > $(UNIT_DIR)/ingest/run$$seed.log 2>&1 \
+	        || { tail -20 $(UNIT_DIR)/ingest/run$$seed.log; exit 1; }; \
+	    tail -1 $(UNIT_DIR)/ingest/run$$seed.log | grep -qx 'tb_ingest_readout: PASS'; \
+	done
 
 # Spare cells left free near the response and status registers, for a
 # later change of the read logic
@@ -416,11 +465,12 @@ signoff: all
 # Steps named wide: run on the wide-bank derivative. The default's
 # netlist must stay that of release 1.6, so that its layout and sign-off
 # stand, and the check must fail on the derivative's netlist.
-CI_STEPS := ci-signoff model-test unit-engine port-compare port-compare-fault synth release-netlist \
+CI_STEPS := ci-signoff model-test unit-engine unit-ingest port-compare port-compare-fault synth release-netlist \
             $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check cases-regenerate \
-            revision-check revision-check-base \
-            wide:ci-signoff wide:synth wide:release-netlist-fault wide:$(CI_FLOW_TARGET) wide:ci-flow-check \
-            wide:equivalence-place wide:ci-early wide:floorplan-check wide:port-compare
+            revision-check revision-check-other revision-check-base held-half-check held-half-fault \
+            wide:ci-signoff wide:unit-ingest wide:synth wide:release-netlist-fault wide:$(CI_FLOW_TARGET) \
+            wide:ci-flow-check wide:equivalence-place wide:ci-early wide:floorplan-check wide:port-compare \
+            wide:revision-check wide:revision-check-other wide:held-half-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

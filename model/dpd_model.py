@@ -32,8 +32,12 @@ INDEFINITE_CHAINS = 0x0B
 EXPONENT          = 0x10
 REVISION          = 0x1F
 
-# release 1.6, major in bits 15:8 and minor in bits 7:0
-RELEASE = 0x0106
+# REVISION by build variant, major in bits 15:8 and minor in bits 7:0:
+# release 1.6 and its wide-bank derivative, release 1.7
+RELEASES = {
+    "default": 0x0106,
+    "wide":    0x0107,
+}
 
 # address: (name, writable mask, reset value)
 CONFIG_REGISTERS = {
@@ -155,10 +159,14 @@ class Block:
     # readout has ended sees here the values after the pass. Vectors should
     # compare such reads only where the interface leaves no choice.
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, variant="default"):
         if lanes not in UPDATE_INTERVAL:
             raise ValueError(f"LANES must be 1 or 2, not {lanes}")
+        if variant not in RELEASES:
+            raise ValueError(f"variant must be one of {', '.join(RELEASES)}, not {variant!r}")
         self.lanes = lanes
+        self.variant = variant
+        self.release = RELEASES[variant]
         self.coefficient_beats = []
         self.responses = []
         self.passes = []
@@ -262,7 +270,7 @@ class Block:
         if address == INDEFINITE_CHAINS:
             return self.indefinite_chains
         if address == REVISION:
-            return RELEASE
+            return self.release
         if EXPONENT <= address < EXPONENT + CHAINS:
             state = self.chains[address - EXPONENT]
             if state is None:

@@ -29,7 +29,7 @@ reason = "the derivative keeps the outline and the pins of releases 1.4 to 1.6, 
 [[extra_bench]]
 top      = "tb_dpd_estimator"
 files    = ["tb/tb_dpd_estimator.sv"]
-plusargs = ["+test=revision_wide"]
+plusargs = ["+test=revision_wide", "+test=held_half"]
 
 # ----------------------------------------------------------------------
 # Power at full activity

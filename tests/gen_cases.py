@@ -120,9 +120,9 @@ def as_pairs(values):
 class Case:
     """Stimulus of one run, fed to the model as it is written."""
 
-    def __init__(self, name, lanes=2):
+    def __init__(self, name, lanes=2, variant="default"):
         self.name = name
-        self.block = dm.Block(lanes)
+        self.block = dm.Block(lanes, variant)
         self.stimulus = [0]
         self.unchecked = set()
         self.figures = set()
@@ -864,9 +864,9 @@ def run_idle():
     return case
 
 
-def run_revision():
+def run_revision(name="revision", variant="default"):
     """Reads of REVISION after reset, among other reads, behind a full queue and in a packet."""
-    case = Case("revision")
+    case = Case(name, variant=variant)
 
     # first beat after reset
     case.read(dm.REVISION, BEAT_NO_GAP | BEAT_AFTER_RESET)
@@ -965,22 +965,147 @@ def run_revision():
     return case
 
 
+def run_revision_wide():
+    """The revision run for the wide-bank derivative, whose REVISION reads 0x0107."""
+    return run_revision("revision_wide", "wide")
+
+
+def short_packet(beats, last):
+    """The beats of a set up to and including index last, which carries tlast."""
+    packet = beats[:last + 1]
+    data, user, _ = packet[-1]
+    packet[-1] = (data, user, 1)
+    return packet
+
+
+def send_with_commands(case, beats, commands, first_flags=None):
+    """Data beats with configuration beats after some of them.
+
+    commands maps a beat's index in beats to the steps that follow it:
+    ("read", address), ("write", address, data) or ("restart",).
+    first_flags, where given, are the bench flags of the first beat.
+    Returns the model's record of a pass that the beats start.
+    """
+    record = None
+    start = 0
+    if first_flags is not None:
+        case.beat(*beats[0], first_flags)
+        start = 1
+    for index in sorted(commands):
+        record = case.capture(None, None, beats=beats[start:index + 1]) or record
+        for step in commands[index]:
+            if step[0] == "read":
+                case.read(step[1])
+            elif step[0] == "write":
+                case.write(step[1], step[2])
+            else:
+                case.restart()
+        start = index + 1
+    if start < len(beats):
+        record = case.capture(None, None, beats=beats[start:]) or record
+    return record
+
+
+def run_held_half():
+    """Commands, short packets and resets between the two halves of a wide capture word.
+
+    In the wide-bank map beats 4n and 4n+1, and 4n+2 and 4n+3, form one
+    capture word, and ingest holds the first of each until the second is
+    accepted. Every event here falls after beat 4n or 4n+2, and both
+    complete sets run with every chain enabled, so that each capture beat
+    reaches the coefficients.
+    """
+    case = Case("held_half")
+
+    # reset with the next data beat offered, and lost writes
+    beats = dm.capture_beats(*pa_capture(1501))
+    send_with_commands(case, beats[:4 * 37 + 3], {
+        4 * 3:      [("read", dm.ENABLE)],
+        4 * 5 + 2:  [("write", dm.LAMBDA, 0x7A0000)],
+        4 * 20 + 2: [("read", dm.LAMBDA)],
+    })
+    case.reset(hold=RESET_HOLD_EARLY)
+
+    # reset with tvalid low, then a read in the first cycle after it
+    beats = dm.capture_beats(*pa_capture(1502))
+    send_with_commands(case, beats[:4 * 61 + 3], {
+        4 * 7:      [("restart",), ("write", dm.SHIFTS, 0x0321)],
+        4 * 40 + 2: [("read", dm.SHIFTS)],
+    }, first_flags=BEAT_NO_GAP | BEAT_AFTER_RESET)
+    case.reset(hold=RESET_HOLD_LATE)
+    case.read(dm.LAMBDA, BEAT_NO_GAP | BEAT_AFTER_RESET)
+    case.read(dm.SHIFTS)
+    case.read(dm.STATUS)
+
+    # short packet, then at once the first full set
+    forgetting, inverse = arith.lambda_registers(0.99)
+    short = short_packet(dm.capture_beats(*pa_capture(1503)), 4 * 9 + 2)
+    send_with_commands(case, short, {
+        4 * 4 + 2: [("read", dm.STATUS)],
+    })
+    beats = dm.capture_beats(*pa_capture(1504))
+    record = send_with_commands(case, beats, {
+        0:             [("read", dm.STATUS)],
+        2:             [("write", dm.LAMBDA, forgetting)],
+        4 * 17:        [("write", dm.INV_LAMBDA, inverse)],
+        4 * 33 + 2:    [("restart",)],
+        4 * 64:        [("restart",), ("read", dm.LAMBDA)],
+        4 * 90 + 2:    [("read", dm.INV_LAMBDA), ("write", dm.SHIFTS, 0x0210)],
+        4 * 128 + 2:   [("write", dm.STATUS, dm.SHORT_PACKET)],
+        4 * 200:       [("read", dm.STATUS)],
+        4 * 255:       [("read", dm.SHIFTS)],
+        4 * 255 + 2:   [("write", dm.P0_EXP, 0x09), ("read", dm.P0_EXP), ("restart",)],
+    })
+    case.note(saturation_summary(record))
+    case.wait_readout()
+    case.read(dm.STATUS)
+    case.read(dm.PASS_COUNT)
+
+    # a second full set behind a longer short packet, with random tvalid
+    # gaps; the restart and the P0 writes in it take effect at its pass
+    case.west(64)
+    short = short_packet(dm.capture_beats(*pa_capture(1505)), 4 * 150 + 2)
+    send_with_commands(case, short, {
+        4 * 99 + 2: [("write", dm.P0_MANT, 0x180000)],
+    })
+    beats = dm.capture_beats(*pa_capture(1506))
+    record = send_with_commands(case, beats, {
+        4 * 1:       [("read", dm.P0_MANT)],
+        4 * 44 + 2:  [("write", dm.P0_EXP, 0x07), ("restart",)],
+        4 * 150:     [("read", dm.P0_EXP)],
+        4 * 211 + 2: [("read", dm.STATUS)],
+    })
+    case.note(saturation_summary(record))
+    case.west(0)
+    case.wait_readout()
+    case.read(dm.STATUS)
+    case.read(dm.PASS_COUNT)
+    for chain in (0, 1, 4, 5):
+        case.read(dm.EXPONENT + chain)
+    case.coefficient_read(1, 3)
+    case.coefficient_read(4, 12)
+    case.wait_responses()
+    return case
+
+
 RUNS = {
-    "workload":     run_workload,
-    "config":       run_config,
-    "group_ends":   run_group_ends,
-    "malformed":    run_malformed,
-    "backpressure": run_backpressure,
-    "reset":        run_reset,
-    "read_behind":  run_read_behind,
-    "enable_later": run_enable_later,
-    "muted":        run_muted,
-    "enables":      run_enables,
-    "queue_full":   run_queue_full,
-    "saturation":   run_saturation,
-    "full_pass":    run_full_pass,
-    "idle":         run_idle,
-    "revision":     run_revision,
+    "workload":      run_workload,
+    "config":        run_config,
+    "group_ends":    run_group_ends,
+    "malformed":     run_malformed,
+    "backpressure":  run_backpressure,
+    "reset":         run_reset,
+    "read_behind":   run_read_behind,
+    "enable_later":  run_enable_later,
+    "muted":         run_muted,
+    "enables":       run_enables,
+    "queue_full":    run_queue_full,
+    "saturation":    run_saturation,
+    "full_pass":     run_full_pass,
+    "idle":          run_idle,
+    "revision":      run_revision,
+    "revision_wide": run_revision_wide,
+    "held_half":     run_held_half,
 }
 
 

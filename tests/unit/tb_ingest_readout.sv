@@ -27,9 +27,15 @@ module tb_ingest_readout;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
 
+`ifdef DPD_WIDE_BANKS
+  logic [1:0]   cap_wr_en;
+  logic [7:0]   cap_wr_addr;
+  logic [255:0] cap_wr_data;
+`else
   logic [3:0]   cap_wr_en;
   logic [7:0]   cap_wr_addr;
   logic [127:0] cap_wr_data;
+`endif
   logic         capture_full;
   logic         capture_release;
   logic [23:0]  cfg_lambda;
@@ -45,6 +51,7 @@ module tb_ingest_readout;
   logic [47:0]  exponent_flat;
   logic         exp_sat_event;
   logic         indefinite_event;
+  logic [7:0]   indefinite_chain_set;
 
   logic         resp_push;
   logic         resp_is_coef;
@@ -62,38 +69,39 @@ module tb_ingest_readout;
   logic [63:0]  coef_rdata;
 
   dpd_ingest u_ingest (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (1'b0),
-    .s_axis_tdata     (s_axis_tdata),
-    .s_axis_tuser     (s_axis_tuser),
-    .s_axis_tlast     (s_axis_tlast),
-    .s_axis_tvalid    (s_axis_tvalid),
-    .s_axis_tready    (s_axis_tready),
-    .cap_wr_en        (cap_wr_en),
-    .cap_wr_addr      (cap_wr_addr),
-    .cap_wr_data      (cap_wr_data),
-    .capture_full     (capture_full),
-    .capture_release  (capture_release),
-    .cfg_lambda       (cfg_lambda),
-    .cfg_inv_lambda   (cfg_inv_lambda),
-    .cfg_p0_mant      (cfg_p0_mant),
-    .cfg_p0_exp       (cfg_p0_exp),
-    .cfg_shifts       (cfg_shifts),
-    .cfg_enable       (cfg_enable),
-    .restart_pending  (restart_pending),
-    .restart_taken    (restart_taken),
-    .update_cycles    (update_cycles),
-    .pass_count       (pass_count),
-    .exponent_flat    (exponent_flat),
-    .exp_sat_event    (exp_sat_event),
-    .indefinite_event (indefinite_event),
-    .resp_push        (resp_push),
-    .resp_is_coef     (resp_is_coef),
-    .resp_dest        (resp_dest),
-    .resp_addr        (resp_addr),
-    .resp_data        (resp_data),
-    .resp_full        (resp_full)
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (1'b0),
+    .s_axis_tdata         (s_axis_tdata),
+    .s_axis_tuser         (s_axis_tuser),
+    .s_axis_tlast         (s_axis_tlast),
+    .s_axis_tvalid        (s_axis_tvalid),
+    .s_axis_tready        (s_axis_tready),
+    .cap_wr_en            (cap_wr_en),
+    .cap_wr_addr          (cap_wr_addr),
+    .cap_wr_data          (cap_wr_data),
+    .capture_full         (capture_full),
+    .capture_release      (capture_release),
+    .cfg_lambda           (cfg_lambda),
+    .cfg_inv_lambda       (cfg_inv_lambda),
+    .cfg_p0_mant          (cfg_p0_mant),
+    .cfg_p0_exp           (cfg_p0_exp),
+    .cfg_shifts           (cfg_shifts),
+    .cfg_enable           (cfg_enable),
+    .restart_pending      (restart_pending),
+    .restart_taken        (restart_taken),
+    .update_cycles        (update_cycles),
+    .pass_count           (pass_count),
+    .exponent_flat        (exponent_flat),
+    .exp_sat_event        (exp_sat_event),
+    .indefinite_event     (indefinite_event),
+    .indefinite_chain_set (indefinite_chain_set),
+    .resp_push            (resp_push),
+    .resp_is_coef         (resp_is_coef),
+    .resp_dest            (resp_dest),
+    .resp_addr            (resp_addr),
+    .resp_data            (resp_data),
+    .resp_full            (resp_full)
   );
 
   dpd_readout u_readout (
@@ -164,6 +172,20 @@ module tb_ingest_readout;
   localparam logic [5:0] EXP_SAT      = 6'h10;
   localparam logic [5:0] INDEFINITE   = 6'h20;
 
+`ifdef DPD_WIDE_BANKS
+  localparam logic [15:0] REVISION = 16'h0107;
+
+  // Capture macro m word n holds beat 4n+2m in bits 127:0 and beat
+  // 4n+2m+1 in bits 255:128
+  localparam int CAPTURE_MACROS = 2;
+  localparam int CAPTURE_BITS   = 256;
+`else
+  localparam logic [15:0] REVISION = 16'h0106;
+
+  localparam int CAPTURE_MACROS = 4;
+  localparam int CAPTURE_BITS   = 128;
+`endif
+
   logic [23:0]  model_lambda;
   logic [23:0]  model_inv_lambda;
   logic [22:0]  model_p0_mant;
@@ -171,15 +193,29 @@ module tb_ingest_readout;
   logic [10:0]  model_shifts;
   logic [7:0]   model_enable;
   logic [5:0]   model_status;
+  logic [7:0]   model_chains;
   logic         model_restart;
   int           model_index;
   logic         model_dropping;
   logic         model_held;
   logic [127:0] model_set [1024];
   logic [127:0] pending_set [1024];
-  logic [127:0] capture_mirror [4][256];
+  logic [CAPTURE_BITS-1:0] capture_mirror [CAPTURE_MACROS][256];
   int           sets_completed;
   int           errors;
+
+`ifdef DPD_WIDE_BANKS
+  // Capture writes due, {macro, address, word}, in order. Each load of the
+  // held first beat is due at the second falling edge after its beat is
+  // accepted.
+  logic [264:0] expected_writes [$];
+  logic [127:0] held_loads [$];
+  int           held_load_edges [$];
+  logic [127:0] held_model;
+  bit           held_known;
+  int           falling_edges;
+  int           wide_writes;
+`endif
 
   // Responses: {tdata, tdest}, and coefficient beats
   logic [66:0]  expected_responses [$];
@@ -209,6 +245,8 @@ module tb_ingest_readout;
       8'h08:   return 64'(model_status);
       8'h09:   return 64'(update_cycles);
       8'h0A:   return 64'(pass_count);
+      8'h0B:   return 64'(model_chains);
+      8'h1F:   return 64'(REVISION);
       default: begin
         if (address >= 8'h10 && address < 8'h18)
           return 64'($signed(exponent_flat[6 * (address - 8'h10) +: 6]));
@@ -237,6 +275,7 @@ module tb_ingest_readout;
           8'h04:   model_shifts     = value[10:0] & 11'h777;
           8'h05:   model_enable     = value[7:0];
           8'h08:   model_status     = model_status & ~value[5:0];
+          8'h0B:   model_chains     = model_chains & ~value[7:0];
           default: model_status     = model_status | BAD_COMMAND;
         endcase
       end
@@ -274,6 +313,14 @@ module tb_ingest_readout;
         errors++;
       end
       model_set[model_index] = data;
+`ifdef DPD_WIDE_BANKS
+      if (model_index % 2 == 0) begin
+        held_loads.push_back(data);
+        held_load_edges.push_back(falling_edges + 2);
+      end else begin
+        expected_writes.push_back({1'((model_index % 4) / 2), 8'(model_index / 4), data, model_set[model_index - 1]});
+      end
+`endif
       if (model_index == 1023) begin
         model_index = 0;
         model_held  = 1'b1;
@@ -300,6 +347,7 @@ module tb_ingest_readout;
     model_shifts     = 11'h000;
     model_enable     = 8'hFF;
     model_status     = 6'h00;
+    model_chains     = 8'h00;
     model_restart    = 1'b1;
     model_index      = 0;
     model_dropping   = 1'b0;
@@ -332,10 +380,14 @@ module tb_ingest_readout;
   end
 
   always @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < CAPTURE_MACROS; bank++) begin
       if (cap_wr_en[bank])
         capture_mirror[bank][cap_wr_addr] <= cap_wr_data;
     end
+`ifdef DPD_WIDE_BANKS
+    if (cap_wr_en != 0)
+      check_wide_write();
+`endif
     if (cap_wr_en != 0 && capture_full) begin
       $error("capture write while the set is held");
       errors++;
@@ -345,6 +397,58 @@ module tb_ingest_readout;
       errors++;
     end
   end
+
+`ifdef DPD_WIDE_BANKS
+  // Whole words only: the second beat of the word in bits 255:128 and the
+  // held first beat in bits 127:0, to the macro and word of the pair
+  task automatic check_wide_write();
+    logic [264:0] expected;
+    wide_writes++;
+    if (expected_writes.size() == 0) begin
+      $error("capture write of macro mask %b word %0d with no second beat accepted", cap_wr_en, cap_wr_addr);
+      errors++;
+      return;
+    end
+    expected = expected_writes.pop_front();
+    if (cap_wr_en !== 2'(1 << expected[264]) || cap_wr_addr !== expected[263:256]) begin
+      $error("capture write to macro mask %b word %0d, expected macro %0d word %0d",
+             cap_wr_en, cap_wr_addr, expected[264], expected[263:256]);
+      errors++;
+    end
+    if (cap_wr_data[255:128] !== expected[255:128]) begin
+      $error("capture word %0d: second beat %h, expected %h", expected[263:256], cap_wr_data[255:128], expected[255:128]);
+      errors++;
+    end
+    if (cap_wr_data[127:0] !== expected[127:0]) begin
+      $error("capture word %0d: held first beat %h, expected %h", expected[263:256], cap_wr_data[127:0], expected[127:0]);
+      errors++;
+    end
+  endtask
+
+  // The held register itself, since a dropped beat never falls between
+  // the two beats of a word at the ports
+  always @(negedge clk) begin
+    falling_edges++;
+    while (held_load_edges.size() > 0 && held_load_edges[0] <= falling_edges) begin
+      void'(held_load_edges.pop_front());
+      held_model = held_loads.pop_front();
+      held_known = 1'b1;
+    end
+    if (held_known && u_ingest.first_beat !== held_model) begin
+      if (errors < 10)
+        $error("held first beat %h, expected %h", u_ingest.first_beat, held_model);
+      errors++;
+    end
+  end
+`endif
+
+  function automatic logic [127:0] mirror_beat(int beat);
+`ifdef DPD_WIDE_BANKS
+    return capture_mirror[(beat % 4) / 2][beat / 4][128 * (beat % 2) +: 128];
+`else
+    return capture_mirror[beat % 4][beat / 4];
+`endif
+  endfunction
 
   always @(posedge clk) begin
     if (rst) begin
@@ -457,6 +561,30 @@ module tb_ingest_readout;
     send_beats(count, 1'b1);
   endtask
 
+`ifdef DPD_WIDE_BANKS
+  // A register read or write, a restart, a coefficient read or an
+  // unknown opcode
+  task automatic random_command();
+    case ($urandom % 5)
+      0:       read_register(8'($urandom % 12));
+      1:       write_register(8'($urandom % 6), $urandom);
+      2:       send(command(8'd4, 8'h00, 32'd0), 1'b1, 1'b1);
+      3:       read_coefficient(8'($urandom % 128));
+      default: send(command(8'd9, 8'h00, 32'd0), 1'b1, 1'b1);
+    endcase
+  endtask
+
+  // Data beats from beat 0 of a set, with one to three commands after
+  // some first beats of a word
+  task automatic send_split_beats(int count, bit last_on_final, int percent);
+    for (int beat = 0; beat < count; beat++) begin
+      send({$urandom, $urandom, $urandom, $urandom}, 1'b0, last_on_final && beat == count - 1);
+      if (beat % 2 == 0 && beat != count - 1 && ($urandom % 100) < percent)
+        repeat (1 + $urandom % 3) random_command();
+    end
+  endtask
+`endif
+
   task automatic wait_idle();
     int timeout;
     timeout = 0;
@@ -475,12 +603,15 @@ module tb_ingest_readout;
   task automatic release_set();
     @(negedge clk);
     for (int beat = 0; beat < 1024; beat++) begin
-      if (capture_mirror[beat % 4][beat / 4] !== pending_set[beat]) begin
+      if (mirror_beat(beat) !== pending_set[beat]) begin
         if (errors < 10)
-          $error("capture beat %0d: bank holds %h, expected %h", beat, capture_mirror[beat % 4][beat / 4], pending_set[beat]);
+          $error("capture beat %0d: bank holds %h, expected %h", beat, mirror_beat(beat), pending_set[beat]);
         errors++;
       end
     end
+`ifdef DPD_WIDE_BANKS
+    check(expected_writes.size() == 0, "a capture write of the set is missing");
+`endif
     if (!capture_full) begin
       $error("capture_full low with a complete set");
       errors++;
@@ -552,6 +683,9 @@ module tb_ingest_readout;
       @(negedge clk);
       check(!s_axis_tready && !m_axis_tvalid, "a port is open in reset");
     end
+`ifdef DPD_WIDE_BANKS
+    check(expected_writes.size() == 0, "a capture write before the reset is missing");
+`endif
     model_reset();
     coefficient_in_chain = 0;
     rst = 1'b0;
@@ -574,6 +708,7 @@ module tb_ingest_readout;
     exponent_flat          = {6'd31, 6'd32, 6'd1, 6'd63, 6'd0, 6'd40, 6'd8, 6'd20};
     exp_sat_event          = 1'b0;
     indefinite_event       = 1'b0;
+    indefinite_chain_set   = 8'h00;
     pass_done              = 1'b0;
     pass_enable            = 8'h00;
     sequencer_en           = 1'b0;
@@ -778,6 +913,31 @@ module tb_ingest_readout;
     wait_idle();
     east_ready_percent = 100;
 
+`ifdef DPD_WIDE_BANKS
+    // Commands between the two beats of a wide word, a short packet that
+    // ends on a first beat right before a full set, a long packet, and a
+    // reset with a first beat held
+    send_split_beats(1024, 1'b1, 40);
+    release_set();
+    west_gap_percent = 30;
+    send_split_beats(4 * 37 + 3, 1'b1, 40);
+    send_split_beats(1024, 1'b1, 20);
+    release_set();
+    west_gap_percent = 0;
+    send_split_beats(4 * 90 + 3, 1'b1, 10);
+    send_split_beats(1026, 1'b0, 10);
+    read_register(8'h08);
+    send_beats(3, 1'b1);
+    wait_idle();
+    release_set();
+    send_split_beats(4 * 20 + 3, 1'b0, 30);
+    apply_reset(8);
+    send_split_beats(1024, 1'b1, 20);
+    release_set();
+    wait_idle();
+    check(wide_writes >= 5 * 512, "too few wide capture writes");
+
+`endif
     // Reset in mid-capture with tvalid low, then a full set
     send_packet(600);
     apply_reset(8);
@@ -805,6 +965,9 @@ module tb_ingest_readout;
     check(received_coefficients >= 224, "too few coefficient beats");
     $display("tb_ingest_readout: %0d beats in, %0d responses and %0d coefficient beats out",
              accepted_beats, received_responses, received_coefficients);
+`ifdef DPD_WIDE_BANKS
+    $display("tb_ingest_readout: %0d wide capture writes checked", wide_writes);
+`endif
     if (errors == 0)
       $display("tb_ingest_readout: PASS");
     else
