@@ -65,8 +65,8 @@ model-test:
 UNIT_DIR := $(BUILD)/unit
 
 unit-engine:
-	python3 tests/unit/run_engine.py --build $(UNIT_DIR)/engine
-	python3 tests/unit/run_engine.py --build $(UNIT_DIR)/corrupt --corrupt
+	python3 tests/unit/run_engine.py --design $(DESIGN_JSON) --build $(UNIT_DIR)/engine
+	python3 tests/unit/run_engine.py --design $(DESIGN_JSON) --build $(UNIT_DIR)/corrupt --corrupt
 
 # ----------------------------------------------------------------------
 # Equivalence with eqcheck
