@@ -262,16 +262,16 @@ revision-ties-faults: final
 	    --work $(CHECKS_DIR)/revision_faults --variant $(or $(VARIANT),default)
 
 scan-shift-check: final
-	python3 scripts/scan_shift_check.py $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan_shift
+	python3 scripts/scan_shift_check.py $(FINAL_NETLIST) --design $(DESIGN_JSON) --work $(CHECKS_DIR)/scan_shift
 
 xprop-check: final
-	python3 scripts/xprop_check.py $(FINAL_NETLIST) --work $(CHECKS_DIR)/xprop_final
+	python3 scripts/xprop_check.py $(FINAL_NETLIST) --design $(DESIGN_JSON) --work $(CHECKS_DIR)/xprop_final
 
 xprop-check-synth: synth
-	python3 scripts/xprop_check.py $(SYNTH_NETLIST) --work $(CHECKS_DIR)/xprop_synth
+	python3 scripts/xprop_check.py $(SYNTH_NETLIST) --design $(DESIGN_JSON) --work $(CHECKS_DIR)/xprop_synth
 
 clock-check: final
-	python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --logs $(CHECKS_DIR)/clock
+	python3 scripts/check_clock.py --design $(DESIGN_JSON) --def $(FINAL_DEF) --spef $(FINAL_SPEF) --logs $(CHECKS_DIR)/clock
 
 vt-mix: final
 	@mkdir -p $(CHECKS_DIR)
@@ -313,26 +313,26 @@ power-breakdown:
 # A streamed pass of all eight chains on the RTL, against the throughput
 # limit; too long for the sign-off bench
 full-pass:
-	python3 scripts/full_pass_check.py --out $(CHECKS_DIR)/full_pass
+	python3 scripts/full_pass_check.py --design $(DESIGN_JSON) --out $(CHECKS_DIR)/full_pass
 
 # The reset run from 24 random start states on the RTL, with the RTL's
 # assertions on
 reset-starts:
-	python3 scripts/reset_starts.py --work $(CHECKS_DIR)/reset_starts
+	python3 scripts/reset_starts.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/reset_starts
 
 # Every functional port of the tree's RTL against release 1.2, edge by
 # edge, in the bench runs and in the two power workloads
 .PHONY: port-compare port-compare-power port-compare-fault
 
 port-compare:
-	python3 scripts/port_compare.py --runs all --work $(CHECKS_DIR)/port_compare/bench
+	python3 scripts/port_compare.py --design $(DESIGN_JSON) --runs all --work $(CHECKS_DIR)/port_compare/bench
 
 port-compare-power:
-	python3 scripts/port_compare.py --runs +test=full_pass +test=idle --events --work $(CHECKS_DIR)/port_compare/power
+	python3 scripts/port_compare.py --design $(DESIGN_JSON) --runs +test=full_pass +test=idle --events --work $(CHECKS_DIR)/port_compare/power
 
 # The comparison must see the port that the deliberate fault delays
 port-compare-fault:
-	python3 scripts/port_compare.py --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
+	python3 scripts/port_compare.py --design $(DESIGN_JSON) --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
 	    --expect-difference s_axis_tready --work $(CHECKS_DIR)/port_compare/fault
 
 # The default's synthesized netlist is that of release 1.6 (0a3485b),

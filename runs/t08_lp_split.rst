@@ -4,8 +4,9 @@ Trial t08: split of the 1.5 layout by cause
 Release 1.6 recovers power and cell area of the compact layout
 (architecture, section 15). Before any change, the routed 1.5 layout of
 run r12 was split by the cause of each placed cell, each clock buffer and
-each micron of wire. The goals of the 1.6 configurations and the measures
-of trial t09 are set from this split.
+each micron of wire. The measures of trial t09 are set from this split.
+The goals of the 1.6 configurations are the plan's ceilings, which the
+split showed to be within reach.
 
 What was run
 ------------
@@ -162,10 +163,12 @@ global-route overflow     bus fan-out at the           cells kept off the     no
 ========================  ===========================  =====================  ==================================
 
 The savings together come to about 0.2 to 0.4 mW at full activity and
-about 300 um2 of cells, so the goals are the plan's ceilings: 16.2 mW at
-full activity and 3.34 mW idle, net of the allowance, with the clock
-tree's run-to-run spread of about 0.06 mW inside the expected saving, and
-8,600 um2 of standard cells. They were committed in 00b4f05
+about 300 um2 of cells. The goals were not set from these figures. They
+are the plan's ceilings: 16.2 mW at full activity and 3.34 mW idle, net
+of the allowance, with the clock tree's run-to-run spread of about
+0.06 mW inside the expected saving, and 8,600 um2 of standard cells. The
+area ceiling is looser than the split's expected saving, which gives
+about 8,413 um2. They were committed in 00b4f05
 (``signoff/dpd_estimator_compact_lp.toml`` and its idle twin) before any
 run that judges them.
 

@@ -26,18 +26,17 @@ import tempfile
 # Targets (ps)
 # ----------------------------------------------------------------------
 
-# The functional period, from the design description
-with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")) as design:
-    PERIOD_PS      = 1000.0 * json.load(design)["clocks"][0]["period_ns"]
+# Skew and SRAM offset are shares of the functional period of the
+# design description.
 TYPICAL_SLEW_MAX   = 60.0                # register and SRAM clock pins at TT
-SKEW_MAX           = 0.05 * PERIOD_PS    # spread of register latencies
-SRAM_OFFSET_MAX    = 0.05 * PERIOD_PS    # SRAM clock pin from the register mean
+SKEW_SHARE         = 0.05                # spread of register latencies
+SRAM_OFFSET_SHARE  = 0.05                # SRAM clock pin from the register mean
 INSERTION_MAX      = 400.0               # mean register latency
 
+REPO    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"SS": ("SS", "slow"), "TT": ("TT", "typical"), "FF": ("FF", "fast")}
 MODES   = {"func": "constraints/dpd_estimator_func.sdc",
            "shift": "constraints/dpd_estimator_shift.sdc"}
-SRAMS   = ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64")
 
 SESSION = r"""
 foreach lef $::env(CLOCK_LEFS) { read_lef $lef }
@@ -111,15 +110,22 @@ puts "DONE"
 """
 
 
-def platform_files(flow_home):
+def read_design(name):
+    """Functional period (ps) and SRAM macros of a design description."""
+    with open(os.path.join(REPO, name)) as handle:
+        design = json.load(handle)
+    return 1000.0 * design["clocks"][0]["period_ns"], list(design["macros"])
+
+
+def platform_files(flow_home, srams):
     platform = os.path.join(flow_home, "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    lefs += [os.path.join(platform, "lef", f"{sram}.lef") for sram in SRAMS]
+    lefs += [os.path.join(platform, "lef", f"{sram}.lef") for sram in srams]
     return platform, lefs
 
 
-def corner_libs(platform, corner):
+def corner_libs(platform, corner, srams):
     # Cell libraries first, so that their picosecond unit holds
     libs = []
     for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
@@ -129,7 +135,10 @@ def corner_libs(platform, corner):
             if not found:
                 raise FileNotFoundError(f"no {group} {vt} {corner} library")
             libs.append(found[0])
-    libs += [os.path.join(platform, "lib", "NLDM", f"{sram}.lib") for sram in SRAMS]
+    libs += [os.path.join(platform, "lib", "NLDM", f"{sram}.lib") for sram in srams]
+    missing = [path for path in libs if not os.path.exists(path)]
+    if missing:
+        raise FileNotFoundError(f"no library {missing[0]}")
     return libs
 
 
@@ -151,7 +160,9 @@ def run_session(executable, env, script):
     return result.returncode, result.stdout + result.stderr
 
 
-def judge(mode, corner, output, sdc_limit):
+def judge(mode, corner, output, sdc_limit, period_ps):
+    skew_max = SKEW_SHARE * period_ps
+    sram_offset_max = SRAM_OFFSET_SHARE * period_ps
     figures = {"PIN": [], "REG": [], "SRAM": []}
     period = None
     counts = None
@@ -215,13 +226,13 @@ def judge(mode, corner, output, sdc_limit):
     late = [item[2] for item in figures["REG"]]
     mean = sum(late) / len(late)
     skew = max(late) - min(late)
-    if skew > SKEW_MAX:
-        problems.append(f"{mode} {corner}: register skew {skew:.1f} ps over {SKEW_MAX:.1f}")
+    if skew > skew_max:
+        problems.append(f"{mode} {corner}: register skew {skew:.1f} ps over {skew_max:.1f}")
     if mean > INSERTION_MAX:
         problems.append(f"{mode} {corner}: insertion delay {mean:.1f} ps over {INSERTION_MAX:.0f}")
     sram_offsets = [(name, late_sram - mean) for name, _, late_sram, _ in figures["SRAM"]]
     for name, offset in sram_offsets:
-        if abs(offset) > SRAM_OFFSET_MAX:
+        if abs(offset) > sram_offset_max:
             problems.append(f"{mode} {corner}: {name} clocked {offset:+.1f} ps from the register mean")
     spread = max((abs(offset) for _, offset in sram_offsets), default=0.0)
     summary = (f"{mode:<5} {corner}  {len(pins):>6} pins, slew at most {worst_slew:6.1f} ps"
@@ -240,10 +251,17 @@ def main():
     parser.add_argument("--spef", required=True, help="extracted parasitics of the final layout")
     parser.add_argument("--openroad", default="openroad", help="program for the sessions")
     parser.add_argument("--logs", default=None, help="folder for the session logs")
+    parser.add_argument("--design", default="design.json",
+                        help="design description with the period and SRAM macros, from the repository's root")
     args = parser.parse_args()
 
+    try:
+        period_ps, srams = read_design(args.design)
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"check_clock.py: FAIL cannot read {args.design}: {error}")
+        return 1
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    platform, lefs = platform_files(flow_home)
+    platform, lefs = platform_files(flow_home, srams)
     for path in [args.def_path, args.spef] + lefs + list(MODES.values()):
         if not os.path.exists(path):
             print(f"check_clock.py: FAIL missing {path}")
@@ -258,7 +276,7 @@ def main():
         for mode, sdc in MODES.items():
             for corner, (library_corner, _) in CORNERS.items():
                 try:
-                    libs = corner_libs(platform, library_corner)
+                    libs = corner_libs(platform, library_corner, srams)
                 except FileNotFoundError as error:
                     print(f"check_clock.py: FAIL {error}")
                     return 1
@@ -278,7 +296,7 @@ def main():
                     print(f"FAIL {mode} {corner}: the session exited with {code}")
                     failed = True
                     continue
-                problems, summary = judge(mode, corner, output, sdc_limit)
+                problems, summary = judge(mode, corner, output, sdc_limit, period_ps)
                 if summary:
                     print(f"{'FAIL' if problems else 'PASS'} {summary}")
                 for problem in problems:
@@ -287,8 +305,8 @@ def main():
     limit_text = f"{TYPICAL_SLEW_MAX:.0f} ps at clock pins at TT, " + \
         (f"{sdc_limit:.0f} ps at every tree pin and corner" if sdc_limit else
          "no limit on inner tree pins (the constraints set no clock-path limit)")
-    print(f"check_clock.py: targets: slew {limit_text}, skew {SKEW_MAX:.1f} ps,"
-          f" SRAMs {SRAM_OFFSET_MAX:.1f} ps, insertion {INSERTION_MAX:.0f} ps")
+    print(f"check_clock.py: targets: slew {limit_text}, skew {SKEW_SHARE * period_ps:.1f} ps,"
+          f" SRAMs {SRAM_OFFSET_SHARE * period_ps:.1f} ps, insertion {INSERTION_MAX:.0f} ps")
     print(f"check_clock.py: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

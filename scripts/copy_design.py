@@ -48,10 +48,10 @@ def main():
             if design.get(key):
                 design[key] = moved(design[key], arguments.prefix)
     except (KeyError, TypeError) as error:
-        print(f"eco_design: {arguments.design} lacks a field: {error}", file=sys.stderr)
+        print(f"copy_design: {arguments.design} lacks a field: {error}", file=sys.stderr)
         return 1
     except FileNotFoundError as error:
-        print(f"eco_design: {error}", file=sys.stderr)
+        print(f"copy_design: {error}", file=sys.stderr)
         return 1
 
     with open(arguments.out, "w") as handle:

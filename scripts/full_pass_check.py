@@ -7,7 +7,6 @@
 """Run the bench's full_pass case on the RTL and hold its figures to the limits."""
 
 import argparse
-import glob
 import json
 import os
 import re
@@ -48,7 +47,29 @@ class CannotRun(Exception):
 
 def read_design(path):
     with open(REPO / path) as handle:
-        return json.load(handle)
+        design = json.load(handle)
+    if not isinstance(design.get("macros"), list) or not isinstance(design.get("defines", {}), dict):
+        raise CannotRun(f"{path} lacks a list of macros, or its defines are not a table")
+    return design
+
+
+def model_files(design):
+    """Models of the listed macros and of the kit cells in models/; another macro's model is left out."""
+    macros = [REPO / "models" / f"{name}.v" for name in design["macros"]]
+    missing = [str(path) for path in macros if not path.is_file()]
+    if missing:
+        raise CannotRun(f"no model of a listed macro: {', '.join(missing)}")
+    cells = []
+    for path in sorted((REPO / "models").glob("*.v")):
+        names = re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M)
+        if path not in macros and names and all(re.fullmatch(r"\w+_ASAP7_\w+", name) for name in names):
+            cells.append(path)
+    return macros + cells
+
+
+def define_words(design):
+    return [f"+define+{name}" if value is None or value is True else f"+define+{name}={value}"
+            for name, value in design.get("defines", {}).items()]
 
 
 def read_lanes(design):
@@ -92,14 +113,14 @@ def run_bench(design, folder, seed, timeout, plusargs):
     folder.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
     sources = [REPO / name for name in design["files"]]
-    sources += [Path(name) for name in sorted(glob.glob(str(REPO / "models" / "*.v")))]
+    sources += model_files(design)
     sources += [REPO / name for name in bench["files"]]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         raise CannotRun(f"missing sources: {', '.join(missing)}")
 
     listing = folder / "bench.f"
-    listing.write_text("".join(f"{path}\n" for path in sources))
+    listing.write_text("".join(f"{word}\n" for word in define_words(design) + sources))
     template = simulator_command()
     command = shlex.split(template.replace("{files}", shlex.quote(str(listing)))
                           .replace("{top}", bench["top"]).replace("{seed}", str(seed)))
@@ -214,6 +235,7 @@ def main():
     arguments = parser.parse_args()
 
     started = time.time()
+    print(f"design                {arguments.design}")
     try:
         design = read_design(arguments.design)
         lanes = read_lanes(design)

@@ -7,9 +7,10 @@
 """Compare every functional port of the tree's RTL with a reference release, edge by edge.
 
 Each bench run is simulated twice with the same seed: on the RTL of the
-reference commit and on a copy of the tree's RTL. A probe bound into the
-top records the ports at every rising edge, and the two records must be
-equal from the first edge to the last.
+reference commit and on a copy of the tree's RTL, as a design description
+of the tree lists it (design.json, or a derivative's with --design). A
+probe bound into the top records the ports at every rising edge, and the
+two records must be equal from the first edge to the last.
 """
 
 import argparse
@@ -30,6 +31,7 @@ REPO = Path(__file__).resolve().parent.parent
 PROBE = REPO / "tests" / "ports" / "port_probe.sv"
 TEMPLATE = "PORT_COMPARE_SIM"
 DEFAULT_REFERENCE = "6a1507d"
+DEFAULT_DESIGN = "design.json"
 
 # Functional ports in the probe's order. The scan ports are left out,
 # since the layout holds or inserts them.
@@ -39,6 +41,7 @@ OUTPUTS = {"s_axis_tready", "m_axis_tdata", "m_axis_tdest", "m_axis_tuser", "m_a
 
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_\w+)(?:\s+|\s*#\s*\([^;]*?\)\s*)\w+\s*\(")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+KIT_NAME = re.compile(r"\w+_ASAP7_\w+")
 FAULT_LINE = re.compile(r"^(ERROR|BENCH FAIL|%Error)|[Aa]ssertion failed")
 
 
@@ -68,13 +71,16 @@ def simulator_command():
     return command
 
 
-def read_design(root):
-    path = Path(root) / "design.json"
+def read_design(root, name=DEFAULT_DESIGN):
+    path = Path(root) / name
     try:
         with open(path) as handle:
-            return json.load(handle)
+            design = json.load(handle)
     except (OSError, ValueError) as error:
         raise CannotRun(f"cannot read {path}: {error}")
+    if not isinstance(design.get("macros"), list) or not isinstance(design.get("defines", {}), dict):
+        raise CannotRun(f"{path} lacks a list of macros, or its defines are not a table")
+    return design
 
 
 # ----------------------------------------------------------------------
@@ -106,19 +112,20 @@ def reference_copy(commit, folder):
         raise CannotRun(f"cannot unpack rtl, design.json and models of {commit}: {detail}")
 
 
-def tree_copy(folder, patch):
-    """The tree's listed RTL, include folders, models and design.json, copied into folder."""
+def tree_copy(folder, patch, design_name):
+    """The tree's listed RTL, include folders and models, with the description as design.json, in folder."""
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    design = read_design(REPO)
-    names = list(design.get("files", [])) + ["design.json"]
+    design = read_design(REPO, design_name)
+    names = list(design.get("files", []))
     names += [str(path.relative_to(REPO)) for path in sorted((REPO / "models").glob("*.v"))]
     for name in names:
         source = REPO / name
         if not source.is_file():
-            raise CannotRun(f"the tree lacks {name}, which design.json lists")
+            raise CannotRun(f"the tree lacks {name}, which {design_name} lists")
         (folder / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(source, folder / name)
+    shutil.copy2(REPO / design_name, folder / DEFAULT_DESIGN)
     for name in design.get("inc", []):
         shutil.copytree(REPO / name, folder / name, dirs_exist_ok=True)
 
@@ -130,8 +137,23 @@ def tree_copy(folder, patch):
             raise CannotRun(f"{patch} does not apply to the copy of the tree: {result.stdout.strip()}")
 
 
+def model_files(root, design):
+    """Models of the listed macros and of the kit cells in models/; another macro's model is left out."""
+    folder = Path(root) / "models"
+    macros = [folder / f"{name}.v" for name in design["macros"]]
+    missing = [str(path) for path in macros if not path.is_file()]
+    if missing:
+        raise CannotRun(f"no model of a listed macro: {', '.join(missing)}")
+    cells = []
+    for path in sorted(folder.glob("*.v")):
+        names = MODULE.findall(path.read_text(errors="replace"))
+        if path not in macros and names and all(KIT_NAME.fullmatch(name) for name in names):
+            cells.append(path)
+    return macros + cells
+
+
 def sources(root):
-    """RTL files, include folders and models of one copy, with every kit cell modelled."""
+    """RTL files, include folders, models and defines of one copy, with every kit cell modelled."""
     design = read_design(root)
     files = [Path(root) / name for name in design.get("files", [])]
     if not files:
@@ -139,7 +161,7 @@ def sources(root):
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise CannotRun(f"missing RTL files: {', '.join(missing)}")
-    models = sorted((Path(root) / "models").glob("*.v"))
+    models = model_files(root, design)
 
     defined = set()
     for path in models:
@@ -155,7 +177,9 @@ def sources(root):
     if unmodelled:
         raise CannotRun(f"kit cells without a model in {root}/models: {', '.join(unmodelled)}")
     includes = [Path(root) / name for name in design.get("inc", [])]
-    return files + models, includes
+    defines = [f"+define+{name}" if value is None or value is True else f"+define+{name}={value}"
+               for name, value in design.get("defines", {}).items()]
+    return files + models, includes, defines
 
 
 # ----------------------------------------------------------------------
@@ -420,8 +444,10 @@ def judge(run, results, period, expect):
 
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--design", default=DEFAULT_DESIGN,
+                        help=f"design description of the tree, from the repository's root (default {DEFAULT_DESIGN})")
     parser.add_argument("--runs", nargs="+", default=["all"],
-                        help="'all' for the bench runs of design.json, or plusargs such as '+test=idle'")
+                        help="'all' for the bench runs of the design description, or plusargs such as '+test=idle'")
     parser.add_argument("--reference", default=DEFAULT_REFERENCE, help=f"reference commit (default {DEFAULT_REFERENCE})")
     parser.add_argument("--work", default=str(REPO / "build" / "checks" / "port_compare"), help="work folder")
     parser.add_argument("--patch", help="patch applied to the copy of the tree's RTL (-p1)")
@@ -438,7 +464,7 @@ def arguments():
 
 
 def prepare(args, work):
-    design = read_design(REPO)
+    design = read_design(REPO, args.design)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     entries = bench["plusargs"] if args.runs == ["all"] else args.runs
@@ -447,7 +473,7 @@ def prepare(args, work):
     runs = run_names(entries)
 
     reference_copy(args.reference, work / "reference")
-    tree_copy(work / "tree", args.patch)
+    tree_copy(work / "tree", args.patch, args.design)
     bench_files = [REPO / name for name in bench["files"]] + [PROBE]
     missing = [str(path) for path in bench_files if not path.is_file()]
     if missing:
@@ -456,9 +482,10 @@ def prepare(args, work):
 
     listings = {}
     for side in ("reference", "tree"):
-        files, includes = sources(work / side)
+        files, includes, defines = sources(work / side)
         listing = work / f"{side}.f"
-        words = [f"+incdir+{path}" for path in includes + bench_includes] + [str(path) for path in files + bench_files]
+        words = defines + [f"+incdir+{path}" for path in includes + bench_includes]
+        words += [str(path) for path in files + bench_files]
         listing.write_text("".join(f"{word}\n" for word in words))
         listings[side] = listing
     return runs, listings, bench["top"], period
@@ -481,7 +508,7 @@ def main():
         print(f"{label}: FAIL, cannot run: {type(error).__name__} {error}")
         return 1
 
-    tree_label = "tree with " + args.patch if args.patch else "tree"
+    tree_label = f"tree ({args.design})" + (f" with {args.patch}" if args.patch else "")
     print(f"{label}: reference {args.reference}, {tree_label}, seed {args.seed}, {len(runs)} runs, "
           f"work {work}")
     jobs = [(run, side) for run in runs for side in listings]

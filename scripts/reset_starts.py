@@ -63,17 +63,31 @@ def fill(template, **fields):
     return words
 
 
+def model_files(macros):
+    """Models of the listed macros and of the kit cells in models/; another macro's model is left out."""
+    listed = [os.path.join("models", f"{name}.v") for name in macros]
+    cells = []
+    for path in sorted(glob.glob("models/*.v", root_dir=REPO)):
+        with open(os.path.join(REPO, path), errors="replace") as handle:
+            names = re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M)
+        if path not in listed and names and all(re.fullmatch(r"\w+_ASAP7_\w+", name) for name in names):
+            cells.append(path)
+    return listed + cells
+
+
 def read_design(path, run):
-    """Sources, bench top and the plusargs of one bench run."""
+    """Defines and sources, bench top and the plusargs of one bench run."""
     try:
         with open(os.path.join(REPO, path)) as handle:
             design = json.load(handle)
         bench = design["bench"]
-        files = list(design["files"]) + sorted(glob.glob("models/*.v", root_dir=REPO)) + list(bench["files"])
+        files = list(design["files"]) + model_files(design["macros"]) + list(bench["files"])
+        defines = [f"+define+{name}" if value is None or value is True else f"+define+{name}={value}"
+                   for name, value in design.get("defines", {}).items()]
         period = design["clocks"][0]["period_ns"]
         top = bench["top"]
         entries = bench["plusargs"]
-    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+    except (OSError, ValueError, KeyError, IndexError, TypeError, AttributeError) as error:
         raise CannotRun(f"cannot read {path}: {error}")
     chosen = [entry for entry in entries if f"+test={run}" in entry.split()]
     if len(chosen) != 1:
@@ -82,7 +96,7 @@ def read_design(path, run):
     if missing:
         raise CannotRun(f"missing sources: {', '.join(missing)}")
     plusargs = chosen[0].split() + [f"+period_ns={period}"]
-    return files, top, plusargs
+    return defines + files, top, plusargs
 
 
 def seed_list(text):
@@ -179,7 +193,8 @@ def main():
     try:
         files, top, plusargs = read_design(args.design, args.run)
         folder, seconds = build(files, top, work, args.build_timeout)
-        print(f"build: {top}, {len(files)} sources, {seconds:.1f} s")
+        sources = [name for name in files if not name.startswith("+")]
+        print(f"build: {top} of {args.design}, {len(sources)} sources, {seconds:.1f} s")
     except CannotRun as error:
         print(f"build: CANNOT RUN: {error}")
         for seed in args.seeds:

@@ -6,6 +6,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import shlex
@@ -494,6 +495,7 @@ def read_netlist(paths, top, models):
 
 DEFAULT_CELL_MODELS = "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v"
 DEFAULT_MACRO_MODELS = os.path.join(REPO, "models", "*.v")
+DEFAULT_DESIGN = "design.json"
 
 # The kit's models exist for RVT alone. The other threshold variants
 # have the same function and take the RVT model under their own name.
@@ -559,14 +561,59 @@ def read_cell_models(pattern):
     return models, primitives
 
 
-def read_macro_models(pattern):
-    """Files of the project's own macro models, by module name."""
+def read_macro_models(patterns):
+    """Files of the project's own macro models, by module name, from a pattern or a list of them."""
     models = {}
-    for path in expand_path_pattern(pattern):
-        with open(path) as handle:
-            for match in re.finditer(r"^module\s+(\w+)", handle.read(), re.M):
-                models.setdefault(match.group(1), path)
+    for pattern in [patterns] if isinstance(patterns, str) else patterns:
+        for path in expand_path_pattern(pattern):
+            with open(path) as handle:
+                for match in re.finditer(r"^module\s+(\w+)", handle.read(), re.M):
+                    models.setdefault(match.group(1), path)
     return models
+
+
+def read_design(name):
+    """Top module and macro model files of a design description, each macro as models/NAME.v."""
+    path = os.path.join(REPO, name)
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        top = design["top"]
+        macros = list(design["macros"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"cannot read the top and macros of {name}: {error}")
+    files = [os.path.join(REPO, "models", f"{macro}.v") for macro in macros]
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        raise CannotRun(f"no model of a macro that {name} lists: {', '.join(missing)}")
+    return top, macros, files
+
+
+def macro_models(args):
+    """Macro model files from --macro-models, else from the design description; sets the top if not given."""
+    top, macros, files = read_design(args.design)
+    args.top = args.top or top
+    if args.macro_models:
+        return [os.path.abspath(os.path.expandvars(args.macro_models))], None
+    return files, macros
+
+
+def check_macros(netlist, cell_models, macro_files, listed, design):
+    """Bind the netlist's cells; every cell must have a model and the macros must be those listed."""
+    known = read_macro_models(macro_files)
+    missing = bind_models(netlist, cell_models) - set(known)
+    if missing:
+        unlisted = f" ({design} lists {', '.join(listed)})" if listed is not None else ""
+        raise CannotRun(f"no model for {', '.join(sorted(missing))}{unlisted}")
+    counts = {}
+    for cell in netlist.cells:
+        if cell.model is None and cell.type in known:
+            counts[cell.type] = counts.get(cell.type, 0) + 1
+    if listed is not None:
+        absent = [macro for macro in listed if macro not in counts]
+        if absent:
+            raise CannotRun(f"the netlist has no instance of {', '.join(absent)}, which {design} lists")
+    return counts
 
 
 def lookup(models, cell_type):
@@ -925,11 +972,14 @@ def cut_link(netlist, cell_index, folder):
 def arguments():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
     parser.add_argument("netlist", nargs="+", help="netlist files (routed)")
-    parser.add_argument("--top", default="dpd_estimator")
+    parser.add_argument("--design", default=DEFAULT_DESIGN,
+                        help=f"design description whose top and macros the netlist has (default {DEFAULT_DESIGN})")
+    parser.add_argument("--top", help="top module (default the design description's)")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--margin", type=int, default=64, help="cycles beyond twice the longest chain")
     parser.add_argument("--cell-models", default=DEFAULT_CELL_MODELS)
-    parser.add_argument("--macro-models", default=DEFAULT_MACRO_MODELS)
+    parser.add_argument("--macro-models", help="pattern of the macro model files (default models/NAME.v "
+                        "for each macro of the design description)")
     parser.add_argument("--bench", default=os.path.join(REPO, "tests", "scan", "scan_shift_tb.sv"))
     parser.add_argument("--bench-top", default="scan_shift_tb")
     parser.add_argument("--work", default=os.path.join(REPO, "build", "checks", "scan_shift"))
@@ -945,14 +995,12 @@ def check(args):
     os.makedirs(args.work, exist_ok=True)
     netlist_paths = [os.path.abspath(path) for path in args.netlist]
     args.bench = os.path.abspath(args.bench)
-    args.macro_models = os.path.abspath(os.path.expandvars(args.macro_models))
+    args.macro_models, listed = macro_models(args)
     models = read_cell_models(args.cell_models)
     netlist = read_netlist(netlist_paths, args.top, models[0])
-    missing = bind_models(netlist, models[0])
-    macros = read_macro_models(args.macro_models)
-    missing -= set(macros)
-    if missing:
-        raise CannotRun(f"no model for {', '.join(sorted(missing))}")
+    counts = check_macros(netlist, models[0], args.macro_models, listed, args.design)
+    print(f"macros    {', '.join(f'{count} {name}' for name, count in sorted(counts.items())) or 'none'}"
+          f" ({args.design})")
 
     chains, faults, off_chain, spares = trace_chains(netlist, args.chains)
     for chain in chains:

@@ -11,9 +11,9 @@ import sys
 import time
 import traceback
 
-from scan_shift_check import (CANNOT_RUN, DEFAULT_CELL_MODELS, DEFAULT_MACRO_MODELS, MISS, PASS, REPO,
-                              CannotRun, Connectivity, bind_models, last_lines, read_cell_models,
-                              read_macro_models, read_netlist, run_simulation, write_simulation_models)
+from scan_shift_check import (CANNOT_RUN, DEFAULT_CELL_MODELS, DEFAULT_DESIGN, MISS, PASS, REPO, CannotRun,
+                              Connectivity, bind_models, check_macros, last_lines, macro_models, read_cell_models,
+                              read_netlist, run_simulation, write_simulation_models)
 
 # scan_out is left out: outside scan shift it shows the last flop of each
 # chain, which the stitch takes by location, so it can be a datapath flop
@@ -100,12 +100,15 @@ def drop_reset(netlist, outputs, folder):
 def arguments():
     parser = argparse.ArgumentParser(description="Reset a netlist from an unknown state and look for unknown control outputs.")
     parser.add_argument("netlist", nargs="+", help="files of one netlist (synthesized or routed)")
-    parser.add_argument("--top", default="dpd_estimator")
+    parser.add_argument("--design", default=DEFAULT_DESIGN,
+                        help=f"design description whose top and macros the netlist has (default {DEFAULT_DESIGN})")
+    parser.add_argument("--top", help="top module (default the design description's)")
     parser.add_argument("--outputs", nargs="+", default=CONTROL_OUTPUTS)
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--run-cycles", type=int, default=64)
     parser.add_argument("--cell-models", default=DEFAULT_CELL_MODELS)
-    parser.add_argument("--macro-models", default=DEFAULT_MACRO_MODELS)
+    parser.add_argument("--macro-models", help="pattern of the macro model files (default models/NAME.v "
+                        "for each macro of the design description)")
     parser.add_argument("--bench", default=os.path.join(REPO, "tests", "xprop", "xprop_tb.sv"))
     parser.add_argument("--bench-top", default="xprop_tb")
     parser.add_argument("--work", default=os.path.join(REPO, "build", "checks", "xprop"))
@@ -121,12 +124,12 @@ def check(args):
     os.makedirs(args.work, exist_ok=True)
     netlist_paths = [os.path.abspath(path) for path in args.netlist]
     args.bench = os.path.abspath(args.bench)
-    args.macro_models = os.path.abspath(os.path.expandvars(args.macro_models))
+    args.macro_models, listed = macro_models(args)
     models = read_cell_models(args.cell_models)
     netlist = read_netlist(netlist_paths, args.top, models[0])
-    missing = bind_models(netlist, models[0]) - set(read_macro_models(args.macro_models))
-    if missing:
-        raise CannotRun(f"no model for {', '.join(sorted(missing))}")
+    counts = check_macros(netlist, models[0], args.macro_models, listed, args.design)
+    print(f"macros           {', '.join(f'{count} {name}' for name, count in sorted(counts.items())) or 'none'}"
+          f" ({args.design})")
     for name in args.outputs:
         if not any(bit == name or bit.startswith(name + "[") for bit in netlist.ports):
             raise CannotRun(f"the netlist has no output {name}")

@@ -7,6 +7,7 @@
 """Run the lane, quadratic-form and reciprocal unit tests on vectors from the model."""
 
 import argparse
+import json
 import os
 import pathlib
 import shlex
@@ -39,6 +40,27 @@ BENCHES = (
     ("qform", 1, ["rtl/dpd_qform.sv"], "qform_rows.hex"),
     ("reciprocal", 2, ["rtl/dpd_reciprocal.sv"], "reciprocal_terms.hex"),
 )
+
+
+# ----------------------------------------------------------------------
+# Design description
+# ----------------------------------------------------------------------
+
+def read_design(name):
+    """Defines of the description, after checking that it lists every RTL file of the benches."""
+    path = ROOT / name
+    try:
+        design = json.loads(path.read_text())
+        files = set(design["files"])
+        defines = dict(design.get("defines", {}))
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        raise CannotRun(f"cannot read {name}: {error}")
+    unlisted = sorted({source for _, _, sources, _ in BENCHES for source in sources
+                       if not source.startswith("models/") and source not in files})
+    if unlisted:
+        raise CannotRun(f"{name} does not list {', '.join(unlisted)}")
+    return [f"+define+{key}" if value is None or value is True else f"+define+{key}={value}"
+            for key, value in defines.items()]
 
 
 # ----------------------------------------------------------------------
@@ -109,6 +131,8 @@ def outcome(log, code):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "unit" / "engine")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose RTL and defines the benches take, from the repository's root")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="change one expected value of each bench, which must then fail")
@@ -117,6 +141,7 @@ def main():
     try:
         simulate = template("UNIT_SIM")
         parameter = template("UNIT_PARAMETER")
+        defines = read_design(arguments.design)
     except CannotRun as error:
         print(f"run_engine: CANNOT RUN: {error}")
         print(f"0 passed, {len(BENCHES)} failed")
@@ -125,6 +150,7 @@ def main():
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     wanted = "fail" if arguments.corrupt else "pass"
+    print(f"design: {arguments.design}{', ' + ' '.join(defines) if defines else ''}")
     passed = failed = 0
 
     for name, lanes, sources, target in BENCHES:
@@ -141,7 +167,7 @@ def main():
 
         options = build / f"{label}.f"
         settings = fill(parameter, name="LANES", value=lanes) if name == "qform" else []
-        options.write_text("\n".join(settings + sources + [f"tests/unit/tb_{name}.sv"]) + "\n")
+        options.write_text("\n".join(settings + defines + sources + [f"tests/unit/tb_{name}.sv"]) + "\n")
 
         log = build / f"{label}.log"
         code = run(fill(simulate, files=options, top=f"tb_{name}", seed=arguments.seed, vectors=vectors), log)
