@@ -17,7 +17,8 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 # libraries unless -max_slew gives CLOCK_LEAF_SLEW, and take the cells of
 # CTS_LEAF_BUF_LIST (-sink_clustering_buffer) where that is set. Sink
 # clusters are filled up to CTS_CLUSTER_SIZE sinks and CTS_CLUSTER_DIAMETER
-# microns where these are set. CTS_ARGS
+# microns, and the buffers above the leaves and at the root are taken from
+# CTS_TREE_BUF_LIST and CTS_ROOT_BUF_LIST, where these are set. CTS_ARGS
 # replaces the stock flow's tree arguments, so the buffer list is given
 # again. This file is read again by the layout settings, where
 # CTS_BUF_LIST is set.
@@ -26,5 +27,7 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CLOCK_TREE_SKEW) \
                   $(if $(CLOCK_LEAF_SLEW),-max_slew $(CLOCK_LEAF_SLEW)) \
                   $(if $(CTS_LEAF_BUF_LIST),-sink_clustering_buffer {$(CTS_LEAF_BUF_LIST)}) \
                   $(if $(CTS_CLUSTER_SIZE),-sink_clustering_size $(CTS_CLUSTER_SIZE)) \
-                  $(if $(CTS_CLUSTER_DIAMETER),-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER))
+                  $(if $(CTS_CLUSTER_DIAMETER),-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)) \
+                  $(if $(CTS_TREE_BUF_LIST),-tree_buf {$(CTS_TREE_BUF_LIST)}) \
+                  $(if $(CTS_ROOT_BUF_LIST),-root_buf {$(CTS_ROOT_BUF_LIST)})
 endif
