@@ -196,11 +196,12 @@ $(VIEWS_DIR)/$(TOP)_spares.txt: final scripts/spare_list.py scripts/view_header.
 	$(call copy_if_changed,$@.new,$@)
 	rm -f $@.new
 
-# Copies the text views into views/ for a commit
+# Copies the text views into views/ (views/wide/ for the derivative)
+# for a commit
 .PHONY: update-views
 update-views: $(TEXT_VIEWS)
-	@mkdir -p views
-	cp $(TEXT_VIEWS) views/
+	@mkdir -p $(VIEWS_KEPT)
+	cp $(TEXT_VIEWS) $(VIEWS_KEPT)/
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -210,10 +211,12 @@ update-views: $(TEXT_VIEWS)
 # picture of the run records, drawn from the final DEF
 .PHONY: pictures
 
+PICTURE_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+
 pictures: final
 	$(MAKE) --no-print-directory -f flow/flow.mk layout-picture
-	cp $(FLOW_REPORTS)/layout.png doc/layout.png
-	cp $(FLOW_REPORTS)/closing_density.png runs/closing_density.png
+	cp $(FLOW_REPORTS)/layout.png doc/layout$(PICTURE_SUFFIX).png
+	cp $(FLOW_REPORTS)/closing_density.png runs/closing_density$(PICTURE_SUFFIX).png
 
 # ----------------------------------------------------------------------
 # Trial reports
@@ -278,7 +281,8 @@ vt-mix: final
 	python3 scripts/vt_mix.py $(FINAL_DEF) --out $(CHECKS_DIR)/vt_mix.txt
 
 m7-coupling: final
-	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
+	python3 scripts/m7_coupling.py $(FINAL_DEF) --offset $(RESERVED_M7) --macros $(MACROS) \
+	    --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	    --work $(CHECKS_DIR)/m7_coupling
 
 # No edge of the final global route over its adjusted capacity; sign-off

@@ -27,6 +27,8 @@ from the review of the release 1.5 plan, the register REVISION made as a
 metal-only change of the routed 1.4 layout with its spare cells. Rows K1
 to K5 come from the review of the release 1.6 plan, a new layout of the
 1.5 function in the same outline and pins with less power and cell area.
+Rows L1 to L5 come from the review of the release 1.7 plan, the wide-bank
+derivative, and are given in section 3.
 
 2 Findings
 ==========
@@ -476,3 +478,108 @@ The findings are listed in the next table.
        and finds no edge over its adjusted capacity with 1.5's layer
        adjustments.
      - ``make grt-overflow`` and ``grt-faults`` (trial t08, run r13)
+
+3 Review of release 1.7
+=======================
+
+The plan of release 1.7, the wide-bank derivative, was read once against
+the requirements, the compact block's limits, the 1.6 specification, RTL
+and run records, the kit's 256 x 256 and 256 x 128 views and the help of
+the sign-off command. The reading looked for faults in ordinary
+operation, at the limits, on errors and mode changes, and against the
+budgets. It found none in the capture and P maps, the assembly of capture
+words in ingest, the feed of P over two cycles, init, the crosstalk fetch
+or the update interval of 448 cycles. Pass C reads P at cycles 2, 4, 6
+and 8 of a row and writes it at cycles 11, 13, 15 and 17, so a read and a
+write never meet at the P port. Two channels of 21.6 um beside the four
+macros leave 37.3 um for the regressor's gap. The five faults that the
+reading found are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The model fixed REVISION at 0x0106 and the generator wrote the
+       ``revision`` case from it, which CI holds byte-equal. The
+       derivative then reads 0x0107 where the case expects 0x0106 and
+       fails, while the 1.6 RTL passes where it must fail. Edited case
+       data would break the regeneration check instead, and the floorplan
+       check's REVISION item reads one value, so it fails on the
+       derivative's ties.
+     - medium
+     - The model, the case generator, the revision checks and the
+       floorplan check's REVISION item take the value by build variant,
+       and a ``revision_wide`` case is added.
+     - Revision checks on both variants, each also failing on the other
+       build's RTL (``make revision-check`` and ``revision-check-other``,
+       also with ``VARIANT=wide``). Case regeneration
+       (``make cases-regenerate``). The floorplan check's REVISION item
+       with ``--variant``.
+   * - L2
+     - A top parameter that defaults to 1.6 and is set only in synthesis
+       leaves sign-off's bench, coverage and mutants on the 1.6 map,
+       because the bench overrides no parameter. Sign-off's RTL check then
+       finds two 256 x 256 macros in the netlist against eight 256 x 128
+       in the RTL. Signing the default again after a source change can
+       also miss its idle goal, as trial t26 did at 3.54 mW with the tree
+       settings of t24.
+     - medium
+     - A define, set in the derivative's design description and taken
+       from there by synthesis, selects the map. CI holds the default's
+       synthesized netlist byte-equal to that of 0a3485b.
+     - CI's netlist comparison (``make release-netlist``, and
+       ``release-netlist-fault``, which must fail on the derivative's
+       netlist). Sign-off's design, bench and RTL checks of
+       ``dpd_estimator_wide``.
+   * - L3
+     - No locked run puts a command or a reset where ingest holds a half
+       word. They all fall after beats 4n+3, and the sets with commands
+       after beat 0 run with every chain disabled. An ingest that loads
+       its holding register on every accepted beat, commands included,
+       passes all twelve runs and the port comparison. A register read
+       after beat 4n then replaces sample n of chains 4m and 4m+1 with the
+       command's bits.
+     - high
+     - The ``held_half`` case runs on both builds' RTL and on the
+       derivative's netlist. It puts reads, writes and restarts after
+       beats 4n and 4n+2 of running sets with every chain enabled, short
+       packets that end on beat 4n+2 before a full set, and resets after
+       beat 4n+2, and checks every coefficient bit-exact. The ingest unit
+       bench also runs on the derivative.
+     - ``held_half`` as a project check and as an extra bench.
+       ``make held-half-fault``, in which the deliberate fault of
+       ``tests/faults/held_half_load.patch`` fails ``held_half`` on 10
+       coefficient mismatches while the twelve locked runs pass.
+       ``make unit-ingest`` with ``VARIANT=wide``. Mutants of the
+       derivative.
+   * - L4
+     - The CI steps added for the derivative (synthesis, placement, the
+       floorplan check, equivalence and early sign-off) simulate nothing.
+       A derivative whose x(n) select keeps the chain offset of 1.6 gives
+       chain 4m+2 the x of chain 4m and passes every one of them.
+     - medium
+     - CI also runs sign-off's lock, design and bench items on
+       ``dpd_estimator_wide``, the port comparison and the new cases, and
+       the mutants when the 20 minutes allow them. Otherwise the mutants
+       run in ``make signoff``.
+     - CI on the derivative (the ``wide:`` steps of ``CI_STEPS``).
+   * - L5
+     - An idle goal of 1.6's standard-cell figure plus 0.05 mW is smaller
+       than the spread of the tree over placements with one set of
+       settings, which trial t09 measured as 606 to 848 buffers and 3.27
+       to 3.98 mW idle. The derivative's placement must move, so a tree
+       like that of t26 misses by about 0.22 mW with no cause in the
+       design, while 1.6's own figure came from the trial that was chosen.
+     - medium
+     - The margin is 0.10 mW. Every trial records its tree's buffers and
+       idle standard-cell power. A miss is fixed in the structure of the
+       tree (the ungated trunk and its leaves), so that it no longer
+       follows the placement, and not by choosing among placements.
+     - The idle goal of ``dpd_estimator_wide-idle``. The tree table of
+       trial record t10.

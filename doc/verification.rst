@@ -606,7 +606,224 @@ locked run and the full-activity and idle runs; the streamed pass, the
 coverage and mutants outside a release, and sign-off's equivalence check
 sees the ties as constants.
 
-10 Known weaknesses
+10 Release 1.7
+==============
+
+Release 1.7, the wide-bank derivative, builds the 1.6 sources with the
+define ``DPD_WIDE_BANKS``, which puts the capture set and the P matrices
+into two 256 x 256 macros each (specification sections 7 and 9.10). The
+define is set in the derivative's own design description
+(``designs/dpd_estimator_wide.json``), which lists ``rtl/sram_256x256.sv``
+and ``rtl/dpd_p_wide.sv`` in place of ``rtl/sram_256x128.sv`` and keeps
+the bench and the twelve locked runs of 1.6. ``make VARIANT=wide``
+selects it. Synthesis, sign-off and the project's checks take the RTL,
+the defines and the macro models from the design description that the
+build names, so the bench, coverage and mutants simulate the same map
+that synthesis builds (design review L2). The function is that of 1.6
+at every port, cycle for cycle, and REVISION reads 0x0107.
+
+The locked bench and its case data run unchanged on the derivative's
+RTL. Sign-off's lock, design and bench checks of ``dpd_estimator_wide``
+passed there in 12 s.
+
+10.1 REVISION by variant
+------------------------
+
+The model and the case generator take REVISION by build variant, 0x0106
+for the default build and 0x0107 for the derivative. The generator
+writes the ``revision`` case for the default and ``revision_wide`` for
+the derivative from the same steps, and the two differ only in the 38
+responses that read REVISION. ``make cases-regenerate`` regenerates
+every case, the locked ones included, and finds each byte-equal (design
+review L1).
+
+Each revision check runs the case of the build that make names, as the
+next table shows. On another release's RTL the case must fail on
+response mismatches alone. The bench stops at its tenth error, so each
+such run ends with 10.
+
+==========================  ===================================  ===================================
+Check                       Default build (``revision``)         Derivative (``revision_wide``)
+==========================  ===================================  ===================================
+``revision-check``          passes on the 1.6 RTL                passes on the derivative's RTL
+``revision-check-other``    the derivative's RTL fails on        the 1.6 RTL fails on response
+                            response mismatches alone (10)       mismatches alone (10)
+``revision-check-base``     release 1.5's RTL fails on           release 1.5's RTL fails on
+                            response mismatches alone (10)       response mismatches alone (10)
+``revision-check-gates``    passes on the 1.6 routed netlist     on the derivative's routed netlist
+                                                                 (figure of run r14)
+==========================  ===================================  ===================================
+
+The floorplan check's REVISION item takes the variant too and reads the
+value of the build from the specification, 0x0107 on the derivative.
+``make revision-ties-faults`` passes the variant to its faulty copies.
+
+10.2 Held half words
+--------------------
+
+On the derivative, ingest holds the first beat of each capture word
+(beat 4n or 4n+2) in a register until the second is accepted
+(specification section 7.1). No locked run puts a command or a reset
+there. The commands and resets of the locked runs fall after beats
+4n+3, and the sets with commands after beat 0 run with every chain
+disabled. An ingest that loads the register on every accepted beat,
+commands included, therefore passes all twelve runs. The case
+``held_half`` was written for that gap (design review L3). It contains:
+
+- Two sets cut by a reset after beat 4n+2 (beats 150 and 246), with
+  reads, writes or a restart after beats 4n and 4n+2 before it. The
+  first reset offers the next set's first beat while ``rst_n`` is low.
+  The second keeps ``s_axis_tvalid`` low and is followed by a read in
+  the first cycle after it.
+- Two short packets that end on beat 4n+2 (beats 38 and 602), each
+  followed at once by a full set.
+- Reads, writes and restarts after beats 4n and 4n+2 of both full sets,
+  from beat 0 to beat 1,022 in the first. Every chain is enabled, so
+  every capture beat reaches the coefficients. The second set is sent
+  with random gaps in ``s_axis_tvalid``.
+- Reads of STATUS, PASS_COUNT, the exponents of chains 0, 1, 4 and 5 and
+  two coefficient words at the end.
+
+The bench compares all 256 coefficient beats of the two passes
+bit-exact with the model, and the 26 responses. ``make held-half-check``
+runs the case with the locked bench on the RTL of the build that make
+names, and ``make held-half-check-gates`` on its routed netlist. The case
+passes on the RTL of both builds and on the 1.6 routed netlist. On the
+derivative's routed netlist it gave (figure of run r14). In the
+derivative's sign-off configuration ``held_half`` is an extra bench
+beside ``revision_wide``, so sign-off's coverage and mutants count it
+outside a release. At a release they count only the locked bench, and
+the project's checks run both cases.
+
+``make held-half-fault`` applies ``tests/faults/held_half_load.patch``,
+a deliberate fault that loads the holding register on every accepted
+beat, to a copy of the derivative's RTL. The target passes only when
+``held_half`` then fails on data mismatches alone. It fails on 10
+coefficient mismatches, the bench's error limit, from coefficient beat 0
+of the first pass. The
+twelve locked runs all pass on the same faulty copy, which is why
+``held_half`` exists.
+
+10.3 Ingest unit bench
+----------------------
+
+The unit bench ``tests/unit/tb_ingest_readout.sv`` drives ingest and
+readout together against a model of the registers and the capture set,
+with a stand-in sequencer that takes the coefficient port at random. On
+both builds it checks every register, response and coefficient beat and
+the rules of both ports. It compares each complete set with the banks
+before it releases the set, as a pass end would, and fails a capture
+write while the set is held or to two banks at once. ``make unit-ingest``
+builds it with the defines of the build's design description and runs
+seeds 1 to 3, each of which must end with PASS. CI runs it on both builds, and ``make signoff`` on the
+build that make names.
+
+Under ``DPD_WIDE_BANKS`` the bench checks every capture write as it
+comes. Each must write the whole word of one macro, at the macro and
+word of its pair of beats, with the second beat in bits 255:128 and the
+held first beat in bits 127:0, and no write of a set may be missing.
+The bench also compares the holding register (``u_ingest.first_beat``)
+with the last data beat 4n or 4n+2 at every falling edge from the second
+after that beat is accepted. It reads the register inside the unit because a dropped beat
+can never fall between the two beats of a word at the ports. Beats are
+dropped only after beat 1,023 of a long packet, and beat 0 of the next
+set loads the register before any write uses it, so a register that
+dropped beats also load writes no wrong word. The derivative's stimulus
+adds commands between the two beats of a word, a short packet that ends
+on a first beat right before a full set, a long packet and a reset with
+a first beat held.
+
+The next table gives the runs of the current RTL.
+
+==============  ====  ========  =========  ===========  ==============
+Build           Seed  Beats in  Responses  Coefficient  Capture writes
+                                           beats        checked
+==============  ====  ========  =========  ===========  ==============
+Default         1     10,067    106        244          (not checked)
+Default         2     10,067    106        247          (not checked)
+Default         3     10,067    106        245          (not checked)
+Derivative      1     15,858    572        247          7,309
+Derivative      2     15,722    500        243          7,309
+Derivative      3     15,812    524        247          7,309
+==============  ====  ========  =========  ===========  ==============
+
+With the fault of ``tests/faults/held_half_load.patch`` the bench fails
+on the derivative with all three seeds (13,433, 13,123 and 13,182
+errors), on capture words whose held half is wrong and on the register
+itself.
+
+10.4 Checks on the build's design description
+---------------------------------------------
+
+The port comparison, the streamed pass, the reset starts, the engine
+unit tests, the scan shift check, the four-state checks and the clock
+check read the RTL, the defines and the macro models of the design
+description that the build names. The port comparison runs the
+derivative's RTL against the 1.2 RTL (commit 6a1507d), as it does for
+1.6, so it holds the derivative to the 1.6 function at every port and
+edge. The next table gives the results on the derivative.
+
+=========================================  ===================================
+Run                                        Result
+=========================================  ===================================
+``make port-compare`` (twelve runs)        equal at 3,047,125 edges
+``full_pass``                              equal at 1,837,978 edges
+``idle``                                   equal at 20,217 edges
+``make full-pass``                         917,537 cycles, against 1,048,896
+``make reset-starts``                      24 of 24
+``make unit-engine``                       4 of 4, and 4 of 4 failing on
+                                           corrupted vectors
+``make scan-shift-check``, first layout    16 chains of 475 to 476 flops
+                                           shift and flush
+``make xprop-check`` and                   pass on the first layout's
+``xprop-check-synth``                      netlists
+Scan shift, four-state and clock checks    (figure of run r14)
+on the final layout
+Sign-off coverage                          (figure of run r14)
+Sign-off mutants, all / control            (figure of run r14)
+=========================================  ===================================
+
+10.5 Continuous integration
+---------------------------
+
+CI keeps the steps of 1.6 on the default build and adds ``unit-ingest``,
+``release-netlist``, ``revision-check-other``, ``held-half-check`` and
+``held-half-fault`` there. The steps marked ``wide:`` in ``CI_STEPS``
+run with ``VARIANT=wide`` on the derivative, as the next table shows
+(design review L4).
+
+======================================  ======================================
+Step                                    Runs
+======================================  ======================================
+``wide:ci-signoff``                     sign-off's lock, design, bench,
+                                        coverage and mutants of
+                                        ``dpd_estimator_wide``
+``wide:unit-ingest``                    the ingest unit bench under
+                                        ``DPD_WIDE_BANKS``
+``wide:synth``,                         synthesis, and the release netlist
+``wide:release-netlist-fault``          comparison, which must fail
+``wide:place``, ``wide:ci-flow-check``  the flow through global placement
+                                        and its checks
+``wide:equivalence-place``              the placed netlist against the RTL
+``wide:ci-early``                       sign-off's early checks on the placed
+                                        DEF
+``wide:floorplan-check``                the floorplan and scan targets,
+                                        with the REVISION item at 0x0107
+``wide:port-compare``                   the twelve runs against the 1.2 RTL
+``wide:revision-check``,                ``revision_wide`` on the derivative's
+``wide:revision-check-other``           RTL and on the 1.6 RTL
+``wide:held-half-check``                ``held_half`` on the derivative's RTL
+======================================  ======================================
+
+The default's synthesized netlist must stay that of release 1.6 (commit
+0a3485b), which run r13 laid out and signed off, so that its layout and
+sign-off stand. ``make release-netlist`` holds it to that netlist's
+SHA-256, and ``release-netlist-fault`` runs the same comparison on the
+derivative's netlist and passes only when it fails there. The
+comparison passed on the default's synthesized netlist and failed on
+the derivative's.
+
+11 Known weaknesses
 ===================
 
 These weaknesses are known and are not held by any bar.
@@ -691,3 +908,12 @@ These weaknesses are known and are not held by any bar.
   the port budget counts from the mean register latency, which the flow
   estimates. The released layout's worst hold is elsewhere (run r13); the
   flow keeps no extra margin on port paths.
+- The ingest unit bench reads an internal register
+  (``u_ingest.first_beat``), so it must change with that register's
+  name or form.
+- The first reset of ``held_half``, after beat 4n+2, offers the next beat
+  while ``rst_n`` is low. It was not confirmed whether the RTL takes that
+  beat before the reset acts, and the interface allows either.
+- No make target ran the ingest unit bench before release 1.7, and its
+  default run was failing until this release mended it, with the
+  INDEFINITE_CHAINS input left unconnected and REVISION expected as 0.

@@ -57,7 +57,7 @@ NEUTRAL = [
 
 CLOCK_BUFFER  = re.compile(r"^clkbuf_")
 REPAIR_BUFFER = re.compile(r"^(hold|rebuffer|input|output|load_slew|scan_out_buffer_)\d+")
-TOP_LEVEL     = re.compile(r"^(reset_stage|u_(cap|p)\d+\.|u_coef\.|u_regressor\.)")
+TOP_LEVEL     = re.compile(r"^(reset_stage|u_(cap|p)\d*\.|u_coef\.|u_regressor\.)")
 PHYSICAL      = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7")
 TAP           = re.compile(r"^TAPCELL_ASAP7")
 
@@ -67,7 +67,7 @@ FANOUT_LIMIT  = 32
 
 MACRO_LABELS = [
     (re.compile(r"^u_cap(\d+)\."), "CAP{}"),
-    (re.compile(r"^u_p(\d+)\."), "P{}"),
+    (re.compile(r"^u_p(?:\.u_p)?(\d+)\."), "P{}"),
     (re.compile(r"^u_regressor\."), "REGR"),
     (re.compile(r"^u_coef\."), "COEF"),
 ]

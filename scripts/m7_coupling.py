@@ -34,15 +34,16 @@ class CannotRun(Exception):
 PLATFORM = "$FLOW_HOME/platforms/asap7"
 MACROS   = ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"]
 
-DEFAULT_LEFS = ([f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"]
-                + [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-                + [f"{PLATFORM}/lef/{macro}.lef" for macro in MACROS])
+def default_lefs(macros):
+    return ([f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"]
+            + [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+            + [f"{PLATFORM}/lef/{macro}.lef" for macro in macros])
 
 
-def default_libraries(corner):
+def default_libraries(corner, macros):
     cells = [f"{PLATFORM}/lib/NLDM/asap7sc7p5t_{family}_{vt}VT_{corner}_nldm_*.lib*"
              for vt in ("R", "L", "SL") for family in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")]
-    return cells + [f"{PLATFORM}/lib/NLDM/{macro}.lib" for macro in MACROS]
+    return cells + [f"{PLATFORM}/lib/NLDM/{macro}.lib" for macro in macros]
 
 
 def resolve(patterns, what):
@@ -241,9 +242,10 @@ def arguments():
     parser.add_argument("--sdc", nargs="+", metavar="MODE=FILE",
                         default=[f"func={REPO}/constraints/dpd_estimator_func.sdc",
                                  f"shift={REPO}/constraints/dpd_estimator_shift.sdc"])
-    parser.add_argument("--lef", nargs="+", default=DEFAULT_LEFS)
-    parser.add_argument("--slow-lib", nargs="+", default=default_libraries("SS"))
-    parser.add_argument("--fast-lib", nargs="+", default=default_libraries("FF"))
+    parser.add_argument("--macros", nargs="+", default=MACROS, help="SRAM masters of the layout")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--slow-lib", nargs="+")
+    parser.add_argument("--fast-lib", nargs="+")
     parser.add_argument("--rcx-rules", default=f"{PLATFORM}/rcx_patterns.rules")
     parser.add_argument("--late-factor", type=float, default=2.0)
     parser.add_argument("--early-factor", type=float, default=0.0)
@@ -252,7 +254,11 @@ def arguments():
     parser.add_argument("--work", default=os.path.join(REPO, "build", "checks", "m7_coupling"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")
-    return parser.parse_args()
+    args = parser.parse_args()
+    args.lef = args.lef or default_lefs(args.macros)
+    args.slow_lib = args.slow_lib or default_libraries("SS", args.macros)
+    args.fast_lib = args.fast_lib or default_libraries("FF", args.macros)
+    return args
 
 
 def check(args):
