@@ -125,8 +125,15 @@ export CLOCK_LEAF_SLEW      = 45
 
 # Leaf buffers, which drive the registers. BUFx12f leaves drew most of the
 # tree's power when idle; without BUFx12f in the tree at all the latency
-# at SS passed the clock check's 400 ps (runs/t09_lp_trials.rst).
+# at SS passed the clock check's 400 ps (runs/t09_lp_trials.rst). The
+# derivative's leaves are BUFx4 alone: with BUFx8 among them the builder
+# sized its larger leaf clusters up, and the idle power of the first
+# layout missed its goal by 0.05 mW (runs/t10_wide_trials.rst).
+ifeq ($(MEMORY_MAP),wide)
+export CTS_LEAF_BUF_LIST    = BUFx4_ASAP7_75t_R
+else
 export CTS_LEAF_BUF_LIST    = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+endif
 
 # Skew bound of the tree build (ps). Branches behind the synthesized clock
 # gates, two buffer levels under a leaf, came 35 to 60 ps after the

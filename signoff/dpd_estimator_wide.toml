@@ -42,3 +42,30 @@ plusargs = ["+test=revision_wide", "+test=held_half"]
 workload = "+test=full_pass"
 from_ns  = 1154.4
 to_ns    = 2039824.8
+
+# ----------------------------------------------------------------------
+# Goals of release 1.7
+# ----------------------------------------------------------------------
+
+# Standard cells alone, without the SRAMs and the 1.5 mW a macro that
+# sign-off adds to them for IR analysis. Release 1.6 drew 12.25 mW (run
+# r13); trial w2 of the derivative drew 11.90 mW, and the goal keeps the
+# 0.3 mW that full activity moved between the trials of release 1.6
+# (runs/t10_wide_trials.rst).
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 12.2
+
+# The total net of the allowance of six SRAMs, recorded beside 1.6's
+# figure as an estimate: the SRAM views charge every macro the same
+# leakage and clock-edge energy whatever its size.
+[[goal]]
+figure = "net_power_mw"
+value  = "power_mw - 9.0"
+
+# Standard cells without fill, decap and taps; release 1.6 placed
+# 8,240.4 um2 and trial w2 8,340.5 um2.
+[[goal]]
+figure = "cell_area_um2"
+max    = 8400

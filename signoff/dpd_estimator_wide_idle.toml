@@ -18,3 +18,20 @@ name    = "dpd_estimator_wide-idle"
 workload = "+test=idle"
 from_ns  = 133.2
 to_ns    = 22288.8
+
+# ----------------------------------------------------------------------
+# Goals of release 1.7
+# ----------------------------------------------------------------------
+
+# Standard cells alone, at most release 1.6's 1.982 mW (run r13, by the
+# same measure) plus 0.10 mW. Trial w2 drew 1.904 mW on the release
+# placement and 1.695 mW on a second one (runs/t10_wide_trials.rst).
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 2.08
+
+# The total net of the allowance of six SRAMs, recorded as an estimate
+[[goal]]
+figure = "net_power_mw"
+value  = "power_mw - 9.0"
