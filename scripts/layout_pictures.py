@@ -65,6 +65,26 @@ TAP           = re.compile(r"^TAPCELL_ASAP7")
 SKIPPED_PINS  = {"CLK", "SE", "SI"}
 FANOUT_LIMIT  = 32
 
+def sram_note(design):
+    """The legend's line on the SRAM labels, by the banks that the layout holds."""
+    found = {"CAP": set(), "P": set()}
+    for name, component in design.components.items():
+        if not component.master.startswith("fakeram"):
+            continue
+        for (pattern, _), kind in zip(MACRO_LABELS[:2], found):
+            match = pattern.match(name)
+            if match:
+                found[kind].add(int(match.group(1)))
+
+    def span(kind):
+        numbers = sorted(found[kind])
+        if len(numbers) == 2:
+            return f"{kind}{numbers[0]} and {kind}{numbers[1]}"
+        return f"{kind}{numbers[0]} to {kind}{numbers[-1]}" if numbers else f"no {kind}"
+
+    return f"SRAM macros: {span('CAP')} capture banks, {span('P')} P banks, REGR regressor, COEF coefficients."
+
+
 MACRO_LABELS = [
     (re.compile(r"^u_cap(\d+)\."), "CAP{}"),
     (re.compile(r"^u_p(?:\.u_p)?(\d+)\."), "P{}"),
@@ -796,7 +816,7 @@ def unit_picture(design, library, path, pixels_wide, script, change=None, base="
         "Registers are coloured by their unit's name. Other logic takes the unit of the cells that it feeds.",
         "Clock tree, repair and port buffers have no unit and are grey. Spare cells are magenta.",
         "Cell and pin counts are in brackets.",
-        "SRAM macros: CAP0 to CAP3 capture banks, P0 to P3 P banks, REGR regressor, COEF coefficients.",
+        sram_note(design),
     ]
     if change:
         notes[2] = "Cell, pin and net counts and wire lengths are in brackets. Changed wires are widened."

@@ -12,9 +12,11 @@ name    = "dpd_estimator_wide"
 
 # The derivative takes the place of 1.6 at the top, so ports, pin
 # places, pin order and outline are those of the routed 1.5 layout, which
-# 1.6 keeps too. Pin layers are held by the floorplan check.
+# 1.6 keeps too. The start DEF is 1.5's pins DEF without the 256 x 128
+# banks, which the derivative's libraries don't hold. Pin layers are held
+# by the floorplan check.
 [frozen]
-start  = "signoff/dpd_estimator_1.5_pins.def"
+start  = "signoff/dpd_estimator_1.5_pins_wide.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the derivative keeps the outline and the pins of releases 1.4 to 1.6, so that the top takes it in their place"
 
