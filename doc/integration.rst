@@ -21,7 +21,9 @@ compact block before it; release 1.3 stays the drop-in 900 MHz grade in
 the 1.0 to 1.3 outline, and release 1.2 the 800 MHz grade. Section 10
 gives what changed for integration since 1.0, section 11 the spare cells
 and REVISION's tie cells, section 12 what the top took for release 1.5
-and section 13 what it takes for release 1.6.
+and section 13 what it takes for release 1.6. Section 14 gives release
+1.7, the wide-bank derivative with six SRAMs, which the same tree builds
+as an option.
 
 1 Views
 =======
@@ -587,3 +589,97 @@ has 1.5's timing; the views of 1.6 go together. Firmware reads REVISION
 once after reset: 0x0106 means release 1.6, 0x0105 release 1.5, and 0
 with BAD_COMMAND set release 1.4 or earlier, after which it clears
 BAD_COMMAND.
+
+14 Release 1.7 hand-off
+=======================
+
+Release 1.7 is the wide-bank derivative (specification section 9.10),
+built by ``make VARIANT=wide`` from the tree's sources with
+``DPD_WIDE_BANKS`` defined. It is a drop-in for 1.6 at the top in its
+outline, ports, pins, pin order, layers, M7 rule and port budgets, and
+its function is that of 1.6 cycle for cycle at every port. It differs in
+its macros, its REVISION value (0x0107) and its scan chains. Its figures
+come from run r14 (``runs/r14_release_1_7.rst``).
+
+The derivative holds six SRAMs. Their places are given in the next
+table, as lower-left corners of the placed macros in um.
+
+=====================  ==================  ========  ========  ===========
+Instance               Macro               x         y         Orientation
+=====================  ==================  ========  ========  ===========
+``u_cap0.u_ram``       fakeram7_256x256    1.094     59.352    R180
+``u_cap1.u_ram``       fakeram7_256x256    55.968    59.352    MX
+``u_p.u_p0.u_ram``     fakeram7_256x256    131.798   59.352    R180
+``u_p.u_p1.u_ram``     fakeram7_256x256    181.248   59.352    MX
+``u_regressor.u_ram``  fakeram7_64x256     91.196    1.104     R0
+``u_coef.u_ram``       fakeram7_128x64     197.808   1.104     R0
+=====================  ==================  ========  ========  ===========
+
+The regressor and coefficient memories stand where 1.6 has them. The LEF
+of the derivative equals that of 1.6 byte for byte: the abstract obstructs
+the whole block on M1 to M6 and keeps the same M7 tracks open, so the
+moved macros show in it nowhere. The supply mesh, its M9 pins and the
+M7 rule are those of 1.6.
+
+The derivative's power at TT is given in the next table beside 1.6's,
+for the same runs and windows as section 5. Cell power is the standard
+cells alone. The allowance is the 1.5 mW a macro that the drop analysis
+counts, 9.0 mW for six SRAMs and 15.0 mW for 1.6's ten, and the net
+power is the total less that allowance.
+
+=============  ==========  ==========  ==========  ==========  ==========
+Run            Cell (mW)   Net (mW)    With it     1.6 cell    1.6 net
+                                       (mW)        (mW)        (mW)
+=============  ==========  ==========  ==========  ==========  ==========
+Full activity  11.90       14.04       23.04       12.25       15.94
+Idle           1.90        2.68        11.68       1.98        3.27
+=============  ==========  ==========  ==========  ==========  ==========
+
+At full activity the six SRAMs draw 2.14 mW net (1.6: 3.70 mW). The kit's
+views charge every macro the same 128.9 uW of leakage and 1.345 pJ a
+clock edge whatever its size, so the 1.56 mW that the SRAMs save comes
+from four fewer macros and half the P banks' clock edges in the views,
+and is an estimate. The static drop at full activity is 0.35% on VDD
+and 0.38% on VSS.
+
+The tree has BUFx4 leaves alone, 899 clock buffers, and a mean insertion
+delay at SS of 370.5 ps (1.6: 323.5 ps), with 28.7 ps of skew, 50.1 ps
+of slew at a register clock pin and the SRAM clock pins within 15.3 ps
+of the register mean (project's clock check, both modes). Hold at FF is
++12.9 ps in both modes. The clock-pin slew and insertion are nearer the
+check's 60 ps and 400 ps than in 1.6.
+
+REVISION reads 0x0107 from 16 tie cells, each with a spare tie of the
+other kind beside it, all within 2.3 um of the gates that read them, as
+in section 11. The spare-cell view lists them with the 648 spare cells,
+whose groups stand on the same grid as in 1.6. Firmware reads 0x0107 for
+release 1.7 and 0x0106 for 1.6.
+
+Scan has 16 chains of 7,601 flops in all: chain 0 holds 476 flops and
+does not invert, and chains 1 to 15 hold 475 flops each and invert (scan
+shift check). The top's scan patterns must take these lengths and
+polarities, which differ from 1.6's (section 8).
+
+The top takes the views in the next table for release 1.7. ``make
+VARIANT=wide views`` builds them in ``build/wide/views``, and the text
+views are kept in ``views/wide/``.
+
+=========================  ==============================================
+View                       For release 1.7
+=========================  ==============================================
+GDS                        new, with the six SRAMs
+Netlist                    new, with the REVISION ties at 0x0107
+SPEF                       new
+Timing models, SDC         new (``views/wide/``)
+LEF                        1.6's, byte for byte
+RTL                        the tree's RTL with ``DPD_WIDE_BANKS`` defined,
+                           from ``designs/dpd_estimator_wide.json``
+Spare-cell list            the 648 spare cells and the 32 REVISION ties
+=========================  ==============================================
+
+A top that merges the 1.6 views reads 0x0106 and has 1.6's macros and
+chains; the views of 1.7 go together. The top's memory test reaches six
+SRAMs: two 256 x 256 capture macros, two 256 x 256 P macros whose bits
+255:192 are written zero and never read (their write inputs are tied low
+and their read outputs left open), the regressor and the coefficient
+memory.

@@ -77,3 +77,31 @@ dpd_estimator_compact-lp-idle,die_area_um2,31146.6
 dpd_estimator_compact-lp-idle,net_power_mw,3.27112
 dpd_estimator_compact-lp-idle,power_mw,18.2711
 dpd_estimator_compact-lp-idle,update_lane_cycles,896
+dpd_estimator_wide,bench_lanes,2
+dpd_estimator_wide,bench_pass_cycles,344099
+dpd_estimator_wide,bench_update_cycles,448
+dpd_estimator_wide,cell_area_um2,8340.47
+dpd_estimator_wide,cell_power_mw,11.8988
+dpd_estimator_wide,core_area_um2,30373.5
+dpd_estimator_wide,die_area_um2,31146.6
+dpd_estimator_wide,excepted_endpoints,0
+dpd_estimator_wide,exceptions,2
+dpd_estimator_wide,hold_slack_ns,0.012859
+dpd_estimator_wide,net_power_mw,14.0411
+dpd_estimator_wide,period_ns,1.11
+dpd_estimator_wide,power_mw,23.0411
+dpd_estimator_wide,setup_slack_ns,0.042964
+dpd_estimator_wide,synth_cells,51298
+dpd_estimator_wide,timed_endpoints,33819
+dpd_estimator_wide,update_lane_cycles,896
+dpd_estimator_wide,wire_length_um,380114
+dpd_estimator_wide-idle,bench_lanes,2
+dpd_estimator_wide-idle,bench_pass_cycles,344099
+dpd_estimator_wide-idle,bench_update_cycles,448
+dpd_estimator_wide-idle,cell_area_um2,8340.47
+dpd_estimator_wide-idle,cell_power_mw,1.90421
+dpd_estimator_wide-idle,core_area_um2,30373.5
+dpd_estimator_wide-idle,die_area_um2,31146.6
+dpd_estimator_wide-idle,net_power_mw,2.67761
+dpd_estimator_wide-idle,power_mw,11.6776
+dpd_estimator_wide-idle,update_lane_cycles,896
