@@ -953,6 +953,6 @@ middle of the gap, because the scan pins are spread from its edges and
 must stay where releases 1.4 to 1.6 have them. The via stacks of section
 9.3 reach the macros' M4 supply pins by querying their shapes, as in 1.6.
 
-These figures give the derivative's first floorplan. Its trial record
-gives how that floorplan was judged, at placement and global route
-against 1.6.
+These figures give the derivative's first floorplan. Run record t10
+gives how it was judged at placement and global route against 1.6, and
+a second floorplan with a P channel of 21.6 um that did no better.

@@ -180,4 +180,30 @@ finish on this design.
 - The three-chain workload power was not run.
 - The clock tree's trunk still follows the placement (trial record t10).
 - Mutant 18 was applied by hand to three of the twelve locked runs only.
-- RELEASE_NOT_RUN
+- Sign-off was not run again on release 1.6, whose synthesized netlist
+  and layout are unchanged (CI's netlist check, and ``make`` rebuilding
+  run r13's final DEF byte for byte, SHA-256 297fa08c..., after the last
+  change of the flow's settings).
+
+7 Release from a clean checkout
+===============================
+
+Release 1.7 is commit 8cfb2ae. In a clean clone of it beside the locked
+limits, with ``build/`` empty, ``make signoff VARIANT=wide
+SIGNOFF_FLAGS=--release`` ran in 55.9 minutes, with CI running beside it
+for 19 of them, and exited 0:
+
+::
+
+    SIGNOFF PASS dpd_estimator_wide: 31 passed; not applicable: antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 159 s
+    SIGNOFF PARTIAL dpd_estimator_wide-idle (not signed off): 6 passed
+
+The release bars applied (coverage and mutants by the locked bench
+alone, 99.2% and 98.3%, 26 of 30 and 19 of 20), the record was compared
+(20 of 20), and the idle configuration passed bench, placement, power,
+IR, goals and record. Every project check passed. The final DEF and
+netlist equal those of this run byte for byte (SHA-256 dfaa6206... and
+4f80b36c...). CI (``.ci/run`` with an empty HOME) passed its 32 steps in
+18.6 minutes at the same commit.
