@@ -557,7 +557,7 @@ they count only the locked bench, whose branch coverage is then 98.3%
 (run record r12, section 5), the new REVISION conditional being the
 branch that it leaves. Sign-off's equivalence check proves the
 1.5 routed netlist equal to the synthesis of the patched RTL, which
-eqcheck proves equal to the patched RTL. The port comparison runs the
+the project's equivalence step proves equal to the patched RTL. The port comparison runs the
 patched RTL against the 1.2 RTL over every locked run and the
 full-activity and idle runs. The engine unit tests run on the lane,
 quadratic-form and reciprocal RTL, which the patch does not touch.
