@@ -15,9 +15,12 @@ TOP          := dpd_estimator
 # ----------------------------------------------------------------------
 
 # make builds release 1.6; make VARIANT=wide builds the wide-bank
-# derivative in build/wide, from the same sources with its own design
-# description, configurations and views.
+# derivative (release 1.7) in build/wide, and make VARIANT=1000 its 1 GHz
+# grade (release 1.8) in build/1000, from the same sources with their own
+# design descriptions, constraints, configurations and views.
 VARIANT ?=
+FUNC_SDC        := constraints/dpd_estimator_func.sdc
+FLOW_SDC        := constraints/dpd_estimator_flow.sdc
 
 ifeq ($(VARIANT),)
 DESIGN_JSON     := design.json
@@ -33,8 +36,17 @@ VIEWS_KEPT      := views/wide
 SIGNOFF_CONFIG  := signoff/dpd_estimator_wide.toml
 IDLE_CONFIG     := signoff/dpd_estimator_wide_idle.toml
 SIGNOFF_NAME    := dpd_estimator_wide
+else ifeq ($(VARIANT),1000)
+DESIGN_JSON     := designs/dpd_estimator_1000.json
+BUILD           := build/1000
+VIEWS_KEPT      := views/1000
+SIGNOFF_CONFIG  := signoff/dpd_estimator_1000.toml
+IDLE_CONFIG     := signoff/dpd_estimator_1000_idle.toml
+SIGNOFF_NAME    := dpd_estimator_1000
+FUNC_SDC        := constraints/dpd_estimator_1000_func.sdc
+FLOW_SDC        := constraints/dpd_estimator_1000_flow.sdc
 else
-$(error VARIANT is '$(VARIANT)': leave it empty for release 1.6, or set it to wide)
+$(error VARIANT is '$(VARIANT)': leave it empty for release 1.6, or set it to wide or 1000)
 endif
 
 STAMPS       := $(BUILD)/stamps
@@ -67,10 +79,9 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN_JSON) names no RTL files)
 endif
 
-FUNC_SDC        := constraints/dpd_estimator_func.sdc
 SHIFT_SDC       := constraints/dpd_estimator_shift.sdc
-FLOW_SDC        := constraints/dpd_estimator_flow.sdc
-SHARED_SDC      := constraints/dpd_estimator_ports.tcl
+SHARED_SDC      := constraints/dpd_estimator_ports.tcl $(filter-out $(FUNC_SDC),constraints/dpd_estimator_func.sdc) \
+                   $(filter-out $(FLOW_SDC),constraints/dpd_estimator_flow.sdc)
 
 SYNTH_NETLIST   := $(SYN_DIR)/$(TOP).v
 
@@ -251,9 +262,9 @@ OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-ch
                   clock-check m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
                   port-compare-power unit-engine unit-ingest model-test cases-regenerate revision-check \
                   revision-check-other revision-check-base revision-check-gates held-half-check \
-                  held-half-check-gates held-half-fault spare-reach
+                  held-half-check-gates held-half-fault spare-reach $(if $(filter 1000,$(VARIANT)),revision-check-wide)
 
-.PHONY: $(OWN_CHECKS) idle-signoff-run
+.PHONY: $(OWN_CHECKS) revision-check-wide idle-signoff-run
 
 floorplan-final: final views
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOORPLAN_SETTINGS) --block-lef $(VIEWS_DIR)/$(TOP).lef \
@@ -339,20 +350,31 @@ port-compare-fault:
 	python3 scripts/port_compare.py --design $(DESIGN_JSON) --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
 	    --expect-difference s_axis_tready --work $(CHECKS_DIR)/port_compare/fault
 
-# The default's synthesized netlist is that of release 1.6 (0a3485b),
-# which run r13 laid out and signed off
-RELEASE_NETLIST_SHA := 1ce88f7181fff8ea2f209028e21b705630c24d475d7d49c1c2cb50a5e6cd5a6b
+# The synthesized netlists of release 1.6 (0a3485b, laid out and signed
+# off in run r13) and release 1.7 (8cfb2ae, run r14), which the default
+# and wide builds must keep
+RELEASE_NETLIST_SHA_default := 1ce88f7181fff8ea2f209028e21b705630c24d475d7d49c1c2cb50a5e6cd5a6b
+RELEASE_NETLIST_SHA_wide    := 7767b8204a655f077729f7585bda5822d0b0c2be6d0cc53bc329bf5060ceda1b
+RELEASE_NAME_default        := release 1.6
+RELEASE_NAME_wide           := release 1.7
+RELEASE_BUILD               := $(or $(VARIANT),default)
 
 .PHONY: release-netlist release-netlist-fault
 
 release-netlist: synth
-	python3 scripts/netlist_sha.py $(SYNTH_NETLIST) --sha256 $(RELEASE_NETLIST_SHA) --release "release 1.6"
+	@test -n "$(RELEASE_NETLIST_SHA_$(RELEASE_BUILD))" || { echo "release-netlist: no release netlist for this build"; exit 1; }
+	python3 scripts/netlist_sha.py $(SYNTH_NETLIST) --sha256 $(RELEASE_NETLIST_SHA_$(RELEASE_BUILD)) \
+	    --release "$(RELEASE_NAME_$(RELEASE_BUILD))"
 
-# The same check must fail on another netlist, the derivative's
+# The same check must fail on another build's netlist: the wide build's
+# against release 1.6, and the 1 GHz grade's against release 1.7
+RELEASE_FAULT_OF := $(if $(filter wide,$(VARIANT)),default,$(if $(filter 1000,$(VARIANT)),wide))
+
 release-netlist-fault: synth
-	@result=$$(python3 scripts/netlist_sha.py $(SYNTH_NETLIST) --sha256 $(RELEASE_NETLIST_SHA) \
-	    --release "release 1.6" || true); echo "$$result"; \
-	echo "$$result" | grep -q 'FAIL .*, not the netlist of release 1.6'
+	@test -n "$(RELEASE_FAULT_OF)" || { echo "release-netlist-fault: set VARIANT to wide or 1000"; exit 1; }
+	@result=$$(python3 scripts/netlist_sha.py $(SYNTH_NETLIST) --sha256 $(RELEASE_NETLIST_SHA_$(RELEASE_FAULT_OF)) \
+	    --release "$(RELEASE_NAME_$(RELEASE_FAULT_OF))" || true); echo "$$result"; \
+	echo "$$result" | grep -q 'FAIL .*, not the netlist of $(RELEASE_NAME_$(RELEASE_FAULT_OF))'
 
 # Every case regenerated from the model and generator, byte for byte
 cases-regenerate:
@@ -370,11 +392,12 @@ REVISION_BASE        := a5ef49c
 REVISION_BASE_DIR    := $(BUILD)/revision_base
 REVISION_BASE_DESIGN := $(REVISION_BASE_DIR)/design.json
 
-# The REVISION case of each build, revision or revision_wide, passes on
-# its RTL and final netlist, and fails on the other build's RTL on the
-# responses alone
+# The REVISION case of each build, revision, revision_wide or
+# revision_1000, passes on its RTL and final netlist, and fails on another
+# build's RTL on the responses alone: 1.6's and the grade's on 1.7's RTL,
+# 1.7's on 1.6's
 REVISION_VARIANT := $(or $(VARIANT),default)
-OTHER_DESIGN     := $(if $(VARIANT),design.json,designs/dpd_estimator_wide.json)
+OTHER_DESIGN     := $(if $(filter wide,$(VARIANT)),design.json,designs/dpd_estimator_wide.json)
 
 revision-check:
 	python3 scripts/revision_check.py --design $(DESIGN_JSON) --variant $(REVISION_VARIANT) --cases tests/cases \
@@ -383,6 +406,11 @@ revision-check:
 revision-check-other:
 	python3 scripts/revision_check.py --design $(OTHER_DESIGN) --variant $(REVISION_VARIANT) --cases tests/cases \
 	    --expect fail --work $(CHECKS_DIR)/revision/other
+
+# The 1 GHz grade must also fail release 1.7's case, revision_wide
+revision-check-wide:
+	python3 scripts/revision_check.py --design $(DESIGN_JSON) --variant wide --cases tests/cases \
+	    --expect fail --work $(CHECKS_DIR)/revision/wide
 
 $(REVISION_BASE_DESIGN): scripts/copy_design.py
 	rm -rf $(REVISION_BASE_DIR) && mkdir -p $(REVISION_BASE_DIR)/src
@@ -398,7 +426,7 @@ revision-check-base: $(REVISION_BASE_DESIGN)
 
 revision-check-gates: final
 	python3 scripts/revision_check.py --netlist $(FINAL_NETLIST) --variant $(REVISION_VARIANT) --cases tests/cases \
-	    --work $(CHECKS_DIR)/revision/gates
+	    --period-ns $(CLOCK_PERIOD_NS) --work $(CHECKS_DIR)/revision/gates
 
 # The held_half case puts commands, short packets and resets where the
 # derivative's ingest holds half a capture word. It passes on each
@@ -410,7 +438,8 @@ held-half-check:
 	python3 scripts/case_check.py --case held_half --design $(DESIGN_JSON) --work $(CHECKS_DIR)/held_half/rtl
 
 held-half-check-gates: final
-	python3 scripts/case_check.py --case held_half --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/held_half/gates
+	python3 scripts/case_check.py --case held_half --netlist $(FINAL_NETLIST) --period-ns $(CLOCK_PERIOD_NS) \
+	    --work $(CHECKS_DIR)/held_half/gates
 
 held-half-fault:
 	python3 scripts/case_check.py --case held_half --design designs/dpd_estimator_wide.json \
@@ -466,27 +495,32 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# Steps named wide: run on the wide-bank derivative. The default's
-# netlist must stay that of release 1.6, so that its layout and sign-off
-# stand, and the check must fail on the derivative's netlist.
+# Steps named wide: run on the wide-bank derivative and steps named 1000:
+# on its 1 GHz grade. The default's and the derivative's netlists must
+# stay those of releases 1.6 and 1.7, so that their layouts and sign-off
+# stand, and each check must fail on another build's netlist.
 CI_STEPS := ci-signoff model-test unit-engine unit-ingest port-compare port-compare-fault synth release-netlist \
             $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check cases-regenerate \
             revision-check revision-check-other revision-check-base held-half-check held-half-fault \
-            wide:ci-signoff wide:unit-ingest wide:synth wide:release-netlist-fault wide:$(CI_FLOW_TARGET) \
-            wide:ci-flow-check wide:equivalence-place wide:ci-early wide:floorplan-check wide:port-compare \
-            wide:revision-check wide:revision-check-other wide:held-half-check
+            wide:ci-signoff wide:unit-ingest wide:synth wide:release-netlist wide:release-netlist-fault \
+            wide:$(CI_FLOW_TARGET) wide:ci-flow-check wide:equivalence-place wide:ci-early wide:floorplan-check \
+            wide:port-compare wide:revision-check wide:revision-check-other wide:held-half-check \
+            1000:ci-signoff 1000:synth 1000:release-netlist-fault 1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
+            1000:equivalence-place 1000:ci-early 1000:floorplan-check 1000:revision-check \
+            1000:revision-check-other 1000:revision-check-wide
 
 ci:
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    case $$step in wide:*) target="VARIANT=wide $${step#wide:}";; *) target=$$step;; esac; \
+	    echo "==== $$step"; start=$$(date +%s); \
+	    case $$step in *:*) target="VARIANT=$${step%%:*} $${step#*:}";; *) target=$$step;; esac; \
 	    if $(MAKE) --no-print-directory $$target; then \
-	        passed=$$((passed + 1)); echo "==== $$step passed"; \
+	        passed=$$((passed + 1)); result=passed; \
 	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step FAILED"; \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; \
 	    fi; \
+	    echo "==== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failures" ]; then echo "Failed steps:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - begin )) s"; \
 	[ $$failed -eq 0 ]

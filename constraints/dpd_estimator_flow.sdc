@@ -8,8 +8,11 @@
 # ----------------------------------------------------------------------
 
 # The layout is timed at the functional period. Shift paths then meet
-# setup with margin, and hold does not depend on the period.
-set clock_period      1110
+# setup with margin, and hold does not depend on the period. The 1 GHz
+# grade's constraints set their own period and then source this file.
+if {![info exists clock_period]} {
+    set clock_period  1110
+}
 set capture_delay      500
 set coefficient_delay  625
 set reset_delay        600

@@ -7,7 +7,11 @@
 # Clock and port budgets (ps)
 # ----------------------------------------------------------------------
 
-set clock_period      1110
+# The 1 GHz grade's constraints set their own period and then source
+# this file.
+if {![info exists clock_period]} {
+    set clock_period  1110
+}
 set capture_delay      500
 set coefficient_delay  625
 set reset_delay        600

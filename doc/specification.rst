@@ -624,6 +624,16 @@ way. Synthesis adds a clock gate to every set of eight or more register
 bits that share a load enable and are not behind a gate of the RTL; its
 gates take ``scan_en`` as test enable in the layout.
 
+Ingest closes the west port only when the reset reaches it, so it still
+accepts beats at edges t to t+2 (interface specification, section 6). A
+beat accepted at edge t+2 is in the beat register at edge t+3, the first
+edge in reset. Its capture write, or on the wide-bank derivative its load
+of the held half, takes place at that edge because neither has a reset
+term, while every register with a reset takes its reset value instead.
+Nothing of the beat remains after reset, since the next set starts at
+beat 0 and rewrites every capture word, and reloads the held half, before
+a pass can read them.
+
 8.4 Scan
 --------
 
@@ -956,3 +966,9 @@ must stay where releases 1.4 to 1.6 have them. The via stacks of section
 These figures give the derivative's first floorplan. Run record t10
 gives how it was judged at placement and global route against 1.6, and
 a second floorplan with a P channel of 21.6 um that did no better.
+
+9.11 1 GHz grade
+----------------
+
+Release 1.8, the 1 GHz grade of the wide-bank derivative, is built with
+``make VARIANT=1000``. On the grade REVISION reads 0x0108.

@@ -12,15 +12,19 @@ include $(PROJECT_DIR)/tools/layout.mk
 # ----------------------------------------------------------------------
 
 # VARIANT selects the design: empty for the default build, release 1.6,
-# or wide for the wide-bank derivative, which builds in build/wide.
-# FLOW_VARIANT names a layout trial within that build.
+# wide for the wide-bank derivative, which builds in build/wide, or 1000
+# for its 1 GHz grade, in build/1000. FLOW_VARIANT names a layout trial
+# within that build.
 VARIANT      ?=
 FLOW_VARIANT ?= base
-MEMORY_MAP   := $(or $(VARIANT),default)
+MEMORY_MAP   := $(if $(filter wide 1000,$(VARIANT)),wide,default)
+CLOCK_GRADE  := $(if $(filter 1000,$(VARIANT)),1000,base)
 DESIGN_BUILD := $(PROJECT_DIR)/build$(if $(VARIANT),/$(VARIANT))
 WORK       ?= $(DESIGN_BUILD)/pnr
 NETLIST    ?= $(DESIGN_BUILD)/syn/dpd_estimator.v
-SDC        ?= $(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc
+SDC        ?= $(PROJECT_DIR)/constraints/dpd_estimator$(if $(filter 1000,$(CLOCK_GRADE)),_1000)_flow.sdc
+SDC_SHARED := $(if $(filter 1000,$(CLOCK_GRADE)),$(PROJECT_DIR)/constraints/dpd_estimator_flow.sdc) \
+              $(PROJECT_DIR)/constraints/dpd_estimator_ports.tcl
 # The stages repeat byte for byte at a fixed thread count; the trials of
 # release 1.6 and its layout ran at 4.
 NUM_CORES  ?= 4
@@ -37,7 +41,7 @@ OUTLINE_MK := $(RESULTS)/outline.mk
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 STOCK = cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) MEMORY_MAP=$(MEMORY_MAP) \
+        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) MEMORY_MAP=$(MEMORY_MAP) CLOCK_GRADE=$(CLOCK_GRADE) \
         NUM_CORES=$(NUM_CORES) OUTLINE_MK=$(OUTLINE_MK) \
         SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
         DONT_USE_CELLS='$(DONT_USE)'
@@ -94,7 +98,7 @@ $(OUTLINE_MK): $(NETLIST) $(PROJECT_DIR)/scripts/floorplan.py $(PROJECT_DIR)/flo
 	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) --out $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(OUTLINE_MK)
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(SDC_SHARED) $(OUTLINE_MK)
 	@mkdir -p $(@D)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc

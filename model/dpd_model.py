@@ -33,10 +33,12 @@ EXPONENT          = 0x10
 REVISION          = 0x1F
 
 # REVISION by build variant, major in bits 15:8 and minor in bits 7:0:
-# release 1.6 and its wide-bank derivative, release 1.7
+# release 1.6, its wide-bank derivative, release 1.7, and the latter's
+# 1 GHz grade, release 1.8
 RELEASES = {
     "default": 0x0106,
     "wide":    0x0107,
+    "1000":    0x0108,
 }
 
 # address: (name, writable mask, reset value)

@@ -45,14 +45,17 @@ EDGE_TOL          = 0.1      # um, for flush edges
 ORIENTATIONS      = {"N", "S", "FN", "FS"}
 
 # Bank row of each build: the default's eight 256 x 128 banks, or the
-# wide-bank derivative's four 256 x 256 macros, R180 beside MX in pairs.
-# Each states its REVISION in a section of the specification, and the
-# RTL states the derivative's under its define.
+# four 256 x 256 macros, R180 beside MX in pairs, of the wide-bank
+# derivative and its 1 GHz grade. Each build states its REVISION in a
+# section of the specification, and the RTL states it under the build's
+# defines.
 VARIANTS = {
     "default": {"bank": "fakeram_256x128", "banks": 8, "section": "9.9 Revision register",
-                "guard": "else"},
+                "defines": ()},
     "wide":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.10 Wide-bank derivative",
-                "guard": "ifdef"},
+                "defines": ("DPD_WIDE_BANKS",)},
+    "1000":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.11 1 GHz grade",
+                "defines": ("DPD_WIDE_BANKS", "DPD_GRADE_1000")},
 }
 SCAN_CHAINS       = 16
 SIGNAL_LAYERS     = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -104,13 +107,17 @@ SPARE_REACH     = 20.0       # um, register to the centre of a group
 
 # REVISION tie cells, one a bit, each with a spare of the other kind. The
 # value is the specification's ("reads 0x...." in the variant's section),
-# and the RTL's localparam must state the same.
+# and the RTL's localparam, in the branch of its `ifdef chain that the
+# build's defines select, must state the same.
 REVISION_SPEC   = os.path.join(ROOT, "doc", "specification.rst")
 REVISION_READS  = re.compile(r"\breads\s+0x([0-9A-Fa-f]{4})\b")
 REVISION_RTL    = os.path.join(ROOT, "rtl", "dpd_ingest.sv")
 REVISION_VALUE  = re.compile(r"localparam\s+logic\s*\[15:0\]\s*REVISION\s*=\s*16'h([0-9A-Fa-f_]+)\s*;")
-REVISION_GUARD  = re.compile(r"`ifdef\s+DPD_WIDE_BANKS\s+" + REVISION_VALUE.pattern + r"\s+`else\s+" +
-                             REVISION_VALUE.pattern + r"\s+`endif")
+REVISION_LOCAL  = REVISION_VALUE.pattern.replace("(", "(?:")
+REVISION_CHAIN  = re.compile(rf"`ifdef\s+\w+\s+{REVISION_LOCAL}(?:\s+`elsif\s+\w+\s+{REVISION_LOCAL})*"
+                             rf"\s+`else\s+{REVISION_LOCAL}\s+`endif")
+REVISION_BRANCH = re.compile(r"`(?:ifdef|elsif)\s+(\w+)\s+" + REVISION_VALUE.pattern +
+                             r"|`else\s+" + REVISION_VALUE.pattern)
 REVISION_BITS   = 16
 REVISION_NET    = "u_ingest.revision_value[{}]"
 REVISION_CELL   = re.compile(r"^u_ingest\.u_revision\.g_bit\[(\d+)\]\.(g_high\.u_tie|g_low\.u_tie|u_spare_tie)$")
@@ -1149,13 +1156,16 @@ def stated_revision(variant):
             text = source.read()
     except OSError as error:
         raise CheckError(f"cannot read {REVISION_RTL}: {error}")
-    guarded = REVISION_GUARD.findall(text)
-    if len(guarded) != 1 or len(REVISION_VALUE.findall(text)) != 2:
-        raise CheckError(f"{os.path.basename(REVISION_RTL)} must state REVISION twice, under"
-                         " `ifdef DPD_WIDE_BANKS and `else")
-    stated = guarded[0][0 if variant["guard"] == "ifdef" else 1]
+    chains = REVISION_CHAIN.findall(text)
+    if len(chains) != 1 or len(REVISION_VALUE.findall(text)) != len(REVISION_VALUE.findall(chains[0])):
+        raise CheckError(f"{os.path.basename(REVISION_RTL)} must state REVISION in one chain of `ifdef,"
+                         " `elsif and `else, and nowhere else")
+    branches = [(define, guarded or other) for define, guarded, other in REVISION_BRANCH.findall(chains[0])]
+    define, stated = next((define, stated) for define, stated in branches
+                          if not define or define in variant["defines"])
     if int(stated.replace("_", ""), 16) != value:
-        raise CheckError(f"the RTL's REVISION localparam 0x{stated} is not the specification's 0x{value:04X}")
+        raise CheckError(f"the RTL's REVISION localparam 0x{stated} under {define or 'the `else'} is not the"
+                         f" specification's 0x{value:04X}")
     return value
 
 
@@ -1327,7 +1337,8 @@ def main():
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
     parser.add_argument("--netlist", help="the block's netlist, for the REVISION item")
     parser.add_argument("--variant", choices=sorted(VARIANTS), default="default",
-                        help="the build: default (release 1.6) or wide (the wide-bank derivative)")
+                        help="the build: default (release 1.6), wide (the wide-bank derivative) or 1000"
+                             " (its 1 GHz grade)")
     args = parser.parse_args()
     variant = VARIANTS[args.variant]
 

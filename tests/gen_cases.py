@@ -970,6 +970,11 @@ def run_revision_wide():
     return run_revision("revision_wide", "wide")
 
 
+def run_revision_1000():
+    """The revision run for the 1 GHz grade, whose REVISION reads 0x0108."""
+    return run_revision("revision_1000", "1000")
+
+
 def short_packet(beats, last):
     """The beats of a set up to and including index last, which carries tlast."""
     packet = beats[:last + 1]
@@ -1105,6 +1110,7 @@ RUNS = {
     "idle":          run_idle,
     "revision":      run_revision,
     "revision_wide": run_revision_wide,
+    "revision_1000": run_revision_1000,
     "held_half":     run_held_half,
 }
 

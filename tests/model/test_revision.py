@@ -15,7 +15,8 @@ sys.path[:0] = [str(ROOT), str(ROOT / "tests" / "cases")]
 import pa_crosstalk as pa
 from model import dpd_model as dm
 
-RELEASES = {"default": 0x0106, "wide": 0x0107}
+RELEASES = {"default": 0x0106, "wide": 0x0107, "1000": 0x0108}
+CASES    = {"default": "revision", "wide": "revision_wide", "1000": "revision_1000"}
 
 
 def read(block, address):
@@ -53,7 +54,7 @@ def test_default_variant_is_release_1_6():
 @pytest.mark.parametrize("variant", sorted(RELEASES))
 def test_revision_is_read_only_and_kept_over_reset(variant):
     block = dm.Block(variant=variant)
-    other = RELEASES["default"] ^ RELEASES["wide"] ^ RELEASES[variant]
+    other = next(value for value in RELEASES.values() if value != RELEASES[variant])
     block.beat(*dm.write_beat(dm.REVISION, other))
     assert block.status == dm.BAD_COMMAND
     assert read(block, dm.REVISION)[0] == RELEASES[variant]
@@ -87,18 +88,20 @@ def test_variants_differ_in_revision_alone():
     blocks = {variant: dm.Block(variant=variant) for variant in RELEASES}
     for block in blocks.values():
         block.beats(sequence)
-    default, wide = blocks["default"], blocks["wide"]
-
+    default = blocks.pop("default")
     assert len(default.coefficient_beats) == 16
-    assert default.coefficient_beats == wide.coefficient_beats
-    assert default.status == wide.status
-    assert len(default.responses) == len(wide.responses) == 7
-    changed = [index for index, (first, second) in enumerate(zip(default.responses, wide.responses))
-               if first != second]
-    assert changed == [0, 1, 4]
-    for index in changed:
-        assert default.responses[index] == (0x0106, 0, 1, 1)
-        assert wide.responses[index] == (0x0107, 0, 1, 1)
+    assert len(default.responses) == 7
+
+    for variant, block in blocks.items():
+        assert default.coefficient_beats == block.coefficient_beats
+        assert default.status == block.status
+        assert len(block.responses) == 7
+        changed = [index for index, (first, second) in enumerate(zip(default.responses, block.responses))
+                   if first != second]
+        assert changed == [0, 1, 4]
+        for index in changed:
+            assert default.responses[index] == (0x0106, 0, 1, 1)
+            assert block.responses[index] == (RELEASES[variant], 0, 1, 1)
 
 
 # ----------------------------------------------------------------------
@@ -106,18 +109,18 @@ def test_variants_differ_in_revision_alone():
 # ----------------------------------------------------------------------
 
 
-def test_revision_cases_differ_in_revision_alone():
-    folders = {variant: ROOT / "tests" / "cases" / name
-               for variant, name in (("default", "revision"), ("wide", "revision_wide"))}
+@pytest.mark.parametrize("variant", sorted(set(RELEASES) - {"default"}))
+def test_revision_cases_differ_in_revision_alone(variant):
+    folders = {name: ROOT / "tests" / "cases" / CASES[name] for name in ("default", variant)}
     for name in ("stimulus.hex", "coefficients.hex"):
-        assert (folders["default"] / name).read_text() == (folders["wide"] / name).read_text()
+        assert (folders["default"] / name).read_text() == (folders[variant] / name).read_text()
 
-    default, wide = ((folders[variant] / "responses.hex").read_text().splitlines()
-                     for variant in ("default", "wide"))
-    assert len(default) == len(wide)
-    changed = [(first, second) for first, second in zip(default, wide) if first != second]
+    default, other = ((folders[name] / "responses.hex").read_text().splitlines()
+                      for name in ("default", variant))
+    assert len(default) == len(other)
+    changed = [(first, second) for first, second in zip(default, other) if first != second]
     assert changed
     for first, second in changed:
         assert revision_field(first) == RELEASES["default"]
-        assert revision_field(second) == RELEASES["wide"]
-        assert int(first, 16) ^ int(second, 16) == RELEASES["default"] ^ RELEASES["wide"]
+        assert revision_field(second) == RELEASES[variant]
+        assert int(first, 16) ^ int(second, 16) == RELEASES["default"] ^ RELEASES[variant]

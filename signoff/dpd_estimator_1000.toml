@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# dpd_estimator_1000.toml
+# Sign-off configuration of the 1 GHz grade
+# ----------------------------------------------------------------------
+
+include = ["signoff/dpd_estimator_1000.limits.toml", "signoff/dpd_estimator_1000.common.toml"]
+name    = "dpd_estimator_1000"
+
+# ----------------------------------------------------------------------
+# Ports, pins and outline of releases 1.4 to 1.7
+# ----------------------------------------------------------------------
+
+# The grade takes the place of 1.7 at the top, so ports, pin places, pin
+# order and outline are those of the routed 1.5 layout, as for 1.6 and
+# 1.7. The start DEF is 1.5's pins DEF without the 256 x 128 banks, which
+# the grade's libraries don't hold. Pin layers are held by the floorplan
+# check.
+[frozen]
+start  = "signoff/dpd_estimator_1.5_pins_wide.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade keeps the outline and the pins of releases 1.4 to 1.7, so that the top takes it in their place"
+
+# ----------------------------------------------------------------------
+# Extra cases
+# ----------------------------------------------------------------------
+
+# The locked bench takes twelve runs, all locked, so the grade's REVISION
+# case and the half-word case count for coverage and mutants as benches
+# of their own. Sign-off doesn't count them at a release; the project's
+# checks run them there.
+[[extra_bench]]
+top      = "tb_dpd_estimator"
+files    = ["tb/tb_dpd_estimator.sv"]
+plusargs = ["+test=revision_1000", "+test=held_half"]
+
+# ----------------------------------------------------------------------
+# Power at full activity
+# ----------------------------------------------------------------------
+
+# The window of releases 1.4 to 1.7: from cycle 1,040, the last capture
+# beat of the first set, to cycle 1,837,680, in the second pass's
+# readout; 1.000 ns a cycle.
+[power]
+workload = "+test=full_pass"
+from_ns  = 1040.0
+to_ns    = 1837680.0
