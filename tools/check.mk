@@ -116,7 +116,7 @@ $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_REPORT) &: $(STAMPS)/place-report.sha
 	CI_LIBERTY="$(LAYOUT_LIBERTY)" PLACE_ODB=$(PLACE_ODB) FLOW_SDC=$(FLOW_SDC) CI_OUT=$(CI_DIR) \
 	    laypnr -exit scripts/ci_place_report.tcl > $(PLACE_REPORT) 2>&1 || { tail -20 $(PLACE_REPORT); exit 1; }
 
-CI_MACROS := $(if $(VARIANT),--macro fakeram7_256x256=4,--macro fakeram_256x128=8) --macro fakeram7_64x256=1 \
+CI_MACROS := $(if $(filter wide 1000,$(VARIANT)),--macro fakeram7_256x256=4,--macro fakeram_256x128=8) --macro fakeram7_64x256=1 \
              --macro fakeram7_128x64=1
 
 ci-flow-check: $(PLACE_REPORT)
@@ -161,7 +161,9 @@ $(TIMING_VIEWS) &: $(STAMPS)/views.sha
 # Sign-off runs
 # ----------------------------------------------------------------------
 
-CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+# The 1 GHz grade's RTL is 1.7's but for REVISION, whose case runs on it
+# in CI, so its bench, coverage and mutants run in make signoff.
+CI_SIGNOFF_CHECKS := $(if $(filter 1000,$(VARIANT)),lock$(comma)design,lock,design,bench,coverage,mutants)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures; the file is then committed.
