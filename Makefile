@@ -260,7 +260,7 @@ CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
 OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-check xprop-check-synth vt-mix \
                   clock-check m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
-                  port-compare-power unit-engine unit-ingest model-test cases-regenerate revision-check \
+                  port-compare-power unit-engine unit-ingest unit-ingest-fault model-test cases-regenerate revision-check \
                   revision-check-other revision-check-base revision-check-gates held-half-check \
                   held-half-check-gates held-half-fault spare-reach $(if $(filter 1000,$(VARIANT)),revision-check-wide)
 
@@ -465,6 +465,27 @@ unit-ingest:
 	    tail -1 $(UNIT_DIR)/ingest/run$$seed.log | grep -qx 'tb_ingest_readout: PASS'; \
 	done
 
+# The ingest unit bench must fail with a beat register that keeps its beat
+# through reset, on the checks of beats ahead of a reset alone
+INGEST_FAULT_PATCH := tests/faults/reset_beat_keep.patch
+
+.PHONY: unit-ingest-fault
+
+unit-ingest-fault:
+	rm -rf $(UNIT_DIR)/ingest_fault && mkdir -p $(UNIT_DIR)/ingest_fault
+	cp --parents $(INGEST_UNIT_FILES) $(UNIT_DIR)/ingest_fault/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(UNIT_DIR)/ingest_fault -i $(CURDIR)/$(INGEST_FAULT_PATCH)
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),$(subst {name},$(define),$(UNIT_DEFINE))) \
+	    $(addprefix $(UNIT_DIR)/ingest_fault/,$(INGEST_UNIT_FILES)) > $(UNIT_DIR)/ingest_fault/files.f
+	for seed in 1 2 3; do \
+	    $(call ingest_sim,$(UNIT_DIR)/ingest_fault/files.f,$$seed) > $(UNIT_DIR)/ingest_fault/run$$seed.log 2>&1 || :; \
+	    grep -qx 'tb_ingest_readout: 0 errors before the beats ahead of a reset' $(UNIT_DIR)/ingest_fault/run$$seed.log \
+	        && tail -1 $(UNIT_DIR)/ingest_fault/run$$seed.log | grep -qE '^tb_ingest_readout: FAIL, [0-9]+ errors$$' \
+	        || { echo "unit-ingest-fault: seed $$seed must pass up to the beats ahead of a reset and fail on them"; \
+	             tail -20 $(UNIT_DIR)/ingest_fault/run$$seed.log; exit 1; }; \
+	done
+	@echo "unit-ingest-fault: the bench fails on $(INGEST_FAULT_PATCH) with seeds 1 to 3, and only from the beats ahead of a reset"
+
 # Spare cells left free near the response and status registers, for a
 # later change of the read logic
 SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -499,13 +520,13 @@ signoff: all
 # on its 1 GHz grade. The default's and the derivative's netlists must
 # stay those of releases 1.6 and 1.7, so that their layouts and sign-off
 # stand, and each check must fail on another build's netlist.
-CI_STEPS := ci-signoff model-test unit-engine unit-ingest port-compare port-compare-fault synth release-netlist \
+CI_STEPS := ci-signoff model-test unit-engine unit-ingest unit-ingest-fault port-compare port-compare-fault synth release-netlist \
             $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check cases-regenerate \
             revision-check revision-check-other revision-check-base held-half-check held-half-fault \
-            wide:ci-signoff wide:unit-ingest wide:synth wide:release-netlist wide:release-netlist-fault \
+            wide:ci-signoff wide:unit-ingest wide:unit-ingest-fault wide:synth wide:release-netlist wide:release-netlist-fault \
             wide:$(CI_FLOW_TARGET) wide:ci-flow-check wide:equivalence-place wide:ci-early wide:floorplan-check \
             wide:port-compare wide:revision-check wide:revision-check-other wide:held-half-check \
-            1000:ci-signoff 1000:synth 1000:release-netlist-fault 1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
+            1000:ci-signoff 1000:unit-ingest 1000:synth 1000:release-netlist-fault 1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
             1000:equivalence-place 1000:ci-early 1000:floorplan-check 1000:revision-check \
             1000:revision-check-other 1000:revision-check-wide
 

@@ -212,6 +212,15 @@ at edge f, the logic is reset at edges t+3 to f+2, ``s_axis_tready`` and
 the first beat can transfer at edge f+3. The minimum reset length is 8
 cycles.
 
+Beats can still transfer on the west port at edges t to t+2, and none of
+them leaves a trace after reset. A data beat so accepted is discarded
+with the capture set in progress, even when it completes the set, and the
+first data beat after reset is beat 0 of a new set. A configuration beat
+so accepted leaves every register and STATUS at its reset value, and a
+read so accepted gets no response. A response or coefficient beat that
+has not transferred by edge t+2 is never sent, so no read accepted at
+edge t-3 or later is answered.
+
 7 Wide-bank derivative
 ======================
 

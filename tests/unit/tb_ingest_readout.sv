@@ -173,7 +173,11 @@ module tb_ingest_readout;
   localparam logic [5:0] INDEFINITE   = 6'h20;
 
 `ifdef DPD_WIDE_BANKS
+`ifdef DPD_GRADE_1000
+  localparam logic [15:0] REVISION = 16'h0108;
+`else
   localparam logic [15:0] REVISION = 16'h0107;
+`endif
 
   // Capture macro m word n holds beat 4n+2m in bits 127:0 and beat
   // 4n+2m+1 in bits 255:128
@@ -692,6 +696,77 @@ module tb_ingest_readout;
   endtask
 
   // --------------------------------------------------------------------
+  // Beats ahead of a reset
+  // --------------------------------------------------------------------
+
+  // At the top the unit's rst follows rst_n by three edges, so the port
+  // still accepts beats at edges t to t+2 after rst_n is first sampled low
+  // at edge t. Each beat is {tuser, tlast, tdata}.
+  function automatic logic [129:0] data_beat(logic last);
+    return {1'b0, last, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [129:0] command_beat(logic [7:0] opcode, logic [7:0] address, logic [31:0] value);
+    return {1'b1, 1'b1, command(opcode, address, value)};
+  endfunction
+
+  // Offers the beats in order at edges t, t+1 and t+2, each until it is
+  // accepted, and raises rst for edges t+3 onwards. Bit k of accepted_edges
+  // is the acceptance expected at edge t+k.
+  task automatic reset_behind_beats(logic [129:0] beats [$], logic [2:0] accepted_edges, string name);
+    logic [2:0] accepted;
+    int         next;
+    accepted = '0;
+    next     = 0;
+    for (int offset = 0; offset < 3; offset++) begin
+      s_axis_tvalid = next < beats.size();
+      if (s_axis_tvalid)
+        {s_axis_tuser, s_axis_tlast, s_axis_tdata} = beats[next];
+      @(posedge clk);
+      if (s_axis_tvalid && s_axis_tready) begin
+        accepted[offset] = 1'b1;
+        next++;
+      end
+      @(negedge clk);
+    end
+    rst           = 1'b1;
+    s_axis_tvalid = 1'b0;
+    check(accepted === accepted_edges, $sformatf("%s: beats accepted at edges t+k for k in %b, expected %b",
+                                                 name, accepted, accepted_edges));
+
+    // A beat accepted at t+2 finishes at edge t+3. From the next edge on
+    // nothing of it may be written, queued or answered.
+    repeat (8) begin
+      @(negedge clk);
+      check((!s_axis_tready && !m_axis_tvalid) === 1'b1, $sformatf("%s: a port is open in reset", name));
+      check((cap_wr_en == '0 && !resp_push) === 1'b1, $sformatf("%s: a beat is carried out in reset after edge t+3", name));
+    end
+`ifdef DPD_WIDE_BANKS
+    check(expected_writes.size() == 0, $sformatf("%s: a capture write before the reset is missing", name));
+`endif
+    model_reset();
+    coefficient_in_chain = 0;
+    rst = 1'b0;
+
+    // Reset values, no answer to a read of the window, and a whole set
+    @(negedge clk);
+    check((restart_pending && !capture_full && cfg_lambda == 24'h7D70A4 && cfg_inv_lambda == 24'h829CBC
+           && cfg_p0_mant == 23'h200000 && cfg_p0_exp == 6'h08 && cfg_shifts == 11'h000 && cfg_enable == 8'hFF) === 1'b1,
+          $sformatf("%s: state after the reset", name));
+    for (int address = 0; address < 8'h0C; address++)
+      read_register(8'(address));
+    read_register(8'h1F);
+    wait_idle();
+`ifdef DPD_WIDE_BANKS
+    send_split_beats(1024, 1'b1, 10);
+`else
+    send_packet(1024);
+`endif
+    release_set();
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------
 
@@ -938,6 +1013,35 @@ module tb_ingest_readout;
     check(wide_writes >= 5 * 512, "too few wide capture writes");
 
 `endif
+    $display("tb_ingest_readout: %0d errors before the beats ahead of a reset", errors);
+
+    // Beats at edges t to t+2 ahead of a reset. Data beats put beat 4n+3,
+    // 4n, 4n+1 and 4n+2 at t+2, so the derivative completes a word or loads
+    // the held half at edge t+3, and beat 1,023 at t+2 and t+1.
+    for (int lead = 5; lead < 9; lead++) begin
+      send_beats(lead, 1'b0);
+      reset_behind_beats('{data_beat(1'b0), data_beat(1'b0), data_beat(1'b0)}, 3'b111,
+                         $sformatf("data beats %0d to %0d", lead, lead + 2));
+    end
+    send_beats(1021, 1'b0);
+    reset_behind_beats('{data_beat(1'b0), data_beat(1'b0), data_beat(1'b1)}, 3'b111, "data beats 1,021 to 1,023");
+    send_beats(1022, 1'b0);
+    reset_behind_beats('{data_beat(1'b0), data_beat(1'b1), data_beat(1'b0)}, 3'b011, "data beats 1,022 and 1,023");
+
+    // Configuration beats, alone and inside a set, and a short packet
+    reset_behind_beats('{command_beat(8'd1, 8'h00, 32'h123456), command_beat(8'd1, 8'h04, 32'h777),
+                         command_beat(8'd2, 8'h00, 32'd0)}, 3'b111, "two writes and a read");
+    send_beats(4, 1'b0);
+    reset_behind_beats('{data_beat(1'b0), command_beat(8'd9, 8'h00, 32'd0), data_beat(1'b0)}, 3'b111,
+                       "data beat 4, a bad command and data beat 5");
+    reset_behind_beats('{command_beat(8'd2, 8'h08, 32'd0), command_beat(8'd1, 8'h05, 32'h0F)}, 3'b101,
+                       "a read of STATUS and a write");
+    reset_behind_beats('{command_beat(8'd1, 8'h05, 32'h0F), command_beat(8'd3, 8'h15, 32'd0),
+                         command_beat(8'd4, 8'h00, 32'd0)}, 3'b011, "a write and a coefficient read");
+    send_beats(3, 1'b0);
+    reset_behind_beats('{data_beat(1'b1), data_beat(1'b0), data_beat(1'b0)}, 3'b111,
+                       "a short packet and beats 0 and 1 of the next");
+
     // Reset in mid-capture with tvalid low, then a full set
     send_packet(600);
     apply_reset(8);
