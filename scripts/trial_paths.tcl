@@ -112,6 +112,30 @@ foreach path $paths {
         set wire 0.0
     }
 }
+# Worst setup path of each edge's port group, whatever its slack:
+# E edge slack startpoint endpoint arrival
+set port_groups {
+    west_in   {-from {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid}}
+    west_out  {-to s_axis_tready}
+    east_in   {-from m_axis_tready}
+    east_out  {-to {m_axis_tdata[*] m_axis_tdest[*] m_axis_tuser m_axis_tlast m_axis_tvalid}}
+    south_in  {-from rst_n}
+    scan_in   {-from {scan_en scan_in[*]}}
+    scan_out  {-to {scan_out[*]}}
+}
+foreach {edge selection} $port_groups {
+    set selection [lassign $selection direction ports]
+    set port_path [find_timing_paths -path_delay max $direction [get_ports $ports] -group_path_count 1]
+    if {![llength $port_path]} {
+        puts $out "E	$edge	none"
+        continue
+    }
+    set points [get_property $port_path points]
+    puts $out [format "E	%s	%.1f	%s	%s	%.1f" $edge [get_property $port_path slack] \
+                   [get_full_name [get_property [lindex $points 0] pin]] \
+                   [get_full_name [get_property $port_path endpoint]] [get_property [lindex $points end] arrival]]
+}
+
 # Loads and slack of the outputs of chosen registers (TRIAL_REGISTERS, a
 # name pattern), such as the held gain that feeds the last products
 if {[info exists ::env(TRIAL_REGISTERS)]} {

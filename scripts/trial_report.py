@@ -83,7 +83,7 @@ class Path:
 
 
 def read(path):
-    paths, header, registers = [], [], []
+    paths, header, registers, edges = [], [], [], []
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -100,11 +100,17 @@ def read(path):
                 paths[-1].stages.append((pin, cell, float(fields[3]), float(fields[4]), int(fields[5])))
             elif fields[0] == "R":
                 registers.append((fields[1], fields[2], int(fields[3]), float(fields[4])))
+            elif fields[0] == "E" and len(fields) == 3 and fields[2] == "none":
+                sys.exit(f"{path}: no timed path through the ports of edge {fields[1]}")
+            elif fields[0] == "E" and len(fields) == 6:
+                edges.append((fields[1], float(fields[2]), fields[3], fields[4], float(fields[5])))
             else:
                 sys.exit(f"{path}: unparsed line: {line}")
     if not header:
         sys.exit(f"{path}: no header; the file was not written by trial_paths.tcl")
-    return header, paths, registers
+    if not edges:
+        sys.exit(f"{path}: no port paths; the file was written by an older trial_paths.tcl")
+    return header, paths, registers, edges
 
 
 def main():
@@ -114,9 +120,12 @@ def main():
     parser.add_argument("--worst", type=int, default=1, help="worst paths to print per unit")
     args = parser.parse_args()
 
-    header, paths, registers = read(args.paths)
+    header, paths, registers, edges = read(args.paths)
     for line in header:
         print(line)
+    print("\nworst port path of each edge")
+    for edge, slack, start, end, arrival in edges:
+        print(f"- {edge:<9} {slack:+7.1f} ps, {start} -> {end}, arrives at {arrival:.1f} ps")
     if registers:
         loads = [r[2] for r in registers]
         worst = min(registers, key=lambda r: r[3])
