@@ -971,4 +971,58 @@ a second floorplan with a P channel of 21.6 um that did no better.
 ----------------
 
 Release 1.8, the 1 GHz grade of the wide-bank derivative, is built with
-``make VARIANT=1000``. On the grade REVISION reads 0x0108.
+``make VARIANT=1000``. Its design description sets the define
+``DPD_GRADE_1000`` beside ``DPD_WIDE_BANKS``, and the define changes
+REVISION alone. The function, memories, outline, ports, pins and pin
+order are those of release 1.7 (section 9.10), cycle for cycle, at a
+clock of 1,000 ps. A pass of eight chains then takes 917,537 cycles, or
+0.918 ms.
+
+On the grade REVISION reads 0x0108. As in 1.6 and 1.7, each bit comes
+from a tie cell of its own with a spare tie of the other kind beside it
+(section 9.9), and the floorplan check holds the ties to this value.
+
+The stage budget at the slow corner is derived below as in section 9.5,
+beside that of the 900 MHz builds.
+
+==================================  ============  ============
+Item                                1 GHz (ps)    900 MHz (ps)
+==================================  ============  ============
+Period                              1,000         1,110
+Setup uncertainty                   -38           -38
+Flop setup                          about -40     about -40
+Clock-to-Q                          -85 to -100   -85 to -100
+5% derate on data and clock path    about -50     about -55
+Logic and wire                      about 780     about 880
+==================================  ============  ============
+
+The deepest stages (the lanes' partial products and sums, the quadratic
+form and the reciprocal, 20 to 27 cells deep) must therefore be about 11%
+faster than at 1,110 ps. No stage and no cycle is added, so
+UPDATE_CYCLES stays 448.
+
+The port budgets keep the outside delays of section 9.6 (500 ps on
+``s_axis_``, 625 ps on ``m_axis_`` and 600 ps on ``rst_n``, from the mean
+clock arrival), because the wires and registers beyond the pins don't
+speed up with the block's clock. The port paths therefore lose the whole
+110 ps, which is a larger share than the deep stages lose. The next table
+gives what is left inside the block.
+
+==============================================  ============  ============
+Port path                                       1 GHz (ps)    900 MHz (ps)
+==============================================  ============  ============
+Output ``s_axis_tready``, less uncertainty      462           572
+Outputs on ``m_axis_``, less uncertainty        337           447
+Inputs on ``s_axis_``, less uncertainty, setup  422           532
+Input ``m_axis_tready``, same                   297           407
+Input ``rst_n``, same                           322           432
+==============================================  ============  ============
+
+The worst output path of the compact layout, from ``reset_stage[2]``
+through the block-wide reset net to ``s_axis_tready``, took 488 ps in run
+record r11 and would miss the grade's 462 ps. In the grade's layout the
+same path takes 355 ps from the register at placement. The clock check
+holds skew over every register and each SRAM's offset to 5% of the
+period (50 ps), and mean insertion to 400 ps, at SS, TT and FF, and
+clock-pin slew to 60 ps at SS and TT. Run record t11 gives how the first
+layout with the settings of 1.7 met these budgets.
