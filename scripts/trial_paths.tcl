@@ -45,7 +45,11 @@ puts $out [format "# %d cells: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $cells [expr
 if {$::clock_tree_built} {
     set arrivals {}
     foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"] {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        # Spare flops are clocked by a tie and have no arrival
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
     }
     set arrivals [lsort -real $arrivals]
     puts $out [format "# %d register clock pins from %.1f to %.1f ps, mean %.1f, skew %.1f" [llength $arrivals] \
