@@ -44,3 +44,29 @@ plusargs = ["+test=revision_1000", "+test=held_half"]
 workload = "+test=full_pass"
 from_ns  = 1040.0
 to_ns    = 1837680.0
+
+# ----------------------------------------------------------------------
+# Goals of release 1.8
+# ----------------------------------------------------------------------
+
+# Standard cells alone, without the SRAMs and the 1.5 mW a macro that
+# sign-off adds to them for IR analysis. The first layout of the grade
+# drew 13.73 mW (runs/t11_1000_trials.rst), and the goal keeps the
+# 0.3 mW that full activity moved between the trials of release 1.6, up
+# to the plan's ceiling of 14.0 mW. Release 1.7 drew 11.90 mW at 900 MHz.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 14.0
+
+# The total net of the allowance of six SRAMs, recorded beside 1.7's
+# figure as an estimate
+[[goal]]
+figure = "net_power_mw"
+value  = "power_mw - 9.0"
+
+# Standard cells without fill, decap and taps; the first layout placed
+# 8,495.5 um2, and release 1.7 8,340.5 um2.
+[[goal]]
+figure = "cell_area_um2"
+max    = 8600
