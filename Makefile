@@ -259,7 +259,7 @@ trial-report:
 CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
 OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-check xprop-check-synth vt-mix \
-                  clock-check m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
+                  clock-check clock-faults m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
                   port-compare-power unit-engine unit-ingest unit-ingest-fault model-test cases-regenerate revision-check \
                   revision-check-other revision-check-base revision-check-gates held-half-check \
                   held-half-check-gates held-half-fault spare-reach $(if $(filter 1000,$(VARIANT)),revision-check-wide)
@@ -285,7 +285,13 @@ xprop-check-synth: synth
 	python3 scripts/xprop_check.py $(SYNTH_NETLIST) --design $(DESIGN_JSON) --work $(CHECKS_DIR)/xprop_synth
 
 clock-check: final
-	python3 scripts/check_clock.py --design $(DESIGN_JSON) --def $(FINAL_DEF) --spef $(FINAL_SPEF) --logs $(CHECKS_DIR)/clock
+	python3 scripts/check_clock.py --design $(DESIGN_JSON) --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
+	    --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) --logs $(CHECKS_DIR)/clock
+
+# The clock check must fail on a leaf buffer weakened at SS and on a wrong period
+clock-faults: final
+	python3 tests/clock/faults.py --design $(DESIGN_JSON) --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
+	    --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) --work $(CHECKS_DIR)/clock_faults
 
 vt-mix: final
 	@mkdir -p $(CHECKS_DIR)

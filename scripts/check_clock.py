@@ -8,8 +8,9 @@ each mode and corner: the slew at every pin of the tree (port, buffers,
 gates and the clock pins of registers and SRAMs), the insertion delay and
 skew at the registers, and the SRAM clock pins against the registers.
 
-A figure over its target fails, and so does a session that cannot run or
-prints no figures. The exit code is 1 on any failure.
+A figure over its target fails, and so does a session that cannot run,
+prints no figures or reads a functional period other than the design
+description's. The exit code is 1 on any failure.
 """
 
 import argparse
@@ -26,17 +27,19 @@ import tempfile
 # Targets (ps)
 # ----------------------------------------------------------------------
 
-# Skew and SRAM offset are shares of the functional period of the
-# design description.
-TYPICAL_SLEW_MAX   = 60.0                # register and SRAM clock pins at TT
+# Skew and SRAM offset are shares of the functional period that the
+# sessions read, which must be the period of the design description.
+CLOCK_PIN_SLEW_MAX = 60.0                # register and SRAM clock pins
+SLEW_CORNERS       = ("SS", "TT")        # corners that the pin slew is judged at
 SKEW_SHARE         = 0.05                # spread of register latencies
 SRAM_OFFSET_SHARE  = 0.05                # SRAM clock pin from the register mean
 INSERTION_MAX      = 400.0               # mean register latency
+PERIOD_TOLERANCE   = 0.5                 # constraints against the description
 
 REPO    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"SS": ("SS", "slow"), "TT": ("TT", "typical"), "FF": ("FF", "fast")}
-MODES   = {"func": "constraints/dpd_estimator_func.sdc",
-           "shift": "constraints/dpd_estimator_shift.sdc"}
+MODES   = {"func": os.path.join(REPO, "constraints", "dpd_estimator_func.sdc"),
+           "shift": os.path.join(REPO, "constraints", "dpd_estimator_shift.sdc")}
 
 SESSION = r"""
 foreach lef $::env(CLOCK_LEFS) { read_lef $lef }
@@ -154,17 +157,35 @@ def sdc_clock_slew_limit(paths):
     return None
 
 
+def shown(path):
+    """A path as it reads from the repository's root, where it lies there."""
+    relative = os.path.relpath(os.path.abspath(path), REPO)
+    return path if relative.startswith("..") else relative
+
+
 def run_session(executable, env, script):
     result = subprocess.run([executable, "-exit", "-no_init", script], env=env,
                             capture_output=True, text=True, timeout=1800)
     return result.returncode, result.stdout + result.stderr
 
 
+def session_period(output):
+    """The clock period (ps) printed by a session, or None."""
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "PERIOD":
+            try:
+                return float(words[1])
+            except ValueError:
+                return None
+    return None
+
+
 def judge(mode, corner, output, sdc_limit, period_ps):
     skew_max = SKEW_SHARE * period_ps
     sram_offset_max = SRAM_OFFSET_SHARE * period_ps
     figures = {"PIN": [], "REG": [], "SRAM": []}
-    period = None
+    period = session_period(output)
     counts = None
     done = False
     for line in output.splitlines():
@@ -175,8 +196,6 @@ def judge(mode, corner, output, sdc_limit, period_ps):
             if len(words) != 4:
                 return [f"{mode} {corner}: unread line: {line.strip()}"], None
             counts = tuple(int(value) for value in words[1:4])
-        elif words[0] == "PERIOD":
-            period = float(words[1])
         elif words[0] == "DONE":
             done = True
         elif words[0] in figures and len(words) >= 3:
@@ -194,11 +213,12 @@ def judge(mode, corner, output, sdc_limit, period_ps):
     sinks = [(name, slew) for name, slew, *_ in figures["REG"] + figures["SRAM"]]
     worst_name, worst_slew = max(pins, key=lambda item: item[1])
     sink_name, sink_slew = max(sinks, key=lambda item: item[1])
-    if corner == "TT":
-        over = [(name, slew) for name, slew in sinks if slew > TYPICAL_SLEW_MAX]
+    if corner in SLEW_CORNERS:
+        over = [(name, slew) for name, slew in sinks if slew > CLOCK_PIN_SLEW_MAX]
         if over:
             problems.append(f"{mode} {corner}: {len(over)} register or SRAM clock pins over"
-                            f" {TYPICAL_SLEW_MAX:.0f} ps slew, worst {sink_name} {sink_slew:.1f} ps")
+                            f" {CLOCK_PIN_SLEW_MAX:.0f} ps slew at {corner},"
+                            f" worst {sink_name} {sink_slew:.1f} ps")
     if sdc_limit is not None:
         over = [(name, slew) for name, slew in pins if slew > sdc_limit]
         if over:
@@ -249,6 +269,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--spef", required=True, help="extracted parasitics of the final layout")
+    parser.add_argument("--sdc", nargs="+", metavar="MODE=FILE", default=[],
+                        help="constraints of a mode, func or shift, in place of the default file")
+    parser.add_argument("--modes", nargs="+", choices=list(MODES), default=list(MODES),
+                        help="modes to measure")
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS),
+                        help="corners to measure")
     parser.add_argument("--openroad", default="openroad", help="program for the sessions")
     parser.add_argument("--logs", default=None, help="folder for the session logs")
     parser.add_argument("--design", default="design.json",
@@ -256,32 +282,45 @@ def main():
     args = parser.parse_args()
 
     try:
-        period_ps, srams = read_design(args.design)
+        design_period, srams = read_design(args.design)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"check_clock.py: FAIL cannot read {args.design}: {error}")
         return 1
+    sdcs = dict(MODES)
+    for entry in args.sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in MODES or not path:
+            print(f"check_clock.py: FAIL constraints given as {entry}, expected func=FILE or shift=FILE")
+            return 1
+        sdcs[mode] = path
+    modes = [mode for mode in MODES if mode in args.modes]
+    corners = [corner for corner in CORNERS if corner in args.corners]
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     platform, lefs = platform_files(flow_home, srams)
-    for path in [args.def_path, args.spef] + lefs + list(MODES.values()):
+    for path in [args.def_path, args.spef] + lefs + [sdcs[mode] for mode in modes]:
         if not os.path.exists(path):
             print(f"check_clock.py: FAIL missing {path}")
             return 1
-    sdc_limit = sdc_clock_slew_limit(MODES.values())
+    sdc_limit = sdc_clock_slew_limit(sdcs[mode] for mode in modes)
 
+    # Functional mode runs first: the skew and SRAM limits of every mode
+    # are shares of the period that its session reads.
     failed = False
+    functional = {}
     with tempfile.TemporaryDirectory() as folder:
         script = os.path.join(folder, "clock.tcl")
         with open(script, "w") as out:
             out.write(SESSION)
-        for mode, sdc in MODES.items():
-            for corner, (library_corner, _) in CORNERS.items():
+        for mode in modes:
+            for corner in corners:
+                library_corner = CORNERS[corner][0]
                 try:
                     libs = corner_libs(platform, library_corner, srams)
                 except FileNotFoundError as error:
                     print(f"check_clock.py: FAIL {error}")
                     return 1
                 env = dict(os.environ, CLOCK_LEFS=" ".join(lefs), CLOCK_LIBS=" ".join(libs),
-                           CLOCK_DEF=args.def_path, CLOCK_SPEF=args.spef, CLOCK_SDC=sdc)
+                           CLOCK_DEF=args.def_path, CLOCK_SPEF=args.spef, CLOCK_SDC=sdcs[mode])
                 try:
                     code, output = run_session(args.openroad, env, script)
                 except (OSError, subprocess.TimeoutExpired) as error:
@@ -296,17 +335,41 @@ def main():
                     print(f"FAIL {mode} {corner}: the session exited with {code}")
                     failed = True
                     continue
-                problems, summary = judge(mode, corner, output, sdc_limit, period_ps)
+
+                # Period
+                period = session_period(output)
+                if period is None:
+                    print(f"FAIL {mode} {corner}: the session printed no clock period")
+                    failed = True
+                    continue
+                if mode == "func":
+                    functional[corner] = period
+                    if abs(period - design_period) > PERIOD_TOLERANCE:
+                        print(f"FAIL {mode} {corner}: period {period:.1f} ps in {shown(sdcs[mode])}"
+                              f" differs from {design_period:.1f} ps in {shown(os.path.join(REPO, args.design))}")
+                        failed = True
+                    else:
+                        print(f"PASS {mode:<5} {corner}  period {period:.1f} ps in {shown(sdcs[mode])}")
+                limit_period = functional.get(corner, next(iter(functional.values()), design_period))
+
+                problems, summary = judge(mode, corner, output, sdc_limit, limit_period)
                 if summary:
                     print(f"{'FAIL' if problems else 'PASS'} {summary}")
                 for problem in problems:
                     print(f"FAIL {problem}")
                 failed = failed or bool(problems)
-    limit_text = f"{TYPICAL_SLEW_MAX:.0f} ps at clock pins at TT, " + \
+
+    # Targets and verdict
+    limit_period = next(iter(functional.values()), design_period)
+    source = "read in functional mode" if functional else "of the design description"
+    limit_text = f"{CLOCK_PIN_SLEW_MAX:.0f} ps at clock pins at {' and '.join(SLEW_CORNERS)}, " + \
         (f"{sdc_limit:.0f} ps at every tree pin and corner" if sdc_limit else
          "no limit on inner tree pins (the constraints set no clock-path limit)")
-    print(f"check_clock.py: targets: slew {limit_text}, skew {SKEW_SHARE * period_ps:.1f} ps,"
-          f" SRAMs {SRAM_OFFSET_SHARE * period_ps:.1f} ps, insertion {INSERTION_MAX:.0f} ps")
+    print(f"check_clock.py: targets: slew {limit_text}, skew {SKEW_SHARE * limit_period:.1f} ps,"
+          f" SRAMs {SRAM_OFFSET_SHARE * limit_period:.1f} ps ({SKEW_SHARE:.0%} of the"
+          f" {limit_period:.1f} ps period {source}), insertion {INSERTION_MAX:.0f} ps")
+    if (modes, corners) != (list(MODES), list(CORNERS)):
+        print(f"check_clock.py: measured {' and '.join(modes)} mode at {', '.join(corners)} only")
     print(f"check_clock.py: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
