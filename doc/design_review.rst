@@ -28,7 +28,9 @@ metal-only change of the routed 1.4 layout with its spare cells. Rows K1
 to K5 come from the review of the release 1.6 plan, a new layout of the
 1.5 function in the same outline and pins with less power and cell area.
 Rows L1 to L5 come from the review of the release 1.7 plan, the wide-bank
-derivative, and are given in section 3.
+derivative, and are given in section 3. Rows M1 and M2 come from the
+review of the release 1.8 plan, the 1 GHz grade of the derivative, and
+are given in section 4.
 
 2 Findings
 ==========
@@ -583,3 +585,67 @@ reading found are listed in the next table.
        follows the placement, and not by choosing among placements.
      - The idle goal of ``dpd_estimator_wide-idle``. The tree table of
        trial record t10.
+
+4 Review of release 1.8
+=======================
+
+The plan of release 1.8 runs the 1.7 function and its six-SRAM memory
+map at 1.000 ns, cycle for cycle with 1.7 at every port, in the compact
+outline and the pins of releases 1.4 to 1.7, with REVISION at 0x0108.
+The grade is a drop-in for 1.7 at the top except for its clock and
+REVISION. Its RTL is that of 1.7 but for REVISION, which the define
+``DPD_GRADE_1000`` in the grade's design description selects, and the
+outside delays of the port budgets stay as they are. The review of the
+plan found the two faults listed in the next table. The grade's first
+layout, with the settings of 1.7, met every limit, so no
+threshold-voltage, arithmetic or reset-copy change was made (run record
+t11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The plan's budget names only the deep stages, but the fixed
+       outside delays take the whole 110 ps from the port paths.
+       ``s_axis_tready`` keeps 462 ps (572 ps at 1.110 ns) and the
+       ``m_axis_`` outputs 337 ps (447 ps). The compact block's worst
+       output path, from ``reset_stage[2]`` through the block-wide reset
+       net to ``s_axis_tready``, took 488 ps (run record r11, +83.9 ps at
+       1.110 ns), so it would fail by about 26 ps. Neither faster
+       threshold voltages on the deep stages nor changes of the
+       arithmetic reach it.
+     - medium
+     - The port paths join the budget with their own figures
+       (specification section 9.11), and the trial record gives each
+       edge's worst port path. A copy of the last reset stage for each
+       edge's port logic, behind the grade's define, is the means if a
+       port path fails.
+     - Sign-off's port budgets at SS in both modes. In functional mode
+       ``s_axis_tready`` meets its budget with +95.1 ps from
+       ``reset_stage[2]`` and ``m_axis_tuser`` with +85.8 ps (run record
+       t11), so no reset copy was made. The
+       port paths of trial record t11 at placement, after the tree and
+       at global route (``make trial-report``, which now prints each
+       edge's worst port path). The four-state reset check and the 24
+       random reset starts on the grade.
+   * - M2
+     - The plan held clock-pin slew to 60 ps at SS, TT and FF, but the
+       clock check judged 60 ps at TT alone, which is sign-off's bar, and
+       no constraint limits the slew of clock paths. A tree with 65.9 ps
+       at SS (trial a of run record t05) therefore passed the check while it
+       failed the plan's limit.
+     - low
+     - The limit is sign-off's 60 ps at TT, and the tree is built to
+       60 ps at SS as well. From this release on the clock check judges
+       the slew at SS and TT, for every build.
+     - The clock check at SS and TT (``make clock-check``).
+       ``tests/clock/faults.py`` (``make clock-faults``), which fails the
+       check on a leaf buffer weakened to BUFx2 (76.9 ps at SS on the
+       grade and 50.0 ps at TT, which the former check would have
+       passed) and on a wrong period.

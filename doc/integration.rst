@@ -23,7 +23,7 @@ gives what changed for integration since 1.0, section 11 the spare cells
 and REVISION's tie cells, section 12 what the top took for release 1.5
 and section 13 what it takes for release 1.6. Section 14 gives release
 1.7, the wide-bank derivative with six SRAMs, which the same tree builds
-as an option.
+as an option, and section 15 release 1.8, its 1 GHz grade.
 
 1 Views
 =======
@@ -683,3 +683,147 @@ SRAMs: two 256 x 256 capture macros, two 256 x 256 P macros whose bits
 255:192 are written zero and never read (their write inputs are tied low
 and their read outputs left open), the regressor and the coefficient
 memory.
+
+15 Release 1.8 hand-off
+=======================
+
+Release 1.8 is the 1 GHz grade of the wide-bank derivative
+(specification section 9.11), built by ``make VARIANT=1000`` from the
+tree's sources with ``DPD_WIDE_BANKS`` and ``DPD_GRADE_1000`` defined.
+Its function, memories and memory map are those of 1.7 cycle for cycle
+at every port, and it is a drop-in for 1.7 at the top in its outline,
+ports, pins, pin order, layers, M7 rule and port budgets in ps. It
+differs in its clock (1.000 ns), its REVISION value (0x0108) and its
+timing views. Its figures come from sign-off on the grade's first
+layout (run record t11), which is the layout of the release candidate,
+and the full sign-off run of that layout is run record r15.
+
+The six SRAMs stand where 1.7 has them (section 14), placed by the same
+floorplan settings. The LEF of the grade equals that of 1.7 byte for
+byte, and so equals 1.6's as well. The supply mesh, its M9 pins and the
+M7 rule are those of 1.7. The coupling check of section 4 runs on the
+grade's layout at 1.000 ns in ``make signoff`` (run record r15).
+
+The top clocks the block at 1 GHz (1.000 ns), with the uncertainty of
+1.7 and the same outside delays on the ports, so the block's port logic
+keeps 110 ps less of the cycle than in 1.7 (specification section 9.11).
+The next table gives the slack of the worst output path of each group
+against its budget, at SS in functional mode.
+
+=================  ==========
+Output             Slack (ps)
+=================  ==========
+m_axis_tuser       +85.8
+m_axis_tvalid      +86.2
+s_axis_tready      +95.1
+m_axis_tdata       +97.6
+m_axis_tlast       +131.0
+m_axis_tdest       +139.2
+scan_out           +227.7
+=================  ==========
+
+The worst path to ``m_axis_tvalid`` starts at ``u_readout.out_valid``
+and that to ``s_axis_tready`` at ``reset_stage[2]``, through the
+block-wide reset net. It meets its budget, so the grade has no copy of
+the reset register for its port logic (design review M1).
+
+Setup in functional mode is +40.4 ps at SS (1.7: +43.0 ps at
+1.110 ns), +145.0 ps at TT and +197.4 ps at FF, and in shift mode
++4,537 ps at SS. Hold at FF is +14.5 ps (1.7: +12.9 ps), above the
+block's floor of +10 ps for the top (section 6).
+
+The next table gives the tree's figures from the project's clock check,
+in the same form as section 6. The check measures every register and
+SRAM clock pin in both modes, which agree. Its limits at 1.000 ns are
+400 ps of mean insertion and 50 ps (5% of the period) of register skew
+and SRAM offset at SS, TT and FF, and 60 ps of clock-pin slew at SS and
+TT.
+
+======  ==============  =========  ===================  ================
+Corner  Insertion (ps)  Skew (ps)  Clock-pin slew (ps)  SRAM offset (ps)
+======  ==============  =========  ===================  ================
+SS      334.2           40.0       47.7                 21.3
+TT      231.1           29.5       33.7                 10.4
+FF      173.3           25.0       26.3                 10.7
+======  ==============  =========  ===================  ================
+
+The tree is built with the settings of 1.7 and has 977 clock buffers
+(1.7: 899). Its mean insertion delay at SS is 36.3 ps shorter than
+1.7's 370.5 ps, with 11.3 ps more skew. The timing models carry the
+insertion delay in their arcs.
+
+The timing models are written at SS, TT and FF
+(``views/1000/dpd_estimator_SS.lib``, ``_TT.lib`` and ``_FF.lib``) in
+functional mode at 1.000 ns, as in section 1. The constraints as the
+timer read them are ``views/1000/dpd_estimator_func.sdc`` at 1.000 ns
+and ``views/1000/dpd_estimator_shift.sdc``, whose shift clock is the
+10 ns of every build.
+
+Fill, decap and taps aside, the grade holds 59,947 standard cells:
+49,095 RVT (81.9%), 9,755 LVT (16.3%) and 1,097 SLVT (1.8%), against
+87.3%, 11.8% and 0.9% of 58,370 in 1.7. The grade's limits allow at most 32% SLVT and require at least
+30% RVT. ``views/1000/dpd_estimator_vt.txt`` gives every master with its
+count and Vt. Cell area is 8,495.5 um2 (1.7: 8,340.5 um2).
+
+The grade's power at TT is given in the next table beside 1.7's, for the
+runs and cycle windows of section 5 at 1.000 ns a cycle. Cell power is
+the standard cells alone. The allowance is the 1.5 mW a macro that the
+drop analysis counts, 9.0 mW for the six SRAMs, and the net power is the
+total less that allowance. The net and total figures hold the SRAM
+views' own power, 2.29 mW at full activity and 0.773 mW idle, which
+rests on typical-only views, so they are estimates.
+
+=============  ==========  ==========  ==========  ==========  ==========
+Run            Cell (mW)   Net (mW)    With it     1.7 cell    1.7 net
+                                       (mW)        (mW)        (mW)
+=============  ==========  ==========  ==========  ==========  ==========
+Full activity  13.73       16.02       25.02       11.90       14.04
+Idle           2.335       3.108       12.108      1.904       2.68
+=============  ==========  ==========  ==========  ==========  ==========
+
+The goals of the grade's standard cells are 14.0 mW at full activity and
+2.40 mW idle. Idle, the 977 clock buffers draw 1.438 mW (1.7:
+1.106 mW) and the clock pins of 7,709 flops 0.761 mW (1.7: 0.685 mW),
+most of the standard cells' power. Standard-cell leakage at TT is
+0.026 mW in the full-activity run and 0.037 mW in the idle run.
+
+REVISION reads 0x0108 from 16 tie cells, TIEHIx1 on bits 3 and 8 and
+TIELOx1 on the others, each with a spare tie of the other kind beside
+it, all within 1.9 um of the gates that read them, as in section 11. The
+spare-cell view lists them with the 648 spare cells, which stand in 54
+groups with every register within 16.6 um of a group (floorplan check
+of the placed layout). Firmware reads 0x0108 for release 1.8, 0x0107
+for 1.7 and 0x0106 for 1.6.
+
+Scan keeps the structure of 1.7, with 16 chains stitched by location
+with the settings of 1.7 and neither the SRAMs nor the 108 spare flops
+on a chain. The grade's flops are those of 1.7, since its RTL differs
+only in REVISION's ties.
+Release 1.7's chains hold 476 flops in chain 0, not inverting, and 475
+in each of chains 1 to 15, inverting (section 14). The grade's chain
+lengths and polarities, which the top's scan patterns must take, are
+those that the scan shift check traces in its routed netlist (run
+record r15).
+
+The top takes the views in the next table for release 1.8. ``make
+VARIANT=1000 views`` builds them in ``build/1000/views``, and the text
+views are kept in ``views/1000/``.
+
+=========================  ==============================================
+View                       For release 1.8
+=========================  ==============================================
+GDS                        new, with the six SRAMs where 1.7 has them
+Netlist                    new, with the REVISION ties at 0x0108
+SPEF                       new
+Timing models, SDC         new (``views/1000/``), at 1.000 ns
+LEF                        1.7's, byte for byte
+RTL                        the tree's RTL with ``DPD_WIDE_BANKS`` and
+                           ``DPD_GRADE_1000`` defined, from
+                           ``designs/dpd_estimator_1000.json``
+Vt count                   new (``views/1000/dpd_estimator_vt.txt``)
+Spare-cell list            the 648 spare cells and the 32 REVISION ties
+=========================  ==============================================
+
+A top that merges the 1.7 views reads 0x0107 and has 1.7's timing at
+1.110 ns, so the views of 1.8 go together. The top's memory test is that
+of 1.7 (section 14).

@@ -128,16 +128,18 @@ unassigned, and a read or write of it set BAD_COMMAND and a read returned
 0; from release 1.1 neither sets BAD_COMMAND.
 
 REVISION returns the release that the block was built as: 0x0105 in
-release 1.5, 0x0106 in release 1.6 and 0x0107 in release 1.7, the
-wide-bank derivative (section 7). Reading it is the only way in which these
-releases differ at a port. Each bit is set by a tie cell, with a tie of
-the other kind beside it, so that a later metal-only change sets another
-value (specification sections 9.9 and 9.10). A read of it is answered
-like any register read and leaves BAD_COMMAND as it was. A write is
-ignored and sets BAD_COMMAND, as a write to any read-only register does.
-Releases 1.0 to 1.4 have no register at 0x1F, so a read there returns 0
-and sets BAD_COMMAND, and firmware can take a value of 0 as release 1.4
-or earlier. Addresses 0x1E and 0x20 stay unassigned.
+release 1.5, 0x0106 in release 1.6, 0x0107 in release 1.7, the
+wide-bank derivative (section 7), and 0x0108 in release 1.8, its 1 GHz
+grade (section 8). At the same clock, reading it is the only way in
+which these releases differ at a port. Each bit is set by a tie cell,
+with a tie of the other kind beside it, so that a later metal-only
+change sets another value (specification sections 9.9 to 9.11). A read
+of it is answered like any register read and leaves BAD_COMMAND as it
+was. A write is ignored and sets BAD_COMMAND, as a write to any
+read-only register does. Releases 1.0 to 1.4 have no register at 0x1F,
+so a read there returns 0 and sets BAD_COMMAND, and firmware can take a
+value of 0 as release 1.4 or earlier. Addresses 0x1E and 0x20 stay
+unassigned.
 
 A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
 for a register and ``tdest`` = ch for a coefficient read. A register read
@@ -230,17 +232,17 @@ packet formats, registers, outcomes (section 5) and reset (section 6) are
 those of release 1.6, cycle for cycle. The half of a capture word that
 ingest holds between two beats of a set never shows at a port
 (specification section 7.1). The next table lists its memories and
-REVISION beside those of 1.6.
+REVISION beside those of 1.6 and of its 1 GHz grade (section 8).
 
-==============  ========================  ========================
-Item            1.6                       Wide-bank derivative
-==============  ========================  ========================
-Capture         4 x fakeram_256x128       2 x fakeram7_256x256
-P               4 x fakeram_256x128       2 x fakeram7_256x256
-Regressor       1 x fakeram7_64x256       1 x fakeram7_64x256
-Coefficients    1 x fakeram7_128x64       1 x fakeram7_128x64
-REVISION        0x0106                    0x0107
-==============  ========================  ========================
+==============  ======================  ======================  ======================
+Item            1.6                     Wide-bank derivative    1 GHz grade
+==============  ======================  ======================  ======================
+Capture         4 x fakeram_256x128     2 x fakeram7_256x256    2 x fakeram7_256x256
+P               4 x fakeram_256x128     2 x fakeram7_256x256    2 x fakeram7_256x256
+Regressor       1 x fakeram7_64x256     1 x fakeram7_64x256     1 x fakeram7_64x256
+Coefficients    1 x fakeram7_128x64     1 x fakeram7_128x64     1 x fakeram7_128x64
+REVISION        0x0106                  0x0107                  0x0108
+==============  ======================  ======================  ======================
 
 The derivative's capture macros are ``u_cap0.u_ram`` and ``u_cap1.u_ram``
 and its P macros ``u_p.u_p0.u_ram`` and ``u_p.u_p1.u_ram``, in place of
@@ -248,3 +250,34 @@ the eight 1.6 instances ``u_cap0.u_ram`` to ``u_cap3.u_ram`` and
 ``u_p0.u_ram`` to ``u_p3.u_ram``. The derivative is a drop-in for 1.6 at
 the top, with the same outline, pins and pin order, except for its SRAM
 macros and the value of REVISION.
+
+8 1 GHz grade
+=============
+
+Release 1.8 is the 1 GHz grade of the wide-bank derivative
+(specification section 9.11). Its ports, pins, packet formats,
+registers, outcomes (section 5) and reset (section 6) are those of
+release 1.7, cycle for cycle, and so are its memories and their
+instances (section 7). Its clock period is 1.000 ns, and REVISION reads
+0x0108.
+
+The port budgets keep the outside delays of 1.7 in ps, 500 ps on
+``s_axis_``, 625 ps on ``m_axis_`` and 600 ps on ``rst_n``, counted from
+the mean clock arrival at the registers. The wires and registers at the top beyond the
+pins therefore keep the time that they had with 1.7, and the block's port
+logic has 110 ps less of the cycle (specification section 9.11). The next
+table lists what the top sees change from 1.7.
+
+==================  ======================  ======================
+Item                1.7                     1 GHz grade
+==================  ======================  ======================
+Clock period        1.110 ns (900 MHz)      1.000 ns (1 GHz)
+Pass of 8 chains    917,537 cycles,         917,537 cycles,
+                    1.018 ms                0.918 ms
+REVISION            0x0107                  0x0108
+Timing models       1.7's, at 1.110 ns      new, at 1.000 ns
+==================  ======================  ======================
+
+The grade is a drop-in for 1.7 at the top, with the same outline, pins,
+pin order and SRAM macros, except for its clock and the value of
+REVISION. Firmware that must tell the two apart reads REVISION.

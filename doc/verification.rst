@@ -715,8 +715,9 @@ the rules of both ports. It compares each complete set with the banks
 before it releases the set, as a pass end would, and fails a capture
 write while the set is held or to two banks at once. ``make unit-ingest``
 builds it with the defines of the build's design description and runs
-seeds 1 to 3, each of which must end with PASS. CI runs it on both builds, and ``make signoff`` on the
-build that make names.
+seeds 1 to 3, each of which must end with PASS. CI runs it on every
+build, and ``make signoff`` on the build that make names. On the 1 GHz
+grade it expects REVISION to read 0x0108.
 
 Under ``DPD_WIDE_BANKS`` the bench checks every capture write as it
 comes. Each must write the whole word of one macro, at the macro and
@@ -733,22 +734,46 @@ adds commands between the two beats of a word, a short packet that ends
 on a first beat right before a full set, a long packet and a reset with
 a first beat held.
 
-The next table gives the runs of the current RTL.
+The bench ends with eleven resets behind beats accepted at edges t to
+t+2, where t is the first edge that samples ``rst_n`` low (interface
+section 6), in the task ``reset_behind_beats``. The unit's reset is
+raised for edge t+3, where the reset stages would deliver it. Four data
+resets put beat 4n+3, 4n, 4n+1 or 4n+2 at edge t+2, so the derivative
+completes a word or loads the held half there, and two put beat 1,023 at
+edge t+2 or t+1. The other five put writes, register and coefficient
+reads, a bad command, data beats around a command and the end of a short
+packet at those edges. The bench then requires both ports closed, no
+capture write or response push after edge t+3, on the derivative every
+capture write that was due before it, every register at its reset value,
+no response to a read of the window and a full set from beat 0.
+
+The next table gives the runs of the current RTL. The 1 GHz grade gives
+the derivative's figures.
 
 ==============  ====  ========  =========  ===========  ==============
 Build           Seed  Beats in  Responses  Coefficient  Capture writes
                                            beats        checked
 ==============  ====  ========  =========  ===========  ==============
-Default         1     10,067    106        244          (not checked)
-Default         2     10,067    106        247          (not checked)
-Default         3     10,067    106        245          (not checked)
-Derivative      1     15,858    572        247          7,309
-Derivative      2     15,722    500        243          7,309
-Derivative      3     15,812    524        247          7,309
+Default         1     23,580    249        243          (not checked)
+Default         2     23,580    249        244          (not checked)
+Default         3     23,580    248        239          (not checked)
+Derivative      1     30,568    1,200      243          13,989
+Derivative      2     30,506    1,114      240          13,989
+Derivative      3     30,502    1,137      242          13,989
 ==============  ====  ========  =========  ===========  ==============
 
+``make unit-ingest-fault`` applies ``tests/faults/reset_beat_keep.patch``,
+a beat register that keeps its beat through reset, to a copy of the
+unit's sources. It passes only when each seed reports no error before
+the beats ahead of a reset and then ends with FAIL, so that those checks
+alone catch the fault. The bench fails on both builds, with 6,221 errors
+for each seed on the default and 36,514, 36,569 and 36,506 on the
+derivative, and the target also passes with ``VARIANT=1000``. CI runs it
+on the default and the derivative, and ``make signoff`` on the build
+that make names.
+
 With the fault of ``tests/faults/held_half_load.patch`` the bench fails
-on the derivative with all three seeds (13,433, 13,123 and 13,182
+on the derivative with all three seeds (24,523, 24,272 and 24,174
 errors), on capture words whose held half is wrong and on the register
 itself.
 
@@ -828,7 +853,121 @@ derivative's netlist and passes only when it fails there. The
 comparison passed on the default's synthesized netlist and failed on
 the derivative's.
 
-11 Known weaknesses
+11 Release 1.8
+==============
+
+Release 1.8, the 1 GHz grade of the derivative, builds the 1.7 sources
+with ``DPD_GRADE_1000`` defined beside ``DPD_WIDE_BANKS`` in its own
+design description (``designs/dpd_estimator_1000.json``), at a clock of
+1.000 ns (specification section 9.11). ``make VARIANT=1000`` selects it.
+The define changes REVISION alone, to 0x0108, so the bench, the twelve
+locked runs and their case data are those of 1.7, run at the period of
+the grade's design description. The model takes 0x0108 for the grade,
+and the generator writes the case ``revision_1000`` from the steps of
+``revision_wide``. ``make cases-regenerate`` holds it byte-equal with the
+other cases.
+
+11.1 Checks on the grade
+------------------------
+
+The checks that run on the grade are listed in the next table. Those
+whose result is given as run record r15 run in ``make VARIANT=1000
+signoff`` and give their figures there.
+
+==============================  ==================================  ==============================
+Check                           Runs on                             Result
+==============================  ==================================  ==============================
+Sign-off ``bench``              the twelve locked runs on the       passed (run record t11)
+                                grade's RTL
+Sign-off ``gatesim``            the locked bench on the grade's     run record r15
+                                synthesized and routed netlists
+``make port-compare`` and       the grade's RTL against the 1.2     run record r15
+``port-compare-power``          RTL (commit 6a1507d) in the
+                                twelve runs, ``full_pass`` and
+                                ``idle``, both at 1.000 ns
+``make revision-check``         ``revision_1000`` on the grade's    passes
+                                RTL
+``make revision-check-gates``   ``revision_1000`` on the grade's    passes
+                                routed netlist
+``make revision-check-other``   ``revision_1000`` on the 1.7 RTL    fails on response mismatches
+                                                                    alone (10), as it must
+``make revision-check-wide``    ``revision_wide`` (0x0107) on the   fails on response mismatches
+                                grade's RTL                         alone, as it must
+``make held-half-check`` and    ``held_half`` on the grade's RTL    run record r15
+``held-half-check-gates``       and routed netlist
+``make unit-ingest``            the ingest unit bench with both     seeds 1 to 3 pass (section
+                                defines, reading 0x0108             10.3)
+``make unit-engine``            the engine's unit benches           run record r15
+``make full-pass``              the streamed pass of eight chains   run record r15
+``make scan-shift-check``       every chain of the routed netlist   run record r15
+``make xprop-check`` and        the four-state reset check on       run record r15
+``xprop-check-synth``           the routed and synthesized
+                                netlists
+``make reset-starts``           ``reset`` from 24 random starts     run record r15
+                                on the grade's RTL
+==============================  ==================================  ==============================
+
+Sign-off's coverage and mutants of ``dpd_estimator_1000`` run on the
+grade in ``make signoff``, with ``revision_1000`` and ``held_half`` as
+extra benches, and their figures are those of run record r15. They are
+not in CI, nor is sign-off's bench of the grade, because the grade's RTL
+is 1.7's but for REVISION, whose case runs on it in CI.
+
+11.2 Continuous integration
+---------------------------
+
+The steps marked ``1000:`` in ``CI_STEPS`` run with ``VARIANT=1000`` on
+the grade, as the next table shows.
+
+======================================  ======================================
+Step                                    Runs
+======================================  ======================================
+``1000:ci-signoff``                     sign-off's lock and design items of
+                                        ``dpd_estimator_1000``
+``1000:unit-ingest``                    the ingest unit bench with both
+                                        defines
+``1000:synth``,                         synthesis, and the comparison with
+``1000:release-netlist-fault``          the 1.7 netlist, which must fail
+``1000:place``, ``1000:ci-flow-check``  the flow through global placement
+                                        and its checks
+``1000:equivalence-place``              the placed netlist against the RTL
+``1000:ci-early``                       sign-off's early checks on the placed
+                                        DEF
+``1000:floorplan-check``                the floorplan and scan targets,
+                                        with the REVISION item at 0x0108
+``1000:revision-check``,                ``revision_1000`` on the grade's RTL
+``1000:revision-check-other``,          and on the 1.7 RTL, and
+``1000:revision-check-wide``            ``revision_wide`` on the grade's RTL
+======================================  ======================================
+
+The synthesized netlists of the default and the derivative must stay
+those of releases 1.6 (commit 0a3485b) and 1.7 (commit 8cfb2ae, SHA-256
+beginning 7767b820), so that their layouts and sign-off stand. ``make
+release-netlist`` holds each to its SHA-256, on the default and, with
+``wide:release-netlist``, on the derivative. ``release-netlist-fault``
+runs the comparison on another build's netlist and passes only when it
+fails there. With ``VARIANT=wide`` it compares the derivative's netlist
+with that of 1.6, and with ``VARIANT=1000`` the grade's with that of
+1.7. CI also runs ``unit-ingest-fault`` on the default and the
+derivative (section 10.3).
+
+11.3 Clock check
+----------------
+
+From this release the clock check judges clock-pin slew against 60 ps at
+SS as well as TT, on every build (design review M2). It takes each
+mode's constraints from the build, the grade's functional constraints
+at 1.000 ns among them, judges its 5% limits on the period that its
+session reads, and fails when that period differs from the design
+description's. ``make clock-faults`` (``tests/clock/faults.py``) runs it
+on two faulty copies of the final layout, each of which must fail. In
+the first, one leaf buffer is swapped to BUFx2, which on the grade reads
+76.9 ps at SS and fails there, and 50.0 ps at TT, which the former
+check, judged at TT alone, would have passed. The second sets a wrong
+period. On the grade's layout the check passes with 47.7 ps of
+clock-pin slew at SS and 33.7 ps at TT (run record t11).
+
+12 Known weaknesses
 ===================
 
 These weaknesses are known and are not held by any bar.
@@ -935,3 +1074,11 @@ These weaknesses are known and are not held by any bar.
 - No make target ran the ingest unit bench before release 1.7, and its
   default run was failing until this release mended it, with the
   INDEFINITE_CHAINS input left unconnected and REVISION expected as 0.
+- The ingest unit bench drives the unit's reset input directly, not
+  through the reset stages. A top-level bench showed the same behaviour
+  of beats ahead of a reset on both builds, but it is not in the
+  repository.
+- The grade's idle standard-cell power (2.335 mW, run record t11) has
+  0.065 mW of margin under its 2.40 mW goal. As in 1.7 the tree follows
+  the placement, so any change that moves the placement must judge the
+  idle goal again.
