@@ -1069,8 +1069,9 @@ These weaknesses are known and are not held by any bar.
   (``u_ingest.first_beat``), so it must change with that register's
   name or form.
 - The first reset of ``held_half``, after beat 4n+2, offers the next beat
-  while ``rst_n`` is low. It was not confirmed whether the RTL takes that
-  beat before the reset acts, and the interface allows either.
+  while ``rst_n`` is low. The RTL takes such a beat at edges t to t+2 and
+  then drops it (interface section 6), which the ingest unit bench
+  checks since release 1.8, not ``held_half`` itself.
 - No make target ran the ingest unit bench before release 1.7, and its
   default run was failing until this release mended it, with the
   INDEFINITE_CHAINS input left unconnected and REVISION expected as 0.
@@ -1079,6 +1080,6 @@ These weaknesses are known and are not held by any bar.
   of beats ahead of a reset on both builds, but it is not in the
   repository.
 - The grade's idle standard-cell power (2.335 mW, run record t11) has
-  0.065 mW of margin under its 2.40 mW goal. As in 1.7 the tree follows
-  the placement, so any change that moves the placement must judge the
-  idle goal again.
+  0.065 mW of margin under its 2.40 mW goal. A second placement drew
+  2.141 mW, so as in 1.7 the tree follows the placement, and any change
+  that moves the placement must judge the idle goal again.

@@ -175,11 +175,41 @@ grade's RTL is that of 1.7 but for REVISION. The copy of the last reset
 stage for each edge (the third mean, design review finding M1) was not
 made, because the reset path to ``s_axis_tready`` meets with +95.1 ps.
 
+Second placement
+----------------
+
+To see how far the tree follows the placement at 1,000 ps, the same flow
+ran once more at a placement density of 0.60 against 0.62 (placement
+P2, as in trial t10), with every other setting unchanged
+(``make -f flow/flow.mk VARIANT=1000 FLOW_VARIANT=p2 PLACE_DENSITY=0.60
+final``), and sign-off's placement and idle power checks ran on it. Its
+routed stage read +35.3 ps of setup and +15.1 ps of hold in the flow. The
+next table gives its idle power beside the release placement's.
+
+===============================  ==================  ==================
+Idle power by cell               Placement P1        Placement P2
+===============================  ==================  ==================
+Trunk buffers BUFx12f            111, 0.944 mW       62, 0.396 mW
+Leaf buffers BUFx4               807, 0.419 mW       735, 0.388 mW
+Buffers BUFx8                    59, 0.075 mW        99, 0.456 mW
+Register clock pins              7,709, 0.761 mW     7,709, 0.763 mW
+Clock gates                      245, 0.095 mW       245, 0.095 mW
+Other cells                      0.040 mW            0.043 mW
+Standard cells                   2.335 mW            2.141 mW
+Cell area                        8,495.5 um2         8,480.7 um2
+===============================  ==================  ==================
+
+The two placements drew 2.335 and 2.141 mW idle with 977 and 896 clock
+buffers, 0.19 mW apart, as 1.7's two placements were 0.21 mW apart. The
+builder sized the trunk differently on each, BUFx12f on P1 and BUFx8 on
+P2, while the leaves and registers barely moved. The release keeps P1,
+which meets the idle goal; a placement was not chosen for its tree.
+
 Not run or not checked
 ----------------------
 
-The trial compared no second placement, so the tree's spread over
-placements at 1,000 ps is not known. In 1.7 two placements drew 1.904 and
-1.695 mW idle (run record t10), and the grade's idle margin is 0.065 mW,
-so any change that moves the placement must judge the idle goal again.
-The input port paths were not read from sign-off's timing.
+The idle margin of the release placement is 0.065 mW, under the 0.19 mW
+between the two placements, so any change that moves the placement must
+judge the idle goal again. The second placement was not timed by
+sign-off, and its full-activity power was not run. The input port paths
+were not read from sign-off's timing.
