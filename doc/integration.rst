@@ -701,8 +701,11 @@ and the full sign-off run of that layout is run record r15.
 The six SRAMs stand where 1.7 has them (section 14), placed by the same
 floorplan settings. The LEF of the grade equals that of 1.7 byte for
 byte, and so equals 1.6's as well. The supply mesh, its M9 pins and the
-M7 rule are those of 1.7. The coupling check of section 4 runs on the
-grade's layout at 1.000 ns in ``make signoff`` (run record r15).
+M7 rule are those of 1.7. The coupling check of section 4 met setup
+and hold on the grade's layout at 1.000 ns with aggressors on the 1,123
+kept tracks, at +40.9 ps of setup and +17.4 ps of hold in functional mode
+(run record r15). The static drop at full activity is 0.35% on VDD and
+0.75% on VSS.
 
 The top clocks the block at 1 GHz (1.000 ns), with the uncertainty of
 1.7 and the same outside delays on the ports, so the block's port logic
@@ -799,11 +802,9 @@ Scan keeps the structure of 1.7, with 16 chains stitched by location
 with the settings of 1.7 and neither the SRAMs nor the 108 spare flops
 on a chain. The grade's flops are those of 1.7, since its RTL differs
 only in REVISION's ties.
-Release 1.7's chains hold 476 flops in chain 0, not inverting, and 475
-in each of chains 1 to 15, inverting (section 14). The grade's chain
-lengths and polarities, which the top's scan patterns must take, are
-those that the scan shift check traces in its routed netlist (run
-record r15).
+As in 1.7, chain 0 holds 476 flops and does not invert, and chains 1 to
+15 hold 475 each and invert, as the scan shift check traced them in the
+grade's routed netlist (run record r15).
 
 The top takes the views in the next table for release 1.8. ``make
 VARIANT=1000 views`` builds them in ``build/1000/views``, and the text

@@ -870,20 +870,19 @@ other cases.
 11.1 Checks on the grade
 ------------------------
 
-The checks that run on the grade are listed in the next table. Those
-whose result is given as run record r15 run in ``make VARIANT=1000
-signoff`` and give their figures there.
+The checks that run on the grade are listed in the next table, with
+their results in ``make signoff VARIANT=1000`` (run record r15).
 
 ==============================  ==================================  ==============================
 Check                           Runs on                             Result
 ==============================  ==================================  ==============================
 Sign-off ``bench``              the twelve locked runs on the       passed (run record t11)
                                 grade's RTL
-Sign-off ``gatesim``            the locked bench on the grade's     run record r15
-                                synthesized and routed netlists
-``make port-compare`` and       the grade's RTL against the 1.2     run record r15
-``port-compare-power``          RTL (commit 6a1507d) in the
-                                twelve runs, ``full_pass`` and
+Sign-off ``gatesim``            the locked bench on the grade's     24 of 24 items pass (run
+                                synthesized and routed netlists     record r15)
+``make port-compare`` and       the grade's RTL against the 1.2     equal at 3,047,125 edges (12
+``port-compare-power``          RTL (commit 6a1507d) in the         runs) and 1,858,195 edges
+                                twelve runs, ``full_pass`` and      (two power runs)
                                 ``idle``, both at 1.000 ns
 ``make revision-check``         ``revision_1000`` on the grade's    passes
                                 RTL
@@ -893,23 +892,27 @@ Sign-off ``gatesim``            the locked bench on the grade's     run record r
                                                                     alone (10), as it must
 ``make revision-check-wide``    ``revision_wide`` (0x0107) on the   fails on response mismatches
                                 grade's RTL                         alone, as it must
-``make held-half-check`` and    ``held_half`` on the grade's RTL    run record r15
-``held-half-check-gates``       and routed netlist
+``make held-half-check`` and    ``held_half`` on the grade's RTL    passes on both (85.7 s on the
+``held-half-check-gates``       and routed netlist                  netlist)
 ``make unit-ingest``            the ingest unit bench with both     seeds 1 to 3 pass (section
                                 defines, reading 0x0108             10.3)
-``make unit-engine``            the engine's unit benches           run record r15
-``make full-pass``              the streamed pass of eight chains   run record r15
-``make scan-shift-check``       every chain of the routed netlist   run record r15
-``make xprop-check`` and        the four-state reset check on       run record r15
+``make unit-engine``            the engine's unit benches           4 of 4, each failing on
+                                                                    corrupted vectors
+``make full-pass``              the streamed pass of eight chains   917,537 cycles
+``make scan-shift-check``       every chain of the routed netlist   16 chains, 476 and 15 x 475
+                                                                    flops, as in 1.7
+``make xprop-check`` and        the four-state reset check on       5 control outputs defined
+                                                                    after reset on both
 ``xprop-check-synth``           the routed and synthesized
                                 netlists
-``make reset-starts``           ``reset`` from 24 random starts     run record r15
+``make reset-starts``           ``reset`` from 24 random starts     24 of 24
                                 on the grade's RTL
 ==============================  ==================================  ==============================
 
 Sign-off's coverage and mutants of ``dpd_estimator_1000`` run on the
 grade in ``make signoff``, with ``revision_1000`` and ``held_half`` as
-extra benches, and their figures are those of run record r15. They are
+extra benches: 99.2% of lines and 98.5% of branches, 26 of 30 and 19 of
+20 mutants, with the survivors of 1.7 (run record r15). They are
 not in CI, nor is sign-off's bench of the grade, because the grade's RTL
 is 1.7's but for REVISION, whose case runs on it in CI.
 
