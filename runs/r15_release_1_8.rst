@@ -161,3 +161,27 @@ so no survivor lies in code that the grade changed.
   constraints were split for the grade, ``make`` and ``make
   VARIANT=wide`` rebuilt the final DEFs of runs r13 and r14 byte for byte
   (SHA-256 297fa08c... and dfaa6206...).
+
+7 Release from a clean checkout
+===============================
+
+Release 1.8 is commit 8206e5d. In a clean clone of it beside the locked
+limits, with ``build/`` empty, ``make signoff VARIANT=1000
+SIGNOFF_FLAGS=--release`` ran in 56.5 minutes, with CI running beside it
+for 24 of them, and exited 0:
+
+::
+
+    SIGNOFF PASS dpd_estimator_1000: 31 passed; not applicable: antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 189 s
+    SIGNOFF PARTIAL dpd_estimator_1000-idle (not signed off): 6 passed
+
+The release bars applied (coverage and mutants by the locked bench
+alone, 99.2% and 98.3%, 26 of 30 and 19 of 20), the record was compared
+(20 of 20), and the idle configuration passed bench, placement, power,
+IR, goals and record (11 of 11). Every project check passed. The final
+DEF and netlist equal those of this run byte for byte (SHA-256
+57b60bbc... and efa47fab...). CI (``.ci/run`` with an empty HOME) passed
+its 47 steps at the same commit in 24.4 minutes, on a machine that ran
+the release sign-off beside it.
