@@ -78,9 +78,14 @@ trunk. The worst output paths at SS are ``m_axis_tuser`` at +85.8 ps and
 ``s_axis_tready`` at +95.1 ps, the latter from ``reset_stage[2]`` through
 the block-wide reset net (design review finding M1).
 
-The VSS drop doubled against 1.7 to 0.75%, with the same grid and 15%
-more power in the standard cells. It is a quarter of the 3% limit, and
-its cause was not traced.
+The VSS drop doubled against 1.7 to 0.75% (5.2 mV), with the same grid
+and 15% more power in the standard cells, and is a quarter of the 3%
+limit. Its worst point is the trunk buffer ``clkbuf_3_0__f_clk``
+(BUFx12f) at x = 166.3 um, y = 79.4 um, at the west end of a row in the
+16.2 um channel between the P macros, where the rail segments are short.
+The worst point of 1.7 was also a BUFx12f of the trunk in that channel,
+at 2.6 mV. The tree's builder places those buffers, so the drop follows
+the tree as its idle power does.
 
 3 Floorplan and layout
 ======================
@@ -155,7 +160,8 @@ so no survivor lies in code that the grade changed.
 - The three-chain workload power was not run.
 - The idle margin is 0.065 mW, and a second placement drew 0.19 mW less
   (trial record t11); the tree still follows the placement.
-- The cause of the higher VSS drop was not traced.
+- The VSS drop's worst point was read from sign-off's voltage map only;
+  no layout change was tried for it.
 - Sign-off was not run again on releases 1.6 and 1.7, whose synthesized
   netlists CI holds to those of their release commits. After the
   constraints were split for the grade, ``make`` and ``make
