@@ -290,6 +290,16 @@ global route with 9, all on the regressor's crossing (trial t08).
      - 0
      - 0
      - 8,496
+   * - t12
+     - split of the 1.8 clock network by branch and gated domain, idle
+       and at full activity, and the savings of the planned means
+     - split, the r15 layout and its sign-off power tables
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -338,6 +348,9 @@ global route with 9, all on the regressor's crossing (trial t08).
 - ``t11_1000_trials.rst``: the first layout of release 1.8, the 1 GHz
   grade, its paths by unit and port edge, and its goals.
 - ``r15_release_1_8.rst``: release 1.8, its layout and sign-off.
+- ``t12_1000_clock_split.rst``: the clock network of the 1.8 layout by
+  branch and gated domain, idle and at full activity, and what the
+  planned means would save.
 - ``closing_density.png``: the placement density of the final layout of
   release 1.6, ``closing_density_wide.png`` that of release 1.7 and
   ``closing_density_1000.png`` that of release 1.8,
