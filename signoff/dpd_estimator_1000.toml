@@ -46,14 +46,14 @@ from_ns  = 1040.0
 to_ns    = 1837680.0
 
 # ----------------------------------------------------------------------
-# Goals of release 1.8
+# Goals of release 1.9
 # ----------------------------------------------------------------------
 
 # Standard cells alone, without the SRAMs and the 1.5 mW a macro that
-# sign-off adds to them for IR analysis. The first layout of the grade
-# drew 13.73 mW (runs/t11_1000_trials.rst), and the goal keeps the
-# 0.3 mW that full activity moved between the trials of release 1.6, up
-# to the plan's ceiling of 14.0 mW. Release 1.7 drew 11.90 mW at 900 MHz.
+# sign-off adds to them for IR analysis. Release 1.8 drew 13.73 mW. The
+# engine runs in all but 0.09% of the window, so its gate saves nothing
+# here and costs about 0.03 mW (runs/t12_1000_clock_split.rst); the goal
+# stays at the plan's ceiling of 14.0 mW.
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
@@ -65,7 +65,7 @@ max    = 14.0
 figure = "net_power_mw"
 value  = "power_mw - 9.0"
 
-# Standard cells without fill, decap and taps; the first layout placed
+# Standard cells without fill, decap and taps; release 1.8 placed
 # 8,495.5 um2, and release 1.7 8,340.5 um2.
 [[goal]]
 figure = "cell_area_um2"

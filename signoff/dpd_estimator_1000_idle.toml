@@ -20,17 +20,21 @@ from_ns  = 120.0
 to_ns    = 20080.0
 
 # ----------------------------------------------------------------------
-# Goals of release 1.8
+# Goals of release 1.9
 # ----------------------------------------------------------------------
 
-# Standard cells alone. The first layout of the grade drew 2.335 mW,
-# 0.065 mW under the plan's ceiling of 2.40 mW, which is the goal; the
-# tree's trunk and leaves draw 1.44 mW of it (runs/t11_1000_trials.rst).
-# Release 1.7 drew 1.904 mW at 900 MHz.
+# Standard cells alone. Release 1.8 drew 2.335 mW, 1.136 mW of it in the
+# engine's clock pins and the trunk buffers that feed the engine alone,
+# which the engine gate stops, and 0.693 mW in trunk buffers that feed
+# both sides (runs/t12_1000_clock_split.rst). The gate alone on 1.8's
+# tree would leave about 1.23 mW; a planned trunk that parts the two
+# sides at the top leaves an estimated 0.81 mW. The goal of 1.20 mW
+# holds the trunk to that plan with 0.39 mW for the tree's spread over
+# placements, and must be met on both trial placements.
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 2.40
+max    = 1.20
 
 # The total net of the allowance of six SRAMs, recorded as an estimate
 [[goal]]
