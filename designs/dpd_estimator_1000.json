@@ -3,6 +3,7 @@
   "files": [
     "rtl/dpd_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/engine_clock_gate.sv",
     "rtl/sram_clock_gate.sv",
     "rtl/sram_256x256.sv",
     "rtl/sram_64x256.sv",
@@ -48,7 +49,7 @@
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
   "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeram7_128x64"],
-  "defines": {"DPD_WIDE_BANKS": 1, "DPD_GRADE_1000": 1},
+  "defines": {"DPD_WIDE_BANKS": 1, "DPD_GRADE_1000": 1, "DPD_ENGINE_GATE": 1},
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",

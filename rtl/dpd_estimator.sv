@@ -45,6 +45,36 @@ module dpd_estimator
 
   assign rst = reset_stage[RESET_DEPTH-1];
 
+  // ----------------------------------------------------------------------
+  // Engine clock
+  // ----------------------------------------------------------------------
+
+  // The engine computes only during a pass, so its units, the P and
+  // regressor macros and the sequencer's update pipeline take a clock that
+  // the sequencer stops between passes. The gate's reset term comes from a
+  // copy of the last reset stage that is placed beside the gate, since the
+  // block-wide reset net arrives too late for its early clock.
+  logic engine_clk;
+
+`ifdef DPD_ENGINE_GATE
+  logic engine_enable;
+  logic engine_reset;
+
+  always_ff @(posedge clk) begin
+    engine_reset <= reset_stage[RESET_DEPTH-2];
+  end
+
+  engine_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_enable),
+    .rst       (engine_reset),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+`else
+  assign engine_clk = clk;
+`endif
+
   // The chains are stitched in the layout, which drives scan_out then.
   logic [15:0] unused_scan_in;
 
@@ -189,7 +219,7 @@ module dpd_estimator
 
   // P matrices, the engine's alone
   dpd_p_wide u_p (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .p_ce        (p_ce),
@@ -230,10 +260,10 @@ module dpd_estimator
 
   assign p_word = {32'd0, p_wdata};
 
-  sram_256x128 u_p0 (.clk(clk), .ce(p_ce[0]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[0]));
-  sram_256x128 u_p1 (.clk(clk), .ce(p_ce[1]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[1]));
-  sram_256x128 u_p2 (.clk(clk), .ce(p_ce[2]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[2]));
-  sram_256x128 u_p3 (.clk(clk), .ce(p_ce[3]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[3]));
+  sram_256x128 u_p0 (.clk(engine_clk), .ce(p_ce[0]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[0]));
+  sram_256x128 u_p1 (.clk(engine_clk), .ce(p_ce[1]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[1]));
+  sram_256x128 u_p2 (.clk(engine_clk), .ce(p_ce[2]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[2]));
+  sram_256x128 u_p3 (.clk(engine_clk), .ce(p_ce[3]), .scan_en(scan_en), .we(p_we), .addr(p_addr), .wdata(p_word), .rdata(p_rdata[3]));
 
 `endif
 
@@ -244,7 +274,7 @@ module dpd_estimator
   assign reg_addr = seq_reg_rd_en ? seq_reg_rd_addr : basis_reg_wr_addr;
 
   sram_64x256 u_regressor (
-    .clk     (clk),
+    .clk     (engine_clk),
     .ce      (reg_ce),
     .scan_en (scan_en),
     .we      (reg_we),
@@ -313,7 +343,7 @@ module dpd_estimator
   );
 
   dpd_basis u_basis (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .pass_start  (pass_start),
@@ -419,7 +449,11 @@ module dpd_estimator
 
   dpd_sequencer #(.LANES(LANES)) u_sequencer (
     .clk              (clk),
+    .engine_clk       (engine_clk),
     .rst              (rst),
+`ifdef DPD_ENGINE_GATE
+    .engine_enable    (engine_enable),
+`endif
     .cfg_lambda       (cfg_lambda),
     .cfg_inv_lambda   (cfg_inv_lambda),
     .cfg_p0_mant      (cfg_p0_mant),
@@ -500,7 +534,7 @@ module dpd_estimator
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     dpd_lane #(.COEF_UPDATE(lane == 0)) u_lane (
-      .clk         (clk),
+      .clk         (engine_clk),
       .rst         (rst),
       .scan_en     (scan_en),
       .op_valid    (op_valid[lane]),
@@ -539,7 +573,7 @@ module dpd_estimator
   // Row sums wait for the last lane, which ends the error sum one cycle
   // after the first at LANES = 2.
   dpd_qform #(.LANES(LANES)) u_qform (
-    .clk          (clk),
+    .clk          (engine_clk),
     .rst          (rst),
     .update_start (update_start),
     .acc_valid    (acc_valid[LANES-1]),
@@ -561,7 +595,7 @@ module dpd_estimator
   );
 
   dpd_reciprocal u_reciprocal (
-    .clk              (clk),
+    .clk              (engine_clk),
     .rst              (rst),
     .d_valid          (d_valid),
     .denominator      (denominator),
@@ -586,7 +620,7 @@ module dpd_estimator
   assign k_rd_data    = k_file_data[LANES-1:0];
 
   dpd_regfile #(.WIDTH(32), .READ_PORTS(LANES + 1), .WRITE_WORDS(8)) u_u_file (
-    .clk      (clk),
+    .clk      (engine_clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .wr_en    (u_wr_en),
@@ -597,7 +631,7 @@ module dpd_estimator
   );
 
   dpd_regfile #(.WIDTH(48), .READ_PORTS(LANES + 1), .WRITE_WORDS(1)) u_k_file (
-    .clk      (clk),
+    .clk      (engine_clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .wr_en    (k_wr_en),
@@ -608,7 +642,7 @@ module dpd_estimator
   );
 
   dpd_regfile #(.WIDTH(48), .READ_PORTS(LANES), .WRITE_WORDS(1)) u_g_file (
-    .clk      (clk),
+    .clk      (engine_clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .wr_en    (g_wr_en),

@@ -72,8 +72,11 @@ module dpd_ingest (
   localparam logic [7:0] ADDR_REVISION      = 8'h1F;
 
   // Major in bits 15:8, minor in bits 7:0: release 1.6, 1.7 for the
-  // wide-bank derivative and 1.8 for its 1 GHz grade
-`ifdef DPD_GRADE_1000
+  // wide-bank derivative, 1.8 for its 1 GHz grade and 1.9 for the grade
+  // with the engine clock gate
+`ifdef DPD_ENGINE_GATE
+  localparam logic [15:0] REVISION = 16'h0109;
+`elsif DPD_GRADE_1000
   localparam logic [15:0] REVISION = 16'h0108;
 `elsif DPD_WIDE_BANKS
   localparam logic [15:0] REVISION = 16'h0107;

@@ -9,7 +9,11 @@ module dpd_sequencer
   parameter int LANES = 2
 ) (
   input  logic                         clk,
+  input  logic                         engine_clk,
   input  logic                         rst,
+`ifdef DPD_ENGINE_GATE
+  output logic                         engine_enable,
+`endif
 
   // configuration shadows
   input  logic [23:0]                  cfg_lambda,
@@ -196,6 +200,20 @@ module dpd_sequencer
     end
   end
 
+`ifdef DPD_ENGINE_GATE
+  // Engine clock enable. It rises in the cycle after begin_pass, so the
+  // gate passes the edge at which the basis generator takes pass_start
+  // and init takes the P port, and it falls in the cycle after the pass
+  // ends, when the last update has written its results.
+  always_ff @(posedge clk) begin
+    if (rst)
+      engine_enable <= 1'b0;
+    else
+      engine_enable <= begin_pass | (state != PASS_IDLE);
+  end
+
+`endif
+
   // ----------------------------------------------------------------------
   // Update timing and the interval measurement
   // ----------------------------------------------------------------------
@@ -344,7 +362,7 @@ module dpd_sequencer
   assign row_taken   = fetch_phase == 2'd3;
 
   // x(n) of chain 2p + h lies in bank p at bits 64h + 31 to 64h
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (fetch_phase == 2'd2)
       x_sample <= loaded_chain[0] ? cap_rdata[cap_rd_bank][95:64] : cap_rdata[cap_rd_bank][31:0];
   end
@@ -552,7 +570,7 @@ module dpd_sequencer
 
   logic p_half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       op_valid <= '0;
       op_mode  <= LANE_ROW;
@@ -572,7 +590,7 @@ module dpd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     u_rd_index <= token_u;
     k_rd_index <= token_k;
     g_rd_index <= token_g;
@@ -589,7 +607,7 @@ module dpd_sequencer
   logic [47:0] coef_rdata_q;
   logic        coef_returning;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       p_returning    <= 1'b0;
       coef_returning <= 1'b0;
@@ -599,7 +617,7 @@ module dpd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (p_returning)
       p_rdata_q <= p_rdata[chain[2:1]][95:0];
     if (coef_returning)
@@ -688,7 +706,7 @@ module dpd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (state == PASS_INIT) begin
       for (int c = 0; c < 8; c++) begin
         exponents[c] <= p0_exp;
@@ -739,7 +757,7 @@ module dpd_sequencer
 
   assign bank_select = 4'b0001 << chain[2:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       p_ce <= '0;
       p_we <= 1'b0;
@@ -758,7 +776,7 @@ module dpd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (state == PASS_INIT)
       p_addr <= init_count;
     else if (row_read)
@@ -769,7 +787,7 @@ module dpd_sequencer
       p_addr <= {chain[0], rewrite_write.word};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (state == PASS_INIT) begin
       p_wdata[47:0]  <= diagonal_entry(init_count[6:3], {init_count[2:0], 1'b0}, p0_mant);
       p_wdata[95:48] <= diagonal_entry(init_count[6:3], {init_count[2:0], 1'b1}, p0_mant);
@@ -793,7 +811,7 @@ module dpd_sequencer
       capture_mag = capture_mag | entry_mag[lane];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (start_now)
       magnitude_bits <= '0;
     else if (rewrite_capture.valid)
