@@ -70,7 +70,31 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # their load enable, where eight bits or more share it. Those already
 # behind a gate of the RTL keep their multiplexers. The gates' test
 # enables are tied low here and go to scan_en in the layout.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
+#
+# Behind the engine clock gate every engine register counts as behind a
+# gate of the RTL, and -not_behind_gates left 71 of 1.8's 227 gates, so
+# that build names the registers behind the units' own gates instead.
+if {[lsearch -glob $::env(SYNTH_DEFINES) DPD_ENGINE_GATE*] >= 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {
+        g_lane*
+        u_u_file
+        u_k_file
+        u_g_file
+        u_basis.y_*
+        u_basis.c_*
+        u_basis.mag*
+        u_basis.partial_*
+        u_basis.product*
+        u_basis.accumulate*
+        u_basis.b1*
+        u_basis.b3*
+        u_basis.b5*
+        u_basis.bc1*
+        u_basis.bc3*
+    }
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
+}
 
 # ----------------------------------------------------------------------
 # Synthesis and results
