@@ -24,6 +24,10 @@ module dpd_basis (
 
   output logic [5:0]   rows_ready,
   input  logic         row_taken
+`ifdef DPD_ENGINE_GATE
+  ,
+  output logic         busy
+`endif
 );
 
   // --------------------------------------------------------------------
@@ -56,6 +60,13 @@ module dpd_basis (
   assign read_issue    = (state == READ) & room & cap_gnt;
   assign row_done      = (state == WRITE_HIGH) & reg_gnt;
   assign history_clear = (state == SELECT) & pass_enable[chain];
+
+`ifdef DPD_ENGINE_GATE
+  // The scan for enabled chains can outlast a pass with none, so the
+  // engine clock runs until the generator is idle
+  assign busy = state != IDLE;
+
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -59,6 +59,7 @@ module dpd_estimator
 `ifdef DPD_ENGINE_GATE
   logic engine_enable;
   logic engine_reset;
+  logic basis_busy;
 
   always_ff @(posedge clk) begin
     engine_reset <= reset_stage[RESET_DEPTH-2];
@@ -359,6 +360,10 @@ module dpd_estimator
     .reg_gnt     (reg_gnt),
     .rows_ready  (rows_ready),
     .row_taken   (row_taken)
+`ifdef DPD_ENGINE_GATE
+    ,
+    .busy        (basis_busy)
+`endif
   );
 
   dpd_readout u_readout (
@@ -453,6 +458,7 @@ module dpd_estimator
     .rst              (rst),
 `ifdef DPD_ENGINE_GATE
     .engine_enable    (engine_enable),
+    .basis_busy       (basis_busy),
 `endif
     .cfg_lambda       (cfg_lambda),
     .cfg_inv_lambda   (cfg_inv_lambda),

@@ -13,6 +13,7 @@ module dpd_sequencer
   input  logic                         rst,
 `ifdef DPD_ENGINE_GATE
   output logic                         engine_enable,
+  input  logic                         basis_busy,
 `endif
 
   // configuration shadows
@@ -203,13 +204,15 @@ module dpd_sequencer
 `ifdef DPD_ENGINE_GATE
   // Engine clock enable. It rises in the cycle after begin_pass, so the
   // gate passes the edge at which the basis generator takes pass_start
-  // and init takes the P port, and it falls in the cycle after the pass
-  // ends, when the last update has written its results.
+  // and init takes the P port. It falls in the cycle after the pass ends,
+  // when the last update has written its results, or after the basis
+  // generator is idle, whose scan of the chain enables outlasts a pass
+  // with no chain enabled.
   always_ff @(posedge clk) begin
     if (rst)
       engine_enable <= 1'b0;
     else
-      engine_enable <= begin_pass | (state != PASS_IDLE);
+      engine_enable <= begin_pass | (state != PASS_IDLE) | basis_busy;
   end
 
 `endif
