@@ -161,9 +161,9 @@ $(TIMING_VIEWS) &: $(STAMPS)/views.sha
 # Sign-off runs
 # ----------------------------------------------------------------------
 
-# The 1 GHz grade's RTL is 1.7's but for REVISION, whose case runs on it
-# in CI, so its bench, coverage and mutants run in make signoff.
-CI_SIGNOFF_CHECKS := $(if $(filter 1000,$(VARIANT)),lock$(comma)design,lock,design,bench,coverage,mutants)
+# The 1 GHz grade's bench runs in CI, and its coverage and mutants, which
+# would take CI past its 20 minutes, in make signoff.
+CI_SIGNOFF_CHECKS := $(if $(filter 1000,$(VARIANT)),lock$(comma)design$(comma)bench,lock,design,bench,coverage,mutants)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures; the file is then committed.

@@ -51,3 +51,12 @@ UNIT_SIM       = poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps -f 
 UNIT_PARAMETER = -G{name}={value}
 UNIT_DEFINE    = +define+{name}
 export UNIT_SIM UNIT_PARAMETER UNIT_DEFINE
+
+# ----------------------------------------------------------------------
+# Engine clock gate lockstep
+# ----------------------------------------------------------------------
+
+# The gated engine and its ungated reference in one run of the bench
+# {top}. One thread a run, since the check runs four of them side by side.
+ENGINE_LOCKSTEP_SIM = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -f {files} --top {top} --seed {seed}
+export ENGINE_LOCKSTEP_SIM

@@ -23,12 +23,14 @@ SYNTH_RESULTS  := $(TOP).v results.txt cells.txt estimate.txt paths.txt synth.lo
 # ----------------------------------------------------------------------
 
 # $(call synthesis,FOLDER,RTL_FILES) runs in FOLDER/run, and a result
-# replaces the last one only when its content differs.
+# replaces the last one only when its content differs. SYNTH_GATE_RULE
+# set to not_behind_gates gives the grade the load-enable gate rule of
+# 1.6 and 1.7, for the gate count's fault run alone.
 define synthesis
 	rm -rf $(1)/run
 	mkdir -p $(1)/run
 	printf '%s\n' $(2) > $(1)/run/rtl.f
-	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(1)/run/rtl.f $(FUNC_SDC) $(1)/run \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_GATE_RULE="$(SYNTH_GATE_RULE)" gatesyn tools/synth.tcl $(1)/run/rtl.f $(FUNC_SDC) $(1)/run \
 	    > $(1)/run/synth.log 2>&1 || { tail -30 $(1)/run/synth.log; exit 1; }
 	@if grep -E '\[(SDC-002|SDC-003|SDC-006)\]' $(1)/run/synth.log; then \
 	    echo "synthesis: a constraint failed or left ports or registers untimed"; exit 1; fi

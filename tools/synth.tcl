@@ -74,7 +74,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Behind the engine clock gate every engine register counts as behind a
 # gate of the RTL, and -not_behind_gates left 71 of 1.8's 227 gates, so
 # that build names the registers behind the units' own gates instead.
-if {[lsearch -glob $::env(SYNTH_DEFINES) DPD_ENGINE_GATE*] >= 0} {
+set gate_rule [expr {[info exists ::env(SYNTH_GATE_RULE)] ? $::env(SYNTH_GATE_RULE) : ""}]
+if {[lsearch -glob $::env(SYNTH_DEFINES) DPD_ENGINE_GATE*] >= 0 && $gate_rule ne "not_behind_gates"} {
     set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {
         g_lane*
         u_u_file
