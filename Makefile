@@ -251,6 +251,14 @@ trial-report:
 	    $(OPENROAD_EXE) -threads 4 -exit scripts/trial_paths.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE).log 2>&1
 	python3 scripts/trial_report.py $(TRIAL_DIR)/$(TRIAL_STAGE).tsv --fail $(TRIAL_SLACK) | tee $(TRIAL_DIR)/$(TRIAL_STAGE).txt
 
+# Clock tree cells of a saved stage by branch, with the idle estimate
+# priced from release 1.8: make tree-branches TRIAL_STAGE=4_cts
+.PHONY: tree-branches
+
+tree-branches: $(FLOW_RESULTS)/$(TRIAL_STAGE).def
+	@mkdir -p $(TRIAL_DIR)
+	python3 scripts/tree_branches.py $< | tee $(TRIAL_DIR)/$(FLOW_VARIANT)_$(TRIAL_STAGE)_tree.txt
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -262,7 +270,9 @@ OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-ch
                   clock-check clock-faults m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
                   port-compare-power unit-engine unit-ingest unit-ingest-fault model-test cases-regenerate revision-check \
                   revision-check-other revision-check-base revision-check-gates held-half-check \
-                  held-half-check-gates held-half-fault spare-reach $(if $(filter 1000,$(VARIANT)),revision-check-wide)
+                  held-half-check-gates held-half-fault spare-reach reset-beat reset-beat-fault \
+                  $(if $(filter 1000,$(VARIANT)),revision-check-wide gate-count gate-count-fault engine-lockstep \
+                  engine-lockstep-fault)
 
 .PHONY: $(OWN_CHECKS) revision-check-wide idle-signoff-run
 
@@ -400,18 +410,32 @@ REVISION_BASE_DESIGN := $(REVISION_BASE_DIR)/design.json
 
 # The REVISION case of each build, revision, revision_wide or
 # revision_1000, passes on its RTL and final netlist, and fails on another
-# build's RTL on the responses alone: 1.6's and the grade's on 1.7's RTL,
-# 1.7's on 1.6's
-REVISION_VARIANT := $(or $(VARIANT),default)
-OTHER_DESIGN     := $(if $(filter wide,$(VARIANT)),design.json,designs/dpd_estimator_wide.json)
+# RTL on the responses alone: 1.6's on 1.7's RTL, 1.7's on 1.6's, and the
+# grade's (release 1.9) on release 1.8's, the grade without the engine
+# clock gate, taken from its commit
+REVISION_VARIANT     := $(or $(VARIANT),default)
+REVISION_18          := 8206e5d
+REVISION_18_DIR      := $(BUILD)/revision_18
+REVISION_18_DESIGN   := $(REVISION_18_DIR)/design.json
+OTHER_DESIGN_default := designs/dpd_estimator_wide.json
+OTHER_DESIGN_wide    := design.json
+OTHER_DESIGN_1000    := $(REVISION_18_DESIGN)
+OTHER_DESIGN         := $(OTHER_DESIGN_$(REVISION_VARIANT))
 
 revision-check:
 	python3 scripts/revision_check.py --design $(DESIGN_JSON) --variant $(REVISION_VARIANT) --cases tests/cases \
 	    --work $(CHECKS_DIR)/revision/rtl
 
-revision-check-other:
+revision-check-other: $(filter $(REVISION_18_DESIGN),$(OTHER_DESIGN))
 	python3 scripts/revision_check.py --design $(OTHER_DESIGN) --variant $(REVISION_VARIANT) --cases tests/cases \
 	    --expect fail --work $(CHECKS_DIR)/revision/other
+
+$(REVISION_18_DESIGN): scripts/copy_design.py
+	rm -rf $(REVISION_18_DIR) && mkdir -p $(REVISION_18_DIR)/src
+	git archive --format=tar $(REVISION_18) rtl designs/dpd_estimator_1000.json | tar -x -C $(REVISION_18_DIR)/src
+	grep -q "16'h0108" $(REVISION_18_DIR)/src/rtl/dpd_ingest.sv
+	python3 scripts/copy_design.py $(REVISION_18_DIR)/src/designs/dpd_estimator_1000.json \
+	    --prefix $(REVISION_18_DIR)/src --out $@
 
 # The 1 GHz grade must also fail release 1.7's case, revision_wide
 revision-check-wide:
@@ -434,6 +458,25 @@ revision-check-gates: final
 	python3 scripts/revision_check.py --netlist $(FINAL_NETLIST) --variant $(REVISION_VARIANT) --cases tests/cases \
 	    --period-ns $(CLOCK_PERIOD_NS) --work $(CHECKS_DIR)/revision/gates
 
+# Synthesis keeps at least 1.8's 227 load-enable clock gates behind the
+# engine gate. The count must fail on the grade synthesized with the rule
+# of 1.6 and 1.7, which leaves every register behind a gate of the RTL
+# ungated (71 gates).
+GATE_COUNT_MIN   := 227
+GATE_FAULT_DIR    = $(CHECKS_DIR)/gate_count_fault
+
+.PHONY: gate-count gate-count-fault
+
+gate-count: synth engine-lockstep-variant
+	python3 scripts/clock_gate_count.py $(SYNTH_NETLIST) --at-least $(GATE_COUNT_MIN)
+
+gate-count-fault: SYNTH_GATE_RULE := not_behind_gates
+gate-count-fault: engine-lockstep-variant
+	$(call synthesis,$(GATE_FAULT_DIR),$(RTL_FILES))
+	@if python3 scripts/clock_gate_count.py $(GATE_FAULT_DIR)/$(TOP).v --at-least $(GATE_COUNT_MIN); then \
+	    echo "gate-count-fault: FAIL, the count passed a netlist without the gates"; exit 1; fi
+	@echo "gate-count-fault: PASS, the count fails without the gates"
+
 # The held_half case puts commands, short packets and resets where the
 # derivative's ingest holds half a capture word. It passes on each
 # build's RTL and final netlist, and fails on the derivative's RTL with
@@ -450,6 +493,31 @@ held-half-check-gates: final
 held-half-fault:
 	python3 scripts/case_check.py --case held_half --design designs/dpd_estimator_wide.json \
 	    --patch tests/faults/held_half_load.patch --expect fail --work $(CHECKS_DIR)/held_half/fault
+
+# The engine behind the 1 GHz grade's engine clock gate against the same
+# RTL without the gate, register by register at every edge of the bench
+# runs. The short run is saturation, the shortest run with a pass through
+# the engine, and it must stop on a register when the enable rises a
+# cycle late.
+ENGINE_LOCKSTEP_SHORT := +test=saturation
+ENGINE_LOCKSTEP_FAULT := tests/faults/engine_enable_late.patch
+ENGINE_LOCKSTEP_DIR    = $(CHECKS_DIR)/engine_lockstep
+
+.PHONY: engine-lockstep engine-lockstep-short engine-lockstep-fault engine-lockstep-variant
+
+engine-lockstep-variant:
+	@test "$(VARIANT)" = 1000 || { echo "engine-lockstep: only the 1 GHz grade has the engine clock gate, run it with VARIANT=1000"; exit 1; }
+
+engine-lockstep: engine-lockstep-variant
+	python3 scripts/engine_lockstep.py --design $(DESIGN_JSON) --runs all --work $(ENGINE_LOCKSTEP_DIR)/bench
+
+engine-lockstep-short: engine-lockstep-variant
+	python3 scripts/engine_lockstep.py --design $(DESIGN_JSON) --runs $(ENGINE_LOCKSTEP_SHORT) \
+	    --work $(ENGINE_LOCKSTEP_DIR)/short
+
+engine-lockstep-fault: engine-lockstep-variant
+	python3 scripts/engine_lockstep.py --design $(DESIGN_JSON) --runs $(ENGINE_LOCKSTEP_SHORT) \
+	    --patch $(ENGINE_LOCKSTEP_FAULT) --expect mismatch --work $(ENGINE_LOCKSTEP_DIR)/fault
 
 # The ingest unit bench, with the build's defines: on the derivative it
 # checks every wide capture write and the held first beat
@@ -491,6 +559,45 @@ unit-ingest-fault:
 	             tail -20 $(UNIT_DIR)/ingest_fault/run$$seed.log; exit 1; }; \
 	done
 	@echo "unit-ingest-fault: the bench fails on $(INGEST_FAULT_PATCH) with seeds 1 to 3, and only from the beats ahead of a reset"
+
+# The top-level reset bench on the build's RTL. A second copy of the
+# design gets the same traffic but never the beats offered as a reset
+# falls, and every port of the two must agree.
+RESET_BEAT_DIR := $(CHECKS_DIR)/reset_beat
+reset_beat_sim  = $(subst {files},$(1),$(subst {top},tb_reset_beat,$(subst {seed},1,$(RTL_BENCH_SIM)))) \
+                  +period_ns=$(CLOCK_PERIOD_NS)
+
+# $(call reset_beat_files,FOLDER,RTL_FILES) writes the option file of a run
+define reset_beat_files
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),$(subst {name},$(define),$(UNIT_DEFINE))) $(2) $(MACRO_MODELS) \
+	    $(CELL_MODELS) tb/tb_reset_beat.sv > $(1)/files.f
+endef
+
+.PHONY: reset-beat reset-beat-fault
+
+reset-beat:
+	rm -rf $(RESET_BEAT_DIR)/bench && mkdir -p $(RESET_BEAT_DIR)/bench
+	$(call reset_beat_files,$(RESET_BEAT_DIR)/bench,$(RTL_FILES))
+	$(call reset_beat_sim,$(RESET_BEAT_DIR)/bench/files.f) > $(RESET_BEAT_DIR)/bench/run.log 2>&1 \
+	    || { tail -20 $(RESET_BEAT_DIR)/bench/run.log; exit 1; }
+	grep '^tb_reset_beat: scenario [0-9]*, [0-9]* errors$$' $(RESET_BEAT_DIR)/bench/run.log
+	tail -1 $(RESET_BEAT_DIR)/bench/run.log | grep -qx 'tb_reset_beat: PASS' \
+	    || { tail -20 $(RESET_BEAT_DIR)/bench/run.log; echo "reset-beat: no PASS"; exit 1; }
+
+# The same bench must fail with the beat register that keeps its beat
+# through reset, and pass its first run, after the power-on reset
+reset-beat-fault:
+	rm -rf $(RESET_BEAT_DIR)/fault && mkdir -p $(RESET_BEAT_DIR)/fault
+	cp --parents $(RTL_FILES) $(RESET_BEAT_DIR)/fault/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(RESET_BEAT_DIR)/fault -i $(CURDIR)/$(INGEST_FAULT_PATCH)
+	$(call reset_beat_files,$(RESET_BEAT_DIR)/fault,$(addprefix $(RESET_BEAT_DIR)/fault/,$(RTL_FILES)))
+	$(call reset_beat_sim,$(RESET_BEAT_DIR)/fault/files.f) > $(RESET_BEAT_DIR)/fault/run.log 2>&1 || :
+	grep -qx 'tb_reset_beat: scenario 0, 0 errors' $(RESET_BEAT_DIR)/fault/run.log \
+	    && tail -1 $(RESET_BEAT_DIR)/fault/run.log | grep -qE '^tb_reset_beat: FAIL, [0-9]+ errors$$' \
+	    || { echo "reset-beat-fault: the bench must pass its run after the power-on reset and fail later"; \
+	         tail -20 $(RESET_BEAT_DIR)/fault/run.log; exit 1; }
+	grep '^tb_reset_beat: scenario [0-9]*, [0-9]* errors$$' $(RESET_BEAT_DIR)/fault/run.log
+	@echo "reset-beat-fault: the bench fails on $(INGEST_FAULT_PATCH)"
 
 # Spare cells left free near the response and status registers, for a
 # later change of the read logic
@@ -534,7 +641,9 @@ CI_STEPS := ci-signoff model-test unit-engine unit-ingest unit-ingest-fault port
             wide:port-compare wide:revision-check wide:revision-check-other wide:held-half-check \
             1000:ci-signoff 1000:unit-ingest 1000:synth 1000:release-netlist-fault 1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
             1000:equivalence-place 1000:ci-early 1000:floorplan-check 1000:revision-check \
-            1000:revision-check-other 1000:revision-check-wide
+            1000:revision-check-other 1000:revision-check-wide 1000:gate-count 1000:gate-count-fault \
+            1000:engine-lockstep-short 1000:engine-lockstep-fault \
+            reset-beat reset-beat-fault wide:reset-beat wide:reset-beat-fault 1000:reset-beat 1000:reset-beat-fault
 
 ci:
 	@passed=0; failed=0; failures=""; begin=$$(date +%s); \

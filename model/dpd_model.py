@@ -34,11 +34,11 @@ REVISION          = 0x1F
 
 # REVISION by build variant, major in bits 15:8 and minor in bits 7:0:
 # release 1.6, its wide-bank derivative, release 1.7, and the latter's
-# 1 GHz grade, release 1.8
+# 1 GHz grade, release 1.9 with the engine clock gate
 RELEASES = {
     "default": 0x0106,
     "wide":    0x0107,
-    "1000":    0x0108,
+    "1000":    0x0109,
 }
 
 # address: (name, writable mask, reset value)

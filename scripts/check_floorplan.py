@@ -55,7 +55,7 @@ VARIANTS = {
     "wide":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.10 Wide-bank derivative",
                 "defines": ("DPD_WIDE_BANKS",)},
     "1000":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.11 1 GHz grade",
-                "defines": ("DPD_WIDE_BANKS", "DPD_GRADE_1000")},
+                "defines": ("DPD_WIDE_BANKS", "DPD_GRADE_1000", "DPD_ENGINE_GATE")},
 }
 SCAN_CHAINS       = 16
 SIGNAL_LAYERS     = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}

@@ -971,7 +971,7 @@ def run_revision_wide():
 
 
 def run_revision_1000():
-    """The revision run for the 1 GHz grade, whose REVISION reads 0x0108."""
+    """The revision run for the 1 GHz grade, whose REVISION reads 0x0109."""
     return run_revision("revision_1000", "1000")
 
 

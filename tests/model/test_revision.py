@@ -15,7 +15,7 @@ sys.path[:0] = [str(ROOT), str(ROOT / "tests" / "cases")]
 import pa_crosstalk as pa
 from model import dpd_model as dm
 
-RELEASES = {"default": 0x0106, "wide": 0x0107, "1000": 0x0108}
+RELEASES = {"default": 0x0106, "wide": 0x0107, "1000": 0x0109}
 CASES    = {"default": "revision", "wide": "revision_wide", "1000": "revision_1000"}
 
 

@@ -173,8 +173,8 @@ module tb_ingest_readout;
   localparam logic [5:0] INDEFINITE   = 6'h20;
 
 `ifdef DPD_WIDE_BANKS
-`ifdef DPD_GRADE_1000
-  localparam logic [15:0] REVISION = 16'h0108;
+`ifdef DPD_ENGINE_GATE
+  localparam logic [15:0] REVISION = 16'h0109;
 `else
   localparam logic [15:0] REVISION = 16'h0107;
 `endif
