@@ -30,7 +30,9 @@ to K5 come from the review of the release 1.6 plan, a new layout of the
 Rows L1 to L5 come from the review of the release 1.7 plan, the wide-bank
 derivative, and are given in section 3. Rows M1 and M2 come from the
 review of the release 1.8 plan, the 1 GHz grade of the derivative, and
-are given in section 4.
+are given in section 4. Rows N1 to N5 come from the review of the
+release 1.9 plan, the grade's engine clock gate, and are given in
+section 5.
 
 2 Findings
 ==========
@@ -649,3 +651,113 @@ t11).
        check on a leaf buffer weakened to BUFx2 (76.9 ps at SS on the
        grade and 50.0 ps at TT, which the former check would have
        passed) and on a wrong period.
+
+5 Review of release 1.9
+=======================
+
+The plan of release 1.9 puts a clock gate in front of the update engine
+of the 1 GHz grade, so that the engine's clock stops between passes. It
+keeps the function, ports, outline, pins, macros and abstract of 1.8,
+cycle for cycle at every port, with REVISION at 0x0109. The define
+``DPD_ENGINE_GATE`` in the grade's design description adds the gate,
+and the engine's units, the P and regressor macros and the sequencer's
+update pipeline take its clock. The review of the plan found the five
+faults listed in the next table. Specification section 9.12 gives the
+design that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Synthesis adds load-enable gates only to registers that are not
+       behind a gate of the RTL. Behind the engine gate every engine
+       register counts as behind one, and the grade's synthesis kept 71
+       of 1.8's 227 load-enable gates. Each other bit became a flop with
+       a feedback multiplexer, clocked in every cycle of a pass, which
+       raises the power at full activity and the cell area.
+     - high
+     - The grade's synthesis names the registers behind the units' own
+       gates (the lanes, the register files and the basis generator's
+       datapath) in place of the rule that skips every register behind a
+       gate.
+     - ``make gate-count``, which requires at least 227 load-enable
+       gates, and ``gate-count-fault``, which must fail on the grade
+       synthesized with the rule of 1.6 to 1.8 (71 gates). Sign-off's
+       full-activity power and area goals (run record r16, to come).
+   * - N2
+     - The flow hangs each SRAM clock gate beside an ungated leaf of the
+       register tree. With the engine gate only the free leaves are
+       ungated, so the P and regressor gates would be reconnected to the
+       free clock. Their macros would then be clocked outside the engine
+       gate, unlike the RTL, and timed against the free registers instead
+       of the engine registers that feed them.
+     - high
+     - Each SRAM gate hangs on a leaf of its own branch. The P and
+       regressor gates take engine leaves below the engine gate, and the
+       capture and coefficient gates take free leaves.
+     - The clock check's offset of each SRAM from the register mean (run
+       record r16, to come). The flow's log line for each SRAM gate,
+       which names its branch.
+   * - N3
+     - The readout reads the coefficient macro in any cycle that
+       ``m_axis_tready`` allows, also after the pass has ended. A
+       coefficient macro on the engine clock would lose those reads once
+       the gate closes, and a readout held back by ``m_axis_tready``
+       would send wrong coefficients.
+     - high
+     - The coefficient and capture macros, the readout and the pass
+       control stay on ``clk``. Only the engine's units, the P and
+       regressor macros and the sequencer's update pipeline take the
+       gated clock.
+     - The port comparison against the 1.2 RTL over every locked run
+       (``make port-compare``). The lockstep, which compares the ports
+       at every edge (``make engine-lockstep``).
+   * - N4
+     - A closed gate hides a late enable from the RTL's assertions. An
+       enable that rises a cycle late holds back the edge at which the
+       basis generator takes ``pass_start`` and init takes the P port.
+       The engine's registers then keep their values, no assertion on
+       them fires, and the locked bench sees the fault only as a pass
+       that does not end.
+     - high
+     - The gated engine runs in lockstep with the same RTL built without
+       the gate, and its registers and the ports are compared at every
+       edge. A deliberate fault drops ``begin_pass`` from the enable, so
+       that it rises a cycle late and its whole lead is lost.
+     - ``make engine-lockstep`` (11 runs) and ``engine-lockstep-fault``,
+       which stops at rising edge 1,043 of ``saturation`` on
+       ``u_sequencer.p_ce``. The locked bench also fails on the same
+       fault, with 10 runs ending on the watchdog.
+   * - N5
+     - The engine gate is the first cell of its branch, so it is clocked
+       up to 400 ps before the registers, while its enable comes from
+       logic clocked at the register mean. Enable logic several cells
+       deep, an enable register where the placer put it, or the
+       block-wide reset net as the reset term would leave the enable path
+       short of the period. A gate too weak for a level of the trunk
+       would slow the whole branch.
+     - high
+     - The gate is an ICGx5 at a fixed site, the centre of the engine's
+       registers. Its enable comes from one register with no logic but
+       the OR with the reset term, which comes from a copy of the last
+       reset stage, and both registers are placed beside the gate.
+       Specification section 9.12 derives the budget from the clock
+       check's limits.
+     - The clock check's insertion and skew (run record r16, to come).
+       Sign-off's setup and hold in the functional and shift modes (run
+       record r16, to come).
+
+The lockstep found one more fault, in the RTL, before any layout. After
+a pass with no chain enabled the sequencer ends the pass at once, while
+the basis generator still scans the chain enables. The enable then fell
+two edges into the scan and left the basis generator selecting chain 1,
+where the RTL without the gate reaches idle six edges later. The enable
+now also holds while the basis generator is busy.
+``make engine-lockstep`` found the fault in the runs ``enables`` and
+``read_behind``.

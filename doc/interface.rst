@@ -129,11 +129,13 @@ unassigned, and a read or write of it set BAD_COMMAND and a read returned
 
 REVISION returns the release that the block was built as: 0x0105 in
 release 1.5, 0x0106 in release 1.6, 0x0107 in release 1.7, the
-wide-bank derivative (section 7), and 0x0108 in release 1.8, its 1 GHz
-grade (section 8). At the same clock, reading it is the only way in
-which these releases differ at a port. Each bit is set by a tie cell,
-with a tie of the other kind beside it, so that a later metal-only
-change sets another value (specification sections 9.9 to 9.11). A read
+wide-bank derivative (section 7), 0x0108 in release 1.8, its 1 GHz
+grade (section 8), and 0x0109 in release 1.9, the 1 GHz grade with an
+engine clock gate (section 8). At the same clock, reading it is the
+only way in which these releases differ at a port. Each bit is set by a
+tie cell, with a tie of the other kind beside it, so that a later
+metal-only change sets another value (specification sections 9.9 to
+9.12). A read
 of it is answered like any register read and leaves BAD_COMMAND as it
 was. A write is ignored and sets BAD_COMMAND, as a write to any
 read-only register does. Releases 1.0 to 1.4 have no register at 0x1F,
@@ -241,7 +243,8 @@ Capture         4 x fakeram_256x128     2 x fakeram7_256x256    2 x fakeram7_256
 P               4 x fakeram_256x128     2 x fakeram7_256x256    2 x fakeram7_256x256
 Regressor       1 x fakeram7_64x256     1 x fakeram7_64x256     1 x fakeram7_64x256
 Coefficients    1 x fakeram7_128x64     1 x fakeram7_128x64     1 x fakeram7_128x64
-REVISION        0x0106                  0x0107                  0x0108
+REVISION        0x0106                  0x0107                  0x0108 (1.8),
+                                                                0x0109 (1.9)
 ==============  ======================  ======================  ======================
 
 The derivative's capture macros are ``u_cap0.u_ram`` and ``u_cap1.u_ram``
@@ -274,10 +277,19 @@ Item                1.7                     1 GHz grade
 Clock period        1.110 ns (900 MHz)      1.000 ns (1 GHz)
 Pass of 8 chains    917,537 cycles,         917,537 cycles,
                     1.018 ms                0.918 ms
-REVISION            0x0107                  0x0108
+REVISION            0x0107                  0x0108 (1.8),
+                                            0x0109 (1.9)
 Timing models       1.7's, at 1.110 ns      new, at 1.000 ns
 ==================  ======================  ======================
 
 The grade is a drop-in for 1.7 at the top, with the same outline, pins,
 pin order and SRAM macros, except for its clock and the value of
 REVISION. Firmware that must tell the two apart reads REVISION.
+
+Release 1.9 is the 1 GHz grade with a clock gate in front of its update
+engine, which stops the engine's clock between passes (specification
+section 9.12). Its ports, pins, pin order, outline, SRAM macros, port
+budgets and timing budgets are those of release 1.8, and so is its
+behaviour at every port, cycle for cycle, in every case of sections 5
+and 6. Only REVISION differs, which reads 0x0109 where 1.8 reads
+0x0108. Release 1.9 is therefore a drop-in for 1.8 at the top.

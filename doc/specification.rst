@@ -972,15 +972,16 @@ a second floorplan with a P channel of 21.6 um that did no better.
 
 Release 1.8, the 1 GHz grade of the wide-bank derivative, is built with
 ``make VARIANT=1000``. Its design description sets the define
-``DPD_GRADE_1000`` beside ``DPD_WIDE_BANKS``, and the define changes
-REVISION alone. The function, memories, outline, ports, pins and pin
-order are those of release 1.7 (section 9.10), cycle for cycle, at a
-clock of 1,000 ps. A pass of eight chains then takes 917,537 cycles, or
-0.918 ms.
+``DPD_GRADE_1000`` beside ``DPD_WIDE_BANKS``, and in release 1.8 the
+RTL was that of 1.7 but for REVISION, which the define selects. The
+function, memories, outline, ports, pins and pin order are those of
+release 1.7 (section 9.10), cycle for cycle, at a clock of 1,000 ps.
+A pass of eight chains then takes 917,537 cycles, or 0.918 ms.
 
-On the grade REVISION reads 0x0108. As in 1.6 and 1.7, each bit comes
-from a tie cell of its own with a spare tie of the other kind beside it
-(section 9.9), and the floorplan check holds the ties to this value.
+In release 1.8 REVISION read 0x0108 on the grade. As in 1.6 and 1.7,
+each bit comes from a tie cell of its own with a spare tie of the other
+kind beside it (section 9.9), and the floorplan check held the ties to
+that value. Section 9.12 gives the value of release 1.9.
 
 The stage budget at the slow corner is derived below as in section 9.5,
 beside that of the 900 MHz builds.
@@ -1026,3 +1027,126 @@ holds skew over every register and each SRAM's offset to 5% of the
 period (50 ps), and mean insertion to 400 ps, at SS, TT and FF, and
 clock-pin slew to 60 ps at SS and TT. Run record t11 gives how the first
 layout with the settings of 1.7 met these budgets.
+
+9.12 Engine clock gate (release 1.9)
+------------------------------------
+
+Release 1.9 is the 1 GHz grade with a clock gate in front of the update
+engine. The engine computes only during a pass, yet in release 1.8 its
+clock pins and the trunk buffers that feed it alone drew 1.136 mW of the
+2.335 mW that the standard cells drew idle (trial record t12). The
+function, ports, outline, pins, macros and abstract are those of release
+1.8 (section 9.11), cycle for cycle at every port. The define
+``DPD_ENGINE_GATE``, set in the grade's design description beside
+``DPD_WIDE_BANKS`` and ``DPD_GRADE_1000``, adds the gate. Without it the
+engine is clocked by ``clk`` and the RTL is that of 1.8.
+
+The gate ``u_engine_gate`` (module ``engine_clock_gate``) is an ICGx5,
+the strongest gate that fits between the supply via stacks, because it
+drives a level of the clock trunk. The layout takes its SLVT flavour, as
+for the SRAM gates, since its delay lies on every engine clock path and
+the free branch is padded to match it. It is the first cell of the engine's
+clock branch, on the net of the clock port, and its output
+``engine_clk`` clocks the units in the next table. The layout places the
+gate at the centre of the registers behind it, those behind the gates
+below it included, and puts its enable register and the reset copy in
+the two rows above it. Each SRAM clock gate is fed from the net of a
+leaf buffer of its own branch (section 9.4). The P and regressor gates
+hang on engine leaves, and the capture and coefficient gates on free
+leaves.
+
+==============  ==========================================================
+Clock           Units
+==============  ==========================================================
+``engine_clk``  Lanes, basis generator, quadratic form, reciprocal and
+                gain, U, K and G register files, the P unit with the P
+                macros' gates, and the regressor macro's gate. In the
+                sequencer, the update pipeline: lane tokens (``op_*``,
+                ``p_load``), read indices, ``p_lower``, ``p_half``,
+                ``p_returning``, ``coef_returning``, ``p_rdata_q``,
+                ``coef_rdata_q``, exponents, pending shifts, the P port
+                (``p_ce``, ``p_we``, ``p_addr``, ``p_wdata``),
+                ``magnitude_bits`` and ``x_sample``.
+``clk``         Ingest, readout, the capture and coefficient macros'
+                gates, reset stages, reset copy, port registers,
+                REVISION ties and spare cells. In the sequencer, the pass
+                control (state, ``pass_start``, ``pass_done``, counters,
+                configuration shadows and fetch), the coefficient port
+                registers, the status events and the engine enable.
+==============  ==========================================================
+
+The readout reads the coefficient macro in any cycle that
+``m_axis_tready`` allows, also after a pass has ended. That macro
+therefore stays on ``clk`` with the readout.
+
+The enable is one register of the sequencer, ``engine_enable``, loaded
+with the OR of ``begin_pass``, a pass state other than idle and the
+basis generator's ``busy``. No logic lies between the register and the
+gate but the OR with the reset term. The enable rises in the cycle after
+``begin_pass``, and the gate then passes the edge at which the basis
+generator takes ``pass_start`` and init takes the P port. It falls in the
+cycle after the pass state is idle and the basis generator is idle. The
+busy term is there because the basis generator's scan of the chain
+enables outlasts a pass with no chain enabled.
+
+The reset term comes from ``engine_reset``, a copy of the last reset
+stage, loaded from the stage before it and placed beside the gate. The
+block-wide reset net would arrive too late for the gate's early clock.
+Reset holds the gate open, so that the synchronous resets of the engine
+act (section 8.3). The gate's test enable is ``scan_en``, as on every
+other gate. The gate is therefore open in shift mode, and scan sees no
+difference from 1.8.
+
+Synthesis adds its load-enable gates as in section 8.3. Behind the
+engine gate, however, every engine register counts as behind a gate of
+the RTL, and the rule of 1.6 to 1.8 then leaves 71 of 1.8's 227
+load-enable gates. The grade's synthesis therefore exempts by name only
+the registers behind the units' own gates (the lanes, the register files
+and the basis generator's datapath), and must keep at least the 227
+gates of 1.8 below the engine gate.
+
+On the 1.9 grade REVISION reads 0x0109. As in 1.6 to 1.8, each bit comes
+from a tie cell of its own with a spare tie of the other kind beside it
+(section 9.9), and the floorplan check holds the ties to this value.
+
+The gate is clocked at the top of the tree, at least 0 ps after the port.
+The enable register is clocked from the register tree, whose mean the
+clock check holds to at most 400 ps of insertion and whose spread it
+holds to 50 ps (section 9.11). The enable path therefore loses up to
+450 ps of the period. Its budget at the slow corner is derived below.
+The cell figures are read from the ASAP7 RVT tables at SS (0.63 V,
+100 C), with 60 ps of clock slew, 3 fF on the register's output and
+40 ps of slew into the OR and the gate. In the synthesized netlist the
+OR is a NAND2x1 of the two registers' QN outputs.
+
+==========================================  ============
+Item                                        1 GHz (ps)
+==========================================  ============
+Period                                      1,000
+Register mean after the port, at most       -400
+Enable register within the skew, at most    -50
+Gate after the port, at least               0
+Setup uncertainty                           -38
+Clock to QN of the register (SDFHx1)        about -110
+OR with the reset term (NAND2x1)            about -30
+Enable setup of the gate (ICGx5, rising)    about -75
+5% derate on the data path                  about -10
+Wire                                        about 285
+==========================================  ============
+
+The enable register and the reset copy stand one and two rows from the
+gate, and their wires take little of that share. Hold is met by the same
+lead. The registers are clocked after the gate, and the gate's enable
+hold in the tables is negative (-16 to -91 ps at SS, -9 to -53 ps at
+FF). The reset copy takes the same path through the same OR and has the
+same budget.
+
+In the functional mode ``scan_en`` is held at 0 by case analysis, and the
+gate's test enable is not timed there. In shift mode it is timed at the
+10 ns shift period, with 5 ns of outside delay from the register mean,
+which leaves about 4.5 ns to the gate. The flow times both modes at the
+functional period with no case analysis on ``scan_en``. There, half the
+period of outside delay from the register mean, against a gate clocked
+up to 400 ps earlier, would leave about -10 ps before any wire from the
+south edge. No mode has that path, so the grade's flow constraints give
+``scan_en`` no outside setup delay and keep its hold bound of 0.

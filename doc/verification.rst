@@ -717,7 +717,8 @@ write while the set is held or to two banks at once. ``make unit-ingest``
 builds it with the defines of the build's design description and runs
 seeds 1 to 3, each of which must end with PASS. CI runs it on every
 build, and ``make signoff`` on the build that make names. On the 1 GHz
-grade it expects REVISION to read 0x0108.
+grade it expects REVISION to read 0x0109, and read 0x0108 in release
+1.8.
 
 Under ``DPD_WIDE_BANKS`` the bench checks every capture write as it
 comes. Each must write the whole word of one macro, at the macro and
@@ -970,7 +971,175 @@ check, judged at TT alone, would have passed. The second sets a wrong
 period. On the grade's layout the check passes with 47.7 ps of
 clock-pin slew at SS and 33.7 ps at TT (run record t11).
 
-12 Known weaknesses
+12 Release 1.9
+==============
+
+Release 1.9 builds the grade's sources with ``DPD_ENGINE_GATE`` defined
+beside ``DPD_WIDE_BANKS`` and ``DPD_GRADE_1000`` in the grade's design
+description, which puts the update engine behind a clock gate of its own
+(specification section 9.12). ``make VARIANT=1000`` selects it. The
+function is that of 1.8 at every port, cycle for cycle, and REVISION
+reads 0x0109. The bench, the twelve locked runs and their case data are
+those of 1.8. ``make port-compare`` finds the grade's RTL equal to the
+1.2 RTL at all 3,047,125 edges of the twelve runs, as in 1.8. The
+grade's RTL is no longer 1.7's but for REVISION, so CI
+now runs sign-off's bench of the grade, while its coverage and mutants
+stay in ``make signoff``. The checks below hold the gated engine to the
+ungated RTL, the synthesis under the gate to 1.8's load-enable gates,
+and every build to the reset behaviour of interface section 6 at the top
+level.
+
+12.1 Engine lockstep
+--------------------
+
+``scripts/engine_lockstep.py`` simulates the grade's RTL twice in one
+run. The design under test has the engine gate. The reference is a copy
+of the same RTL whose module names take the prefix ``ref_`` and whose
+gate define is renamed, so that it is built without the gate. The bench
+``tb/tb_engine_lockstep.sv`` holds both beside the locked bench, drives
+the reference from the inputs of the design under test and compares
+the items below at every rising edge from the first reset on.
+
+- The sequencer's pass and update state, and every engine register that
+  holds a value, a state or a valid flag, in the sequencer's update
+  pipeline, the P unit, the basis generator, the lanes, the quadratic
+  form, the reciprocal and the U, K and G files.
+- The pipeline data of the lanes and the quadratic form, and the
+  sequencer's read indices, while the reference's valid flag is set.
+- The ports.
+- The contents of the P and regressor macros, at the end of each pass
+  only.
+
+An assertion also requires every P and regressor chip enable to be low
+while the gate is closed. A run fails on the first differing register,
+on a group of registers that was never compared, on a run in which the
+gate never closed, and when the locked bench does not pass.
+
+``make engine-lockstep`` runs the eleven locked runs that start a pass,
+four side by side on one thread each. ``queue_full`` starts none, so the
+engine's data groups would stay empty there, and it is left out. The
+next table gives the runs on the current RTL.
+
+================  ==============  ==================
+Run               Edges compared  Edges with the
+                                  gate closed
+================  ==============  ==================
+``malformed``            116,779               1,827
+``reset``                263,829               4,124
+``config``               232,381               2,483
+``enables``              120,120               5,125
+``read_behind``          119,271               4,309
+``backpressure``         231,488               1,848
+``group_ends``           230,949               1,309
+``muted``                347,726               3,132
+``saturation``           116,232               1,280
+``enable_later``         576,170               2,439
+``workload``             690,812               2,392
+Total                  3,045,757              30,268
+================  ==============  ==================
+
+``make engine-lockstep-short`` runs ``saturation`` alone, the shortest
+run with a pass through the engine. ``make engine-lockstep-fault``
+applies ``tests/faults/engine_enable_late.patch`` to a copy of the RTL.
+The fault drops ``begin_pass`` from the enable, so that it rises a cycle
+late and the gate holds back the edge at which the basis generator takes
+``pass_start`` and init takes the P port. The target passes only when
+the lockstep stops on a differing register. It stops at rising edge
+1,043 of ``saturation`` on ``u_sequencer.p_ce``, which reads 0 in the
+design and 0xF in the reference. The locked bench alone also fails on
+the fault, where 10 runs end on the watchdog, but it does not point to
+the cause. The lockstep found the fault of the basis generator's busy
+term before any layout (design review, section 5).
+
+12.2 Load-enable gates
+----------------------
+
+``make gate-count`` counts the clock gates that synthesis made from load
+enables in the grade's synthesized netlist (the instances named
+``clockgate``), and requires at least 1.8's 227. The grade's netlist has
+227, beside the 19 gates of the RTL. ``make gate-count-fault``
+synthesizes the grade with the rule of 1.6 to 1.8, which leaves every
+register behind a gate of the RTL ungated, and passes only when the
+count then fails. It fails at 71 gates.
+
+12.3 Top-level reset beats
+--------------------------
+
+The bench ``tb/tb_reset_beat.sv`` drives the whole design through 15
+resets of the minimum length of 8 cycles. The first is the power-on
+reset, and the other 14 come with beats offered at edges t to t+2, where
+t is the first edge that samples ``rst_n`` low (interface section 6). A golden second copy
+of the design gets the same ports but never the beats offered as the
+reset falls, and every port of the two must agree at every edge, but
+``s_axis_tready`` at edges t+1 and t+2. The resets put data beats 4n,
+4n+1, 4n+2 and 4n+3 at edge t+2, beat 1,023 completing a set, writes,
+reads and restarts in the window, resets inside a set, during a pass and
+during a held readout, and a restart alone at edges t+1 and t+2. The
+bench fails unless every kind of beat (data beats 4n to 4n+3, a write, a
+read and a restart) transfers at edge t+2 of some reset. It also
+requires both ports closed while the logic is in reset and no answer to
+a read accepted at edge t-3 or later. After each reset a clean run reads
+the registers at their reset values, REVISION included, runs a pass of
+one chain on a new set and compares every east beat with the golden
+copy.
+
+``make reset-beat`` runs the bench on the RTL of the build that make
+names, and CI runs it on every build. It passes on all three, each in
+1,871,930 edges. ``make reset-beat-fault`` applies
+``tests/faults/reset_beat_keep.patch``, the beat register that keeps its
+beat through reset, and passes only when the bench passes its power-on
+scenario and then fails. It fails with 502 errors on each build. The
+bench does not catch ``tests/faults/held_half_load.patch``, with which it
+passes on the derivative and the grade, and ``held_half`` covers that
+fault (section 10.2).
+
+12.4 REVISION
+-------------
+
+The model, the case generator, the revision checks, the floorplan check
+and the ingest unit bench take 0x0109 for the grade. The generator
+writes ``revision_1000`` with that value, and no other case changed. The
+revision checks of the grade are listed in the next table.
+
+==============================  ==================================  ==============================
+Check                           Runs on                             Result
+==============================  ==================================  ==============================
+``make revision-check``         ``revision_1000`` on the grade's    passes
+                                RTL
+``make revision-check-other``   ``revision_1000`` on release 1.8's  fails on response mismatches
+                                RTL, taken from commit 8206e5d      alone (10), as it must
+``make revision-check-wide``    ``revision_wide`` (0x0107) on the   fails on response mismatches
+                                grade's RTL                         alone (10), as it must
+``make unit-ingest``            the ingest unit bench with the      seeds 1 to 3 pass
+                                grade's three defines, reading
+                                0x0109
+==============================  ==================================  ==============================
+
+The floorplan check reads the grade's value from specification section
+9.12. It needs a placed layout of 1.9, which has not been built, so its
+REVISION item has not yet run on 0x0109.
+
+12.5 Continuous integration
+---------------------------
+
+CI adds the steps in the next table. The full lockstep runs in
+``make signoff`` on the grade, with ``engine-lockstep-fault``,
+``gate-count`` and ``gate-count-fault``.
+
+======================================  ======================================
+Step                                    Runs
+======================================  ======================================
+``1000:ci-signoff``                     sign-off's lock, design and bench
+                                        items of ``dpd_estimator_1000``
+``1000:gate-count``,                    the load-enable gate count, and its
+``1000:gate-count-fault``               failure with the rule of 1.8
+``1000:engine-lockstep-short``,         the lockstep on ``saturation``, and
+``1000:engine-lockstep-fault``          its stop with the late enable
+``reset-beat``, ``reset-beat-fault``    the top-level reset bench and its
+with ``wide:`` and ``1000:``            fault on every build
+======================================  ======================================
+
+13 Known weaknesses
 ===================
 
 These weaknesses are known and are not held by any bar.
@@ -1079,10 +1248,23 @@ These weaknesses are known and are not held by any bar.
   default run was failing until this release mended it, with the
   INDEFINITE_CHAINS input left unconnected and REVISION expected as 0.
 - The ingest unit bench drives the unit's reset input directly, not
-  through the reset stages. A top-level bench showed the same behaviour
-  of beats ahead of a reset on both builds, but it is not in the
-  repository.
+  through the reset stages. Since release 1.9 the top-level reset-beat
+  bench (section 12.3) covers the stages on every build.
 - The grade's idle standard-cell power (2.335 mW, run record t11) has
   0.065 mW of margin under its 2.40 mW goal. A second placement drew
   2.141 mW, so as in 1.7 the tree follows the placement, and any change
   that moves the placement must judge the idle goal again.
+- The engine lockstep compares the contents of the P and regressor
+  macros only at the end of each pass. A wrong word that is written and
+  then rewritten within one pass is seen only through the registers that
+  read it.
+- No deliberate fault moves the falling edge of the engine enable.
+  ``engine_enable_late.patch`` delays its rising edge, so the lockstep
+  has not been seen to fail on an enable that falls a cycle early or
+  late.
+- In the reset-beat bench the resets whose beat at edge t+2 is a restart
+  (scenarios 11 and 13) cannot show the fault of
+  ``reset_beat_keep.patch``, because a kept restart only sets restart
+  pending, which reset sets anyway. Scenario 12, with no beat at edge
+  t+2, reports no error on the fault either. The other eleven resets
+  after power-on catch it.

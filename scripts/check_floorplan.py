@@ -54,7 +54,7 @@ VARIANTS = {
                 "defines": ()},
     "wide":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.10 Wide-bank derivative",
                 "defines": ("DPD_WIDE_BANKS",)},
-    "1000":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.11 1 GHz grade",
+    "1000":    {"bank": "fakeram7_256x256", "banks": 4, "section": "9.12 Engine clock gate (release 1.9)",
                 "defines": ("DPD_WIDE_BANKS", "DPD_GRADE_1000", "DPD_ENGINE_GATE")},
 }
 SCAN_CHAINS       = 16
