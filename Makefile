@@ -235,17 +235,19 @@ pictures: final
 
 # Worst path of each endpoint below TRIAL_SLACK (ps) on a saved stage, by
 # unit and cause: make trial-report TRIAL_STAGE=4_cts. The placement is
-# timed with an ideal clock, later stages with the built tree.
+# timed with an ideal clock, later stages with the built tree, and the
+# final layout (TRIAL_STAGE=6_final) on its extracted parasitics.
 TRIAL_STAGE ?= 4_cts
 TRIAL_SLACK ?= 35
 TRIAL_DIR    = $(CHECKS_DIR)/trial
 
 .PHONY: trial-report
 
-trial-report:
+trial-report: $(if $(filter 6_final,$(TRIAL_STAGE)),$(FINAL_SPEF))
 	@mkdir -p $(TRIAL_DIR)
 	TRIAL_LIBERTY="$(LAYOUT_LIBERTY)" TRIAL_ODB=$(FLOW_RESULTS)/$(TRIAL_STAGE).odb TRIAL_SDC=$(FLOW_SDC) \
-	TRIAL_PARASITICS=$(if $(filter 3_place 4_cts,$(TRIAL_STAGE)),placement,global_routing) \
+	TRIAL_PARASITICS=$(if $(filter 3_place 4_cts,$(TRIAL_STAGE)),placement,$(if $(filter 6_final,$(TRIAL_STAGE)),extracted,global_routing)) \
+	TRIAL_SPEF=$(FINAL_SPEF) \
 	TRIAL_CLOCKS=$(if $(filter 3_place,$(TRIAL_STAGE)),ideal,propagated) TRIAL_SLACK=$(TRIAL_SLACK) \
 	TRIAL_REGISTERS='u_reciprocal.k_held*' PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_OUT=$(TRIAL_DIR)/$(TRIAL_STAGE).tsv \
 	    $(OPENROAD_EXE) -threads 4 -exit scripts/trial_paths.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE).log 2>&1

@@ -10,24 +10,30 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # A leaf is a net that drives register clock pins from a tree buffer, with
-# no clock gate and an even number of inverters between it and the port.
-proc ungated_leaf {net} {
+# an even number of inverters between it and the port and no clock gate
+# but the engine's. Its branch is engine below that gate, else free.
+proc leaf_branch {net} {
   set inversions 0
+  set branch free
   while {1} {
     if {[llength [$net getBTerms]]} {
-      return [expr {$inversions % 2 == 0}]
+      return [expr {$inversions % 2 == 0 ? $branch : ""}]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
     } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
+    } elseif {[$inst getName] eq "u_engine_gate.u_icg"} {
+      set branch engine
+      set net [[$inst findITerm CLK] getNet]
+      continue
     } else {
-      return 0
+      return ""
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -49,8 +55,12 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$sinks && [ungated_leaf $net]} {
-    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  if {!$sinks} {
+    continue
+  }
+  set branch [leaf_branch $net]
+  if {$branch ne ""} {
+    lappend leaves [list $net {*}[[$driver getInst] getLocation] $branch]
   }
 }
 if {![llength $leaves]} {
@@ -66,17 +76,22 @@ if {![llength $leaves]} {
 # buffer, and is placed at the pin. Hung on a leaf, the gate's delay
 # would clock the macro late against the registers. No two gates share a
 # feed: four capture bank gates on one feed slowed it by 90 ps at SS, and
-# every register behind it.
+# every register behind it. The P and regressor gates take leaves of the
+# engine branch, where there is one, and the others leaves of the free
+# clock.
 set used_feeds {}
 foreach entry $::sram_clock_gates {
-  lassign $entry gate iterm old_net
+  lassign $entry gate iterm old_net gate_branch
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance -1
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y leaf_branch
+    if {$leaf_branch ne $gate_branch} {
+      continue
+    }
     set feed_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
     if {[lsearch -exact $used_feeds [$feed_net getName]] >= 0} {
       continue
@@ -96,8 +111,8 @@ foreach entry $::sram_clock_gates {
   [$gate findITerm CLK] connect $feed
   $gate setLocation $x [expr {$y - 2 * [[$gate getMaster] getHeight]}]
   $gate setPlacementStatus PLACED
-  utl::info FLW 963 [format "%-24s beside %-22s %6.1f um from the leaf buffer" [[$iterm getInst] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  utl::info FLW 963 [format "%-24s beside %-22s %6.1f um from the leaf buffer, %s branch" [[$iterm getInst] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $gate_branch]
 }
 
 # The RVT gate drove its macro's 25 fF clock pin at up to 65 ps of
@@ -155,7 +170,7 @@ proc sram_offset {macro_pin mean} {
 }
 
 foreach entry $::sram_clock_gates {
-  lassign $entry gate iterm old_net
+  lassign $entry gate iterm old_net gate_branch
   set macro_pin [pin_of [$iterm getInst] [[$iterm getMTerm] getName]]
   set clock_pin [$gate findITerm CLK]
   set offset [sram_offset $macro_pin $register_mean]

@@ -26,8 +26,16 @@ foreach inst [[ord::get_db_block] getInsts] {
       utl::error FLW 964 "SRAM clock pin [get_full_name $pin] is not driven by a clock gate of its own"
     }
     set clock_pin [$gate findITerm CLK]
-    lappend ::sram_clock_gates [list $gate [$inst findITerm [get_property $pin lib_pin_name]] [[$clock_pin getNet] getName]]
+    set feed      [$clock_pin getNet]
+    set branch    free
+    if {[$feed getFirstOutput] ne "NULL" && [[[$feed getFirstOutput] getInst] getName] eq "u_engine_gate.u_icg"} {
+      set branch engine
+    }
+    lappend ::sram_clock_gates [list $gate [$inst findITerm [get_property $pin lib_pin_name]] [$feed getName] $branch]
     $clock_pin disconnect
   }
 }
 utl::info FLW 961 "[llength $::sram_clock_gates] SRAM clock gates taken off the clock net"
+
+# The engine clock gate at its site, where the design has one
+source $::env(FLOW_DIR)/engine_gate_site.tcl

@@ -116,6 +116,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/place.settings $(P
 	$(STOCK) do-place
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.settings $(PROJECT_DIR)/flow/cts_pre.tcl \
+                      $(PROJECT_DIR)/flow/engine_gate_site.tcl \
                       $(PROJECT_DIR)/flow/cts_post.tcl $(PROJECT_DIR)/tools/layout.mk
 	$(STOCK) do-cts
 
