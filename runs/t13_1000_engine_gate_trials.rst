@@ -100,11 +100,23 @@ TT and FF in both modes. Trial g's P1 layout is the release's: ``make
 VARIANT=1000`` at d586e6f rebuilt its final DEF byte for byte (SHA-256
 c5bf407f...).
 
-A last trial h built the tree above the leaves from BUFx8 alone (the
+Trial h built the tree above the leaves from BUFx8 alone (the
 root BUFx12f), to cut the BUFx12f that feed lone free gates. The builder
 then put a buffer above the engine gate and reached 406.5 - 438.8 ps on
 P1 and 437.1 - 471.7 ps on P2, over the clock check's 400 ps. It was not
 taken.
+
+The last attempt, trial i, rebuilt the free branch by a script after the
+builder, from fixed sites: a root at the clock pin, a tap at the centre
+of each edge's free sinks, below each a branch for the registers and one
+for the free gates' clock pins, leaves over 20 um squares of up to 12
+sinks, and delay cells until each sink arrived when the builder had it
+arrive. On both placements the leaves of the free gates came out up to
+56 and 67 ps later than the builder's arrival with no delay cell in
+front of them, since the builder feeds the free gates from the upper
+levels of its tree to balance the registers behind them, and the three
+free SRAM gates found no leaf feed of their own, so the flow stopped
+(FLW-0967). It was not taken, and its script is not in the tree.
 
 3 Idle power by branch
 ----------------------
@@ -167,5 +179,5 @@ trial t11 gave only up to global route.
 Full-activity power was run by sign-off on trial g's P1 layout alone.
 The trials' estimates price cells with 1.8's mean powers and leave out
 the free domains that the idle run opens, which r15 measured. Trials a
-to d and h were judged after the tree alone. Trial c's run with
+to d, h and i were judged after the tree alone. Trial c's run with
 ``-clk_nets`` was made on the netlist before 73cbfa7.
