@@ -72,6 +72,20 @@ module dpd_estimator
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );
+
+`ifndef SYNTHESIS
+  // The engine's synchronous resets need edges, so the reset term holds
+  // the gate open whenever the block is in reset. The reset copy follows
+  // the reset stages from the first edge on, so the check starts there.
+  logic engine_check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    engine_check_armed <= 1'b1;
+  end
+
+  a_engine_open_in_reset : assert property (@(posedge clk) disable iff (!engine_check_armed)
+    (rst === 1'b1) |-> (engine_enable | engine_reset));
+`endif
 `else
   assign engine_clk = clk;
 `endif
