@@ -106,6 +106,69 @@ $(BUILD)/final/equivalence/passed: $(STAMPS)/equivalence-final.sha $(SYN_DIR)/do
 	$(call equivalence,$(BUILD)/final/equivalence,$(FINAL_NETLIST))
 
 # ----------------------------------------------------------------------
+# Equivalence register by register
+# ----------------------------------------------------------------------
+
+# $(call words_reference,FOLDER,RTL_LIST,DEFINES) synthesizes the files of
+# RTL_LIST without clock gates into FOLDER/$(TOP).v, and writes
+# FOLDER/words.v, the design as read with those flip-flops under their
+# netlist names. It serves as the golden side of a paired job.
+define words_reference
+	rm -rf $(1) && mkdir -p $(1)
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DEFINES="$(3)" gatesyn tools/words.tcl $(2) $(FUNC_SDC) $(1) \
+	    > $(1)/words.log 2>&1 || { tail -30 $(1)/words.log; exit 1; }
+	test -s $(1)/words.v
+endef
+
+# $(call synthesis_proved,FOLDER) requires the self-check of the
+# synthesis in FOLDER to have proved its netlist equal to the design as
+# read
+define synthesis_proved
+	grep '\[PROOF-001\] self-check: proved' $(1)/synth.log
+endef
+
+# $(call paired_job,FOLDER,GOLDEN,GOLDEN_KIND,NETLIST,STAGES) writes the
+# job of a paired run. GOLDEN_KIND is rtl for a file of words_reference
+# and netlist for a netlist; the candidate's synthesis stages are the
+# hints.
+define paired_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(4) $(1)/in/netlist.v
+	cp -r $(5) $(1)/in/stages
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@GOLDEN_CELLS@|$(if $(filter rtl,$(3)),words,false)|" \
+	    tools/equivalence_paired.yaml > $(1)/job.yaml
+endef
+
+# $(call paired_equivalence,FOLDER,GOLDEN,GOLDEN_KIND,NETLIST,STAGES[,GOLDEN_STAGES,UNREAD])
+# proves NETLIST equal to GOLDEN register by register. Every golden
+# register must have a partner, and a candidate register without one must
+# be a clock gate read as an enable. With GOLDEN_STAGES, both syntheses
+# must keep the same registers, and the candidate's may remove exactly the
+# UNREAD ones beyond those that the golden's removes.
+define paired_equivalence
+	$(call paired_job,$(1),$(2),$(3),$(4),$(5))
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep 'Verdict: EQUIVALENT' $(1)/run.log
+	python3 tools/equivalence_registers.py $(1)/report.json \
+	    $(if $(6),--ladder $(6)/ladder.txt $(5)/ladder.txt --unread $(7))
+	touch $(1)/passed
+endef
+
+# $(call paired_difference,FOLDER,GOLDEN,GOLDEN_KIND,NETLIST,STAGES,REGISTER)
+# is the same run on a bad input. It must end with a difference (exit 1)
+# at REGISTER; a pass, no answer or a difference elsewhere alone fails.
+define paired_difference
+	$(call paired_job,$(1),$(2),$(3),$(4),$(5))
+	cd "$$(realpath $(1))" && { eqcheck --config job.yaml > run.log 2>&1 && echo 0 > exit_code || echo $$? > exit_code; }
+	grep -v 'Found difference for PO' $(1)/run.log | tail -6
+	test "$$(cat $(1)/exit_code)" = 1 || { echo "paired_difference: exit $$(cat $(1)/exit_code), not a difference"; exit 1; }
+	grep -q 'Verdict: NOT-EQUIVALENT' $(1)/run.log
+	grep -qF 'Found difference for PO: $(6)' $(1)/run.log || { echo "paired_difference: no difference at $(6)"; exit 1; }
+	touch $(1)/failed
+endef
+
+# ----------------------------------------------------------------------
 # Placed design for CI
 # ----------------------------------------------------------------------
 
