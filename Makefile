@@ -165,6 +165,71 @@ equivalence-place: $(CI_DIR)/equivalence/passed
 
 equivalence-final: $(BUILD)/final/equivalence/passed
 
+# Release 1.9 against release 1.8, for the 1 GHz grade alone. A copy of
+# the sources gets the engine clock gate's enable tied high and REVISION
+# set back to 1.8's 0x0108, and is synthesized as the grade is. Its
+# netlist must equal 1.8's RTL register by register, with clock gates read
+# as load enables, in two steps through 1.8's RTL synthesized without
+# clock gates, whose flip-flops name the registers on both sides. One
+# paired run from 1.8's RTL straight to the copy's netlist had no answer
+# after 30 minutes. The registers of the gate's enable and reset are
+# unread in the copy, and only they may be missing from its netlist.
+# Release 1.8 is taken from its commit, REVISION_18.
+#
+# The copy's own RTL is no reference here. A paired run refuses its gate
+# with a constant enable, and runs like the equivalence target's had no
+# answer on it after 8 to 10 minutes, so the copy's netlist rests on the
+# self-check of synthesis.
+OPEN_DIR     := $(BUILD)/equivalence_open
+OPEN_PATCHES := tests/equivalence/engine_open.patch tests/equivalence/revision_0108.patch
+OPEN_UNREAD  := engine_reset u_sequencer.engine_enable
+
+# The fault run must find the difference at the register whose load
+# condition the patch inverts
+OPEN_FAULT          := tests/equivalence/p_read_load.patch
+OPEN_FAULT_REGISTER := u_sequencer.p_rdata_q[
+
+# $(call open_sources,FOLDER,PATCHES) copies the tree's RTL into
+# FOLDER/src with PATCHES applied, and 1.8's RTL and design descriptions
+# into FOLDER/base, with its file list and defines beside them.
+define open_sources
+	@test "$(VARIANT)" = 1000 || { echo "$@: release 1.8 is the 1 GHz grade's, so run it with VARIANT=1000"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/src $(1)/base
+	cp --parents $(RTL_FILES) $(1)/src/
+	for patch in $(2); do patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/src -i $(CURDIR)/$$patch; done
+	git archive --format=tar $(REVISION_18) rtl designs | tar -x -C $(1)/base
+	grep -q "16'h0108" $(1)/base/rtl/dpd_ingest.sv
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $(1)/base/$(DESIGN_JSON) $(1)/base > $(1)/base/rtl.f
+	python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' \
+	    $(1)/base/$(DESIGN_JSON) > $(1)/base/defines.txt
+endef
+
+# $(call open_netlists,FOLDER) synthesizes the copy and 1.8's RTL
+define open_netlists
+	$(call synthesis,$(1)/syn,$(addprefix $(1)/src/,$(RTL_FILES)))
+	$(call synthesis_proved,$(1)/syn)
+	$(call words_reference,$(1)/base_syn,$(1)/base/rtl.f,$$(cat $(1)/base/defines.txt))
+endef
+
+.PHONY: equivalence-open equivalence-open-fault
+
+equivalence-open:
+	$(call open_sources,$(OPEN_DIR)/proof,$(OPEN_PATCHES))
+	$(call open_netlists,$(OPEN_DIR)/proof)
+	$(call paired_equivalence,$(OPEN_DIR)/proof/base_rtl,$(OPEN_DIR)/proof/base_syn/words.v,rtl, \
+	    $(OPEN_DIR)/proof/base_syn/$(TOP).v,$(OPEN_DIR)/proof/base_syn/stages)
+	$(call paired_equivalence,$(OPEN_DIR)/proof/release,$(OPEN_DIR)/proof/base_syn/$(TOP).v,netlist, \
+	    $(OPEN_DIR)/proof/syn/$(TOP).v,$(OPEN_DIR)/proof/syn/stages,$(OPEN_DIR)/proof/base_syn/stages,$(OPEN_UNREAD))
+	@echo "equivalence-open: release 1.9 with the engine clock always on equals release 1.8, register by register"
+
+equivalence-open-fault:
+	$(call open_sources,$(OPEN_DIR)/fault,$(OPEN_PATCHES) $(OPEN_FAULT))
+	$(call open_netlists,$(OPEN_DIR)/fault)
+	$(call paired_difference,$(OPEN_DIR)/fault/release,$(OPEN_DIR)/fault/base_syn/$(TOP).v,netlist, \
+	    $(OPEN_DIR)/fault/syn/$(TOP).v,$(OPEN_DIR)/fault/syn/stages,$(OPEN_FAULT_REGISTER))
+	@echo "equivalence-open-fault: the paired run finds the difference that $(OPEN_FAULT) makes"
+
 # Hand-off views. The small text views are also kept in views/, and
 # sign-off proves them equal to the ones built here.
 
