@@ -339,7 +339,7 @@ OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-ch
                   revision-check-other revision-check-base revision-check-gates held-half-check \
                   held-half-check-gates held-half-fault spare-reach reset-beat reset-beat-fault \
                   $(if $(filter 1000,$(VARIANT)),revision-check-wide gate-count gate-count-fault engine-lockstep \
-                  engine-lockstep-fault)
+                  engine-lockstep-fault equivalence-open equivalence-open-fault)
 
 .PHONY: $(OWN_CHECKS) revision-check-wide idle-signoff-run
 
@@ -709,7 +709,7 @@ CI_STEPS := ci-signoff model-test unit-engine unit-ingest unit-ingest-fault port
             1000:ci-signoff 1000:unit-ingest 1000:synth 1000:release-netlist-fault 1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
             1000:equivalence-place 1000:ci-early 1000:floorplan-check 1000:revision-check \
             1000:revision-check-other 1000:revision-check-wide 1000:gate-count 1000:gate-count-fault \
-            1000:engine-lockstep-short 1000:engine-lockstep-fault \
+            1000:engine-lockstep-short 1000:engine-lockstep-fault 1000:equivalence-open \
             reset-beat reset-beat-fault wide:reset-beat wide:reset-beat-fault 1000:reset-beat 1000:reset-beat-fault
 
 ci:
