@@ -1116,15 +1116,89 @@ Check                           Runs on                             Result
 ==============================  ==================================  ==============================
 
 The floorplan check reads the grade's value from specification section
-9.12. It needs a placed layout of 1.9, which has not been built, so its
-REVISION item has not yet run on 0x0109.
+9.12. On the final layout of run r16 its REVISION item read 0x0109 from
+the ties, with 16 ties and 16 spare ties within 1.3 um of the cells that
+read their bits, and its four REVISION faults each failed as required.
+``revision_1000`` also passes on the grade's final netlist.
 
-12.5 Continuous integration
+12.5 Equivalence with release 1.8
+---------------------------------
+
+``make VARIANT=1000 equivalence-open`` proves that release 1.9 with its
+engine clock always on equals release 1.8, register by register. It
+copies the grade's RTL with two patches (the engine gate's enable tied
+high, and REVISION set back to 0x0108), synthesizes the copy as the
+grade is synthesized, and takes release 1.8's RTL from commit 8206e5d.
+The proof takes two paired steps through 1.8's RTL synthesized without
+clock gates, whose flip-flops name the registers on both sides. The
+first proves that netlist against 1.8's RTL as read, and the second
+proves it against the copy's netlist, with the 227 load-enable gates of
+synthesis read as enables. ``tools/equivalence_registers.py`` fails
+the proof unless every register of the reference pairs and the copy
+leaves out only the gate's unread enable and reset registers. One paired
+run from 1.8's RTL straight to the copy's netlist had no answer after 30
+minutes. The target passed at commit 5a12f7b in 141 s, the two steps
+taking 81 s and 43 s.
+
+``make VARIANT=1000 equivalence-open-fault`` applies
+``tests/equivalence/p_read_load.patch`` to the copy as well, which
+inverts the load condition of ``u_sequencer.p_rdata_q``, and passes only
+when the second step finds the difference at that register.
+
+12.6 Results of run r16
+-----------------------
+
+The results of the sign-off and project checks of run r16 on the release
+layout are given in the next table (run record r16).
+
+==============================  ==================================  ==============================
+Check                           Runs on                             Result
+==============================  ==================================  ==============================
+Sign-off ``bench``              the twelve locked runs on the       15 of 15 items pass
+                                grade's RTL
+Sign-off ``gatesim``            the locked bench on the grade's     24 of 24 items pass
+                                synthesized and routed netlists
+Sign-off ``coverage``           the locked bench with               99.23% of lines, 98.55% of
+                                ``revision_1000`` and               branches (99.2% and 98.3% by
+                                ``held_half`` as extra benches      the locked bench alone)
+Sign-off ``mutants``            30 mutants over all modules and     25 of 30 (bar 26), failed,
+                                20 in control logic                 17 of 20 (bar 14), passed
+``make port-compare`` and       the grade's RTL against the 1.2     equal at 3,047,125 edges (12
+``port-compare-power``          RTL in the twelve runs,             runs) and 1,858,195 edges
+                                ``full_pass`` and ``idle``          (two power runs)
+``make reset-starts``           ``reset`` from 24 random starts     24 of 24
+``make scan-shift-check``       every chain of the routed netlist   16 chains of 475 to 476 flops,
+                                                                    7,603 flops
+``make xprop-check`` and        the four-state reset check on       5 control outputs defined
+``xprop-check-synth``           the routed and synthesized          after reset on both
+                                netlists
+``make engine-lockstep``        the eleven runs with a pass         11 of 11, 3,045,757 edges
+``make gate-count``             the synthesized netlist             227 gates, and the fault run fails
+                                                                    at 71
+``make reset-beat``             the top-level reset bench on the    15 resets with no error, the
+                                grade's RTL                         fault run fails
+==============================  ==================================  ==============================
+
+The survivors of the draw over all modules are 5, 11, 13, 18 and 26, and
+those of the control draw 91, 97 and 102. Mutants 5 and 11 are new in
+1.9. Mutant 5 holds ``engine_reset`` at 0, so the reset no longer holds
+the engine gate open. Every reset is followed by init and every pass
+re-initialises the engine, so no port shows it. The assertion
+``a_engine_open_in_reset`` fails every locked run with this mutant, but
+the mutant runs build the RTL without assertions. Mutant 11 holds the
+test enable of lane 0's gate at 1, which changes only power, since every
+lane register that holds has its own load enable. Sign-off's proofs of
+mutants 5 and 11 ended undecided, also at patience 8. The miss stands in
+``signoff/pending``. ``equivalence-open`` was not part of run r16
+(section 12.5).
+
+12.7 Continuous integration
 ---------------------------
 
 CI adds the steps in the next table. The full lockstep runs in
 ``make signoff`` on the grade, with ``engine-lockstep-fault``,
-``gate-count`` and ``gate-count-fault``.
+``gate-count``, ``gate-count-fault``, ``equivalence-open`` and
+``equivalence-open-fault``.
 
 ======================================  ======================================
 Step                                    Runs
@@ -1135,6 +1209,8 @@ Step                                    Runs
 ``1000:gate-count-fault``               failure with the rule of 1.8
 ``1000:engine-lockstep-short``,         the lockstep on ``saturation``, and
 ``1000:engine-lockstep-fault``          its stop with the late enable
+``1000:equivalence-open``               release 1.9 with the engine clock
+                                        always on against release 1.8
 ``reset-beat``, ``reset-beat-fault``    the top-level reset bench and its
 with ``wide:`` and ``1000:``            fault on every build
 ======================================  ======================================
@@ -1262,6 +1338,19 @@ These weaknesses are known and are not held by any bar.
   ``engine_enable_late.patch`` delays its rising edge, so the lockstep
   has not been seen to fail on an enable that falls a cycle early or
   late.
+- Sign-off's mutants catch 25 of 30 on the grade against a bar of 26
+  (run record r16). Survivors 5 (``engine_reset`` stuck at 0) and 11
+  (lane 0's gate test enable stuck at 1) change no port in any run, and
+  the assertion that catches mutant 5 is left out of the mutant runs.
+  Neither could be proved equivalent, so the miss stands in
+  ``signoff/pending``.
+- ``equivalence-open`` proves the copy's netlist, not its RTL. The link
+  from the patched RTL to that netlist is the self-check of synthesis
+  alone, since equivalence refuses a clock gate with a constant enable
+  in a paired run, and a run like the ``equivalence`` target's had no
+  answer on the copy after 8 to 10 minutes. The released RTL itself,
+  with the gate working, is held to 1.8 only by simulation (the
+  lockstep and the port comparison).
 - In the reset-beat bench the resets whose beat at edge t+2 is a restart
   (scenarios 11 and 13) cannot show the fault of
   ``reset_beat_keep.patch``, because a kept restart only sets restart
