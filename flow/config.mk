@@ -74,6 +74,14 @@ export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 
+# Soft keep-outs along the capture macros' pin edges and below them, on
+# the 1 GHz grade: its layouts of release 1.9 ran one or two global-route
+# tracks over there (runs/t13_1000_engine_gate_trials.rst)
+ifeq ($(CLOCK_GRADE),1000)
+export CAPTURE_PIN_KEEPOUT  = 3
+export CAPTURE_MOUTH_KEEPOUT = 6
+endif
+
 # Edge of the regressor that its pins face. The placer puts the gates
 # that read its 256 data outputs west of it (x 20 to 76 um), so with the
 # pins facing east all 513 such connections crossed the macro on M6, the

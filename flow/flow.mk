@@ -104,7 +104,7 @@ $(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(SDC_SHARED) $(OUTLINE_MK)
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(STOCK) do-1_synth
 
-FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl pdn_stacks.tcl \
+FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl channel_keepout.tcl scan_swap.tcl pdn.tcl pdn_stacks.tcl \
                       reserve_m7.tcl parasitics.tcl)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/floorplan.settings $(FLOORPLAN_SCRIPTS)

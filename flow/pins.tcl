@@ -115,3 +115,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 spread_pins $west_scan M5 south $clearance [expr {[lindex $regressor 0] - $clearance}]
 spread_pins $east_scan M5 south [expr {[lindex $regressor 2] + $clearance}] \
   [expr {[lindex $coefficient 0] - $clearance}]
+
+# Soft keep-outs at the capture macros' pin edges, where the build sets them
+if {[info exists ::env(CAPTURE_PIN_KEEPOUT)] && $::env(CAPTURE_PIN_KEEPOUT) ne ""} {
+  source $::env(FLOW_DIR)/channel_keepout.tcl
+}
