@@ -2,30 +2,30 @@ name,figure,value
 dpd_estimator_1000,bench_lanes,2
 dpd_estimator_1000,bench_pass_cycles,344099
 dpd_estimator_1000,bench_update_cycles,448
-dpd_estimator_1000,cell_area_um2,8414.09
-dpd_estimator_1000,cell_power_mw,13.8269
+dpd_estimator_1000,cell_area_um2,8434.89
+dpd_estimator_1000,cell_power_mw,13.6507
 dpd_estimator_1000,core_area_um2,30373.5
 dpd_estimator_1000,die_area_um2,31146.6
 dpd_estimator_1000,excepted_endpoints,0
 dpd_estimator_1000,exceptions,2
-dpd_estimator_1000,hold_slack_ns,0.013759
-dpd_estimator_1000,net_power_mw,16.119
+dpd_estimator_1000,hold_slack_ns,0.013309
+dpd_estimator_1000,net_power_mw,15.9442
 dpd_estimator_1000,period_ns,1
-dpd_estimator_1000,power_mw,25.119
-dpd_estimator_1000,setup_slack_ns,0.04213
+dpd_estimator_1000,power_mw,24.9442
+dpd_estimator_1000,setup_slack_ns,0.041879
 dpd_estimator_1000,synth_cells,51991
 dpd_estimator_1000,timed_endpoints,33830
 dpd_estimator_1000,update_lane_cycles,896
-dpd_estimator_1000,wire_length_um,401745
+dpd_estimator_1000,wire_length_um,402660
 dpd_estimator_1000-idle,bench_lanes,2
 dpd_estimator_1000-idle,bench_pass_cycles,344099
 dpd_estimator_1000-idle,bench_update_cycles,448
-dpd_estimator_1000-idle,cell_area_um2,8414.09
-dpd_estimator_1000-idle,cell_power_mw,0.942093
+dpd_estimator_1000-idle,cell_area_um2,8434.89
+dpd_estimator_1000-idle,cell_power_mw,0.898463
 dpd_estimator_1000-idle,core_area_um2,30373.5
 dpd_estimator_1000-idle,die_area_um2,31146.6
-dpd_estimator_1000-idle,net_power_mw,1.71549
-dpd_estimator_1000-idle,power_mw,10.7155
+dpd_estimator_1000-idle,net_power_mw,1.67186
+dpd_estimator_1000-idle,power_mw,10.6719
 dpd_estimator_1000-idle,update_lane_cycles,896
 dpd_estimator_compact,bench_lanes,2
 dpd_estimator_compact,bench_pass_cycles,344099

@@ -142,11 +142,46 @@ The two placements differ in the free buffers above the gates, and most
 of all in BUFx12f that the builder puts on the feeds of lone free gates
 of the ingest, readout and sequencer (after the tree, seven of the 29 on
 P1 drive one or two gates alone). Sign-off reads P1 0.091 mW, or 10.7%,
-over P2, against the plan's 10%. That miss stands in
-``signoff/pending`` with these figures. The engine's branch, 768 and 776
+over P2, against the plan's 10%. Trial j (section 4) brought the two
+within 2.5%. The engine's branch, 768 and 776
 buffers, is still between passes and no longer enters the idle figure.
 
-4 Flow constraints and port paths
+4 Capture keep-outs
+-------------------
+
+Run r16 on trial g's P1 layout found one global-route edge over its
+adjusted capacity by one track, at 38.2 to 38.8 um by 53.6 to 54.2 um,
+just below the west capture macro and 4 um from its pin edge. The trial
+layouts showed the same at that channel: 0 edges on f's P1, 1 on f's
+P2, 1 on g's P1 and 2 on g's P2, all within 5 um of a capture macro's pin
+edge or its south corner, and every one among the signal nets of the
+logic placed against the pins, with no clock net in the guides there.
+Trial j kept trial g's settings and added soft keep-outs 3 um wide
+along both capture macros' facing pin edges, reaching 6 um below them
+(``flow/channel_keepout.tcl``, c9de9c8), which global placement leaves
+free and legalization may use. The next table gives it on both
+placements.
+
+==============================  =================  =================
+Trial j                         P1                 P2
+==============================  =================  =================
+Global-route edges over         0                  0
+Flow setup and hold             +35.2 / +13.8 ps   +35.1 / +16.7 ps
+Clock buffers (free, engine)    916 (177, 739)     976 (164, 812)
+Idle estimate                   0.841 mW           0.844 mW
+Idle, sign-off                  0.898 mW           0.876 mW
+Mean insertion, skew at SS      run record r17     353.0, 35.6 ps
+==============================  =================  =================
+
+The global route then stored no congestion marker on either placement,
+and the idle power of the two placements came within 2.5% of each
+other, which trial g had missed at 10.7%. Trial j's P1 layout is that of
+run r17 and of the release. Run r16's congestion reports had been left
+in the build folder by the earlier route, since a route without markers
+writes none; the check read them as stale until they were removed, and
+a clean build has none.
+
+5 Flow constraints and port paths
 ---------------------------------
 
 After the tree of trial a the worst endpoint was the engine gate's test
@@ -173,7 +208,7 @@ bound. The release layout then read, on extracted parasitics at SS
 Every input edge has its worst path on the routed layout there, which
 trial t11 gave only up to global route.
 
-5 What was not checked
+6 What was not checked
 ----------------------
 
 Full-activity power was run by sign-off on trial g's P1 layout alone.
