@@ -689,7 +689,7 @@ design that followed.
      - ``make gate-count``, which requires at least 227 load-enable
        gates, and ``gate-count-fault``, which must fail on the grade
        synthesized with the rule of 1.6 to 1.8 (71 gates). Sign-off's
-       full-activity power and area goals (run record r16).
+       full-activity power and area goals (run record r17).
    * - N2
      - The flow hangs each SRAM clock gate beside an ungated leaf of the
        register tree. With the engine gate only the free leaves are
@@ -702,7 +702,7 @@ design that followed.
        regressor gates take engine leaves below the engine gate, and the
        capture and coefficient gates take free leaves.
      - The clock check's offset of each SRAM from the register mean (run
-       record r16). The flow's log line for each SRAM gate,
+       record r17). The flow's log line for each SRAM gate,
        which names its branch.
    * - N3
      - The readout reads the coefficient macro in any cycle that
@@ -749,9 +749,9 @@ design that followed.
        reset stage, and both registers are placed beside the gate.
        Specification section 9.12 derives the budget from the clock
        check's limits.
-     - The clock check's insertion and skew (run record r16).
+     - The clock check's insertion and skew (run record r17).
        Sign-off's setup and hold in the functional and shift modes (run
-       record r16).
+       record r17).
 
 The lockstep found one more fault, in the RTL, before any layout. After
 a pass with no chain enabled the sequencer ends the pass at once, while

@@ -841,15 +841,15 @@ memory map are those of 1.8 cycle for cycle at every port, and it is a
 drop-in for 1.8 at the top in its outline, ports, pins, pin order,
 layers, M7 rule and port budgets. It differs in its REVISION value
 (0x0109), its clock tree, its scan chains, its timing views and its
-power. Its figures come from run r16 (run record r16).
-Release 1.9 is not signed off, since sign-off's mutants and the
-project's global-route check missed in that run. Both misses stand in
-``signoff/pending``, and neither changes a view.
+power. Its figures come from run r17 on the layout of c9de9c8 (run
+record r17). Release 1.9 is not signed off, since sign-off's mutants
+missed in that run. The miss stands in ``signoff/pending`` and changes
+no view.
 
 The top takes the views in the next table for release 1.9. ``make
 VARIANT=1000 views`` builds them in ``build/1000/views``, and the text
 views are kept in ``views/1000/``. Sign-off's ``rebuilt`` check proved
-the kept copies equal to those rebuilt from the layout of run r16.
+the kept copies equal to those rebuilt from the layout of run r17.
 
 =========================  ==============================================
 View                       For release 1.9
@@ -870,16 +870,16 @@ Spare-cell list            the 648 spare cells and the 32 REVISION ties
 The six SRAMs stand where 1.7 and 1.8 have them (section 14). The supply
 mesh, its M9 pins and the M7 rule are those of 1.8. The coupling check
 of section 4 met setup and hold at 1.000 ns with aggressors on the 1,123
-kept tracks, at +43.3 ps of setup at the slow corner and +14.5 ps of
+kept tracks, at +42.7 ps of setup at the slow corner and +15.1 ps of
 hold at the fast corner in functional mode. The static drop at full
-activity is 0.56% on VDD and 0.73% on VSS.
+activity is 0.25% on VDD and 0.38% on VSS.
 
 16.1 Clock tree and engine gate
 -------------------------------
 
 ``clk`` still drives the whole block, and the block has no generated
 clock. The engine gate ``u_engine_gate.u_icg`` is an ICGx5 in its SLVT
-flavour on the clock port's net, placed at x = 98.172 um, y = 55.890 um,
+flavour on the clock port's net, placed at x = 99.036 um, y = 54.000 um,
 the centre of the 6,670 registers behind it. Its output clocks the
 lanes, the basis generator, the quadratic form, the reciprocal, the U, K
 and G files, the P unit with the P macros' gates, the regressor macro's
@@ -887,8 +887,8 @@ gate and the sequencer's update pipeline. The free branch, which feeds
 ingest, readout, pass control and the capture and coefficient macros'
 gates, is padded to the engine's latency. The P and regressor gates
 hang on leaves of the engine's branch, and the capture and coefficient
-gates on leaves of the free branch. The tree has 958 clock buffers (1.8:
-977), 79 of them on the trunk above the first gate or register (1.8:
+gates on leaves of the free branch. The tree has 916 clock buffers (1.8:
+977), 67 of them on the trunk above the first gate or register (1.8:
 200).
 
 The next table gives the tree's figures from the project's clock check
@@ -900,44 +900,45 @@ SS and TT.
 ======  ==============  =========  ===================  ================
 Corner  Insertion (ps)  Skew (ps)  Clock-pin slew (ps)  SRAM offset (ps)
 ======  ==============  =========  ===================  ================
-SS      341.5           43.2       48.9                 12.9
-TT      238.8           26.6       32.6                 7.3
-FF      181.7           22.6       25.3                 5.6
+SS      357.8           46.1       47.1                 16.7
+TT      249.6           32.2       32.9                 15.5
+FF      190.1           24.8       25.5                 13.9
 ======  ==============  =========  ===================  ================
 
-Against 1.8 (section 15) the mean insertion at SS is 7.3 ps longer and
-the skew 3.2 ps larger, while the SRAM clock pins lie 8.4 ps nearer the
+Against 1.8 (section 15) the mean insertion at SS is 23.6 ps longer and
+the skew 6.1 ps larger, while the SRAM clock pins lie 4.6 ps nearer the
 register mean. The timing models carry the insertion delay in their
-arcs. The capacitance of the ``clk`` pin in the SS model is 11.17 fF
+arcs. The capacitance of the ``clk`` pin in the SS model is 12.57 fF
 (1.8: 8.07 fF), since the engine gate now loads the port's net.
 
 The engine gate's enable comes from one register, ``engine_enable``,
 through an OR with the reset term from ``engine_reset``, and
 specification section 9.12 leaves about 285 ps of the period at SS for
-the wire. The next table gives the paths as timed on the layout and
-SPEF of run r16 in functional mode.
+the wire. The next table gives the worst path of each check at each
+corner, as timed on the layout and SPEF of run r17 in functional mode.
 
-==========================================  ======  ==========  =========
-Path                                        Corner  Setup (ps)  Hold (ps)
-==========================================  ======  ==========  =========
-``u_sequencer.engine_enable`` to ``ENA``    SS      +413.5      +426.1
-``u_sequencer.engine_enable`` to ``ENA``    FF      +677.0      +219.4
-``engine_reset`` to ``ENA``                 SS      +420.4      \-
-==========================================  ======  ==========  =========
+========================================  ======  =====  ==========
+Path                                      Corner  Check  Slack (ps)
+========================================  ======  =====  ==========
+``u_sequencer.engine_enable`` to ``ENA``  SS      setup  +288.5
+``engine_reset`` to ``ENA``               SS      hold   +531.3
+``u_sequencer.engine_enable`` to ``ENA``  FF      setup  +621.3
+``u_sequencer.engine_enable`` to ``ENA``  FF      hold   +267.9
+========================================  ======  =====  ==========
 
-At SS the enable register is clocked at 321.3 ps and the gate at
-22.1 ps. The gate's test enable is ``scan_en``, which the functional
-constraints hold at 0 and the shift mode times at 10 ns. The gate is
-therefore open in shift mode.
+At SS the enable register is clocked at 383.3 ps, the latest register
+arrival of the tree. The gate's test enable is ``scan_en``, which the
+functional constraints hold at 0 and the shift mode times at 10 ns. The
+gate is therefore open in shift mode.
 
 16.2 Timing
 -----------
 
-Setup in functional mode is +42.1 ps at SS (1.8: +40.4 ps), +154.0 ps
-at TT and +202.8 ps at FF, and in shift mode +4,089.8 ps at SS. Hold is
-+13.8 ps at FF in both modes (1.8: +14.5 ps), above the block's floor of
+Setup in functional mode is +41.9 ps at SS (1.8: +40.4 ps), +163.0 ps
+at TT and +205.4 ps at FF, and in shift mode +4,107.9 ps at SS. Hold is
++13.3 ps at FF in both modes (1.8: +14.5 ps), above the block's floor of
 +10 ps for the top (section 6). The worst output path at SS is
-``m_axis_tvalid`` at +100.4 ps from ``reset_stage[2]``, through the
+``m_axis_tvalid`` at +88.9 ps from ``reset_stage[2]``, through the
 block-wide reset net.
 
 The timing models are written at SS, TT and FF
@@ -946,14 +947,14 @@ functional mode at 1.000 ns, as in section 1. The constraints as the
 timer read them are ``views/1000/dpd_estimator_func.sdc`` at 1.000 ns
 and ``views/1000/dpd_estimator_shift.sdc``, whose shift clock is the
 10 ns of every build. Note that the SS model gives the ``clk`` pin a
-minimum period of 1,006.3 ps (1.8: 966.3 ps), above the 1.000 ns
-period, while sign-off's setup slack at SS is +42.1 ps. The cause has
+minimum period of 1,003.7 ps (1.8: 966.3 ps), above the 1.000 ns
+period, while sign-off's setup slack at SS is +41.9 ps. The cause has
 not been traced, so a top whose timer checks the model's minimum period
 will see that check fail at SS.
 
-Fill, decap and taps aside, the block holds 59,279 standard cells:
-46,786 RVT (78.9%), 11,024 LVT (18.6%) and 1,469 SLVT (2.5%), against
-81.9%, 16.3% and 1.8% of 59,947 in 1.8. Cell area is 8,414.1 um2 (1.8:
+Fill, decap and taps aside, the block holds 59,449 standard cells:
+47,057 RVT (79.2%), 10,877 LVT (18.3%) and 1,515 SLVT (2.5%), against
+81.9%, 16.3% and 1.8% of 59,947 in 1.8. Cell area is 8,434.9 um2 (1.8:
 8,495.5 um2).
 
 16.3 Power
@@ -972,32 +973,33 @@ rests on typical-only views, so they are estimates.
 Run                    Cell (mW)  Net (mW)   With it     1.8 cell   1.8 net
                                              (mW)        (mW)       (mW)
 =====================  =========  =========  ==========  =========  =========
-Full activity          13.827     16.119     25.119      13.727     16.020
-Idle                   0.942      1.715      10.715      2.335      3.108
-Three-chain workload   13.814     16.107     25.107      13.724     16.017
+Full activity          13.651     15.944     24.944      13.727     16.020
+Idle                   0.898      1.672      10.672      2.335      3.108
+Three-chain workload   13.639     15.935     24.935      13.724     16.017
 =====================  =========  =========  ==========  =========  =========
 
 The goals of the standard cells are 14.0 mW at full activity and
-1.20 mW idle. Idle, the 79 trunk buffers draw 0.529 mW and the registers
+1.20 mW idle. Idle, the 67 trunk buffers draw 0.481 mW and the registers
 0.291 mW, while the engine's registers and the buffers behind the gate
 draw nothing. The engine runs in all but 0.09% of the full-activity
 window and in all but 2,392 of the workload's edges, so the gate saves
-nothing there, and 1.9 draws 0.09 to 0.10 mW more than 1.8.
+nothing there, and the standard cells of 1.9 draw 0.08 to 0.09 mW less
+than 1.8's.
 
 16.4 REVISION, spare cells and scan
 -----------------------------------
 
 REVISION reads 0x0109 from 16 tie cells, TIEHIx1 on bits 0, 3 and 8 and
 TIELOx1 on the others, each with a spare tie of the other kind beside
-it, all within 1.3 um of the gates that read them, as in section 11. The
+it, all within 1.5 um of the gates that read them, as in section 11. The
 spare-cell view lists them with the 648 spare cells, which stand in 54
-groups with every register within 16.8 um of a group. Firmware reads
+groups with every register within 16.5 um of a group. Firmware reads
 0x0109 for release 1.9 and 0x0108 for 1.8.
 
 Scan keeps 16 chains, but the grade now holds 7,603 flops, the engine
 enable and the reset copy being new. Chains 0 to 2 hold 476 flops and
 do not invert, and chains 3 to 15 hold 475 each and invert, as the scan
-shift check traced them in the routed netlist (run record r16). The
+shift check traced them in the routed netlist (run record r17). The
 top's scan patterns must take these lengths and polarities, which differ
 from 1.8's (section 15).
 
@@ -1011,5 +1013,5 @@ clock stops between passes. The enable rises in the cycle after a pass
 begins and falls in the cycle after the pass has ended and the basis
 generator is idle. The standard cells then
 change within a cycle between their idle and full-activity levels
-(0.942 and 13.827 mW on average). The drop figures above are static, at
+(0.898 and 13.651 mW on average). The drop figures above are static, at
 the average power of full activity, and that step was not analysed.

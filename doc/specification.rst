@@ -1050,8 +1050,9 @@ clock branch, on the net of the clock port, and its output
 ``engine_clk`` clocks the units in the next table. The layout places the
 gate at the centre of the registers behind it, those behind the gates
 below it included, and puts its enable register and the reset copy in
-the rows above it, where legalization leaves them within 1.4 um of it
-(run record r16). Each SRAM clock gate is fed from the net of a
+the rows above it. Legalization may move them a few rows, and on the
+release layout the enable register ended four rows below the gate (run
+record r17). Each SRAM clock gate is fed from the net of a
 leaf buffer of its own branch (section 9.4). The P and regressor gates
 hang on engine leaves, and the capture and coefficient gates on free
 leaves.
@@ -1135,9 +1136,9 @@ Enable setup of the gate (ICGx5, rising)    about -75
 Wire                                        about 285
 ==========================================  ============
 
-The enable register and the reset copy stand within 1.4 um of the
-gate, and their wires take little of that share. On the release layout
-the enable path has +413.5 ps of setup slack at SS (run record r16). Hold is met by the same
+The enable register and the reset copy stand a few rows from the gate,
+and their wires take little of that share. On the release layout the
+enable path has +288.5 ps of setup slack at SS (run record r17). Hold is met by the same
 lead. The registers are clocked after the gate, and the gate's enable
 hold in the tables is negative (-16 to -91 ps at SS, -9 to -53 ps at
 FF). The reset copy takes the same path through the same OR and has the

@@ -1116,8 +1116,8 @@ Check                           Runs on                             Result
 ==============================  ==================================  ==============================
 
 The floorplan check reads the grade's value from specification section
-9.12. On the final layout of run r16 its REVISION item read 0x0109 from
-the ties, with 16 ties and 16 spare ties within 1.3 um of the cells that
+9.12. On the final layout of run r17 its REVISION item read 0x0109 from
+the ties, with 16 ties and 16 spare ties within 1.5 um of the cells that
 read their bits, and its four REVISION faults each failed as required.
 ``revision_1000`` also passes on the grade's final netlist.
 
@@ -1145,11 +1145,14 @@ taking 81 s and 43 s.
 inverts the load condition of ``u_sequencer.p_rdata_q``, and passes only
 when the second step finds the difference at that register.
 
-12.6 Results of run r16
+12.6 Results of run r17
 -----------------------
 
-The results of the sign-off and project checks of run r16 on the release
-layout are given in the next table (run record r16).
+The results of the sign-off and project checks of run r17 on the release
+layout, the layout of c9de9c8, are given in the next table (run record
+r17). Run r16 on the first 1.9 layout gave the same figures, with the
+mutants item failed rather than open, and did not run
+``equivalence-open``.
 
 ==============================  ==================================  ==============================
 Check                           Runs on                             Result
@@ -1161,7 +1164,7 @@ Sign-off ``gatesim``            the locked bench on the grade's     24 of 24 ite
 Sign-off ``coverage``           the locked bench with               99.23% of lines, 98.55% of
                                 ``revision_1000`` and               branches (99.2% and 98.3% by
                                 ``held_half`` as extra benches      the locked bench alone)
-Sign-off ``mutants``            30 mutants over all modules and     25 of 30 (bar 26), failed,
+Sign-off ``mutants``            30 mutants over all modules and     25 of 30 (bar 26), open,
                                 20 in control logic                 17 of 20 (bar 14), passed
 ``make port-compare`` and       the grade's RTL against the 1.2     equal at 3,047,125 edges (12
 ``port-compare-power``          RTL in the twelve runs,             runs) and 1,858,195 edges
@@ -1177,6 +1180,9 @@ Sign-off ``mutants``            30 mutants over all modules and     25 of 30 (ba
                                                                     at 71
 ``make reset-beat``             the top-level reset bench on the    15 resets with no error, the
                                 grade's RTL                         fault run fails
+``make equivalence-open``       release 1.9 with the engine clock   passes, and the fault run
+                                always on against release 1.8       finds the difference at
+                                                                    ``u_sequencer.p_rdata_q``
 ==============================  ==================================  ==============================
 
 The survivors of the draw over all modules are 5, 11, 13, 18 and 26, and
@@ -1189,8 +1195,7 @@ the mutant runs build the RTL without assertions. Mutant 11 holds the
 test enable of lane 0's gate at 1, which changes only power, since every
 lane register that holds has its own load enable. Sign-off's proofs of
 mutants 5 and 11 ended undecided, also at patience 8. The miss stands in
-``signoff/pending``. ``equivalence-open`` was not part of run r16
-(section 12.5).
+``signoff/pending``.
 
 12.7 Continuous integration
 ---------------------------
@@ -1339,7 +1344,7 @@ These weaknesses are known and are not held by any bar.
   has not been seen to fail on an enable that falls a cycle early or
   late.
 - Sign-off's mutants catch 25 of 30 on the grade against a bar of 26
-  (run record r16). Survivors 5 (``engine_reset`` stuck at 0) and 11
+  (run record r17). Survivors 5 (``engine_reset`` stuck at 0) and 11
   (lane 0's gate test enable stuck at 1) change no port in any run, and
   the assertion that catches mutant 5 is left out of the mutant runs.
   Neither could be proved equivalent, so the miss stands in

@@ -301,20 +301,21 @@ global route with 9, all on the regressor's crossing (trial t08).
      - \-
      - \-
    * - t13
-     - release 1.9 trials a to i: the engine gate's site and Vt, and the
-       tree above and beside it, on placements P1 and P2 (taken: g on P1)
-     - GDS (f, g), after the tree (a to d, h, i), sign-off idle power of
-       four
+     - release 1.9 trials a to j: the engine gate's site and Vt, the
+       tree above and beside it, and the capture keep-outs, on placements
+       P1 and P2 (taken: j on P1)
+     - GDS (f, g, j), after the tree (a to d, h, i), sign-off idle power
+       of six
      - +35.1 to +35.4 (flow, routed f and g)
      - 0
      - +14.9 to +17.6 (flow, routed f and g)
-     - 0 to 2 (g on P1: 1)
+     - 0 to 2 (g on P1: 1, j: 0)
      - 0
      - 8,414 to 8,467
    * - r16
-     - release 1.9: the engine clock gate on the 1 GHz grade, trial t13
-       g's layout, whole sign-off with the record written, missing mutants (25
-       of 30) and the global-route check
+     - first 1.9 layout, not released: the engine clock gate on the 1 GHz
+       grade, trial t13 g's layout, whole sign-off with the record
+       written, missing mutants (25 of 30) and the global-route check
      - GDS, whole sign-off
      - +42.1
      - 0
@@ -322,6 +323,17 @@ global route with 9, all on the regressor's crossing (trial t08).
      - 1
      - 0
      - 8,414
+   * - r17
+     - release 1.9: soft keep-outs along the capture macros' pin edges,
+       trial t13 j's layout, whole sign-off with the record written,
+       mutants open (25 of 30)
+     - GDS, whole sign-off
+     - +41.9
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 8,435
 
 2 Records
 =========
@@ -376,9 +388,14 @@ global route with 9, all on the regressor's crossing (trial t08).
 - ``t13_1000_engine_gate_trials.rst``: the trials of release 1.9, the
   engine gate's site and flavour and the tree beside it on two
   placements, and the idle spread between them.
-- ``r16_release_1_9.rst``: release 1.9, its layout and sign-off, the
-  engine gate's paths, idle power by branch, the three-chain workload and
-  the two misses.
+- ``r16_release_1_9.rst``: the first layout of release 1.9 and its
+  sign-off, the engine gate's paths, idle power by branch, the
+  three-chain workload, the two misses, and why the layout was not
+  released.
+- ``r17_release_1_9.rst``: release 1.9 on the layout with the capture
+  keep-outs, its sign-off against runs r15 and r16, the engine gate's
+  paths, idle power by branch, the three-chain workload and the mutant
+  miss.
 - ``closing_density.png``: the placement density of the final layout of
   release 1.6, ``closing_density_wide.png`` that of release 1.7 and
   ``closing_density_1000.png`` that of release 1.9,

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. r16_release_1_9.rst
-.. Sign-off run of the engine clock gate
+.. Sign-off run of the first 1.9 layout
 .. ----------------------------------------------------------------------
 
 ============================================
-Run r16: Release 1.9 Layout and Sign-off
+Run r16: Sign-off of the First 1.9 Layout
 ============================================
 
 1 Run
@@ -375,3 +375,24 @@ the miss stands in ``signoff/pending``.
 - Full-activity power was measured on ``full_pass`` alone, in which the
   engine waits in 0.09% of the cycles, so the gate's saving shows only
   in the idle run.
+
+9 Outcome
+=========
+
+This layout was not released. The global-route miss of section 7.2 was
+one of the project's own checks, so ``make signoff`` on it could not
+pass. Commit c9de9c8 then added soft keep-outs along the capture
+macros' facing pin edges (trial record t13, section 4). Run r17 found
+no edge over on the new layout, and release 1.9 took that layout (run
+record r17).
+
+``make signoff VARIANT=1000 SIGNOFF_FLAGS=--release`` from a clean clone
+of 32db1ce, this run's record commit, gave the next lines in 63.5
+minutes. The idle configuration passed its six checks, its record
+included, and of the project's checks only the global-route check
+failed.
+
+::
+
+    SIGNOFF FAIL dpd_estimator_1000 (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+    signoff: failed: signoff-run grt-overflow
