@@ -331,3 +331,22 @@ and the three means tried for the miss. The miss stands open in
 - Full-activity power was measured on ``full_pass`` alone, in which the
   engine waits in 0.09% of the cycles, so the gate's saving shows only
   in the idle run.
+
+Release run
+-----------
+
+``make signoff VARIANT=1000 SIGNOFF_FLAGS=--release`` ran from a clean
+clone of eb1cbda, with the build folder empty, in 53.7 minutes, beside
+CI. Sign-off gave the next lines, the release bars taking the open
+mutants item as a failure.
+
+::
+
+    SIGNOFF FAIL dpd_estimator_1000 (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+    SIGNOFF PARTIAL dpd_estimator_1000-idle (not signed off): 6 passed
+    signoff: failed: signoff-run
+
+The record was compared (20 of 20 figures, and 11 of 11 for the idle
+configuration). Every project check passed. The final DEF equals run
+r17's byte for byte (SHA-256 aaad24a8...). CI (``.ci/run`` with an
+empty HOME) passed 58 of 58 steps at eb1cbda in 24.1 minutes beside it.
