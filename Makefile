@@ -318,6 +318,36 @@ trial-report: $(if $(filter 6_final,$(TRIAL_STAGE)),$(FINAL_SPEF))
 	    $(OPENROAD_EXE) -threads 4 -exit scripts/trial_paths.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE).log 2>&1
 	python3 scripts/trial_report.py $(TRIAL_DIR)/$(TRIAL_STAGE).tsv --fail $(TRIAL_SLACK) | tee $(TRIAL_DIR)/$(TRIAL_STAGE).txt
 
+# Clock arrival at the 1 GHz grade's engine clock gate, and the worst setup
+# and hold paths from its enable and reset registers to its ENA pin, in
+# functional mode on a finished sign-off run's extracted parasitics:
+# make VARIANT=1000 engine-gate-paths GATE_RUN=build/signoff/dpd_estimator_1000.
+# Each corner is timed in a session of its own.
+GATE_RUN     ?= $(POWER_RUN)
+GATE_CELL    ?= u_engine_gate.u_icg
+GATE_ENABLE  ?= u_sequencer.engine_enable
+GATE_RESET   ?= engine_reset
+GATE_CORNERS := SS TT FF
+GATE_DIR      = $(CHECKS_DIR)/engine_gate
+
+# $(call engine_gate_corner,CORNER) times one corner
+define engine_gate_corner
+	@test -f $(GATE_RUN)/parasitics/$(1).spef || { echo "engine-gate-paths: no $(GATE_RUN)/parasitics/$(1).spef"; exit 1; }
+	GATE_LIBERTY="$(call corner_liberty,$(1))" GATE_ODB=$(FINAL_ODB) GATE_SDC=$(FUNC_SDC) \
+	GATE_SPEF=$(GATE_RUN)/parasitics/$(1).spef GATE_CORNER=$(1) GATE_CELL=$(GATE_CELL) \
+	GATE_ENABLE=$(GATE_ENABLE) GATE_RESET=$(GATE_RESET) GATE_OUT=$(GATE_DIR)/$(1).txt GATE_REPORT=$(GATE_DIR)/$(1).rpt \
+	    $(OPENROAD_EXE) -threads 4 -exit scripts/engine_gate_paths.tcl > $(GATE_DIR)/$(1).log 2>&1 \
+	    || { tail -5 $(GATE_DIR)/$(1).log; exit 1; }
+	cat $(GATE_DIR)/$(1).txt
+
+endef
+
+.PHONY: engine-gate-paths
+
+engine-gate-paths: engine-lockstep-variant $(FINAL_ODB)
+	rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
+	$(foreach corner,$(GATE_CORNERS),$(call engine_gate_corner,$(corner)))
+
 # Clock tree cells of a saved stage by branch, with the idle estimate
 # priced from release 1.8: make tree-branches TRIAL_STAGE=4_cts
 .PHONY: tree-branches
