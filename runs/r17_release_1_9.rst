@@ -115,6 +115,67 @@ in sign-off's idle run against this layout's 0.898 mW, so the two
 placements lie within 2.5% of each other, inside the plan's 10%. Trial g's placements had been 10.7% apart (trial record
 t13, section 3).
 
+2.1 Port paths
+--------------
+
+The worst setup path of each port edge was read on this layout at SS
+with ``make VARIANT=1000 trial-report TRIAL_STAGE=6_final
+TRIAL_SLACK=40``, which times the final database with the layout
+constraints on the flow's own extraction. ``scripts/trial_paths.tcl``
+was then run again with the target's inputs and ``TRIAL_SPEF`` set to
+sign-off's SS parasitics of the release run (section 8, Release run).
+The report gave the following lines.
+
+::
+
+    # worst slack 35.0 ps, TNS 0.0 ps
+    # 7603 register clock pins from 337.3 to 383.2 ps, mean 357.7, skew 45.9
+    - west_in     +84.2 ps, s_axis_tvalid -> u_ingest.u_beat_gate.u_icg/ENA, arrives at 999.4 ps
+    - west_out    +48.7 ps, reset_stage[2]$_DFF_P_/QN -> s_axis_tready, arrives at 719.0 ps
+    - east_in     +82.9 ps, m_axis_tready -> u_readout.busy$_SDFFE_PP0P_/D, arrives at 1140.6 ps
+    - east_out    +42.1 ps, reset_stage[2]$_DFF_P_/QN -> m_axis_tvalid, arrives at 600.6 ps
+    - south_in   +134.4 ps, rst_n -> reset_stage[0]$_DFF_P_/D, arrives at 1115.9 ps
+    - scan_in     +45.9 ps, scan_en -> g_lane[1].u_lane.acc_re[14]$_DFFE_PP_/SE, arrives at 1145.6 ps
+    - scan_out   +151.9 ps, u_reciprocal.k_held[38]$_DFFE_PP_/QN -> scan_out[7], arrives at 627.1 ps
+
+These figures replace those of trial record t13, section 5, which were
+read on run r16's layout. The next table gives each edge's worst slack
+on run r16's layout, on this layout with either extraction, and
+sign-off's own slack at the same endpoint in its functional run at SS.
+Both extractions give each edge the same path.
+
+========  ===========  ===========  ===============  ===============
+Edge      r16, flow    r17, flow    r17, sign-off    Sign-off, func,
+          SPEF (ps)    SPEF (ps)    SPEF (ps)        SS (ps)
+========  ===========  ===========  ===============  ===============
+west_in   +87.1        +84.2        +90.8            +92.1
+west_out  +47.2        +48.7        +48.8            +99.9
+east_in   +65.2        +82.9        +80.9            +82.2
+east_out  +47.2        +42.1        +37.8            +88.9
+south_in  +138.0       +134.4       +139.3           +140.7
+scan_in   +87.4        +45.9        +62.6            not timed
+scan_out  +141.8       +151.9       +156.6           +196.7
+========  ===========  ===========  ===============  ===============
+
+On sign-off's parasitics the input edges come within 1.4 ps of
+sign-off's own slack. The output edges come 40.1 to 51.1 ps below it.
+The report counts an output's required time from the early clock arrival
+at the reference register of the port budgets (``u_basis.ring_row[0]``,
+303.4 ps at SS, against a late arrival of 355.9 ps). The cause of the
+difference in the timers was not traced further, and the output figures
+of record are sign-off's. The worst endpoint of the report is
+``g_lane[1].u_lane.k1_upper[31]`` at +35.0 ps (+37.8 ps on sign-off's
+parasitics), where sign-off's worst setup slack is +41.9 ps.
+
+The layout constraints time ``scan_en`` at the functional period with no
+outside setup delay. Sign-off holds it at 0 in functional mode and times
+it at 10 ns in shift mode, where its worst path, to the test enable of
+lane 1's gate, has +4,107.9 ps. Its worst scan input path in functional
+mode is ``scan_in[1]`` at +188.2 ps. Against run r16's layout
+``east_in`` gained 17.7 ps, while ``east_out`` lost 5.1 ps and
+``scan_in`` 41.5 ps, whose worst path now ends at a flip-flop's scan
+enable rather than a gate's. The cause of that loss was not traced.
+
 3 Floorplan and layout
 ======================
 
@@ -166,26 +227,79 @@ record r16, section 4.1.
 4.2 Engine gate paths
 ---------------------
 
-The paths into the engine gate's enable were timed on sign-off's layout
-and SPEF in functional mode, in a timing run of their own. The next
-table gives the worst path of each check at each corner, beside the
-wire share of about 285 ps that specification section 9.12 leaves at
-SS.
+The engine gate and the paths into its enable were timed with
+``make VARIANT=1000 engine-gate-paths GATE_RUN=<run>``, where ``<run>``
+is sign-off's folder of the release run of eb1cbda (section 8, Release
+run), whose layout is this run's. ``scripts/engine_gate_paths.tcl``
+reads the final database, the functional constraints and sign-off's
+extracted parasitics of the corner, one corner per timing session. Sign-off writes one
+extraction for all three corners (its three SPEF files are equal byte
+for byte), so the corners differ in their libraries alone. The gate's
+clock arrival is given in the next table, beside the register clock
+pins of the same session.
 
-==========================================  ======  =====  ===========
-Path                                        Corner  Check  Slack (ps)
-==========================================  ======  =====  ===========
-``u_sequencer.engine_enable`` to ``ENA``    SS      setup  +288.5
-``engine_reset`` to ``ENA``                 SS      hold   +531.3
-``u_sequencer.engine_enable`` to ``ENA``    FF      setup  +621.3
-``u_sequencer.engine_enable`` to ``ENA``    FF      hold   +267.9
-==========================================  ======  =====  ===========
+======  ==============  ==============  ===============  ===============
+Corner  CLK rise (ps)   GCLK rise (ps)  Registers, max   Registers, min
+        max / min       max / min       rise (ps)        rise (ps)
+======  ==============  ==============  ===============  ===============
+SS      28.6 / 24.1     77.1 / 66.1     335.9 to 383.7   284.2 to 333.5
+TT      19.8 / 16.7     52.9 / 45.6     235.3 to 269.2   200.0 to 234.6
+FF      15.8 / 13.3     40.5 / 34.9     178.3 to 204.9   152.5 to 178.3
+======  ==============  ==============  ===============  ===============
 
-At SS the enable register is clocked at 383.3 ps, the latest register
-arrival of the clock check, and the setup slack fell by 125.0 ps from
-run r16's +413.5 ps. It stays above the wire share that the
-specification leaves. ``scan_en`` to the gate's test enable is not timed
-in functional mode, and sign-off's slack item passed in shift mode.
+The gate's clock pin is on the clock port's net, ahead of the first
+trunk buffer. Its clock therefore rises 307.3 ps before the earliest
+register clock pin at SS, 215.5 ps at TT and 162.5 ps at FF.
+
+The worst path of each check from each of the two registers into the
+gate's ``ENA`` pin is given in the next table, beside the wire share of
+about 285 ps that specification section 9.12 leaves at SS.
+
+==============================  =====  ==========  ==========  ==========
+Path to ``ENA``                 Check  SS (ps)     TT (ps)     FF (ps)
+==============================  =====  ==========  ==========  ==========
+``u_sequencer.engine_enable``   setup  +288.5      +501.6      +621.9
+``u_sequencer.engine_enable``   hold   +535.4      +366.8      +267.9
+``engine_reset``                setup  +289.3      +502.4      +621.2
+``engine_reset``                hold   +531.3      +366.4      +269.8
+==============================  =====  ==========  ==========  ==========
+
+The worst setup path at SS leaves the enable register, which is clocked
+at 383.2 ps, and its slack fell by 125.0 ps from run r16's +413.5 ps.
+It stays above the wire share that the specification leaves. The
+report's lines of that path are the following.
+
+::
+
+                    30.2    0.6  383.2 ^ u_sequencer.engine_enable$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         1    1.0   34.6   88.6  471.8 v u_sequencer.engine_enable$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+         1    7.5   81.1   71.8  645.3 ^ _058887_/Y (NAND2x2_ASAP7_75t_R)
+                    82.1    5.0  650.3 ^ u_engine_gate.u_icg/ENA (ICGx5_ASAP7_75t_SL)
+                    58.2    8.0 1024.1 ^ u_engine_gate.u_icg/CLK (ICGx5_ASAP7_75t_SL)
+                          -47.2  938.8   library setup time
+                                 288.5   slack (MET)
+
+The figures at SS and FF repeat those of the first timing run of these
+paths, except for the setup row at FF. That run gave +621.3 ps there
+under the enable register, but the worst setup path at FF comes from
+``engine_reset`` (+621.2 ps here). The same script run in OpenROAD on
+sign-off's own database and libraries gave +621.3 ps for ``engine_reset``
+and +621.9 ps for the enable, and every other figure within 0.2 ps of
+the table. The target reads the PDK's libraries, while sign-off reads
+copies of the SEQ libraries without the ``when`` condition on the clock
+gates' falling arc. Run with sign-off's library lists, the script gave
+the same figures at all three corners. ``scan_en`` to the gate's test
+enable is not timed in functional mode, and sign-off's slack item passed
+in shift mode.
+
+The target stops with a non-zero exit code when it finds no gate, no
+single register of either name or no path of a check. It was run once
+with ``GATE_CELL=u_engine_gate.u_gate``, and make stopped with an exit
+code of 2 after the following line.
+
+::
+
+    Error: engine_gate_paths: no gate u_engine_gate.u_gate in 6_final.odb
 
 4.3 Idle power by branch
 ------------------------
@@ -304,16 +418,18 @@ and the three means tried for the miss. The miss stands open in
 
 - Sign-off is open on mutants (25 of 30), and a release run counts an
   open item as a failure, so release 1.9 is not signed off.
-- The trial report at ``6_final`` was not run on this layout. The
-  endpoints by port edge in trial record t13, section 5, are those of
-  run r16's layout.
+- The trial report at ``6_final`` puts the output edges 40.1 to 51.1 ps
+  below sign-off's on the same parasitics (section 2.1), and the cause
+  in the timers was not traced. Its ``scan_in`` edge is timed by the
+  layout constraints alone, in no mode of sign-off.
 - The SS timing model of the views of 23da72b gives ``clk`` a minimum
   period of 1,003.7 ps, above the 1.000 ns period, while sign-off's
   setup slack at SS is +41.9 ps. The cause has not been traced.
-- The engine gate's enable paths were timed in a run of their own,
-  outside sign-off, and only the worst path of each check at each corner
-  was kept. The gate's own clock arrival on this layout was not
-  recorded.
+- The engine gate's clock arrival and enable paths were timed by
+  ``engine-gate-paths`` outside sign-off, on the one extraction that
+  sign-off gives all three corners (section 4.2). The target is not one
+  of the project checks of ``make signoff``, and it fails on a missing
+  gate, register or path, not on a slack.
 - The clock skew at SS is 46.1 ps, 3.9 ps under the clock check's
   limit, and the tree follows the placement (trial record t13).
 - The three-chain workload power was judged by no goal, and 1.8's figure
