@@ -1188,8 +1188,9 @@ Sign-off ``mutants``            30 mutants over all modules and     25 of 30 (ba
 The survivors of the draw over all modules are 5, 11, 13, 18 and 26, and
 those of the control draw 91, 97 and 102. Mutants 5 and 11 are new in
 1.9. Mutant 5 holds ``engine_reset`` at 0, so the reset no longer holds
-the engine gate open. Every reset is followed by init and every pass
-re-initialises the engine, so no port shows it. The assertion
+the engine gate open. A reset during a pass still reaches the engine,
+and no port shows the mutant from any state that the ports can reach
+(section 12.8). The assertion
 ``a_engine_open_in_reset`` fails every locked run with this mutant, but
 the mutant runs build the RTL without assertions. Mutant 11 holds the
 test enable of lane 0's gate at 1, which changes only power, since every
@@ -1219,6 +1220,143 @@ Step                                    Runs
 ``reset-beat``, ``reset-beat-fault``    the top-level reset bench and its
 with ``wide:`` and ``1000:``            fault on every build
 ======================================  ======================================
+
+12.8 Survivors of release 1.9
+------------------------------
+
+Sign-off's mutants check of the grade catches 25 of 30 mutants over all
+modules and 17 of 20 in control logic, in run r17 on a clean clone of
+eb1cbda and again, with the same draw, in a run of the check alone on
+c71ddc3. Mutant 103 is set aside by the check's own rule. The check's
+netlist of the RTL holds every mutant behind a selector, and it was
+built in Verilator as the check builds it, with the port probe of the
+port comparison and a second probe of the nets named below bound into
+the top. Each survivor was then selected by hand in the twelve locked
+runs, and ``reset`` was also run from the random starts of seeds 1 to 24,
+with the records compared edge by edge with those of the same build with
+no mutant selected. The next table gives each survivor, the first
+register or pin at which it differs from the RTL, the answer of the
+by-hand runs and the reason why no sequence at the ports shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 19 26 18 32
+
+   * - No.
+     - Place and change
+     - First difference
+     - By-hand runs
+     - Test
+   * - 5
+     - ``engine_reset`` stuck at 0 (``dpd_estimator.sv:64``), the reset
+       term of the engine gate.
+     - Pin ENA of ``u_engine_gate.u_icg`` is low in reset while
+       ``engine_enable`` is low, so the engine clock stops there (8 edges
+       of each such reset, 40 edges in ``reset``).
+     - Ports equal in all 12 runs and in all 24 random starts.
+     - None possible at the ports. A reset during a pass still resets
+       the engine at its first edge, since ``engine_enable`` is high
+       then. While the gate is closed, every engine register with a reset
+       holds its reset value but three, which the next pass reloads before
+       use (the basis generator's ``chain`` and ``step``, and the
+       quadratic form's ``partial_upper``, read only with
+       ``partial_valid``). A check bound into the RTL found no other in
+       the twelve runs. Only a start state with the gate closed and an
+       engine register off its reset value shows the mutant. A copy of
+       the RTL with the mutant and ``u_reciprocal.fetch_count`` starting
+       at 5 fails ``saturation`` and ``workload`` with 10 errors from
+       coefficient beat 0, and the unchanged RTL with the same start
+       passes. The bench cannot set a start state, and only the assertion
+       ``a_engine_open_in_reset``, which the mutant runs leave out,
+       catches it.
+   * - 11
+     - Test enable of lane 0's clock gate stuck at 1
+       (``clock_gate.sv:15``).
+     - Pin SE of ``g_lane[0].u_lane.u_gate.u_icg``, so lane 0 is clocked
+       in every engine cycle (10,754 more edges in ``saturation``).
+     - Ports equal in all 12 runs and in all 24 random starts.
+     - None possible. The lane registers that hold a value (the stage 0
+       operands, MR, the accumulators and the coefficient sum) have load
+       enables that are also terms of the gate's enable. Every other lane
+       register is a pipeline stage, clocked at each edge while a token is
+       in stages 0 to 7, so the extra loads are overwritten before a token
+       reads them. Power only.
+   * - 13
+     - Clock inverted at pin CLK of ``u_p.u_p1.u_gate.u_icg``
+       (``sram_clock_gate.sv:18``).
+     - The gated clock of P macro 1 rises at the falling edge, half a
+       cycle early, with the enable of the same cycle.
+     - Ports equal in all 12 runs. The macro's output, read a quarter
+       period after each rising edge, equals the RTL's at every edge. In
+       the same runs without the mutant, none of the 860,486 macro reads
+       of P is followed by an access to the same macro in the next cycle.
+     - None possible in simulation without delays. The early read data
+       stand until the edge that takes them unless the macro is accessed
+       in the cycle after the read. A macro is read only at even words,
+       in every second cycle of pass A and of each row of pass C, and
+       written only at odd words, eight cycles after the reads of the
+       row, so the cycle after a macro read is always an odd-word read
+       from the held upper half. Only timing analysis sees the change.
+   * - 18
+     - ``row_token`` inverted in the ``if`` of ``load_valid``
+       (``dpd_sequencer.sv:562``).
+     - In the check's netlist the inverted condition feeds
+       ``load_valid[0]`` alone, so ``u_sequencer.p_load[0]`` is low in row
+       cycles without a rewrite load and high in every other cycle. Lane
+       0's MR register and clock gate follow it. ``load_lower`` and
+       ``p_lower`` keep the unchanged condition, so no P entry is rounded
+       where the RTL truncates it.
+     - Ports equal in all 12 runs and in all 24 random starts. MR equals
+       the RTL's at all 860,425 reads by a rewrite token.
+     - None possible. MR is read only by a pass C token in stage 5, at the
+       edge after its own load, which the mutant keeps. The extra loads
+       come after that edge, and the missing ones fall in row cycles,
+       where no token reads MR.
+   * - 26
+     - Reset value of ``op_diag[0]`` set to 1 (``dpd_sequencer.sv:577``).
+     - ``u_sequencer.op_diag[0]`` is 1 from reset to the first engine edge
+       of the next pass (1,038 edges in ``saturation``), and then enters
+       stage 0 of lane 0 as a diagonal flag without a valid token.
+     - Ports equal in all 12 runs and in all 24 random starts.
+     - None possible. The flag passes the stages without a token, so the
+       lane clock stays closed for it, and the zero that it selects is
+       written only for a valid pass C token.
+   * - 91
+     - ``~init_count[7]`` stuck at 1 in the coefficient write enable
+       (``dpd_sequencer.sv:837``).
+     - ``u_sequencer.coef_we`` is also high in the second half of init
+       (128 cycles of each init), while ``coef_en`` is low.
+     - Ports equal in all 12 runs.
+     - None possible. The macro's write enable is ``coef_en & coef_we``
+       and the read return flag is ``coef_en & ~coef_we``, so neither
+       changes. The check's proof did not end within its time.
+   * - 97
+     - ``coef_returning`` stuck at 1 as the load condition of
+       ``coef_rdata_q`` (``dpd_sequencer.sv:627``).
+     - ``u_sequencer.coef_rdata_q`` loads at every engine edge and follows
+       the coefficient macro's output, readout reads included.
+     - Ports equal in all 12 runs. The register equals the RTL's at all
+       215,124 reads by error tokens and coefficient updates.
+     - None possible. Each user takes the register at the edge after the
+       sequencer's own read returns, where the mutant loads the same
+       word.
+   * - 102
+     - ``state == COMPUTE`` stuck at 1 in the enable of the basis
+       datapath gate (``dpd_basis.sv:171``).
+     - ``u_basis.u_datapath_gate`` is open in every engine cycle, so the
+       operand, product, rounding and term registers also load outside
+       CAPTURE and COMPUTE, where ``step`` is 15, or 0 after reset.
+     - Ports equal in all 12 runs and in all 24 random starts.
+     - None possible. Every term of a row is formed from the sample taken
+       in CAPTURE, and the loads at step 0 after reset are overwritten at
+       step 0 of COMPUTE before the row is written. Power only.
+
+No survivor changes a port, so the bench and its cases are unchanged.
+Sign-off's design and bench items of the grade, run again on this tree,
+pass 15 of 15 bench items with 5.3 s of simulation for the twelve runs.
+The by-hand runs used the grade alone. No gate-level run, proof or
+sign-off run of the other two builds was made for these survivors, and
+the 24 random starts did not reach a start that shows mutant 5.
 
 13 Known weaknesses
 ===================
@@ -1348,7 +1486,10 @@ These weaknesses are known and are not held by any bar.
   (lane 0's gate test enable stuck at 1) change no port in any run, and
   the assertion that catches mutant 5 is left out of the mutant runs.
   Neither could be proved equivalent, so the miss stands in
-  ``signoff/pending``.
+  ``signoff/pending``. Mutant 5 is not a power change alone. From a
+  power-on state with the engine gate closed it leaves the engine
+  unreset, and a start with ``u_reciprocal.fetch_count`` off zero then
+  gives wrong coefficients (section 12.8). Only the assertion sees that.
 - ``equivalence-open`` proves the copy's netlist, not its RTL. The link
   from the patched RTL to that netlist is the self-check of synthesis
   alone, since equivalence refuses a clock gate with a constant enable
