@@ -3,7 +3,7 @@
 # Lint, simulation, equivalence, views and sign-off runs
 # ----------------------------------------------------------------------
 
-.PHONY: rtl-lint sim model-test unit-engine signoff-run ci-signoff ci-early ci-flow-check floorplan-check
+.PHONY: rtl-lint sim model-test unit-engine signoff-run ci-signoff ci-early ci-flow-check floorplan-check floorplan-faults
 
 CLOCK_PERIOD_NS := $(call design_field,[str(d["clocks"][0]["period_ns"])])
 PYTEST          := python3 -m pytest
@@ -194,6 +194,10 @@ PLACED_FLOORPLAN   := settings,outline,utilization,keepouts,macros,pins,pin_laye
 floorplan-check: $(PLACE_DEF) $(PLACE_NETLIST)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(FLOORPLAN_SETTINGS) --netlist $(PLACE_NETLIST) \
 	    --only $(PLACED_FLOORPLAN)
+
+# The floorplan check on placed designs with one fault each; it must fail
+# on every one
+floorplan-faults: $(PLACE_DEF) $(PLACE_NETLIST)
 	python3 tests/floorplan/faults.py --def $(PLACE_DEF) --work $(CI_DIR)/floorplan_faults --variant $(or $(VARIANT),default)
 	python3 tests/floorplan/revision_faults.py --def $(PLACE_DEF) --netlist $(PLACE_NETLIST) \
 	    --work $(CI_DIR)/revision_faults --variant $(or $(VARIANT),default)
