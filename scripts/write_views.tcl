@@ -29,5 +29,26 @@ if {$view in {func shift}} {
     # clock port's driver, which the model would add to every arc.
     set ::timing_view 1
     read_sdc $::env(VIEW_SDC)
-    write_timing_model -library_name dpd_estimator_$view $views_dir/dpd_estimator_$view.lib
+    set model $views_dir/dpd_estimator_$view.lib
+    write_timing_model -library_name dpd_estimator_$view $model
+
+    # The generator's minimum period of clk keeps clock path pessimism
+    # that the timer removes: on release 1.9 it read 1,003.7 ps at SS
+    # against the timer's least period of 965.0 ps, set by lane paths
+    # below the engine gate and the lane gates. The model takes the
+    # timer's least period of register-to-register paths instead.
+    set least [sta::time_sta_ui [sta::find_clk_min_period [get_clocks clk] 0]]
+    set file [open $model]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[0-9.]+}
+    set found [regsub $pattern $text "\\1[format %.5f $least]\\2[format %.5f $least]" text]
+    if {$found != 1} {
+        puts stderr "write_views.tcl: no minimum period of clk in $model"
+        exit 1
+    }
+    set file [open $model w]
+    puts -nonewline $file $text
+    close $file
+    puts [format "write_views.tcl: minimum period of clk %.2f ps" $least]
 }
