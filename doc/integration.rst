@@ -72,6 +72,43 @@ models leave out the clock port's driving cell, which the model would
 otherwise add to every arc. The models are functional mode only; the
 shift-mode constraints are given for the top's own scan timing.
 
+The minimum period of ``clk`` in each model is the timer's least period
+of the block's register-to-register paths in the same session, with the
+tree propagated, the derates and uncertainty of the constraints and
+common-path pessimism removed. The model generator's own figure kept part
+of the clock path pessimism that the lanes share below the engine gate
+and their own gates, and gave 1,003.7 ps at SS for release 1.9 (run
+record t14). The models are held by ``make model-period`` to within 8 ps
+of the least period that sign-off's parasitics of the same layout give
+(``make signoff-periods``, figures in ``tests/cases/model_period/``). The next table
+gives each model's minimum period beside that figure, and beside
+sign-off's own worst setup slack at SS.
+
+=====  ======  =========  ===========  ==========  ================
+Build  Corner  Model      Sign-off's   Difference  Period less SS
+                          parasitics               setup slack
+=====  ======  =========  ===========  ==========  ================
+1.6    SS      1,071.58   1,066.11     +5.47       1,065.6
+1.6    TT        764.08     761.16     +2.92
+1.6    FF        599.72     597.28     +2.44
+1.7    SS      1,073.97   1,067.42     +6.55       1,067.0
+1.7    TT        765.38     761.42     +3.96
+1.7    FF        599.88     597.27     +2.61
+1.9    SS        965.02     957.60     +7.42         958.1
+1.9    TT        696.78     692.89     +3.89
+1.9    FF        556.99     554.66     +2.33
+=====  ======  =========  ===========  ==========  ================
+
+All figures are in ps, the layouts those of runs r13, r14 and r17. The
+remaining differences come from the extraction. The models are timed on
+the flow's own extraction of the layout, and sign-off extracts the same
+layout again with the kit's rules, which reads the slowest paths up to
+7.4 ps faster at SS. The released 1.6 and 1.7 models gave 1,072.75 and
+1,073.97 ps at SS, about 7 ps above sign-off's figure for the same
+reason, and 1.6's also held 1.2 ps of the generator's pessimism. At SS,
+TT and FF sign-off's own worst setup slack is that of a port path, so
+the figure of sign-off's parasitics is the one used at every corner.
+
 2 Placement
 ===========
 
@@ -917,14 +954,19 @@ specification section 9.12 leaves about 285 ps of the period at SS for
 the wire. The next table gives the worst path of each check at each
 corner, as timed on the layout and SPEF of run r17 in functional mode.
 
-========================================  ======  =====  ==========
-Path                                      Corner  Check  Slack (ps)
-========================================  ======  =====  ==========
-``u_sequencer.engine_enable`` to ``ENA``  SS      setup  +288.5
-``engine_reset`` to ``ENA``               SS      hold   +531.3
-``u_sequencer.engine_enable`` to ``ENA``  FF      setup  +621.3
-``u_sequencer.engine_enable`` to ``ENA``  FF      hold   +267.9
-========================================  ======  =====  ==========
+==================================  =====  =======  =======  =======
+Path to ``ENA``                     Check  SS (ps)  TT (ps)  FF (ps)
+==================================  =====  =======  =======  =======
+from ``u_sequencer.engine_enable``  setup  +288.5   +501.6   +621.9
+from ``u_sequencer.engine_enable``  hold   +535.4   +366.8   +267.9
+from ``engine_reset``               setup  +289.3   +502.4   +621.2
+from ``engine_reset``               hold   +531.3   +366.4   +269.8
+==================================  =====  =======  =======  =======
+
+The figures come from ``make VARIANT=1000 engine-gate-paths`` on the
+layout and sign-off's parasitics of run r17 (run record r17, section
+4.2). The gate's clock pin is reached at 28.6 ps at SS (late, rise) and
+its output at 77.1 ps.
 
 At SS the enable register is clocked at 383.3 ps, the latest register
 arrival of the tree. The gate's test enable is ``scan_en``, which the
@@ -946,11 +988,10 @@ The timing models are written at SS, TT and FF
 functional mode at 1.000 ns, as in section 1. The constraints as the
 timer read them are ``views/1000/dpd_estimator_func.sdc`` at 1.000 ns
 and ``views/1000/dpd_estimator_shift.sdc``, whose shift clock is the
-10 ns of every build. Note that the SS model gives the ``clk`` pin a
-minimum period of 1,003.7 ps (1.8: 966.3 ps), above the 1.000 ns
-period, while sign-off's setup slack at SS is +41.9 ps. The cause has
-not been traced, so a top whose timer checks the model's minimum period
-will see that check fail at SS.
+10 ns of every build. The SS model gives the ``clk`` pin a minimum
+period of 965.0 ps, 7.4 ps above the least period of sign-off's
+parasitics (section 1). The views of 23da72b gave 1,003.7 ps, above the
+1.000 ns period, from the generator's own figure (run record t14).
 
 Fill, decap and taps aside, the block holds 59,449 standard cells:
 47,057 RVT (79.2%), 10,877 LVT (18.3%) and 1,515 SLVT (2.5%), against

@@ -396,6 +396,9 @@ global route with 9, all on the regressor's crossing (trial t08).
   keep-outs, its sign-off against runs r15 and r16, the engine gate's
   paths, idle power by branch, the three-chain workload and the mutant
   miss.
+- ``t14_1000_model_period.rst``: the minimum period of the 1.9 timing
+  models traced to the model generator and the extraction, and the
+  models of all three builds held to sign-off's parasitics.
 - ``closing_density.png``: the placement density of the final layout of
   release 1.6, ``closing_density_wide.png`` that of release 1.7 and
   ``closing_density_1000.png`` that of release 1.9,
