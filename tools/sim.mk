@@ -60,3 +60,12 @@ export UNIT_SIM UNIT_PARAMETER UNIT_DEFINE
 # {top}. One thread a run, since the check runs four of them side by side.
 ENGINE_LOCKSTEP_SIM = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -f {files} --top {top} --seed {seed}
 export ENGINE_LOCKSTEP_SIM
+
+# ----------------------------------------------------------------------
+# RTL bench without assertions
+# ----------------------------------------------------------------------
+
+# A fault run whose failure must come from the bench's checks at the
+# ports, with the RTL's assertions left out
+RTL_BENCH_SIM_NO_ASSERT = $(RTL_BENCH_SIM) --no-assert
+export RTL_BENCH_SIM_NO_ASSERT
