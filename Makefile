@@ -416,7 +416,7 @@ OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-ch
                   port-compare-power unit-engine unit-ingest unit-ingest-fault model-test cases-regenerate revision-check \
                   revision-check-other revision-check-base revision-check-gates held-half-check \
                   held-half-check-gates held-half-fault spare-reach reset-beat reset-beat-fault floorplan-faults \
-                  model-period model-period-fault \
+                  model-period model-period-fault engine-start \
                   $(if $(filter 1000,$(VARIANT)),revision-check-wide gate-count gate-count-fault engine-lockstep \
                   engine-lockstep-fault equivalence-open equivalence-open-fault)
 
@@ -744,6 +744,32 @@ reset-beat-fault:
 	         tail -20 $(RESET_BEAT_DIR)/fault/run.log; exit 1; }
 	grep '^tb_reset_beat: scenario [0-9]*, [0-9]* errors$$' $(RESET_BEAT_DIR)/fault/run.log
 	@echo "reset-beat-fault: the bench fails on $(INGEST_FAULT_PATCH)"
+
+# The top-level bench from a power-on state with the reciprocal's K index
+# at 5 and, on the grade, the engine gate closed. It plays the saturation
+# case after a reset of the minimum length, whose coefficients match only
+# if the reset has reached the engine.
+ENGINE_START_DIR  := $(CHECKS_DIR)/engine_start
+ENGINE_START_CASE := saturation
+engine_start_sim   = $(subst {files},$(1),$(subst {top},tb_engine_start,$(subst {seed},1,$(2)))) \
+                     +period_ns=$(CLOCK_PERIOD_NS) +test=$(ENGINE_START_CASE)
+
+# $(call engine_start_files,FOLDER,RTL_FILES) writes the option file of a run
+define engine_start_files
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),$(subst {name},$(define),$(UNIT_DEFINE))) $(2) $(MACRO_MODELS) \
+	    $(CELL_MODELS) tb/tb_engine_start.sv > $(1)/files.f
+endef
+
+.PHONY: engine-start
+
+engine-start:
+	rm -rf $(ENGINE_START_DIR)/bench && mkdir -p $(ENGINE_START_DIR)/bench
+	$(call engine_start_files,$(ENGINE_START_DIR)/bench,$(RTL_FILES))
+	$(call engine_start_sim,$(ENGINE_START_DIR)/bench/files.f,$(RTL_BENCH_SIM)) > $(ENGINE_START_DIR)/bench/run.log 2>&1 \
+	    || { tail -20 $(ENGINE_START_DIR)/bench/run.log; exit 1; }
+	grep -qx 'tb_engine_start: PASS' $(ENGINE_START_DIR)/bench/run.log \
+	    || { tail -20 $(ENGINE_START_DIR)/bench/run.log; echo "engine-start: no PASS"; exit 1; }
+	grep '^tb_engine_start: [0-9]* edges' $(ENGINE_START_DIR)/bench/run.log
 
 # Spare cells left free near the response and status registers, for a
 # later change of the read logic
