@@ -418,7 +418,7 @@ OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-ch
                   held-half-check-gates held-half-fault spare-reach reset-beat reset-beat-fault floorplan-faults \
                   model-period model-period-fault engine-start \
                   $(if $(filter 1000,$(VARIANT)),revision-check-wide gate-count gate-count-fault engine-lockstep \
-                  engine-lockstep-fault equivalence-open equivalence-open-fault)
+                  engine-lockstep-fault equivalence-open equivalence-open-fault engine-start-fault)
 
 .PHONY: $(OWN_CHECKS) revision-check-wide idle-signoff-run
 
@@ -760,7 +760,7 @@ define engine_start_files
 	    $(CELL_MODELS) tb/tb_engine_start.sv > $(1)/files.f
 endef
 
-.PHONY: engine-start
+.PHONY: engine-start engine-start-fault
 
 engine-start:
 	rm -rf $(ENGINE_START_DIR)/bench && mkdir -p $(ENGINE_START_DIR)/bench
@@ -770,6 +770,29 @@ engine-start:
 	grep -qx 'tb_engine_start: PASS' $(ENGINE_START_DIR)/bench/run.log \
 	    || { tail -20 $(ENGINE_START_DIR)/bench/run.log; echo "engine-start: no PASS"; exit 1; }
 	grep '^tb_engine_start: [0-9]* edges' $(ENGINE_START_DIR)/bench/run.log
+
+# The same bench must fail with the reset term dropped from the engine
+# gate's enable, from the first coefficient beat on and on the east port
+# alone. The RTL's
+# assertions are left out, since one of them sees the fault at once.
+ENGINE_START_FAULT := tests/faults/engine_reset_lost.patch
+
+engine-start-fault:
+	@test "$(VARIANT)" = 1000 || { echo "$@: only the 1 GHz grade has the engine clock gate, run it with VARIANT=1000"; exit 1; }
+	rm -rf $(ENGINE_START_DIR)/fault && mkdir -p $(ENGINE_START_DIR)/fault
+	cp --parents $(RTL_FILES) $(ENGINE_START_DIR)/fault/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ENGINE_START_DIR)/fault -i $(CURDIR)/$(ENGINE_START_FAULT)
+	$(call engine_start_files,$(ENGINE_START_DIR)/fault,$(addprefix $(ENGINE_START_DIR)/fault/,$(RTL_FILES)))
+	$(call engine_start_sim,$(ENGINE_START_DIR)/fault/files.f,$(RTL_BENCH_SIM_NO_ASSERT)) \
+	    > $(ENGINE_START_DIR)/fault/run.log 2>&1 || :
+	grep -q '^tb_engine_start: ERROR edge [0-9]*: coefficient beat 0: ' $(ENGINE_START_DIR)/fault/run.log \
+	    && grep -qE '^tb_engine_start: FAIL, [0-9]+ errors$$' $(ENGINE_START_DIR)/fault/run.log \
+	    && test -z "$$(grep '^tb_engine_start: ERROR' $(ENGINE_START_DIR)/fault/run.log \
+	                   | grep -v ': coefficient beat [0-9]*: \|: response [0-9]*: ')" \
+	    || { echo "engine-start-fault: the bench must fail on the east port alone, from coefficient beat 0"; \
+	         tail -20 $(ENGINE_START_DIR)/fault/run.log; exit 1; }
+	grep '^tb_engine_start: ERROR' $(ENGINE_START_DIR)/fault/run.log
+	@echo "engine-start-fault: the bench fails on $(ENGINE_START_FAULT)"
 
 # Spare cells left free near the response and status registers, for a
 # later change of the read logic
