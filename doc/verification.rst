@@ -1358,6 +1358,32 @@ The by-hand runs used the grade alone. No gate-level run, proof or
 sign-off run of the other two builds was made for these survivors, and
 the 24 random starts did not reach a start that shows mutant 5.
 
+``make engine-start`` runs the testbench ``tb/tb_engine_start.sv`` on
+the RTL of the build that make names. Before the first edge it deposits
+a power-on state: the reset stages at 0, the sequencer, the ingest and
+the basis generator idle with no set held, ``u_reciprocal.fetch_count``
+at 5 and, on the grade, the engine enable and the gate's reset term at
+0, so that the gate is closed. It then applies a reset of the minimum
+length of 8 cycles and plays ``saturation`` at the ports, checking every
+coefficient beat and response against the case's expected files. The
+target passes on all three builds in 116,237 edges, and took 1.3 to
+2.3 s on each build in two runs of the three.
+
+``make VARIANT=1000 engine-start-fault`` applies
+``tests/faults/engine_reset_lost.patch``, which holds ``engine_reset``
+at 0 as mutant 5 does, builds the copy without assertions and passes
+only when the bench fails from coefficient beat 0 and on the east port
+alone. It fails with 17 errors in 1.4 to 1.5 s: all 16 coefficient beats, and
+response 1, whose low bits read unknown. With the assertions left in,
+``a_engine_open_in_reset`` also fails from edge 3. In a trial run with
+every register started at 0 rather than unknown, the fault gave the same
+first coefficient beat as the by-hand run above (0xffc2704b007f4091),
+and it passed without the start value of ``fetch_count``. ``make
+signoff`` runs ``engine-start`` on every build and the fault target on
+the grade, and CI runs neither. The check is the project's own and lies
+outside sign-off's bench, so sign-off's mutant count of the grade stays
+25 of 30.
+
 13 Known weaknesses
 ===================
 
@@ -1489,7 +1515,8 @@ These weaknesses are known and are not held by any bar.
   ``signoff/pending``. Mutant 5 is not a power change alone. From a
   power-on state with the engine gate closed it leaves the engine
   unreset, and a start with ``u_reciprocal.fetch_count`` off zero then
-  gives wrong coefficients (section 12.8). Only the assertion sees that.
+  gives wrong coefficients (section 12.8). Sign-off's bench does not see
+  that, and ``engine-start`` now covers it from such a start.
 - ``equivalence-open`` proves the copy's netlist, not its RTL. The link
   from the patched RTL to that netlist is the self-check of synthesis
   alone, since equivalence refuses a clock gate with a constant enable
