@@ -32,7 +32,8 @@ derivative, and are given in section 3. Rows M1 and M2 come from the
 review of the release 1.8 plan, the 1 GHz grade of the derivative, and
 are given in section 4. Rows N1 to N5 come from the review of the
 release 1.9 plan, the grade's engine clock gate, and are given in
-section 5.
+section 5. Rows Q1 to Q5 come from the review of the plan that finishes
+release 1.9, and are given in section 6.
 
 2 Findings
 ==========
@@ -761,3 +762,95 @@ where the RTL without the gate reaches idle six edges later. The enable
 now also holds while the basis generator is busy.
 ``make engine-lockstep`` found the fault in the runs ``enables`` and
 ``read_behind``.
+
+6 Review of the release 1.9 sign-off plan
+=========================================
+
+The plan for signing off release 1.9 keeps its RTL, layout and REVISION
+0x0109. It reads each surviving mutant of sign-off's draw to its cause,
+adds a test where a port can show one, and traces the SS timing model's
+minimum period of 1,003.7 ps, above the 1.000 ns clock. The review of the
+plan found the five faults listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - A new case that begins with a locked case byte for byte adds no
+       traffic. Entry 0 of every case holds its cycle limit and expected
+       totals (479,990 cycles, 32 coefficient beats and 40 responses for
+       ``config``), and every case closes with the end operation, which
+       waits for those totals, idles 200 cycles, checks for a pending pass
+       and ends the run. Traffic after it never runs, and a changed entry
+       0 no longer matches the locked case.
+     - high
+     - No case is appended to a locked case. A new case enters the bench
+       itself, played after a run's locked case has ended and passed its
+       end checks, or as an added check, and the bench's lock item then
+       stands in ``signoff/pending`` until the locked copy is renewed.
+     - No survivor changes a port from a state that a reset reaches
+       (verification plan section 12.8), so the bench and its cases are
+       unchanged and no lock item is open. Sign-off's design and bench
+       items on the unchanged bench.
+   * - Q2
+     - A 'tool:' row leaves the mutants item open, a release run counts an
+       open item as a failure, and a project proof does not change
+       sign-off's count, so a release declared after the project's own
+       tests and proofs would be one that sign-off gives as FAIL. The
+       extra benches count outside a release only, and run r17 gave no
+       figure for the release run's own draw.
+     - high
+     - The count that binds is sign-off's own at a release, recorded
+       before and after the work, and a release needs 26 of 30 from the
+       twelve runs of the bench.
+     - The release run of eb1cbda: 25 of 30 and 17 of 20 (verification
+       plan section 12.8). The release run of the last commit (run
+       record r18).
+   * - Q3
+     - Sign-off's mutants check already tries to prove each survivor
+       equivalent, so a project proof of a survivor copies that check,
+       and the check's documented behaviour on a large design (the
+       analysis may not finish, and the bars allow for survivors) is not
+       a fault of the command.
+     - high
+     - The project writes no proof of a survivor. Each cause is given in
+       the verification plan, and a 'tool:' row stands only where a
+       fault of the command itself is shown.
+     - The survivor table of verification plan section 12.8, each with
+       its by-hand run. The check's own proof and set-aside commands run
+       by hand with longer limits, and the check run with ``patience`` at
+       4 and 60, which left its limits at 20 s and 15 s (section 12.8).
+   * - Q4
+     - A guard for a proof, a mutant at the same place that a port does
+       show, cannot exist. Reading clock gates as load enables removes
+       mutant 13's inverted clock by construction, a stuck
+       ``engine_reset`` changes only the gate's clock, and lane 0's test
+       enable stuck at 0 is the normal function.
+     - medium
+     - No such proof is written. Mutant 13 is listed as acting in timing
+       only, with the schedule's reason, and mutant 11 as power only.
+     - Verification plan section 12.8. Its by-hand runs found that
+       mutant 5 is not power only: from a power-on state with the gate
+       closed the engine stays unreset, which ``make engine-start`` now
+       covers on every build, and whose fault run fails on the mutant's
+       change.
+   * - Q5
+     - A bound of "no greater than the period" passes a model still
+       37 ps above what sign-off's slack implies. At SS a model
+       consistent with sign-off gives at most 1,000 less 41.9, or
+       958.1 ps, and 1.9's gives 1,003.7 ps, while the released 1.6 and
+       1.7 models exceed their figures by about 7 ps and both pass the
+       loose bound.
+     - medium
+     - The models may differ by 8 ps at most from the least period that
+       sign-off's parasitics give at SS, TT and FF, in all three builds,
+       and the cause of the 7 ps of 1.6 and 1.7 is given.
+     - ``make model-period`` on the committed views, in CI, which fails
+       on the SS model of 23da72b (``make model-period-fault``). Run
+       record t14, and integration notes section 1.

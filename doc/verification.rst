@@ -1384,6 +1384,30 @@ the grade, and CI runs neither. The check is the project's own and lies
 outside sign-off's bench, so sign-off's mutant count of the grade stays
 25 of 30.
 
+The count that binds a release is that of the twelve locked runs alone,
+since the extra benches (``revision_1000`` and ``held_half``) count only
+outside a release. The release run of eb1cbda caught 25 of 30 over all
+modules (survivors 5, 11, 13, 18 and 26) and 17 of 20 in control logic
+(survivors 91, 97 and 102, with 103 set aside), the same as run r17 with
+the extra benches, and its mutants item failed with the note that the
+design's own bench binds at a release. The release run of this work's
+last commit gives the count after it (run record r18).
+
+The check's proofs of mutants 5 and 11 end at their CPU limit of 20 s
+with empty logs, and its set-aside analyses, which look for a change
+that shows only at idle RAM pins or when a gate's test pin rises, end at
+15 s. Their command lines were run by hand on the check's own files with
+longer limits. The proofs end in 25 s of CPU with a counterexample
+(mutant 5 in frame 3, mutant 11 in frame 0), so more time would not prove
+either equivalent. The set-aside analysis of mutant 11 proves its
+property in 752 s, while that of mutant 5 was still open when its limit
+of 1,800 s ran out. Runs of the check with ``patience`` at 4 and at 60,
+from configurations that were not committed, wrote the same limits of
+20 s and 15 s into the command lines, although sign-off's help says that
+``patience`` multiplies every tool's time-out. Raising ``patience``
+would therefore change nothing, so it was not committed, and the mutants
+item stands in ``signoff/pending`` as a fault of the command.
+
 13 Known weaknesses
 ===================
 
