@@ -285,11 +285,11 @@ update-views: $(TEXT_VIEWS)
 # run (make [VARIANT=...] signoff-periods PERIOD_RUN=build/signoff/NAME)
 # and committed; model-period-fault must fail on the SS model of 23da72b.
 PERIOD_RUN          ?= $(POWER_RUN)
-PERIOD_FIGURES      := tests/cases/model_period/least_period_$(or $(VARIANT),default).csv
+PERIOD_FIGURES      := tests/cases/least_period_$(or $(VARIANT),default).csv
 PERIOD_DIR           = $(CHECKS_DIR)/periods
-MODEL_PERIOD_BUILDS := default=views,tests/cases/model_period/least_period_default.csv \
-                       wide=views/wide,tests/cases/model_period/least_period_wide.csv \
-                       1000=views/1000,tests/cases/model_period/least_period_1000.csv
+MODEL_PERIOD_BUILDS := default=views,tests/cases/least_period_default.csv \
+                       wide=views/wide,tests/cases/least_period_wide.csv \
+                       1000=views/1000,tests/cases/least_period_1000.csv
 MODEL_PERIOD_FAULT  := 23da72b
 
 # $(call least_period,CORNER) times one corner in a session of its own

@@ -80,9 +80,10 @@ of the clock path pessimism that the lanes share below the engine gate
 and their own gates, and gave 1,003.7 ps at SS for release 1.9 (run
 record t14). The models are held by ``make model-period`` to within 8 ps
 of the least period that sign-off's parasitics of the same layout give
-(``make signoff-periods``, figures in ``tests/cases/model_period/``). The next table
-gives each model's minimum period beside that figure, and beside
-sign-off's own worst setup slack at SS.
+(``make signoff-periods``, figures in
+``tests/cases/least_period_*.csv``). The next table gives each model's
+minimum period beside that figure, and beside sign-off's own worst setup
+slack at SS.
 
 =====  ======  =========  ===========  ==========  ================
 Build  Corner  Model      Sign-off's   Difference  Period less SS

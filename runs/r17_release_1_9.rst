@@ -424,7 +424,8 @@ and the three means tried for the miss. The miss stands open in
   layout constraints alone, in no mode of sign-off.
 - The SS timing model of the views of 23da72b gives ``clk`` a minimum
   period of 1,003.7 ps, above the 1.000 ns period, while sign-off's
-  setup slack at SS is +41.9 ps. The cause has not been traced.
+  setup slack at SS is +41.9 ps. Trial record t14 traces it to the model
+  generator, and the views rebuilt at 53ad2a9 give 965.0 ps.
 - The engine gate's clock arrival and enable paths were timed by
   ``engine-gate-paths`` outside sign-off, on the one extraction that
   sign-off gives all three corners (section 4.2). The target is not one

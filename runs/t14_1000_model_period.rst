@@ -80,8 +80,8 @@ period lines changed.
 
 ``make signoff-periods`` times sign-off's parasitics of each release
 layout (``scripts/least_period.tcl``) and writes the figures into
-``tests/cases/model_period/``, and ``make model-period`` holds every committed model
-to within 8 ps of them. The next table gives the models before and after.
+``tests/cases/least_period_*.csv``, and ``make model-period`` holds
+every committed model to within 8 ps of them. The next table gives the models before and after.
 
 =====  ======  ===========  ==========  =============
 Build  Corner  Before (ps)  After (ps)  Sign-off's
