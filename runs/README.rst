@@ -334,6 +334,17 @@ global route with 9, all on the regressor's crossing (trial t08).
      - 0
      - 0
      - 8,435
+   * - r18
+     - release run of 1.9 at 31d0850: r17's layout rebuilt byte for
+       byte, views with the timer's least period, mutants failed at a
+       release (25 of 30)
+     - GDS, whole sign-off
+     - +41.9
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 8,435
 
 2 Records
 =========
@@ -396,6 +407,9 @@ global route with 9, all on the regressor's crossing (trial t08).
   keep-outs, its sign-off against runs r15 and r16, the engine gate's
   paths, idle power by branch, the three-chain workload and the mutant
   miss.
+- ``r18_release_1_9.rst``: the release run of 1.9 after the survivors
+  were read to their causes and the timing models fixed, with sign-off's
+  mutant count at a release before and after.
 - ``t14_1000_model_period.rst``: the minimum period of the 1.9 timing
   models traced to the model generator and the extraction, and the
   models of all three builds held to sign-off's parasitics.
