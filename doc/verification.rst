@@ -1532,11 +1532,13 @@ These weaknesses are known and are not held by any bar.
   has not been seen to fail on an enable that falls a cycle early or
   late.
 - Sign-off's mutants catch 25 of 30 on the grade against a bar of 26
-  (run record r17). Survivors 5 (``engine_reset`` stuck at 0) and 11
-  (lane 0's gate test enable stuck at 1) change no port in any run, and
-  the assertion that catches mutant 5 is left out of the mutant runs.
-  Neither could be proved equivalent, so the miss stands in
-  ``signoff/pending``. Mutant 5 is not a power change alone. From a
+  (run records r17 and r18). Survivors 5 (``engine_reset`` stuck at 0)
+  and 11 (lane 0's gate test enable stuck at 1) change no port in any
+  run, and the assertion that catches mutant 5 is left out of the mutant
+  runs. Neither is equivalent, and the check's analysis that would set
+  mutant 11 aside stops at its CPU limit, which ``patience`` does not
+  raise (section 12.8), so the miss stands in ``signoff/pending``.
+  Mutant 5 is not a power change alone. From a
   power-on state with the engine gate closed it leaves the engine
   unreset, and a start with ``u_reciprocal.fetch_count`` off zero then
   gives wrong coefficients (section 12.8). Sign-off's bench does not see
