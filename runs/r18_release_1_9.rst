@@ -90,12 +90,40 @@ passed 60 of 60 in 953 s (15.9 minutes). An earlier release candidate,
 generator does not write; 31d0850 keeps them as files beside the case
 folders, and the release run of 838b3c2 was stopped.
 
-5 Not run or not checked
+5 Releases 1.6 and 1.7 with the new views
+=========================================
+
+The views of 1.6 and 1.7 changed in their minimum period lines, and
+their ``make signoff`` gained ``floorplan-faults``, ``model-period`` and
+``engine-start``. Each was therefore signed off again from a clean clone
+of d90675a beside the lock, one after the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 11 11
+
+   * - Command
+     - Verdict
+     - Time (min)
+     - Exit code
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - ``SIGNOFF PASS dpd_estimator_compact-lp: 31 passed``
+     - 46.5
+     - 0
+   * - ``make signoff VARIANT=wide SIGNOFF_FLAGS=--release``
+     - ``SIGNOFF PASS dpd_estimator_wide: 31 passed``
+     - 60.1
+     - 0
+
+Both compared their records (19 of 19 and 20 of 20) and rebuilt views
+(8 of 8), their idle configurations passed 6 checks each with their
+records, every project check passed, and the final DEFs equal runs
+r13's and r14's byte for byte (297fa08c... and dfaa6206...).
+
+6 Not run or not checked
 ========================
 
 - Release 1.9 is not signed off. The mutant count at a release is 25 of
   30 against 26, before and after this work.
-- No gate-level run or sign-off run of 1.6 or 1.7 was made; their views
-  changed in the minimum period lines alone, and ``make`` and ``make
-  VARIANT=wide`` rebuilt their final DEFs byte for byte (trial record
-  t14).
+- The release runs of 1.6 and 1.7 ran at d90675a, a documents-only
+  commit after 31d0850.
