@@ -413,8 +413,8 @@ CHECKS_DIR     := $(BUILD)/checks
 RESERVED_M7    := $(shell sed -n 's/^export RESERVED_M7_OFFSET *= *//p' flow/config.mk)
 OWN_CHECKS     := floorplan-final revision-ties-faults scan-shift-check xprop-check xprop-check-synth vt-mix \
                   clock-check clock-faults m7-coupling grt-overflow grt-faults full-pass reset-starts port-compare \
-                  port-compare-power unit-engine unit-ingest unit-ingest-fault model-test cases-regenerate revision-check \
-                  revision-check-other revision-check-base revision-check-gates held-half-check \
+                  port-compare-power unit-engine unit-ingest unit-ingest-fault unit-readout-boundary-fault model-test \
+                  cases-regenerate revision-check revision-check-other revision-check-base revision-check-gates held-half-check \
                   held-half-check-gates held-half-fault spare-reach reset-beat reset-beat-fault floorplan-faults \
                   model-period model-period-fault engine-start \
                   $(if $(filter 1000,$(VARIANT)),revision-check-wide gate-count gate-count-fault engine-lockstep \
@@ -685,6 +685,26 @@ unit-ingest:
 	    tail -1 $(UNIT_DIR)/ingest/run$$seed.log | grep -qx 'tb_ingest_readout: PASS'; \
 	done
 
+# $(call ingest_fault,FOLDER,PATCH,SECTION) runs seeds 1 to 3 on a copy of
+# the unit's sources with PATCH applied. Each seed must report no error
+# before SECTION and then end with FAIL, so that SECTION alone catches the
+# fault.
+define ingest_fault
+	rm -rf $(UNIT_DIR)/$(1) && mkdir -p $(UNIT_DIR)/$(1)
+	cp --parents $(INGEST_UNIT_FILES) $(UNIT_DIR)/$(1)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(UNIT_DIR)/$(1) -i $(CURDIR)/$(2)
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),$(subst {name},$(define),$(UNIT_DEFINE))) \
+	    $(addprefix $(UNIT_DIR)/$(1)/,$(INGEST_UNIT_FILES)) > $(UNIT_DIR)/$(1)/files.f
+	for seed in 1 2 3; do \
+	    $(call ingest_sim,$(UNIT_DIR)/$(1)/files.f,$$seed) > $(UNIT_DIR)/$(1)/run$$seed.log 2>&1 || :; \
+	    grep -qx 'tb_ingest_readout: 0 errors before the $(3)' $(UNIT_DIR)/$(1)/run$$seed.log \
+	        && tail -1 $(UNIT_DIR)/$(1)/run$$seed.log | grep -qE '^tb_ingest_readout: FAIL, [0-9]+ errors$$' \
+	        || { echo "$@: seed $$seed must pass up to the $(3) and fail on them"; \
+	             tail -20 $(UNIT_DIR)/$(1)/run$$seed.log; exit 1; }; \
+	done
+	@echo "$@: the bench fails on $(2) with seeds 1 to 3, and only from the $(3)"
+endef
+
 # The ingest unit bench must fail with a beat register that keeps its beat
 # through reset, on the checks of beats ahead of a reset alone
 INGEST_FAULT_PATCH := tests/faults/reset_beat_keep.patch
@@ -692,19 +712,17 @@ INGEST_FAULT_PATCH := tests/faults/reset_beat_keep.patch
 .PHONY: unit-ingest-fault
 
 unit-ingest-fault:
-	rm -rf $(UNIT_DIR)/ingest_fault && mkdir -p $(UNIT_DIR)/ingest_fault
-	cp --parents $(INGEST_UNIT_FILES) $(UNIT_DIR)/ingest_fault/
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(UNIT_DIR)/ingest_fault -i $(CURDIR)/$(INGEST_FAULT_PATCH)
-	printf '%s\n' $(foreach define,$(RTL_DEFINES),$(subst {name},$(define),$(UNIT_DEFINE))) \
-	    $(addprefix $(UNIT_DIR)/ingest_fault/,$(INGEST_UNIT_FILES)) > $(UNIT_DIR)/ingest_fault/files.f
-	for seed in 1 2 3; do \
-	    $(call ingest_sim,$(UNIT_DIR)/ingest_fault/files.f,$$seed) > $(UNIT_DIR)/ingest_fault/run$$seed.log 2>&1 || :; \
-	    grep -qx 'tb_ingest_readout: 0 errors before the beats ahead of a reset' $(UNIT_DIR)/ingest_fault/run$$seed.log \
-	        && tail -1 $(UNIT_DIR)/ingest_fault/run$$seed.log | grep -qE '^tb_ingest_readout: FAIL, [0-9]+ errors$$' \
-	        || { echo "unit-ingest-fault: seed $$seed must pass up to the beats ahead of a reset and fail on them"; \
-	             tail -20 $(UNIT_DIR)/ingest_fault/run$$seed.log; exit 1; }; \
-	done
-	@echo "unit-ingest-fault: the bench fails on $(INGEST_FAULT_PATCH) with seeds 1 to 3, and only from the beats ahead of a reset"
+	$(call ingest_fault,ingest_fault,$(INGEST_FAULT_PATCH),beats ahead of a reset)
+
+# It must also fail when the readout fetches a chain's first beat while an
+# earlier item still waits at the east port, on the checks of reads at
+# chain boundaries alone
+BOUNDARY_FAULT_PATCH := tests/faults/readout_boundary_early.patch
+
+.PHONY: unit-readout-boundary-fault
+
+unit-readout-boundary-fault:
+	$(call ingest_fault,boundary_fault,$(BOUNDARY_FAULT_PATCH),reads at chain boundaries)
 
 # The top-level reset bench on the build's RTL. A second copy of the
 # design gets the same traffic but never the beats offered as a reset
@@ -831,14 +849,17 @@ signoff: all
 # floorplan check's fault runs of the derivative and the grade, and the
 # grade's equivalence with release 1.8, run in make signoff, which keeps
 # CI near its 20 minutes.
-CI_STEPS := ci-signoff model-test unit-engine unit-ingest unit-ingest-fault port-compare port-compare-fault synth release-netlist \
+CI_STEPS := ci-signoff model-test unit-engine unit-ingest unit-ingest-fault unit-readout-boundary-fault port-compare \
+            port-compare-fault synth release-netlist \
             $(CI_FLOW_TARGET) ci-flow-check equivalence-place ci-early floorplan-check floorplan-faults cases-regenerate \
             revision-check revision-check-other revision-check-base held-half-check held-half-fault \
             model-period model-period-fault \
-            wide:ci-signoff wide:unit-ingest wide:unit-ingest-fault wide:synth wide:release-netlist wide:release-netlist-fault \
+            wide:ci-signoff wide:unit-ingest wide:unit-ingest-fault wide:unit-readout-boundary-fault wide:synth \
+            wide:release-netlist wide:release-netlist-fault \
             wide:$(CI_FLOW_TARGET) wide:ci-flow-check wide:equivalence-place wide:ci-early wide:floorplan-check \
             wide:port-compare wide:revision-check wide:revision-check-other wide:held-half-check \
-            1000:ci-signoff 1000:unit-ingest 1000:synth 1000:release-netlist-fault 1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
+            1000:ci-signoff 1000:unit-ingest 1000:unit-readout-boundary-fault 1000:synth 1000:release-netlist-fault \
+            1000:$(CI_FLOW_TARGET) 1000:ci-flow-check \
             1000:equivalence-place 1000:ci-early 1000:floorplan-check 1000:revision-check \
             1000:revision-check-other 1000:revision-check-wide 1000:gate-count 1000:gate-count-fault \
             1000:engine-lockstep-short 1000:engine-lockstep-fault \

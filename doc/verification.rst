@@ -735,7 +735,7 @@ adds commands between the two beats of a word, a short packet that ends
 on a first beat right before a full set, a long packet and a reset with
 a first beat held.
 
-The bench ends with eleven resets behind beats accepted at edges t to
+The bench then drives eleven resets behind beats accepted at edges t to
 t+2, where t is the first edge that samples ``rst_n`` low (interface
 section 6), in the task ``reset_behind_beats``. The unit's reset is
 raised for edge t+3, where the reset stages would deliver it. Four data
@@ -748,6 +748,31 @@ capture write or response push after edge t+3, on the derivative every
 capture write that was due before it, every register at its reset value,
 no response to a read of the window and a full set from beat 0.
 
+The last section checks where a read meets a chain boundary on the east
+port (interface section 5). Each case records the transfers at the port
+and compares the order of responses and chains with the order that the
+rule gives. Every item is also checked against the model as elsewhere in
+the bench, so none may be lost or sent twice. The sequencer leaves the
+coefficient port free here, so that the readout can fetch each chain's
+first beat as early as it allows. The cases are listed in the next table.
+
+=======================  =========================================  ==================
+Case                     Stimulus                                   Order required
+=======================  =========================================  ==================
+Register read in a       chains 0 and 4, ``m_axis_tready`` low for  chain 0, response,
+stall on beat 15         40 cycles from the first offer of beat 15  chain 4
+                         of chain 0, a read two cycles in
+Coefficient read in a    the same with a coefficient read           chain 0, response,
+stall on beat 15                                                    chain 4
+Second read in a stall   a read during chain 0 answered at the      chain 0, response,
+on a response            boundary, the stall from that response's   response, chain 4
+                         first offer, a second read two cycles in
+Two reads ahead of the   a response held at the stalled port as a   response,
+first chain              readout of chain 2 starts, a second read   response, chain 2
+                         10 cycles after ``pass_done``, the port
+                         released 30 cycles later
+=======================  =========================================  ==================
+
 The next table gives the runs of the current RTL. The 1 GHz grade gives
 the derivative's figures.
 
@@ -755,12 +780,12 @@ the derivative's figures.
 Build           Seed  Beats in  Responses  Coefficient  Capture writes
                                            beats        checked
 ==============  ====  ========  =========  ===========  ==============
-Default         1     23,580    249        243          (not checked)
-Default         2     23,580    249        244          (not checked)
-Default         3     23,580    248        239          (not checked)
-Derivative      1     30,568    1,200      243          13,989
-Derivative      2     30,506    1,114      240          13,989
-Derivative      3     30,502    1,137      242          13,989
+Default         1     23,586    255        352          (not checked)
+Default         2     23,586    255        354          (not checked)
+Default         3     23,586    254        351          (not checked)
+Derivative      1     30,574    1,206      354          13,989
+Derivative      2     30,512    1,120      352          13,989
+Derivative      3     30,508    1,143      356          13,989
 ==============  ====  ========  =========  ===========  ==============
 
 ``make unit-ingest-fault`` applies ``tests/faults/reset_beat_keep.patch``,
@@ -772,6 +797,15 @@ for each seed on the default and 36,514, 36,569 and 36,506 on the
 derivative, and the target also passes with ``VARIANT=1000``. CI runs it
 on the default and the derivative, and ``make signoff`` on the build
 that make names.
+
+``make unit-readout-boundary-fault`` applies
+``tests/faults/readout_boundary_early.patch`` in the same way. With it
+the readout fetches a chain's first beat while the previous item still
+waits at the port. The target passes only when each seed reports no
+error before the reads at chain boundaries and then ends with FAIL.
+Each seed fails with 4 errors on every build, one order mismatch in
+each case. CI runs it on all three builds, and ``make signoff`` on the
+build that make names.
 
 With the fault of ``tests/faults/held_half_load.patch`` the bench fails
 on the derivative with all three seeds (24,523, 24,272 and 24,174
@@ -953,7 +987,8 @@ runs the comparison on another build's netlist and passes only when it
 fails there. With ``VARIANT=wide`` it compares the derivative's netlist
 with that of 1.6, and with ``VARIANT=1000`` the grade's with that of
 1.7. CI also runs ``unit-ingest-fault`` on the default and the
-derivative (section 10.3).
+derivative, and ``unit-readout-boundary-fault`` on all three builds
+(section 10.3).
 
 11.3 Clock check
 ----------------
@@ -1490,6 +1525,12 @@ These weaknesses are known and are not held by any bar.
   fourth), in 1.4 as in 1.5, so a bad command and a REVISION read on
   adjacent edges cannot reach the port and were not exercised.
 - The gate-level revision run uses the simulator's default seed only.
+- The ingest unit bench checks the order of responses and chains at the
+  east port in its four boundary cases alone, each with the coefficient
+  port free. Its random readouts check that no response falls inside a
+  chain, but not that a queued response goes first, because the
+  interface gives no bound on the time from a read's acceptance to its
+  place in the response queue.
 - Release 1.5's checks of its change (``eco_taps.py``, the mask
   comparison, the patch rules of the floorplan check) stay at a5ef49c.
   ``eco_taps.py`` simulated and proved nothing, and the mask comparison

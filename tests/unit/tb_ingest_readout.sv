@@ -372,6 +372,13 @@ module tb_ingest_readout;
   logic last_valid_waiting;
   logic [69:0] last_offer;
 
+  // East transfers in order while recording, each a response or the
+  // chain of a coefficient beat
+  localparam logic [3:0] RESPONSE_ITEM = 4'b1000;
+
+  bit          recording;
+  logic [3:0]  port_items [$];
+
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
       if (rst) begin
@@ -468,6 +475,9 @@ module tb_ingest_readout;
       end
       last_valid_waiting <= m_axis_tvalid && !m_axis_tready;
       last_offer         <= {m_axis_tdata, m_axis_tdest, m_axis_tuser, m_axis_tlast};
+
+      if (m_axis_tvalid && m_axis_tready && recording)
+        port_items.push_back(m_axis_tuser ? RESPONSE_ITEM : {1'b0, m_axis_tdest});
 
       if (m_axis_tvalid && m_axis_tready) begin
         if (m_axis_tuser) begin
@@ -767,6 +777,123 @@ module tb_ingest_readout;
   endtask
 
   // --------------------------------------------------------------------
+  // Reads at chain boundaries
+  // --------------------------------------------------------------------
+
+  // Beats of one chain in a row are counted, as in "chain 0 (16),
+  // response, chain 4 (16)"
+  function automatic string order_text(logic [3:0] items [$]);
+    string text;
+    int    run;
+    text = "";
+    for (int item = 0; item < items.size(); item += run) begin
+      run = 1;
+      if (items[item] == RESPONSE_ITEM) begin
+        text = {text, ", response"};
+      end else begin
+        while (item + run < items.size() && items[item + run] == items[item])
+          run++;
+        text = {text, $sformatf(", chain %0d (%0d)", items[item][2:0], run)};
+      end
+    end
+    return (text == "") ? "nothing" : text.substr(2, text.len() - 1);
+  endfunction
+
+  function automatic void expect_chain(ref logic [3:0] items [$], input int chain);
+    repeat (16) items.push_back(4'(chain));
+  endfunction
+
+  task automatic check_order(logic [3:0] expected [$], string name);
+    check(order_text(port_items) == order_text(expected),
+          $sformatf("%s: order at the east port %s, expected %s", name, order_text(port_items), order_text(expected)));
+  endtask
+
+  // Set 1 ns after the falling edge, behind the random driver, so that
+  // the level holds from this cycle on
+  task automatic hold_east_ready(logic ready);
+    #1;
+    east_ready_percent = ready ? 100 : 0;
+    m_axis_tready      = ready;
+  endtask
+
+  task automatic wait_offer(logic user, logic last, logic [2:0] dest, string name);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!(m_axis_tvalid && m_axis_tuser == user && m_axis_tlast == last && (user || m_axis_tdest == dest))
+               && cycles < 1000);
+    check(cycles < 1000, $sformatf("%s: awaited item never offered", name));
+  endtask
+
+  // Readout of chains 0 and 4, with the port stalled for 40 cycles from
+  // the first offer of the item that ends chain 0 (its beat 15, or a
+  // response read during the chain), and a read taken two cycles in
+  task automatic stall_at_boundary(logic [7:0] opcode, bit on_response, string name);
+    logic [3:0] expected [$];
+    port_items.delete();
+    recording = 1'b1;
+    run_readout(8'h11);
+    expect_chain(expected, 0);
+    if (on_response) begin
+      wait_offer(1'b0, 1'b0, 3'd0, name);
+      read_register(8'h05);
+      wait_offer(1'b1, 1'b1, 3'd0, name);
+      expected.push_back(RESPONSE_ITEM);
+    end else begin
+      wait_offer(1'b0, 1'b1, 3'd0, name);
+    end
+    hold_east_ready(1'b0);
+
+    fork
+      begin
+        repeat (2) @(negedge clk);
+        if (opcode == 8'd3)
+          read_coefficient(8'($urandom % 128));
+        else
+          read_register(8'h0A);
+      end
+      repeat (40) @(negedge clk);
+    join
+    check(m_axis_tvalid && m_axis_tlast && m_axis_tuser == on_response && (on_response || m_axis_tdest == 0),
+          $sformatf("%s: the stalled item left the port", name));
+    hold_east_ready(1'b1);
+    wait_idle();
+    recording = 1'b0;
+
+    expected.push_back(RESPONSE_ITEM);
+    expect_chain(expected, 4);
+    check_order(expected, name);
+  endtask
+
+  // One chain enabled while a response waits at the stalled port, and a
+  // second read taken once the pass has ended
+  task automatic reads_before_first_chain();
+    logic [3:0] expected [$];
+    string      name;
+    name = "two reads ahead of the first chain";
+    port_items.delete();
+    recording = 1'b1;
+    hold_east_ready(1'b0);
+    read_register(8'h0B);
+    wait_offer(1'b1, 1'b1, 3'd0, name);
+    run_readout(8'h04);
+    repeat (10) @(negedge clk);
+    read_coefficient(8'($urandom % 128));
+    repeat (30) @(negedge clk);
+    check(m_axis_tvalid && m_axis_tuser, $sformatf("%s: the first response left the port", name));
+    hold_east_ready(1'b1);
+    wait_idle();
+    recording = 1'b0;
+
+    expected.push_back(RESPONSE_ITEM);
+    expected.push_back(RESPONSE_ITEM);
+    expect_chain(expected, 2);
+    check_order(expected, name);
+  endtask
+
+  // --------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------
 
@@ -798,6 +925,7 @@ module tb_ingest_readout;
     received_responses     = 0;
     received_coefficients  = 0;
     coefficient_in_chain   = 0;
+    recording              = 1'b0;
     model_reset();
     repeat (8) @(negedge clk);
     check(!$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tdest, m_axis_tuser, m_axis_tlast, readout_busy,
@@ -1064,6 +1192,16 @@ module tb_ingest_readout;
     s_axis_tvalid = 1'b0;
     wait_idle();
     check(!readout_busy && !capture_full, "state left after reset");
+    $display("tb_ingest_readout: %0d errors before the reads at chain boundaries", errors);
+
+    // Reads at chain boundaries, with the coefficient port free so that
+    // every chain's first beat is fetched as early as the readout allows
+    sequencer_busy_percent = 0;
+    hold_east_ready(1'b1);
+    stall_at_boundary(8'd2, 1'b0, "register read in a stall on beat 15 of chain 0");
+    stall_at_boundary(8'd3, 1'b0, "coefficient read in a stall on beat 15 of chain 0");
+    stall_at_boundary(8'd2, 1'b1, "register read in a stall on a response after chain 0");
+    reads_before_first_chain();
 
     check(sets_completed >= 9, "too few capture sets");
     check(received_coefficients >= 224, "too few coefficient beats");
