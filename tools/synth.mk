@@ -25,7 +25,7 @@ SYNTH_RESULTS  := $(TOP).v results.txt cells.txt estimate.txt paths.txt synth.lo
 # $(call synthesis,FOLDER,RTL_FILES) runs in FOLDER/run, and a result
 # replaces the last one only when its content differs. SYNTH_GATE_RULE
 # set to not_behind_gates gives the grade the load-enable gate rule of
-# 1.6 and 1.7, for the gate count's fault run alone.
+# the default and wide builds, for the gate count's fault run alone.
 define synthesis
 	rm -rf $(1)/run
 	mkdir -p $(1)/run
