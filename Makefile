@@ -14,9 +14,9 @@ TOP          := dpd_estimator
 # Build variant
 # ----------------------------------------------------------------------
 
-# make builds release 1.6; make VARIANT=wide builds the wide-bank
-# derivative (release 1.7) in build/wide, and make VARIANT=1000 its 1 GHz
-# grade (release 1.8) in build/1000, from the same sources with their own
+# make builds release 1.10; make VARIANT=wide builds the wide-bank
+# derivative (release 1.11) in build/wide, and make VARIANT=1000 its 1 GHz
+# grade with the engine clock gate (release 1.12) in build/1000, from the same sources with their own
 # design descriptions, constraints, configurations and views.
 VARIANT ?=
 FUNC_SDC        := constraints/dpd_estimator_func.sdc
@@ -46,7 +46,7 @@ SIGNOFF_NAME    := dpd_estimator_1000
 FUNC_SDC        := constraints/dpd_estimator_1000_func.sdc
 FLOW_SDC        := constraints/dpd_estimator_1000_flow.sdc
 else
-$(error VARIANT is '$(VARIANT)': leave it empty for release 1.6, or set it to wide or 1000)
+$(error VARIANT is '$(VARIANT)': leave it empty for release 1.10, or set it to wide or 1000)
 endif
 
 STAMPS       := $(BUILD)/stamps
@@ -165,7 +165,7 @@ equivalence-place: $(CI_DIR)/equivalence/passed
 
 equivalence-final: $(BUILD)/final/equivalence/passed
 
-# Release 1.9 against release 1.8, for the 1 GHz grade alone. A copy of
+# The 1 GHz grade against release 1.8, for the grade alone. A copy of
 # the sources gets the engine clock gate's enable tied high and REVISION
 # set back to 1.8's 0x0108, and is synthesized as the grade is. Its
 # netlist must equal 1.8's RTL register by register, with clock gates read
@@ -174,7 +174,9 @@ equivalence-final: $(BUILD)/final/equivalence/passed
 # paired run from 1.8's RTL straight to the copy's netlist had no answer
 # after 30 minutes. The registers of the gate's enable and reset are
 # unread in the copy, and only they may be missing from its netlist.
-# Release 1.8 is taken from its commit, REVISION_18.
+# Release 1.8 is taken from its commit, REVISION_18, with the readout's
+# boundary rule applied (READOUT_PATCH), which the tree's RTL has and
+# 1.8's lacks.
 #
 # The copy's own RTL is no reference here. A paired run refuses its gate
 # with a constant enable, and runs like the equivalence target's had no
@@ -183,6 +185,7 @@ equivalence-final: $(BUILD)/final/equivalence/passed
 OPEN_DIR     := $(BUILD)/equivalence_open
 OPEN_PATCHES := tests/equivalence/engine_open.patch tests/equivalence/revision_0108.patch
 OPEN_UNREAD  := engine_reset u_sequencer.engine_enable
+READOUT_PATCH := tests/ports/readout_boundary.patch
 
 # The fault run must find the difference at the register whose load
 # condition the patch inverts
@@ -199,6 +202,7 @@ define open_sources
 	for patch in $(2); do patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/src -i $(CURDIR)/$$patch; done
 	git archive --format=tar $(REVISION_18) rtl designs | tar -x -C $(1)/base
 	grep -q "16'h0108" $(1)/base/rtl/dpd_ingest.sv
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/base -i $(CURDIR)/$(READOUT_PATCH)
 	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
 	    $(1)/base/$(DESIGN_JSON) $(1)/base > $(1)/base/rtl.f
 	python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' \
@@ -221,7 +225,7 @@ equivalence-open:
 	    $(OPEN_DIR)/proof/base_syn/$(TOP).v,$(OPEN_DIR)/proof/base_syn/stages)
 	$(call paired_equivalence,$(OPEN_DIR)/proof/release,$(OPEN_DIR)/proof/base_syn/$(TOP).v,netlist, \
 	    $(OPEN_DIR)/proof/syn/$(TOP).v,$(OPEN_DIR)/proof/syn/stages,$(OPEN_DIR)/proof/base_syn/stages,$(OPEN_UNREAD))
-	@echo "equivalence-open: release 1.9 with the engine clock always on equals release 1.8, register by register"
+	@echo "equivalence-open: the grade with the engine clock always on equals release 1.8 with the readout's boundary rule, register by register"
 
 equivalence-open-fault:
 	$(call open_sources,$(OPEN_DIR)/fault,$(OPEN_PATCHES) $(OPEN_FAULT))
@@ -498,7 +502,9 @@ reset-starts:
 	python3 scripts/reset_starts.py --design $(DESIGN_JSON) --work $(CHECKS_DIR)/reset_starts
 
 # Every functional port of the tree's RTL against release 1.2, edge by
-# edge, in the bench runs and in the two power workloads
+# edge, in the bench runs and in the two power workloads. Release 1.2
+# gets the readout's boundary rule (tests/ports/readout_boundary.patch),
+# so that the readout's timing at the port is the tree's.
 .PHONY: port-compare port-compare-power port-compare-fault
 
 port-compare:
@@ -512,13 +518,12 @@ port-compare-fault:
 	python3 scripts/port_compare.py --design $(DESIGN_JSON) --runs +test=queue_full +test=config --patch tests/faults/output_delay.patch \
 	    --expect-difference s_axis_tready --work $(CHECKS_DIR)/port_compare/fault
 
-# The synthesized netlists of release 1.6 (0a3485b, laid out and signed
-# off in run r13) and release 1.7 (8cfb2ae, run r14), which the default
-# and wide builds must keep
-RELEASE_NETLIST_SHA_default := 1ce88f7181fff8ea2f209028e21b705630c24d475d7d49c1c2cb50a5e6cd5a6b
-RELEASE_NETLIST_SHA_wide    := 7767b8204a655f077729f7585bda5822d0b0c2be6d0cc53bc329bf5060ceda1b
-RELEASE_NAME_default        := release 1.6
-RELEASE_NAME_wide           := release 1.7
+# The synthesized netlists of release 1.10 and release 1.11, which the
+# default and wide builds must keep
+RELEASE_NETLIST_SHA_default := 3a29a62419006437dcd490232760670db658dff3a63fc619f19d6a1ff366ec04
+RELEASE_NETLIST_SHA_wide    := 880b963584baabbd619a84ce14548783e763bcc1f17ee5ec725545ee022937d5
+RELEASE_NAME_default        := release 1.10
+RELEASE_NAME_wide           := release 1.11
 RELEASE_BUILD               := $(or $(VARIANT),default)
 
 .PHONY: release-netlist release-netlist-fault
@@ -529,7 +534,7 @@ release-netlist: synth
 	    --release "$(RELEASE_NAME_$(RELEASE_BUILD))"
 
 # The same check must fail on another build's netlist: the wide build's
-# against release 1.6, and the 1 GHz grade's against release 1.7
+# against release 1.10, and the 1 GHz grade's against release 1.11
 RELEASE_FAULT_OF := $(if $(filter wide,$(VARIANT)),default,$(if $(filter 1000,$(VARIANT)),wide))
 
 release-netlist-fault: synth
@@ -556,9 +561,9 @@ REVISION_BASE_DESIGN := $(REVISION_BASE_DIR)/design.json
 
 # The REVISION case of each build, revision, revision_wide or
 # revision_1000, passes on its RTL and final netlist, and fails on another
-# RTL on the responses alone: 1.6's on 1.7's RTL, 1.7's on 1.6's, and the
-# grade's (release 1.9) on release 1.8's, the grade without the engine
-# clock gate, taken from its commit
+# RTL on the responses alone: 1.10's on 1.11's RTL, 1.11's on 1.10's, and
+# the grade's (release 1.12) on release 1.8's, the grade without the
+# engine clock gate, taken from its commit
 REVISION_VARIANT     := $(or $(VARIANT),default)
 REVISION_18          := 8206e5d
 REVISION_18_DIR      := $(BUILD)/revision_18
@@ -583,7 +588,7 @@ $(REVISION_18_DESIGN): scripts/copy_design.py
 	python3 scripts/copy_design.py $(REVISION_18_DIR)/src/designs/dpd_estimator_1000.json \
 	    --prefix $(REVISION_18_DIR)/src --out $@
 
-# The 1 GHz grade must also fail release 1.7's case, revision_wide
+# The 1 GHz grade must also fail release 1.11's case, revision_wide
 revision-check-wide:
 	python3 scripts/revision_check.py --design $(DESIGN_JSON) --variant wide --cases tests/cases \
 	    --expect fail --work $(CHECKS_DIR)/revision/wide
@@ -606,7 +611,7 @@ revision-check-gates: final
 
 # Synthesis keeps at least 1.8's 227 load-enable clock gates behind the
 # engine gate. The count must fail on the grade synthesized with the rule
-# of 1.6 and 1.7, which leaves every register behind a gate of the RTL
+# of the default and wide builds, which leaves every register behind a gate of the RTL
 # ungated (71 gates).
 GATE_COUNT_MIN   := 227
 GATE_FAULT_DIR    = $(CHECKS_DIR)/gate_count_fault
@@ -844,7 +849,7 @@ signoff: all
 
 # Steps named wide: run on the wide-bank derivative and steps named 1000:
 # on its 1 GHz grade. The default's and the derivative's netlists must
-# stay those of releases 1.6 and 1.7, so that their layouts and sign-off
+# stay those of releases 1.10 and 1.11, so that their layouts and sign-off
 # stand, and each check must fail on another build's netlist. The
 # floorplan check's fault runs of the derivative and the grade, and the
 # grade's equivalence with release 1.8, run in make signoff, which keeps

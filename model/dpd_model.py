@@ -33,12 +33,12 @@ EXPONENT          = 0x10
 REVISION          = 0x1F
 
 # REVISION by build variant, major in bits 15:8 and minor in bits 7:0:
-# release 1.6, its wide-bank derivative, release 1.7, and the latter's
-# 1 GHz grade, release 1.9 with the engine clock gate
+# release 1.10, its wide-bank derivative, release 1.11, and the latter's
+# 1 GHz grade with the engine clock gate, release 1.12
 RELEASES = {
-    "default": 0x0106,
-    "wide":    0x0107,
-    "1000":    0x0109,
+    "default": 0x010A,
+    "wide":    0x010B,
+    "1000":    0x010C,
 }
 
 # address: (name, writable mask, reset value)

@@ -71,17 +71,18 @@ module dpd_ingest (
   localparam logic [7:0] ADDR_INDEFINITE    = 8'h0B;
   localparam logic [7:0] ADDR_REVISION      = 8'h1F;
 
-  // Major in bits 15:8, minor in bits 7:0: release 1.6, 1.7 for the
-  // wide-bank derivative, 1.8 for its 1 GHz grade and 1.9 for the grade
-  // with the engine clock gate
+  // Major in bits 15:8, minor in bits 7:0: release 1.10, 1.11 for the
+  // wide-bank derivative and 1.12 for its 1 GHz grade with the engine
+  // clock gate; 1.8, the grade without that gate, is kept for the
+  // comparison with its release
 `ifdef DPD_ENGINE_GATE
-  localparam logic [15:0] REVISION = 16'h0109;
+  localparam logic [15:0] REVISION = 16'h010C;
 `elsif DPD_GRADE_1000
   localparam logic [15:0] REVISION = 16'h0108;
 `elsif DPD_WIDE_BANKS
-  localparam logic [15:0] REVISION = 16'h0107;
+  localparam logic [15:0] REVISION = 16'h010B;
 `else
-  localparam logic [15:0] REVISION = 16'h0106;
+  localparam logic [15:0] REVISION = 16'h010A;
 `endif
 
   localparam logic [9:0] LAST_BEAT = 10'd1023;

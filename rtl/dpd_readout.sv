@@ -94,6 +94,7 @@ module dpd_readout (
   logic [2:0]  head_dest;
   logic [24:0] head_payload;
   logic        at_boundary;
+  logic        drained;
   logic        want_response;
   logic        want_beat;
   logic        skip_chain;
@@ -109,10 +110,14 @@ module dpd_readout (
   assign head_valid   = queue_count != '0;
   assign {head_is_coef, head_dest, head_payload} = entry_word[read_pointer];
 
-  // Responses go out between chains only
+  // Responses go out between chains only. A chain's first beat is
+  // fetched only once every earlier item has left the port, so that a
+  // response queued while the port stalls at a boundary, before the first
+  // chain included, goes ahead of the next chain.
   assign at_boundary   = index == '0;
+  assign drained       = ~s1_valid & ~s2_valid & ~out_valid;
   assign want_response = head_valid & (~issuing | at_boundary);
-  assign want_beat     = issuing & ~want_response & (~at_boundary | pass_enable[chain]);
+  assign want_beat     = issuing & ~want_response & (~at_boundary | (pass_enable[chain] & drained));
   assign skip_chain    = issuing & ~want_response & at_boundary & ~pass_enable[chain];
   assign last_beat     = index == 4'd15;
   assign final_beat    = last_beat & ((pass_enable & (8'hFE << chain)) == '0);

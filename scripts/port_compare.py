@@ -2,12 +2,14 @@
 # ----------------------------------------------------------------------
 # port_compare.py
 # Functional ports of the RTL against release 1.2
+# with the readout's boundary rule
 # ----------------------------------------------------------------------
 
 """Compare every functional port of the tree's RTL with a reference release, edge by edge.
 
 Each bench run is simulated twice with the same seed: on the RTL of the
-reference commit and on a copy of the tree's RTL, as a design description
+reference commit, with --reference-patch applied, and on a copy of the
+tree's RTL, as a design description
 of the tree lists it (design.json, or a derivative's with --design). A
 probe bound into the top records the ports at every rising edge, and the
 two records must be equal from the first edge to the last.
@@ -31,6 +33,7 @@ REPO = Path(__file__).resolve().parent.parent
 PROBE = REPO / "tests" / "ports" / "port_probe.sv"
 TEMPLATE = "PORT_COMPARE_SIM"
 DEFAULT_REFERENCE = "6a1507d"
+DEFAULT_REFERENCE_PATCH = "tests/ports/readout_boundary.patch"
 DEFAULT_DESIGN = "design.json"
 
 # Functional ports in the probe's order. The scan ports are left out,
@@ -92,8 +95,16 @@ def git(*words):
                           stderr=subprocess.PIPE)
 
 
-def reference_copy(commit, folder):
-    """rtl/, design.json and models/ of the reference commit, unpacked into folder."""
+def apply_patch(folder, patch, side):
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
+                             "-d", str(folder), "-i", str((REPO / patch).resolve())],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"{patch} does not apply to the copy of the {side}: {result.stdout.strip()}")
+
+
+def reference_copy(commit, folder, patch):
+    """rtl/, design.json and models/ of the reference commit, unpacked into folder and patched."""
     if git("cat-file", "-e", f"{commit}^{{commit}}").returncode != 0:
         shallow = git("rev-parse", "--is-shallow-repository").stdout.decode().strip() == "true"
         reason = "this clone is shallow and lacks it" if shallow else "no such commit in this clone"
@@ -110,6 +121,8 @@ def reference_copy(commit, folder):
     if archive.wait() != 0 or unpack.returncode != 0:
         detail = error or unpack.stdout.decode().strip()
         raise CannotRun(f"cannot unpack rtl, design.json and models of {commit}: {detail}")
+    if patch:
+        apply_patch(folder, patch, "reference")
 
 
 def tree_copy(folder, patch, design_name):
@@ -130,11 +143,7 @@ def tree_copy(folder, patch, design_name):
         shutil.copytree(REPO / name, folder / name, dirs_exist_ok=True)
 
     if patch:
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
-                                 "-d", str(folder), "-i", str(Path(patch).resolve())],
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        if result.returncode != 0:
-            raise CannotRun(f"{patch} does not apply to the copy of the tree: {result.stdout.strip()}")
+        apply_patch(folder, patch, "tree")
 
 
 def model_files(root, design):
@@ -449,6 +458,8 @@ def arguments():
     parser.add_argument("--runs", nargs="+", default=["all"],
                         help="'all' for the bench runs of the design description, or plusargs such as '+test=idle'")
     parser.add_argument("--reference", default=DEFAULT_REFERENCE, help=f"reference commit (default {DEFAULT_REFERENCE})")
+    parser.add_argument("--reference-patch", default=DEFAULT_REFERENCE_PATCH,
+                        help=f"patch applied to the reference's RTL (-p1), '' for none (default {DEFAULT_REFERENCE_PATCH})")
     parser.add_argument("--work", default=str(REPO / "build" / "checks" / "port_compare"), help="work folder")
     parser.add_argument("--patch", help="patch applied to the copy of the tree's RTL (-p1)")
     parser.add_argument("--expect-difference", metavar="PORT", choices=PORTS,
@@ -472,7 +483,7 @@ def prepare(args, work):
         raise CannotRun("no bench run to compare")
     runs = run_names(entries)
 
-    reference_copy(args.reference, work / "reference")
+    reference_copy(args.reference, work / "reference", args.reference_patch)
     tree_copy(work / "tree", args.patch, args.design)
     bench_files = [REPO / name for name in bench["files"]] + [PROBE]
     missing = [str(path) for path in bench_files if not path.is_file()]
@@ -509,7 +520,8 @@ def main():
         return 1
 
     tree_label = f"tree ({args.design})" + (f" with {args.patch}" if args.patch else "")
-    print(f"{label}: reference {args.reference}, {tree_label}, seed {args.seed}, {len(runs)} runs, "
+    reference_label = args.reference + (f" with {args.reference_patch}" if args.reference_patch else "")
+    print(f"{label}: reference {reference_label}, {tree_label}, seed {args.seed}, {len(runs)} runs, "
           f"work {work}")
     jobs = [(run, side) for run in runs for side in listings]
     results, failures = {}, {}

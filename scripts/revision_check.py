@@ -6,9 +6,9 @@
 
 """Run the bench's REVISION case of a build variant on an RTL design or a netlist and judge the verdict.
 
-The variant names the case: revision (0x0106) for release 1.6,
-revision_wide (0x0107) for the wide-bank derivative, release 1.7, and
-revision_1000 (0x0109) for its 1 GHz grade, release 1.9. With --expect fail
+The variant names the case: revision (0x010A) for release 1.10,
+revision_wide (0x010B) for the wide-bank derivative, release 1.11, and
+revision_1000 (0x010C) for its 1 GHz grade, release 1.12. With --expect fail
 the design must fail the case on response mismatches alone, as a release
 with another REVISION does.
 """

@@ -47,11 +47,11 @@ module tb_reset_beat;
   localparam logic [63:0] PACKET_BITS = 64'h0F;
 
 `ifdef DPD_ENGINE_GATE
-  localparam logic [63:0] RELEASE = 64'h0109;
+  localparam logic [63:0] RELEASE = 64'h010C;
 `elsif DPD_WIDE_BANKS
-  localparam logic [63:0] RELEASE = 64'h0107;
+  localparam logic [63:0] RELEASE = 64'h010B;
 `else
-  localparam logic [63:0] RELEASE = 64'h0106;
+  localparam logic [63:0] RELEASE = 64'h010A;
 `endif
 
   typedef struct packed {

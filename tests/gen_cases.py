@@ -966,12 +966,12 @@ def run_revision(name="revision", variant="default"):
 
 
 def run_revision_wide():
-    """The revision run for the wide-bank derivative, whose REVISION reads 0x0107."""
+    """The revision run for the wide-bank derivative, whose REVISION reads 0x010B."""
     return run_revision("revision_wide", "wide")
 
 
 def run_revision_1000():
-    """The revision run for the 1 GHz grade, whose REVISION reads 0x0109."""
+    """The revision run for the 1 GHz grade, whose REVISION reads 0x010C."""
     return run_revision("revision_1000", "1000")
 
 

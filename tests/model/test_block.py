@@ -377,12 +377,12 @@ def test_indefinite_chains_is_not_a_bad_command():
 
 def test_revision_is_read_only():
     block = dm.Block()
-    assert read(block, dm.REVISION) == (0x0106, 0, 1, 1)
+    assert read(block, dm.REVISION) == (0x010A, 0, 1, 1)
     assert block.status == 0
 
     block.beat(*dm.write_beat(dm.REVISION, 0xFFFFFFFF))
     assert block.status == dm.BAD_COMMAND
-    assert read(block, dm.REVISION) == (0x0106, 0, 1, 1)
+    assert read(block, dm.REVISION) == (0x010A, 0, 1, 1)
     assert block.status == dm.BAD_COMMAND
 
     for address in (dm.REVISION - 1, dm.REVISION + 1):

@@ -15,7 +15,7 @@ sys.path[:0] = [str(ROOT), str(ROOT / "tests" / "cases")]
 import pa_crosstalk as pa
 from model import dpd_model as dm
 
-RELEASES = {"default": 0x0106, "wide": 0x0107, "1000": 0x0109}
+RELEASES = {"default": 0x010A, "wide": 0x010B, "1000": 0x010C}
 CASES    = {"default": "revision", "wide": "revision_wide", "1000": "revision_1000"}
 
 
@@ -46,9 +46,9 @@ def test_revision_by_variant(variant):
     assert block.variant == variant
 
 
-def test_default_variant_is_release_1_6():
-    assert read(dm.Block(), dm.REVISION)[0] == 0x0106
-    assert read(dm.Block(lanes=1), dm.REVISION)[0] == 0x0106
+def test_default_variant_is_release_1_10():
+    assert read(dm.Block(), dm.REVISION)[0] == 0x010A
+    assert read(dm.Block(lanes=1), dm.REVISION)[0] == 0x010A
 
 
 @pytest.mark.parametrize("variant", sorted(RELEASES))
@@ -100,7 +100,7 @@ def test_variants_differ_in_revision_alone():
                    if first != second]
         assert changed == [0, 1, 4]
         for index in changed:
-            assert default.responses[index] == (0x0106, 0, 1, 1)
+            assert default.responses[index] == (0x010A, 0, 1, 1)
             assert block.responses[index] == (RELEASES[variant], 0, 1, 1)
 
 

@@ -174,9 +174,9 @@ module tb_ingest_readout;
 
 `ifdef DPD_WIDE_BANKS
 `ifdef DPD_ENGINE_GATE
-  localparam logic [15:0] REVISION = 16'h0109;
+  localparam logic [15:0] REVISION = 16'h010C;
 `else
-  localparam logic [15:0] REVISION = 16'h0107;
+  localparam logic [15:0] REVISION = 16'h010B;
 `endif
 
   // Capture macro m word n holds beat 4n+2m in bits 127:0 and beat
@@ -184,7 +184,7 @@ module tb_ingest_readout;
   localparam int CAPTURE_MACROS = 2;
   localparam int CAPTURE_BITS   = 256;
 `else
-  localparam logic [15:0] REVISION = 16'h0106;
+  localparam logic [15:0] REVISION = 16'h010A;
 
   localparam int CAPTURE_MACROS = 4;
   localparam int CAPTURE_BITS   = 128;
