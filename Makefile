@@ -174,18 +174,19 @@ equivalence-final: $(BUILD)/final/equivalence/passed
 # paired run from 1.8's RTL straight to the copy's netlist had no answer
 # after 30 minutes. The registers of the gate's enable and reset are
 # unread in the copy, and only they may be missing from its netlist.
-# Release 1.8 is taken from its commit, REVISION_18, with the readout's
-# boundary rule applied (READOUT_PATCH), which the tree's RTL has and
-# 1.8's lacks.
+# Release 1.8 is taken from its commit, REVISION_18. The copy also gets
+# 1.8's readout back (the boundary rule taken out), since a paired run
+# with the rule applied to 1.8's RTL instead had no answer in its 600 s
+# for the first step, where 1.8's RTL as it is took 109 s.
 #
 # The copy's own RTL is no reference here. A paired run refuses its gate
 # with a constant enable, and runs like the equivalence target's had no
 # answer on it after 8 to 10 minutes, so the copy's netlist rests on the
 # self-check of synthesis.
 OPEN_DIR     := $(BUILD)/equivalence_open
-OPEN_PATCHES := tests/equivalence/engine_open.patch tests/equivalence/revision_0108.patch
+OPEN_PATCHES := tests/equivalence/engine_open.patch tests/equivalence/revision_0108.patch \
+                tests/equivalence/readout_early.patch
 OPEN_UNREAD  := engine_reset u_sequencer.engine_enable
-READOUT_PATCH := tests/ports/readout_boundary.patch
 
 # The fault run must find the difference at the register whose load
 # condition the patch inverts
@@ -202,7 +203,6 @@ define open_sources
 	for patch in $(2); do patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/src -i $(CURDIR)/$$patch; done
 	git archive --format=tar $(REVISION_18) rtl designs | tar -x -C $(1)/base
 	grep -q "16'h0108" $(1)/base/rtl/dpd_ingest.sv
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/base -i $(CURDIR)/$(READOUT_PATCH)
 	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
 	    $(1)/base/$(DESIGN_JSON) $(1)/base > $(1)/base/rtl.f
 	python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' \
@@ -225,7 +225,7 @@ equivalence-open:
 	    $(OPEN_DIR)/proof/base_syn/$(TOP).v,$(OPEN_DIR)/proof/base_syn/stages)
 	$(call paired_equivalence,$(OPEN_DIR)/proof/release,$(OPEN_DIR)/proof/base_syn/$(TOP).v,netlist, \
 	    $(OPEN_DIR)/proof/syn/$(TOP).v,$(OPEN_DIR)/proof/syn/stages,$(OPEN_DIR)/proof/base_syn/stages,$(OPEN_UNREAD))
-	@echo "equivalence-open: the grade with the engine clock always on equals release 1.8 with the readout's boundary rule, register by register"
+	@echo "equivalence-open: the grade with the engine clock always on and 1.8's readout equals release 1.8, register by register"
 
 equivalence-open-fault:
 	$(call open_sources,$(OPEN_DIR)/fault,$(OPEN_PATCHES) $(OPEN_FAULT))
