@@ -131,17 +131,16 @@ export CTS_BUF_LIST         = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_
 # (runs/t09_lp_trials.rst, trial t24).
 export CLOCK_LEAF_SLEW      = 45
 
-# Leaf buffers, which drive the registers. BUFx12f leaves drew most of the
-# tree's power when idle; without BUFx12f in the tree at all the latency
-# at SS passed the clock check's 400 ps (runs/t09_lp_trials.rst). The
-# derivative's leaves are BUFx4 alone: with BUFx8 among them the builder
-# sized its larger leaf clusters up, and the idle power of the first
-# layout missed its goal by 0.05 mW (runs/t10_wide_trials.rst).
-ifeq ($(MEMORY_MAP),wide)
+# Leaf buffers, which drive the registers: BUFx4 alone. BUFx12f leaves
+# drew most of the tree's power when idle, and without BUFx12f in the
+# tree at all the latency at SS passed the clock check's 400 ps
+# (runs/t09_lp_trials.rst). With BUFx8 among the leaves the builder sized
+# larger leaf clusters up, and the idle power missed its goal on the first
+# layouts of the derivative (runs/t10_wide_trials.rst) and of release
+# 1.10, whose ungated trunk grew from 159 to 177 buffers and 88 of them
+# BUFx12f; with BUFx4 leaves that layout drew 3.22 mW idle against 3.38
+# (runs/r19_releases_1_10_to_1_12.rst).
 export CTS_LEAF_BUF_LIST    = BUFx4_ASAP7_75t_R
-else
-export CTS_LEAF_BUF_LIST    = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
-endif
 
 # Skew bound of the tree build (ps). Branches behind the synthesized clock
 # gates, two buffer levels under a leaf, came 35 to 60 ps after the
