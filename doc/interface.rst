@@ -58,9 +58,15 @@ as soon as the previous readout has ended.
 =====================
 
 A configuration beat is a one-beat packet with ``tuser`` = 1 (``tlast`` is
-not checked). It is accepted as soon as it reaches the head of the stream,
-outside reset, except for a read that waits for a free response entry
-(section 5). Its fields are:
+not checked). Outside reset, and unless it is a read that waits for a free
+response entry (section 5), it is accepted within 4 cycles of reaching the
+head of the stream, since ``s_axis_tready`` comes from a register. On a
+free port, writes, restarts, bad commands and data beats are taken one a
+cycle. Reads are taken at most one every 4 cycles; a data beat follows a
+read by 3 cycles and any other command by 2. While a pass holds the
+capture set, configuration beats are taken one every two cycles, and
+while the response queue is full, data beats one every three. Its fields
+are:
 
 =========  ==========  ======================================================
 Bits       Field       Meaning
@@ -70,6 +76,8 @@ Bits       Field       Meaning
 119:112    ADDRESS     register address, or 16 ch + i for a coefficient read
 31:0       DATA        write data
 =========  ==========  ======================================================
+
+Bits 111:32 are ignored. A restart ignores ADDRESS and DATA.
 
 Any other opcode, or a register address that the map does not hold, sets
 BAD_COMMAND in STATUS and is otherwise ignored; a read of a bad address
@@ -92,7 +100,8 @@ Addr     Name                Bits  Reset         Meaning
 0x01     INV_LAMBDA          24    0x829CBC      1/lambda, Q1.23, below 2 (1/0.98)
 0x02     P0_MANT             23    0x200000      initial diagonal mantissa of P
 0x03     P0_EXP              6     0x08          initial exponent, signed
-0x04     SHIFTS              11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8
+0x04     SHIFTS              11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8;
+                                                 bits 3 and 7 read 0
 0x05     ENABLE              8     0xFF          chain enable mask, bit ch = chain ch
 0x08     STATUS              8     0x00          sticky status, write 1 to clear
 0x09     UPDATE_CYCLES       16    0x0000        longest update interval of the last pass (RO)
@@ -100,7 +109,7 @@ Addr     Name                Bits  Reset         Meaning
 0x0B     INDEFINITE_CHAINS   8     0x00          bit ch: an update of chain ch took the
                                                  indefinite branch; write 1 to clear (1.1)
 0x10+ch  EXPONENT            6     (undefined)   exponent E of chain ch, signed (RO)
-0x1F     REVISION            16    0x0106        release, major in bits 15:8 and minor in
+0x1F     REVISION            16    0x010A        release, major in bits 15:8 and minor in
                                                  bits 7:0 (RO, 1.5)
 =======  ==================  ====  ============  ==============================================
 
@@ -130,9 +139,12 @@ unassigned, and a read or write of it set BAD_COMMAND and a read returned
 REVISION returns the release that the block was built as: 0x0105 in
 release 1.5, 0x0106 in release 1.6, 0x0107 in release 1.7, the
 wide-bank derivative (section 7), 0x0108 in release 1.8, its 1 GHz
-grade (section 8), and 0x0109 in release 1.9, the 1 GHz grade with an
-engine clock gate (section 8). At the same clock, reading it is the
-only way in which these releases differ at a port. Each bit is set by a
+grade (section 8), 0x0109 in release 1.9, the 1 GHz grade with an
+engine clock gate (section 8), and 0x010A, 0x010B and 0x010C in
+releases 1.10, 1.11 and 1.12, the default build, the derivative and the
+grade with the readout's boundary rule (section 9). At the same clock,
+reading it is the only way in which releases 1.5 to 1.9 differ at a
+port, and the only way in which releases 1.10 to 1.12 differ. Each bit is set by a
 tie cell, with a tie of the other kind beside it, so that a later
 metal-only change sets another value (specification sections 9.9 to
 9.12). A read
@@ -142,6 +154,14 @@ read-only register does. Releases 1.0 to 1.4 have no register at 0x1F,
 so a read there returns 0 and sets BAD_COMMAND, and firmware can take a
 value of 0 as release 1.4 or earlier. Addresses 0x1E and 0x20 stay
 unassigned.
+
+PASS_COUNT and UPDATE_CYCLES change together when a pass's updates end,
+before its readout; during a pass they hold the values of the pass
+before. PASS_COUNT wraps at 65,536.
+
+A register read returns the register as it stands in the cycle after the
+read is accepted, so it shows every command accepted before it and none
+after.
 
 A read response is one beat with ``tuser`` = 1, ``tlast`` = 1, ``tdest`` = 0
 for a register and ``tdest`` = ch for a coefficient read. A register read
@@ -163,9 +183,12 @@ Short capture packet                      The set is discarded, SHORT_PACKET is 
                                           next data beat starts a new set at beat 0.
 Long capture packet                       Beat 1,023 completes the set, LONG_PACKET is set,
                                           and the data beats after it up to and including
-                                          the one with tlast are accepted and dropped.
+                                          the one with tlast are accepted and dropped, also
+                                          while the pass of the set runs.
 Configuration beat inside a capture       It is carried out at once, MIXED_PACKET is set, and
-packet                                    the capture goes on with the next data beat.
+packet                                    the capture goes on with the next data beat. A
+                                          STATUS read inside a data packet shows the
+                                          MIXED_PACKET that it sets.
 Data beat while a pass holds the set      It waits with tready low, and every beat behind it
                                           waits (design review R6).
 Read behind a waiting data beat           It waits behind the data beat and is answered after
@@ -175,7 +198,9 @@ Read with the response queue full         The response queue has 4 entries. A re
                                           behind it wait too. Other configuration beats are
                                           never held by a full queue.
 Read responses and coefficient beats      A response never splits the 16 beats of a chain. At
-on the east port                          a chain boundary a queued response goes first.
+on the east port                          the start of a readout and between chains a queued
+                                          response goes first, however long m_axis_tready
+                                          stays low there.
 m_axis_tready low                         Beats and responses wait; nothing is dropped. The
                                           engine does not wait on the east port.
 Coefficient read during a pass            It returns the value of that word at one cycle
@@ -185,6 +210,11 @@ Register write during a pass              The shadow changes; the running pass k
                                           active values.
 Restart during a pass                     Restart becomes pending; the running pass goes on,
                                           and init runs at the next pass start.
+Write or restart near a pass start        It counts in the pass that starts next if it is
+                                          accepted before the set's last beat, or before the
+                                          edge at which the previous readout's last beat
+                                          transfers, whichever is later; otherwise it counts
+                                          from the pass after.
 Enable change during a pass               Takes effect at the next pass start.
 All chains disabled                       The pass runs init if pending, makes no update,
                                           sends no coefficient beat, and frees the capture set.
@@ -293,3 +323,26 @@ budgets and timing budgets are those of release 1.8, and so is its
 behaviour at every port, cycle for cycle, in every case of sections 5
 and 6. Only REVISION differs, which reads 0x0109 where 1.8 reads
 0x0108. Release 1.9 is therefore a drop-in for 1.8 at the top.
+
+9 Releases 1.10 to 1.12
+=======================
+
+Releases 1.10, 1.11 and 1.12 are releases 1.6, 1.7 and 1.9 with the
+readout's boundary rule: a chain's first beat is fetched only once every
+earlier beat and response has left the port, so a response queued at a
+chain boundary, or before a readout's first chain, goes ahead of that
+chain (section 5). In 1.6 to 1.9 a read accepted while ``m_axis_tready``
+held a chain's last beat, or a response at a boundary, or while a
+readout had not yet offered its first beat, was answered after the next
+whole chain.
+
+The rule costs the readout 2 cycles at each boundary between adjacent
+enabled chains: with ``m_axis_tready`` high, eight chains take 268 cycles
+from the first coefficient transfer to the last, against 254 in 1.6 to
+1.9 (specification section 6.4). At every port the three releases behave
+as the releases that they follow, cycle for cycle, except that a
+readout takes the cycles that the rule adds and every later event moves
+with it; the three are alike cycle for cycle but for REVISION, which
+reads 0x010A, 0x010B and 0x010C. Their ports, pins, pin order, outline,
+SRAM macros, registers and reset are those of the releases that they
+follow.

@@ -348,7 +348,8 @@ the longest interval between update starts that the last pass measured.
 
 A pass starts when a complete capture set is held and the readout of the
 previous pass has ended. Pass start loads the shadow registers into the
-active ones. If restart is pending, init runs first (section 6.2). A pass
+active ones; the interface specification (section 5) gives which pass
+counts a command accepted near a pass start. If restart is pending, init runs first (section 6.2). A pass
 with no enabled chain runs init if pending, makes no update and sends no
 coefficient beat. It counts in PASS_COUNT, and since it measures no interval
 it sets UPDATE_CYCLES to 0.
@@ -374,6 +375,11 @@ ascending order, beat i carrying conj(w_i) of that chain: tdata[31:0] is the
 sign-extended W.I and tdata[63:32] the sign-extended sat_24(-W.Q). The
 actuator applies the plain sum of coefficient times basis term.
 
+Read responses go out between chains only. The readout fetches a chain's
+first beat only once every earlier beat and response has transferred, so
+a response queued at a chain boundary, or before the first chain, goes
+ahead of that chain, however long ``m_axis_tready`` stays low.
+
 6.4 Pass time
 -------------
 
@@ -381,10 +387,18 @@ The pass time is counted at the ports from the acceptance of the last
 capture beat (or from the end of the previous readout, whichever is later)
 to the first coefficient beat offered. It is
 N * 256 * UPDATE_CYCLES + OVERHEAD, with N enabled chains and OVERHEAD at
-most 320 cycles, plus 256 cycles when init runs. The readout that follows
-sends 16 beats per enabled chain, one per cycle while ``m_axis_tready`` is
-high, so it takes 16 * N cycles plus the cycles in which ``m_axis_tready``
-is low.
+most 320 cycles, plus 256 cycles when init runs.
+
+The readout that follows sends 16 beats per enabled chain. Its output
+register is loaded only while empty, which keeps ``m_axis_tready`` off the
+data path, so with ``m_axis_tready`` high a chain's beats go out one every
+two cycles. The first beat of the next enabled chain, d chains further
+on, transfers max(4, d) cycles after the last beat of the chain before.
+With N adjacent chains enabled, the readout takes 34 * N - 4 cycles from
+its first transfer to its last: 30 for one chain, 64 for two and 268 for
+eight. Each response sent between chains adds 2 cycles. Each cycle in
+which a beat or response is offered while ``m_axis_tready`` is low adds
+one cycle; a low cycle in which nothing is offered adds none.
 
 7 Memories
 ==========
@@ -899,7 +913,9 @@ it, reading 0x0105, as a metal-only change of the routed 1.4 layout; the
 1.5 RTL, model and case changes are those of its commit (a5ef49c), where
 they are patches applied to a copy of the 1.4 sources.
 
-From release 1.6 the register is part of the sources and reads 0x0106.
+From release 1.6 the register is part of the sources. It held 0x0106 in
+release 1.6, and the default build now reads 0x010A, release 1.10
+(section 9.13).
 In the RTL the decoded read is ORed into the response value after the
 read multiplexer, and BAD_COMMAND holds its value on such a read, as it
 does on a command to INDEFINITE_CHAINS. Each of the 16 bits comes from a
@@ -924,7 +940,8 @@ two more (section 7), so the block holds six SRAMs instead of ten. The
 function is that of 1.6, cycle for cycle at every port. The outline,
 ports, pins and pin order are those of releases 1.4 to 1.6 (section 9.8).
 
-On the derivative REVISION reads 0x0107. As in 1.6, each bit comes from a
+On the derivative REVISION reads 0x010B, release 1.11 (0x0107 in release
+1.7). As in 1.6, each bit comes from a
 tie cell of its own with a spare tie of the other kind beside it (section
 9.9), and the floorplan check holds the ties to this value.
 
@@ -1107,7 +1124,8 @@ the registers behind the units' own gates (the lanes, the register files
 and the basis generator's datapath), and must keep at least the 227
 gates of 1.8 below the engine gate.
 
-On the 1.9 grade REVISION reads 0x0109. As in 1.6 to 1.8, each bit comes
+On the grade with the engine gate REVISION reads 0x010C, release 1.12
+(0x0109 in release 1.9). As in 1.6 to 1.8, each bit comes
 from a tie cell of its own with a spare tie of the other kind beside it
 (section 9.9), and the floorplan check holds the ties to this value.
 
@@ -1153,3 +1171,20 @@ period of outside delay from the register mean, against a gate clocked
 up to 400 ps earlier, would leave about -10 ps before any wire from the
 south edge. No mode has that path, so the grade's flow constraints give
 ``scan_en`` no outside setup delay and keep its hold bound of 0.
+
+9.13 Readout boundary rule (releases 1.10 to 1.12)
+--------------------------------------------------
+
+Releases 1.10, 1.11 and 1.12 are releases 1.6, 1.7 and 1.9 with the
+readout rule of section 6.3: a chain's first beat is fetched only once
+the memory stage, the data register and the output register of the
+readout are all empty. Before it, the readout fetched a chain's first
+beat as soon as its pipeline had room, so a read accepted while the port
+held the previous chain's last beat, or a response, waited for the whole
+next chain. The rule costs 2 cycles at each boundary between adjacent
+enabled chains (section 6.4) and a few gates in the readout. The
+function is otherwise unchanged, and REVISION reads 0x010A, 0x010B and
+0x010C. Sections 9.8 to 9.12 give the design of each build, which these
+releases keep, with the figures and the cycle-for-cycle comparisons of
+the releases that introduced it. Each build has a new layout with the
+settings of the release that it follows.

@@ -1159,11 +1159,13 @@ read their bits, and its four REVISION faults each failed as required.
 12.5 Equivalence with release 1.8
 ---------------------------------
 
-``make VARIANT=1000 equivalence-open`` proves that release 1.9 with its
+``make VARIANT=1000 equivalence-open`` proves that the grade with its
 engine clock always on equals release 1.8, register by register. It
-copies the grade's RTL with two patches (the engine gate's enable tied
-high, and REVISION set back to 0x0108), synthesizes the copy as the
-grade is synthesized, and takes release 1.8's RTL from commit 8206e5d.
+copies the grade's RTL with three patches (the engine gate's enable tied
+high, REVISION set back to 0x0108, and the readout's boundary rule of
+release 1.12 taken out, so that the readout is 1.8's), synthesizes the
+copy as the grade is synthesized, and takes release 1.8's RTL from
+commit 8206e5d.
 The proof takes two paired steps through 1.8's RTL synthesized without
 clock gates, whose flip-flops name the registers on both sides. The
 first proves that netlist against 1.8's RTL as read, and the second
@@ -1173,7 +1175,12 @@ the proof unless every register of the reference pairs and the copy
 leaves out only the gate's unread enable and reset registers. One paired
 run from 1.8's RTL straight to the copy's netlist had no answer after 30
 minutes. The target passed at commit 5a12f7b in 141 s, the two steps
-taking 81 s and 43 s.
+taking 81 s and 43 s, and at 9024db1, on the 1.12 RTL, with steps of
+128 s and 102 s beside a sign-off run. With the rule patched into 1.8's
+RTL instead, the first step had no answer in its 600 s, twice, so the
+proof keeps 1.8's RTL as it is and takes the rule out of the copy. The
+rule is held by the unit bench (section 10.3) and the port comparison,
+whose reference gets it.
 
 ``make VARIANT=1000 equivalence-open-fault`` applies
 ``tests/equivalence/p_read_load.patch`` to the copy as well, which
@@ -1521,9 +1528,11 @@ These weaknesses are known and are not held by any bar.
 - The revision case's coefficient read of word 0x1F checks only tdest
   and BAD_COMMAND, since its data is undefined before init, so REVISION
   leaking into a coefficient response would not be seen.
-- Configuration beats are taken at most every second cycle (reads every
-  fourth), in 1.4 as in 1.5, so a bad command and a REVISION read on
-  adjacent edges cannot reach the port and were not exercised.
+- Reads are taken at most one every 4 cycles, and any command follows a
+  read by at least 2 (interface section 3), so a REVISION read followed
+  by a bad command on the next edge cannot reach the port. A bad command
+  followed by a REVISION read on the next edge can, and no case was
+  checked for it.
 - The gate-level revision run uses the simulator's default seed only.
 - The ingest unit bench checks the order of responses and chains at the
   east port in its four boundary cases alone, each with the coefficient
