@@ -23,8 +23,12 @@ gives what changed for integration since 1.0, section 11 the spare cells
 and REVISION's tie cells, section 12 what the top took for release 1.5
 and section 13 what it takes for release 1.6. Section 14 gives release
 1.7, the wide-bank derivative with six SRAMs, which the same tree builds
-as an option, section 15 release 1.8, its 1 GHz grade, and section 16
-release 1.9, the grade with a clock gate in front of its update engine.
+as an option, section 15 release 1.8, its 1 GHz grade, section 16
+release 1.9, the grade with a clock gate in front of its update engine,
+and section 17 releases 1.10, 1.11 and 1.12, which are 1.6, 1.7 and 1.9
+with the readout's boundary rule and which the tree builds today. Where
+a section describes 1.6 to 1.9, its figures are those of that release;
+section 17 gives those of 1.10 to 1.12.
 
 1 Views
 =======
@@ -57,7 +61,7 @@ Spare cells         views/dpd_estimator_spares.txt     ``scripts/spare_list.py``
                                                        and the 32 REVISION tie cells with their bits
 ==================  =================================  ==============================================
 
-The views in ``views/`` are those of release 1.6, with the timing models
+The views in ``views/`` are those of release 1.10, with the timing models
 and constraints at 1.110 ns and the LEF of the compact outline, which
 equals the 1.5 LEF but for its first line. The views of the earlier
 releases stay at their commits (b843839: ``views/``; 8dee310:
@@ -89,22 +93,22 @@ slack at SS.
 Build  Corner  Model      Sign-off's   Difference  Period less SS
                           parasitics               setup slack
 =====  ======  =========  ===========  ==========  ================
-1.6    SS      1,071.58   1,066.11     +5.47       1,065.6
-1.6    TT        764.08     761.16     +2.92
-1.6    FF        599.72     597.28     +2.44
-1.7    SS      1,073.97   1,067.42     +6.55       1,067.0
-1.7    TT        765.38     761.42     +3.96
-1.7    FF        599.88     597.27     +2.61
-1.9    SS        965.02     957.60     +7.42         958.1
-1.9    TT        696.78     692.89     +3.89
-1.9    FF        556.99     554.66     +2.33
+1.10   SS      1,071.49   1,070.69     +0.80       1,070.2
+1.10   TT        767.76     764.38     +3.38
+1.10   FF        604.70     602.40     +2.30
+1.11   SS      1,074.49   1,066.72     +7.77       1,066.6
+1.11   TT        762.74     758.28     +4.46
+1.11   FF        599.41     596.17     +3.24
+1.12   SS        964.53     956.81     +7.72         964.3
+1.12   TT        693.96     691.74     +2.22
+1.12   FF        549.31     547.18     +2.13
 =====  ======  =========  ===========  ==========  ================
 
-All figures are in ps, the layouts those of runs r13, r14 and r17. The
+All figures are in ps, the layouts those of runs r20, r21 and r22. The
 remaining differences come from the extraction. The models are timed on
 the flow's own extraction of the layout, and sign-off extracts the same
 layout again with the kit's rules, which reads the slowest paths up to
-7.4 ps faster at SS. The released 1.6 and 1.7 models gave 1,072.75 and
+7.8 ps faster at SS. The released 1.6 and 1.7 models gave 1,072.75 and
 1,073.97 ps at SS, about 7 ps above sign-off's figure for the same
 reason, and 1.6's also held 1.2 ps of the generator's pessimism. At SS,
 TT and FF sign-off's own worst setup slack is that of a port path, so
@@ -1057,3 +1061,72 @@ generator is idle. The standard cells then
 change within a cycle between their idle and full-activity levels
 (0.898 and 13.651 mW on average). The drop figures above are static, at
 the average power of full activity, and that step was not analysed.
+
+17 Releases 1.10 to 1.12 hand-off
+=================================
+
+Releases 1.10, 1.11 and 1.12 are releases 1.6, 1.7 and 1.9 with the
+readout's boundary rule (specification sections 6.3 and 9.13, interface
+section 9), built by ``make``, ``make VARIANT=wide`` and ``make
+VARIANT=1000``. Each has a new layout from its own netlist, with the
+floorplan, pins, power grid, M7 rule and settings of the release that it
+follows, and the default build's tree takes BUFx4 leaves alone, as the
+derivative's does (run record r19). The LEF of each build is that of
+the release that it follows, byte for byte but for its first line, so
+the outline, pins, pin order and blockages do not change at the top.
+
+=========================  ==============================================
+View                       For releases 1.10, 1.11 and 1.12
+=========================  ==============================================
+GDS, netlist, SPEF         new, from ``make views`` on each build
+Timing models, SDC         new (``views/``, ``views/wide/``,
+                           ``views/1000/``), at the release's period
+LEF                        unchanged
+Vt count, spare cells      new; the 648 spare cells and 32 REVISION ties
+                           stay in their groups
+RTL                        the tree's RTL with the build's defines
+=========================  ==============================================
+
+17.1 What the top must know
+---------------------------
+
+- The east port follows interface section 5 at chain boundaries: a read
+  accepted while ``m_axis_tready`` holds a chain's last beat, or a
+  response at a boundary, is answered before the next chain. A readout
+  takes 2 cycles more at each boundary between adjacent enabled chains
+  (268 cycles from the first coefficient transfer to the last for eight
+  chains, against 254), so every later event of a run moves with it.
+  Logic at the top that counted readout cycles must be checked against
+  specification section 6.4.
+- REVISION reads 0x010A, 0x010B and 0x010C. Firmware that must know
+  whether the rule is present reads REVISION.
+- The timing figures, models and power of each build are those of the
+  next table, from runs r20, r21 and r22.
+
+==============================  ==============  ==============  ==============
+Figure                          1.10 (r20)      1.11 (r21)      1.12 (r22)
+==============================  ==============  ==============  ==============
+Setup, func SS (ps)             +39.8           +43.4           +35.7
+Setup, func TT (ps)             +235.6          +195.8          +166.4
+Setup, func FF (ps)             +306.3          +263.0          +207.3
+Hold, FF (ps)                   +12.1           +15.6           +12.0
+Hold, SS (ps)                   +41.7           +44.5           +20.6
+Setup, shift SS (ps)            +4,485.8        +4,488.4        +4,063.4
+Model minimum period, SS (ps)   1,071.49        1,074.49        964.53
+Least period at SS from         1,070.69        1,066.72        956.81
+sign-off's parasitics (ps)
+Clock insertion, SS (ps)        353.4           337.9           346.2
+Clock skew, SS (ps)             40.5            37.5            37.6
+Placed cells                    57,916          59,112          60,334
+Cell area (um2)                 8,212.2         8,407.1         8,502.1
+RVT / LVT / SLVT (%)            87.1 / 12.2 /   88.0 / 11.2 /   80.5 / 17.3 /
+                                0.7             0.8             2.2
+IR drop, VDD / VSS (%)          0.53 / 0.57     0.40 / 0.74     0.34 / 0.61
+==============================  ==============  ==============  ==============
+
+Release 1.11 misses its cell-area goal by 7.1 um2 and release 1.12
+carries sign-off's mutant miss of 1.9, a start utilization over its
+band and one global-route edge over its adjusted capacity
+(``signoff/pending``); neither changes a view or a limit that the top
+reads. Releases 1.7, 1.8 and 1.9, without the rule, stay at their
+commits 8cfb2ae, 8206e5d and 31d0850 with their views.

@@ -65,8 +65,8 @@ free port, writes, restarts, bad commands and data beats are taken one a
 cycle. Reads are taken at most one every 4 cycles; a data beat follows a
 read by 3 cycles and any other command by 2. While a pass holds the
 capture set, configuration beats are taken one every two cycles, and
-while the response queue is full, data beats one every three. Its fields
-are:
+while the response queue is full, data beats one every three and other
+configuration beats one every two. Its fields are:
 
 =========  ==========  ======================================================
 Bits       Field       Meaning

@@ -1606,3 +1606,73 @@ These weaknesses are known and are not held by any bar.
   pending, which reset sets anyway. Scenario 12, with no beat at edge
   t+2, reports no error on the fault either. The other eleven resets
   after power-on catch it.
+
+14 Releases 1.10 to 1.12
+========================
+
+Releases 1.10, 1.11 and 1.12 add the readout's boundary rule to the
+three builds (specification section 9.13). This section gives what was
+added or changed for them, and the results of their record runs r20,
+r21 and r22 (run record r19).
+
+14.1 The rule
+-------------
+
+The ingest unit bench's last section (section 10.3) holds the rule in
+four cases and fails on the readout without it in all four, on all
+three builds and seeds 1 to 3 (4 order mismatches a seed, 0 before the
+section). ``unit-readout-boundary-fault`` applies
+``tests/faults/readout_boundary_early.patch`` and must see that failure;
+it runs in CI on all three builds.
+
+The port comparison now applies ``tests/ports/readout_boundary.patch``
+to release 1.2's RTL, whose ``dpd_readout.sv`` is the tree's without the
+rule. With the patch every build is equal to it in the twelve locked
+runs (3,047,122 edges) and the two power runs (1,858,210 edges). Without
+it, 4 of the twelve runs differ (``backpressure``, ``muted``,
+``enable_later`` and ``workload``) at the first chain boundary of a
+readout, where the tree offers the next chain's first beat later. The
+comparison therefore says that the rule is the only change at the ports
+since 1.2 outside REVISION, but it does not test the rule; the unit
+bench does.
+
+The readout's rate (specification section 6.4) was measured with a
+scratch bench on the readout alone, which is not kept: with
+``m_axis_tready`` high 30, 64 and 268 cycles from the first to the last
+coefficient transfer for one, two (adjacent or not) and eight chains,
+2 cycles more for each response between chains, and one cycle more for
+each cycle in which an item was offered and not taken under a random
+``m_axis_tready``. The west port's rates of interface section 3 were
+measured with a scratch bench on the whole 1.10 RTL, which is not kept
+either: writes and data beats one a cycle, reads 4 cycles apart, a data
+beat 3 cycles and any other command 2 cycles after a read, configuration
+beats every second cycle while a pass holds the set, and, with the
+response queue full, data beats every third cycle and writes every
+second. No bench of the project checks these figures.
+
+The grade's proof against release 1.8 takes the rule out of its copy
+(section 12.5). REVISION moved to 0x010A, 0x010B and 0x010C in the RTL,
+the model, the REVISION cases, the reset-beat bench and the unit bench.
+
+14.2 Results
+------------
+
+==============================  ==================  ==================  ==================
+Check                           1.10 (r20)          1.11 (r21)          1.12 (r22)
+==============================  ==================  ==================  ==================
+Sign-off                        PASS, 30 passed     FAIL: goals (cell   OPEN: mutants
+                                                    area)
+Sign-off ``bench``              15 of 15            15 of 15            15 of 15
+Gate-level bench                24 of 24            24 of 24            24 of 24
+Coverage, lines / branches      99.20 / 98.48%      99.23 / 98.55%      99.23 / 98.55%
+Mutants, all                    27 of 30            26 of 30            25 of 30
+Mutants, control                18 of 20            18 of 20            18 of 20
+Port comparison, 14 runs        equal               equal               equal
+Reset from 24 random starts     24 of 24            24 of 24            24 of 24
+Project checks on the layout    pass                pass, after the     floorplan
+                                                    specification's     utilization and
+                                                    REVISION fix        global route fail
+==============================  ==================  ==================  ==================
+
+The survivors of the draws are in run record r19; none lies in the
+rule's code.
