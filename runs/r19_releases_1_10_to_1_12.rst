@@ -265,3 +265,31 @@ the two misses of this section; run again on the same layout with the
 specification stating 0x010C, ``floorplan-final`` failed on its
 utilization item alone (1 of 13).
 
+
+6 Release runs and CI
+=====================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of c5c17b7
+beside the locked limits ran 80.8 minutes and exited 0::
+
+    SIGNOFF PASS dpd_estimator_compact-lp: 31 passed; not applicable: antenna, levels, faults
+
+The record was compared (19 of 19 figures), the idle configuration
+passed 6 checks with its record (10 of 10), every project check passed,
+and the final DEF equals r20's byte for byte (48cee042...).
+
+``make signoff VARIANT=1000 SIGNOFF_FLAGS="--release -j 6"`` from a clean
+clone of 98dafd2 gave::
+
+    SIGNOFF FAIL dpd_estimator_1000 (not signed off): 30 passed; failed: mutants
+
+with the record compared (20 of 20), the same 25 of 30 mutants and
+survivors as r22, and the final DEF equal to r22's byte for byte
+(e133ff3c...). The make run took 97.1 minutes and failed only in the steps of the three listed misses: signoff-run (mutants), floorplan-final (start utilization) and grt-overflow (one edge); every other project check passed. No release run of 1.11 was made, since its
+listed goal miss fails the release bars.
+
+CI (``.ci/run`` with an empty HOME) failed one step of 63 at c5c17b7,
+``1000:ci-signoff``, with ``SIGNOFF ERROR``: sign-off refused the
+grade's project-check rows in ``signoff/pending`` because they carried
+the configuration's name. With the rows renamed (c59b34f) CI passed all
+63 steps in 24.8 minutes (1,481 s of steps), beside both release runs.
