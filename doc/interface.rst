@@ -98,8 +98,11 @@ Addr     Name                Bits  Reset         Meaning
 =======  ==================  ====  ============  ==============================================
 0x00     LAMBDA              24    0x7D70A4      forgetting factor, Q1.23 (0.98)
 0x01     INV_LAMBDA          24    0x829CBC      1/lambda, Q1.23, below 2 (1/0.98)
-0x02     P0_MANT             23    0x200000      initial diagonal mantissa of P
-0x03     P0_EXP              6     0x08          initial exponent, signed
+0x02     P0_MANT             23    0x200000      initial diagonal mantissa of P; P0 =
+                                                 P0_MANT x 2^(P0_EXP - 21) times the mean
+                                                 squared norm of u should stay below
+                                                 about 2^12 (specification section 4.4)
+0x03     P0_EXP              6     0x08          initial exponent of P, signed
 0x04     SHIFTS              11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8;
                                                  bits 3 and 7 read 0
 0x05     ENABLE              8     0xFF          chain enable mask, bit ch = chain ch

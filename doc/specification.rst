@@ -284,6 +284,22 @@ raises the exponent by about log2(1/lambda) per update, so from
 P0_EXP = 8 a whole muted pass stays below the exponent limit only for
 lambda of about 0.94 or more; beyond that E holds at 31 and EXP_SAT is set.
 
+The initial P is limited for the same reason. An update shrinks P along
+u to about the inverse of u's squared norm, while the directions that u
+has not yet reached keep P's largest entries, and so E, near P0. In the
+first updates the directions already reached hold only about 2^21
+mantissa units divided by P0 times that norm, what their rounding loses
+stays in P, and later updates take the indefinite branch, after which W
+need not converge. P0 = P0_MANT x 2^(P0_EXP - 21) times the mean squared
+norm of u should therefore stay below about 2^12; the reset value, P0 =
+2^8, gives about 2^9 for y of 0.25 rms per component. In model runs of
+48 chains (``scripts/initial_p_range.py``: Gaussian y, SHIFTS = 0x420,
+lambda = 0.98), the first branch came at a product of 2^12.3, 2^13.7 and
+2^15.1 for y of 0.125, 0.25 and 0.5 rms per component. Below those,
+every coefficient ended within 0.008 of double-precision RLS on the same
+terms; above, up to 9.5 away at P0 = 2^16, against coefficients of at
+most 1.2.
+
 4.5 Indefinite branch
 ---------------------
 
