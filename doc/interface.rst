@@ -62,11 +62,13 @@ not checked). Outside reset, and unless it is a read that waits for a free
 response entry (section 5), it is accepted within 4 cycles of reaching the
 head of the stream, since ``s_axis_tready`` comes from a register. On a
 free port, writes, restarts, bad commands and data beats are taken one a
-cycle. Reads are taken at most one every 4 cycles; a data beat follows a
-read by 3 cycles and any other command by 2. While a pass holds the
-capture set, configuration beats are taken one every two cycles, and
-while the response queue is full, data beats one every three and other
-configuration beats one every two. Its fields are:
+cycle. Reads are taken at most one every 4 cycles. After a read accepted
+at edge r, the next beat is taken at r + 2 at the earliest (r + 3 for a
+data beat, r + 4 for a read), and the one after it at r + 4 at the
+earliest. While a pass holds the capture set, configuration beats are
+taken one every two cycles, and while the response queue is full, data
+beats one every three and other configuration beats one every two. Its
+fields are:
 
 =========  ==========  ======================================================
 Bits       Field       Meaning
