@@ -205,7 +205,11 @@ Read with the response queue full         The response queue has 4 entries. A re
 Read responses and coefficient beats      A response never splits the 16 beats of a chain. At
 on the east port                          the start of a readout and between chains a queued
                                           response goes first, however long m_axis_tready
-                                          stays low there.
+                                          stays low there. A response queued before the next
+                                          chain's first beat is fetched also goes first, so
+                                          reads taken at the full rate of one every 4 cycles
+                                          hold a boundary, or a readout's start, for as long
+                                          as they come.
 m_axis_tready low                         Beats and responses wait; nothing is dropped. The
                                           engine does not wait on the east port.
 Coefficient read during a pass            It returns the value of that word at one cycle
@@ -345,9 +349,12 @@ The rule costs the readout 2 cycles at each boundary between adjacent
 enabled chains: with ``m_axis_tready`` high, eight chains take 268 cycles
 from the first coefficient transfer to the last, against 254 in 1.6 to
 1.9 (specification section 6.4). At every port the three releases behave
-as the releases that they follow, cycle for cycle, except that a
-readout takes the cycles that the rule adds and every later event moves
-with it; the three are alike cycle for cycle but for REVISION, which
-reads 0x010A, 0x010B and 0x010C. Their ports, pins, pin order, outline,
+as the releases that they follow, cycle for cycle, except at a chain
+boundary and at a readout's start. There a response can go ahead of the
+next chain where the earlier releases sent it after that chain: in the
+cases above, and while reads are taken at the full rate (section 5). A
+readout then takes the cycles that the rule and those responses add,
+and every later event moves with it. The three are alike cycle for
+cycle but for REVISION, which reads 0x010A, 0x010B and 0x010C. Their ports, pins, pin order, outline,
 SRAM macros, registers and reset are those of the releases that they
 follow.

@@ -403,7 +403,8 @@ The pass time is counted at the ports from the acceptance of the last
 capture beat (or from the end of the previous readout, whichever is later)
 to the first coefficient beat offered. It is
 N * 256 * UPDATE_CYCLES + OVERHEAD, with N enabled chains and OVERHEAD at
-most 320 cycles, plus 256 cycles when init runs.
+most 320 cycles, plus 256 cycles when init runs. Responses sent ahead of
+the first beat add to it as they add to a boundary below.
 
 The readout that follows sends 16 beats per enabled chain. Its output
 register is loaded only while empty, which keeps ``m_axis_tready`` off the
@@ -412,9 +413,12 @@ two cycles. The first beat of the next enabled chain, d chains further
 on, transfers max(4, d) cycles after the last beat of the chain before.
 With N adjacent chains enabled, the readout takes 34 * N - 4 cycles from
 its first transfer to its last: 30 for one chain, 64 for two and 268 for
-eight. Each response sent between chains adds 2 cycles. Each cycle in
-which a beat or response is offered while ``m_axis_tready`` is low adds
-one cycle; a low cycle in which nothing is offered adds none.
+eight. Each response sent between chains adds 2 cycles, or up to 4 when
+it is queued after the item before it was sent, so reads taken at the
+full rate of one every 4 cycles hold a boundary, or the readout's start,
+for as long as they come. Each cycle in which a beat or response is
+offered while ``m_axis_tready`` is low adds one cycle; a low cycle in
+which nothing is offered adds none.
 
 7 Memories
 ==========

@@ -1636,19 +1636,11 @@ comparison therefore says that the rule is the only change at the ports
 since 1.2 outside REVISION, but it does not test the rule; the unit
 bench does.
 
-The readout's rate (specification section 6.4) was measured with a
-scratch bench on the readout alone, which is not kept: with
-``m_axis_tready`` high 30, 64 and 268 cycles from the first to the last
-coefficient transfer for one, two (adjacent or not) and eight chains,
-2 cycles more for each response between chains, and one cycle more for
-each cycle in which an item was offered and not taken under a random
-``m_axis_tready``. The west port's rates of interface section 3 were
-measured with a scratch bench on the whole 1.10 RTL, which is not kept
-either: writes and data beats one a cycle, reads 4 cycles apart, a data
-beat 3 cycles and any other command 2 cycles after a read, configuration
-beats every second cycle while a pass holds the set, and, with the
-response queue full, data beats every third cycle and writes every
-second. No bench of the project checks these figures.
+The readout's rate and the cost of responses between chains
+(specification section 6.4) were measured with a scratch bench on the
+readout alone, and the west port's rates (interface section 3) with one
+on the whole RTL. Neither bench is kept, and no bench of the project
+checks these figures.
 
 The grade's proof against release 1.8 takes the rule out of its copy
 (section 12.5). REVISION moved to 0x010A, 0x010B and 0x010C in the RTL,
