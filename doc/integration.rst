@@ -1092,12 +1092,13 @@ RTL                        the tree's RTL with the build's defines
 
 - The east port follows interface section 5 at chain boundaries: a read
   accepted while ``m_axis_tready`` holds a chain's last beat, or a
-  response at a boundary, is answered before the next chain. A readout
-  takes 2 cycles more at each boundary between adjacent enabled chains
-  (268 cycles from the first coefficient transfer to the last for eight
-  chains, against 254), so every later event of a run moves with it.
-  Logic at the top that counted readout cycles must be checked against
-  specification section 6.4.
+  response at a boundary, is answered before the next chain, and reads
+  taken at the full rate hold a boundary or a readout's start for as
+  long as they come. A readout takes 2 cycles more at each boundary
+  between adjacent enabled chains (268 cycles from the first coefficient
+  transfer to the last for eight chains, against 254), so every later
+  event of a run moves with it. Logic at the top that counted readout
+  cycles must be checked against specification section 6.4.
 - REVISION reads 0x010A, 0x010B and 0x010C. Firmware that must know
   whether the rule is present reads REVISION.
 - The timing figures, models and power of each build are those of the

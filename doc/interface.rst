@@ -104,7 +104,8 @@ Addr     Name                Bits  Reset         Meaning
                                                  P0_MANT x 2^(P0_EXP - 21) times the mean
                                                  squared norm of u should stay below
                                                  about 2^12 (specification section 4.4)
-0x03     P0_EXP              6     0x08          initial exponent of P, signed
+0x03     P0_EXP              6     0x08          initial exponent of P, signed; P0's range
+                                                 as for P0_MANT
 0x04     SHIFTS              11    0x000         S1 bits 2:0, S3 bits 6:4, S5 bits 10:8;
                                                  bits 3 and 7 read 0
 0x05     ENABLE              8     0xFF          chain enable mask, bit ch = chain ch
