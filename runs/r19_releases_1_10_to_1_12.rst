@@ -293,3 +293,14 @@ CI (``.ci/run`` with an empty HOME) failed one step of 63 at c5c17b7,
 grade's project-check rows in ``signoff/pending`` because they carried
 the configuration's name. With the rows renamed (c59b34f) CI passed all
 63 steps in 24.8 minutes (1,481 s of steps), beside both release runs.
+
+69e51a8 changes documents, the text of the grade's mutant row in
+``signoff/pending`` and a study script that no build step runs. The
+release run of 1.10 from a clean clone of it ran 74.8 minutes beside CI
+and exited 0 with the same verdict (31 passed), the record compared (19
+of 19), the idle configuration's 6 checks and record (10 of 10), every
+project check passed, and the same final DEF (48cee042...). CI passed
+all 63 steps there in 25.6 minutes (1,530 s of steps), beside that run.
+A run of the grade's mutants group alone at ca443e1 (217 s) gave 25 of
+30 with the same survivors, and survivor 11's set-aside analysis was
+still run under a CPU limit of 15 s.
