@@ -348,14 +348,14 @@ whole chain.
 
 The rule costs the readout 2 cycles at each boundary between adjacent
 enabled chains: with ``m_axis_tready`` high, eight chains take 268 cycles
-from the first coefficient transfer to the last, against 254 in 1.6 to
-1.9 (specification section 6.4). At every port the three releases behave
-as the releases that they follow, cycle for cycle, except at a chain
-boundary and at a readout's start. There a response can go ahead of the
-next chain where the earlier releases sent it after that chain: in the
-cases above, and while reads are taken at the full rate (section 5). A
-readout then takes the cycles that the rule and those responses add,
-and every later event moves with it. The three are alike cycle for
-cycle but for REVISION, which reads 0x010A, 0x010B and 0x010C. Their ports, pins, pin order, outline,
-SRAM macros, registers and reset are those of the releases that they
-follow.
+from the first coefficient transfer to the last, against 254 in 1.6 to 1.9
+(specification section 6.4). At every port the three releases behave as
+the releases that they follow, cycle for cycle, except at a chain boundary
+and at a readout's start. There a response can go ahead of the next chain
+where the earlier releases sent it after that chain: in the cases above,
+and while reads are taken at the full rate (section 5). A readout then
+takes the cycles that the rule and those responses add, and every later
+event moves with it. The three are alike cycle for cycle but for REVISION,
+which reads 0x010A, 0x010B and 0x010C. Their ports, pins, pin order,
+outline, SRAM macros, registers and reset are those of the releases that
+they follow.
